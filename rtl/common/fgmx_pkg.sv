@@ -2,7 +2,7 @@
 package fgmx_pkg;
 
   // SIZES
-  parameter int CLIENTS = 32;
+  parameter int CLIENTS = 24;
   parameter int SLOTS_PER_PARTITION = 5;
   parameter int PARTITIONS = 8;
   parameter int LINE_LANES = 4;

@@ -45,9 +45,10 @@ module tx_buffer #(
   logic [CLIENTS-1:0][8:0] read_pointer;
   logic [CLIENTS-1:0]      read_in_packet;
   logic [CLIENTS-1:0][8:0] write_pointer;
+  logic [CLIENTS-1:0]      write_out;        // out flag of the last accepted block
   logic [CLIENTS-1:0][9:0] fill_stored;      // blocks in the macro
   logic [CLIENTS-1:0][9:0] space_free;       // region size less blocks accepted
-  logic [CLIENTS-1:0][9:0] terminate_count;  // stored blocks with the end flag
+  logic [CLIENTS-1:0][9:0] out_count;        // stored blocks with the out flag
 
   // FLUSH
 
@@ -78,6 +79,7 @@ module tx_buffer #(
   logic [9:0]         lookahead_size;
   logic [9:0]         lookahead_high_mark;
 
+  // A client number of CLIENTS or above selects no row, so its word finds no space and overflows.
   always_comb begin
     lookahead_base = '0;
     lookahead_size = '0;
@@ -101,6 +103,8 @@ module tx_buffer #(
 
   logic [9:0] accept_space;
   logic [8:0] accept_pointer;
+  logic       accept_out_before;
+  logic       accept_out;
   logic       accept_killed;
   logic       accept_word;
   logic       accept_delete;
@@ -113,11 +117,17 @@ module tx_buffer #(
   always_comb begin
     accept_space = '0;
     accept_pointer = '0;
+    accept_out_before = 1'b0;
     for (int c = 0; c < CLIENTS; c++) begin
       accept_space |= space_free[c] & {10{accept_select[c]}};
       accept_pointer |= write_pointer[c] & {9{accept_select[c]}};
+      accept_out_before |= write_out[c] & accept_select[c];
     end
   end
+
+  // The out flag follows the stored stream rather than the encoder, so that a dropped start or
+  // terminate block leaves the read side with the packet state that the stored blocks give.
+  assign accept_out = accept_out_before ? !block_start : block_end;
 
   // A word that was in the encoder or here when its client was flushed is discarded.
   assign accept_killed = |(accept_select & (flush_now | flush_last));
@@ -148,9 +158,9 @@ module tx_buffer #(
   logic [QUEUE_DEPTH-1:0][65:0] queue_block;
   logic [QUEUE_DEPTH-1:0][8:0]  queue_address;
   logic [QUEUE_DEPTH-1:0][4:0]  queue_client;
-  logic [QUEUE_DEPTH-1:0]       queue_start;
-  logic [QUEUE_DEPTH-1:0]       queue_end;
-  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0]       queue_out;
+  logic [QUEUE_DEPTH-1:0]       queue_flushed;
+  logic [QUEUE_DEPTH-1:0]       queue_live;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -167,8 +177,7 @@ module tx_buffer #(
     logic [65:0] entry_block;
     logic [8:0]  entry_address;
     logic [4:0]  entry_client;
-    logic        entry_start;
-    logic        entry_end;
+    logic        entry_out;
 
     fgmx_clock_gate u_gate (
       .clk       (clk),
@@ -182,20 +191,25 @@ module tx_buffer #(
       entry_block <= block_data;
       entry_address <= accept_pointer;
       entry_client <= block_client;
-      entry_start <= block_start;
-      entry_end <= block_end;
+      entry_out <= accept_out;
+    end
+
+    always_comb begin
+      queue_flushed[i] = 1'b0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        queue_flushed[i] |= flush_now[c] && (entry_client == 5'(c));
+      end
     end
 
     assign queue_block[i] = entry_block;
     assign queue_address[i] = entry_address;
     assign queue_client[i] = entry_client;
-    assign queue_start[i] = entry_start;
-    assign queue_end[i] = entry_end;
+    assign queue_out[i] = entry_out;
   end
 
   assign head_address = queue_address[queue_head];
   assign head_client = queue_client[queue_head];
-  assign head_live = (queue_count != 3'd0) && queue_live[queue_head] && !flush_now[head_client];
+  assign head_live = (queue_count != 3'd0) && queue_live[queue_head] && !queue_flushed[queue_head];
 
   // Reads have priority on a bank. An entry whose client was flushed leaves without landing.
   assign land = head_live && !read_conflict;
@@ -217,7 +231,7 @@ module tx_buffer #(
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (accept && (queue_tail == 2'(i))) begin
           queue_live[i] <= 1'b1;
-        end else if ((queue_pop && (queue_head == 2'(i))) || flush_now[queue_client[i]]) begin
+        end else if ((queue_pop && (queue_head == 2'(i))) || queue_flushed[i]) begin
           queue_live[i] <= 1'b0;
         end
       end
@@ -228,62 +242,49 @@ module tx_buffer #(
 
   logic [CLIENTS-1:0] land_select;
   logic [9:0]         land_stored;
-  logic [9:0]         land_terminates;
-  logic               land_start;
-  logic               land_end;
+  logic [9:0]         land_outs;
+  logic               land_out;
 
-  assign land_start = queue_start[queue_head];
-  assign land_end = queue_end[queue_head];
+  assign land_out = queue_out[queue_head];
 
   always_comb begin
     land_stored = '0;
-    land_terminates = '0;
+    land_outs = '0;
     for (int c = 0; c < CLIENTS; c++) begin
       land_select[c] = land && (head_client == 5'(c));
       land_stored |= fill_stored[c] & {10{head_client == 5'(c)}};
-      land_terminates |= terminate_count[c] & {10{head_client == 5'(c)}};
+      land_outs |= out_count[c] & {10{head_client == 5'(c)}};
     end
   end
 
-  // PACKET FLAGS
+  // OUT FLAGS
 
-  // Start and end flags of every stored block sit in registers, so that the read decision
-  // knows the kind of the head block before the macro has been read.
-  logic [511:0] start_flags;
-  logic [511:0] end_flags;
-  logic [15:0]  land_low_select;
-  logic [31:0]  land_high_select;
+  // One flag for every stored block, set when the client is out of a packet after it, so that
+  // the read decision knows the head block before the macro has been read. A clock gate serves
+  // each group of 16 flags.
+  logic [511:0] out_flags;
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      land_low_select[j] = (head_address[3:0] == 4'(j));
-    end
-    for (int j = 0; j < 32; j++) begin
-      land_high_select[j] = land && (head_address[8:4] == 5'(j));
-    end
-  end
-
-  // One gate for each entry replaces the hold multiplexers of 1,024 flag registers.
-  for (genvar a = 0; a < 512; a++) begin : g_flag
-    logic flag_clock;
-    logic start_flag;
-    logic end_flag;
+  for (genvar g = 0; g < 32; g++) begin : g_flag_group
+    logic        group_clock;
+    logic [15:0] group_flags;
 
     fgmx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (land_high_select[a / 16] && land_low_select[a % 16]),
+      .enable    (land && (head_address[8:4] == 5'(g))),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .gated_clk (flag_clock)
+      .gated_clk (group_clock)
     );
 
-    always_ff @(posedge flag_clock) begin
-      start_flag <= land_start;
-      end_flag <= land_end;
+    always_ff @(posedge group_clock) begin
+      for (int i = 0; i < 16; i++) begin
+        if (head_address[3:0] == 4'(i)) begin
+          group_flags[i] <= land_out;
+        end
+      end
     end
 
-    assign start_flags[a] = start_flag;
-    assign end_flags[a] = end_flag;
+    assign out_flags[16*g +: 16] = group_flags;
   end
 
   // READ LOOKUP (EDGE 5)
@@ -293,7 +294,7 @@ module tx_buffer #(
   logic [4:0]         lookup_client;
   logic [8:0]         lookup_address;
   logic [8:0]         lookup_base;
-  logic [9:0]         lookup_size;
+  logic [9:0]         lookup_limit;
   logic [9:0]         lookup_threshold;
   logic [CLIENTS-1:0] request_select;
   logic [8:0]         request_pointer;
@@ -330,12 +331,13 @@ module tx_buffer #(
     end
   end
 
+  // A client being flushed is seen empty from the cycle in which its rows clear.
   always_ff @(posedge clk) begin
-    lookup_select <= request_select;
+    lookup_select <= request_select & ~region_flush;
     lookup_client <= read_client;
     lookup_address <= request_forward ? decide_next_pointer : request_pointer;
     lookup_base <= request_base;
-    lookup_size <= request_size;
+    lookup_limit <= {1'b0, request_base} + request_size;
     lookup_threshold <= request_threshold;
   end
 
@@ -343,64 +345,47 @@ module tx_buffer #(
 
   // READ DECISION (EDGE 6)
 
-  logic [9:0] decide_stored;
-  logic [9:0] decide_space;
-  logic [9:0] decide_terminates;
-  logic       decide_in_packet_now;
-  logic       head_start;
-  logic       head_end;
-  logic       decide_empty;
-  logic       decide_start_ready;
-  logic       decide_error;
-  logic       decide_in_packet;
-  logic [9:0] decide_pointer_plus;
-  logic [9:0] decide_limit;
+  logic [9:0]  decide_stored;
+  logic [9:0]  decide_space;
+  logic [9:0]  decide_outs;
+  logic        decide_in_packet_now;
+  logic [31:0] group_head;
+  logic        head_out;
+  logic        decide_empty;
+  logic        decide_start_ready;
+  logic        decide_error;
+  logic [9:0]  decide_pointer_plus;
 
   always_comb begin
     decide_stored = '0;
     decide_space = '0;
-    decide_terminates = '0;
+    decide_outs = '0;
     decide_in_packet_now = 1'b0;
     for (int c = 0; c < CLIENTS; c++) begin
       decide_stored |= fill_stored[c] & {10{lookup_select[c]}};
       decide_space |= space_free[c] & {10{lookup_select[c]}};
-      decide_terminates |= terminate_count[c] & {10{lookup_select[c]}};
+      decide_outs |= out_count[c] & {10{lookup_select[c]}};
       decide_in_packet_now |= read_in_packet[c] & lookup_select[c];
     end
   end
 
-  // Head flags are selected in two levels, within a group of 16 and then across 32 groups.
-  logic [15:0] head_low_select;
-  logic [31:0] head_high_select;
-  logic [31:0] group_start;
-  logic [31:0] group_end;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      head_low_select[j] = (lookup_address[3:0] == 4'(j));
-    end
-    for (int j = 0; j < 32; j++) begin
-      head_high_select[j] = (lookup_address[8:4] == 5'(j));
-      group_start[j] = |(start_flags[16*j +: 16] & head_low_select);
-      group_end[j] = |(end_flags[16*j +: 16] & head_low_select);
-    end
+  // Head flag, selected within a group of 16 and then across the 32 groups
+  for (genvar g = 0; g < 32; g++) begin : g_head_group
+    assign group_head[g] = out_flags[16*g + 32'(lookup_address[3:0])];
   end
 
-  assign head_start = |(group_start & head_high_select);
-  assign head_end = |(group_end & head_high_select);
+  assign head_out = group_head[lookup_address[8:4]];
 
+  // Outside a packet a start block waits for its threshold or for a stored block with the out
+  // flag, which can only be the end of that packet.
   assign decide_empty = (decide_stored == 10'd0);
-  assign decide_start_ready = (decide_stored >= lookup_threshold) || (decide_terminates != 10'd0);
-
-  // Outside a packet a start block waits for its threshold or a complete packet.
+  assign decide_start_ready = (decide_stored >= lookup_threshold) || (decide_outs != 10'd0);
   assign decide_pop = lookup_valid && !decide_empty
-                   && (decide_in_packet_now || !head_start || decide_start_ready);
+                   && (decide_in_packet_now || head_out || decide_start_ready);
   assign decide_error = lookup_valid && decide_empty && decide_in_packet_now;
-  assign decide_in_packet = head_start || (decide_in_packet_now && !head_end);
 
   assign decide_pointer_plus = {1'b0, lookup_address} + 10'd1;
-  assign decide_limit = {1'b0, lookup_base} + lookup_size;
-  assign decide_next_pointer = (decide_pointer_plus == decide_limit) ? lookup_base : decide_pointer_plus[8:0];
+  assign decide_next_pointer = (decide_pointer_plus == lookup_limit) ? lookup_base : decide_pointer_plus[8:0];
 
   logic issue_pop;
   logic issue_error;
@@ -432,25 +417,26 @@ module tx_buffer #(
     logic pop_hit;
     logic accept_hit;
     logic land_hit;
-    logic land_end_hit;
-    logic pop_end_hit;
+    logic land_out_hit;
+    logic pop_out_hit;
     logic read_clock;
     logic write_clock;
     logic stored_clock;
     logic space_clock;
-    logic terminate_clock;
+    logic out_clock;
     logic [8:0] read_pointer_row;
     logic       read_in_packet_row;
     logic [8:0] write_pointer_row;
+    logic       write_out_row;
     logic [9:0] fill_stored_row;
     logic [9:0] space_free_row;
-    logic [9:0] terminate_count_row;
+    logic [9:0] out_count_row;
 
     assign pop_hit = decide_pop && lookup_select[c];
     assign accept_hit = accept && accept_select[c];
     assign land_hit = land_select[c];
-    assign land_end_hit = land_select[c] && land_end;
-    assign pop_end_hit = pop_hit && head_end;
+    assign land_out_hit = land_select[c] && land_out;
+    assign pop_out_hit = pop_hit && head_out;
 
     fgmx_clock_gate u_read_gate (
       .clk       (clk),
@@ -466,7 +452,7 @@ module tx_buffer #(
         read_in_packet_row <= 1'b0;
       end else begin
         read_pointer_row <= decide_next_pointer;
-        read_in_packet_row <= decide_in_packet;
+        read_in_packet_row <= !head_out;
       end
     end
 
@@ -481,8 +467,10 @@ module tx_buffer #(
     always_ff @(posedge write_clock) begin
       if (flush_now[c]) begin
         write_pointer_row <= region_base[c];
+        write_out_row <= 1'b1;
       end else begin
         write_pointer_row <= accept_next_pointer;
+        write_out_row <= accept_out;
       end
     end
 
@@ -522,30 +510,31 @@ module tx_buffer #(
       end
     end
 
-    fgmx_clock_gate u_terminate_gate (
+    fgmx_clock_gate u_out_gate (
       .clk       (clk),
-      .enable    (flush_now[c] || (land_end_hit ^ pop_end_hit)),
+      .enable    (flush_now[c] || (land_out_hit ^ pop_out_hit)),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .gated_clk (terminate_clock)
+      .gated_clk (out_clock)
     );
 
-    always_ff @(posedge terminate_clock) begin
+    always_ff @(posedge out_clock) begin
       if (flush_now[c]) begin
-        terminate_count_row <= '0;
-      end else if (land_end_hit) begin
-        terminate_count_row <= land_terminates + 10'd1;
+        out_count_row <= '0;
+      end else if (land_out_hit) begin
+        out_count_row <= land_outs + 10'd1;
       end else begin
-        terminate_count_row <= decide_terminates - 10'd1;
+        out_count_row <= decide_outs - 10'd1;
       end
     end
 
     assign read_pointer[c] = read_pointer_row;
     assign read_in_packet[c] = read_in_packet_row;
     assign write_pointer[c] = write_pointer_row;
+    assign write_out[c] = write_out_row;
     assign fill_stored[c] = fill_stored_row;
     assign space_free[c] = space_free_row;
-    assign terminate_count[c] = terminate_count_row;
+    assign out_count[c] = out_count_row;
     assign fill[c] = fill_stored_row;
   end
 
@@ -558,7 +547,7 @@ module tx_buffer #(
       client_tx_room <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
-        client_tx_room[c] <= |space_free[c][9:3];
+        client_tx_room[c] <= (space_free[c] >= 10'd8);
       end
     end
   end
@@ -619,6 +608,11 @@ module tx_buffer #(
 
   // READ DATA REGISTER (EDGE 7)
 
+  // The two spare bits of each word are written as zero and never used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [67:0] issue_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pop <= 1'b0;
@@ -629,8 +623,10 @@ module tx_buffer #(
     end
   end
 
+  assign issue_rdata = issue_bank ? bank_rdata[1] : bank_rdata[0];
+
   always_ff @(posedge clk) begin
-    read_data <= issue_bank ? bank_rdata[1][65:0] : bank_rdata[0][65:0];
+    read_data <= issue_rdata[65:0];
   end
 
   // CHECKS

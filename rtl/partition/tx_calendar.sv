@@ -10,18 +10,20 @@ module tx_calendar (
   input  logic        cal_valid,
   input  logic        cal_write,
   input  logic [7:0]  cal_word,
+  // Bits 63 to 60 of a calendar word are stored as zero.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] cal_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        cal_ack,
   output logic [63:0] cal_rdata
 );
 
   // REGISTER ACCESS HOLD
 
-  logic        pending_valid;
-  logic        pending_write;
-  logic [7:0]  pending_word;
-  logic [59:0] pending_wdata;
-  logic        issue_register;
+  // The register block holds write, word and data still until the answer, so only the request
+  // itself is kept here.
+  logic pending_valid;
+  logic issue_register;
 
   assign issue_register = pending_valid && !read_valid;
 
@@ -32,14 +34,6 @@ module tx_calendar (
       pending_valid <= 1'b1;
     end else if (issue_register) begin
       pending_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cal_valid) begin
-      pending_write <= cal_write;
-      pending_word <= cal_word;
-      pending_wdata <= cal_wdata[59:0];
     end
   end
 
@@ -57,26 +51,28 @@ module tx_calendar (
       macro_register <= 1'b0;
     end else begin
       macro_enable <= read_valid || issue_register;
-      macro_write <= issue_register && pending_write;
+      macro_write <= issue_register && cal_write;
       macro_register <= issue_register;
     end
   end
 
   always_ff @(posedge clk) begin
-    macro_address <= read_valid ? read_address : pending_word;
+    macro_address <= read_valid ? read_address : cal_word;
   end
 
   // MACRO
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] macro_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Write data comes straight from the hold register, which stays still until the answer.
+  // Write data comes straight from the register block, which holds it until the answer.
   fgmx_sram_256x64 u_sram (
     .clk   (clk),
     .ce    (macro_enable),
     .we    (macro_write),
     .addr  (macro_address),
-    .wdata ({4'b0000, pending_wdata}),
+    .wdata ({4'b0000, cal_wdata[59:0]}),
     .rdata (macro_rdata)
   );
 

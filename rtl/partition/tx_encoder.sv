@@ -114,6 +114,7 @@ module tx_encoder #(
   // PACKET STATE
 
   logic [CLIENTS-1:0] in_packet;
+  logic [CLIENTS-1:0] input_select;
   logic               current_in_packet;
   logic               next_in_packet;
   logic [65:0]        encoded_block;
@@ -121,26 +122,35 @@ module tx_encoder #(
   logic               encoded_end;
   logic               encoded_idle;
 
-  assign current_in_packet = in_packet[input_client];
+  // A client number of CLIENTS or above has no state and is encoded as out of packet.
+  always_comb begin
+    current_in_packet = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      input_select[c] = (input_client == 5'(c));
+      current_in_packet |= in_packet[c] & input_select[c];
+    end
+  end
 
+  // The end mark covers every terminate and error block, inside a packet or not, since the read
+  // side ends a packet on either.
   always_comb begin
     next_in_packet = 1'b0;
     encoded_block = fgmx_pkg::BLOCK_ERROR;
     encoded_start = 1'b0;
-    encoded_end = 1'b0;
+    encoded_end = 1'b1;
     encoded_idle = 1'b0;
     if (!current_in_packet) begin
       if (word_control) begin
         encoded_block = {fgmx_pkg::SYNC_CONTROL, payload_control};
+        encoded_end = (lane_error == 8'hFF);
         encoded_idle = (lane_idle == 8'hFF);
       end else if (word_start) begin
         encoded_block = {fgmx_pkg::SYNC_CONTROL, payload_start};
         encoded_start = 1'b1;
+        encoded_end = 1'b0;
         next_in_packet = 1'b1;
       end
     end else begin
-      // An error block inside a packet closes it, so it carries the end flag.
-      encoded_end = 1'b1;
       if (word_data) begin
         encoded_block = {fgmx_pkg::SYNC_DATA, input_data};
         encoded_end = 1'b0;
@@ -158,7 +168,7 @@ module tx_encoder #(
       for (int c = 0; c < CLIENTS; c++) begin
         if (client_flush[c]) begin
           in_packet[c] <= 1'b0;
-        end else if (input_valid && (input_client == 5'(c))) begin
+        end else if (input_valid && input_select[c]) begin
           in_packet[c] <= next_in_packet;
         end
       end

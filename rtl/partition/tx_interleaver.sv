@@ -57,8 +57,6 @@ module tx_interleaver (
   logic       request_enabled;
   logic       request_upper_half;
   logic [4:0] request_group;
-  logic [3:0] request_field;
-  logic [9:0] request_field_select;
   source_t    request_source;
 
   assign request_enabled = (request_slot < 3'd5) && slot_enable[request_slot];
@@ -66,15 +64,8 @@ module tx_interleaver (
   // Sub-slot 20g+f sits in word 48k + 2g + f/10, field f mod 10.
   assign request_upper_half = (request_frame >= 5'd10);
   assign request_group = 5'((request_block - 8'd3) >> 3);
-  assign request_field = request_upper_half ? 4'(request_frame - 5'd10) : request_frame[3:0];
   assign calendar_address = 8'({request_slot, 5'b00000}) + 8'({request_slot, 4'b0000})
                           + 8'({request_group, 1'b0}) + 8'(request_upper_half);
-
-  always_comb begin
-    for (int j = 0; j < 10; j++) begin
-      request_field_select[j] = (request_field == 4'(j));
-    end
-  end
 
   always_comb begin
     case (request_block)
@@ -92,7 +83,8 @@ module tx_interleaver (
   logic    wait_valid [2:4];
   source_t wait_source [2:4];
   logic [4:0] wait_frame [2:4];
-  logic [9:0] wait_field_select [2:4];
+  logic [3:0] wait_field;
+  logic [9:0] wait_field_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,11 +102,18 @@ module tx_interleaver (
   always_ff @(posedge clk) begin
     wait_source[2] <= request_source;
     wait_frame[2] <= request_frame;
-    wait_field_select[2] <= request_field_select;
     for (int s = 3; s <= 4; s++) begin
       wait_source[s] <= wait_source[s-1];
       wait_frame[s] <= wait_frame[s-1];
-      wait_field_select[s] <= wait_field_select[s-1];
+    end
+  end
+
+  // The field select is decoded from the frame one stage ahead of its use.
+  assign wait_field = (wait_frame[3] >= 5'd10) ? 4'(wait_frame[3] - 5'd10) : wait_frame[3][3:0];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 10; j++) begin
+      wait_field_select[j] <= (wait_field == 4'(j));
     end
   end
 
@@ -127,7 +126,7 @@ module tx_interleaver (
   always_comb begin
     entry = 6'b000000;
     for (int j = 0; j < 10; j++) begin
-      entry |= calendar_word[6*j +: 6] & {6{wait_field_select[4][j]}};
+      entry |= calendar_word[6*j +: 6] & {6{wait_field_select[j]}};
     end
   end
 
@@ -135,12 +134,7 @@ module tx_interleaver (
   assign read_valid = payload_request && entry[5];
   assign read_client = entry[4:0];
 
-  always_comb begin
-    entry_source = wait_source[4];
-    if ((wait_source[4] == SOURCE_PAYLOAD) && !entry[5]) begin
-      entry_source = SOURCE_IDLE;
-    end
-  end
+  assign entry_source = source_t'(((wait_source[4] == SOURCE_PAYLOAD) && !entry[5]) ? SOURCE_IDLE : wait_source[4]);
 
   // BUFFER WAIT (EDGES 5 TO 7)
 

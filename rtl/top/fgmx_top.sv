@@ -15,7 +15,7 @@ module fgmx_top (
   input  logic [63:0]  client0_tx_data,
   input  logic [7:0]   client0_tx_control,
   input  logic [4:0]   client0_tx_id,
-  output logic [31:0]  client0_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client0_tx_room,
   output logic         client0_rx_valid,
   input  logic         client0_rx_ready,
   output logic [63:0]  client0_rx_data,
@@ -27,7 +27,7 @@ module fgmx_top (
   input  logic [63:0]  client1_tx_data,
   input  logic [7:0]   client1_tx_control,
   input  logic [4:0]   client1_tx_id,
-  output logic [31:0]  client1_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client1_tx_room,
   output logic         client1_rx_valid,
   input  logic         client1_rx_ready,
   output logic [63:0]  client1_rx_data,
@@ -39,7 +39,7 @@ module fgmx_top (
   input  logic [63:0]  client2_tx_data,
   input  logic [7:0]   client2_tx_control,
   input  logic [4:0]   client2_tx_id,
-  output logic [31:0]  client2_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client2_tx_room,
   output logic         client2_rx_valid,
   input  logic         client2_rx_ready,
   output logic [63:0]  client2_rx_data,
@@ -51,7 +51,7 @@ module fgmx_top (
   input  logic [63:0]  client3_tx_data,
   input  logic [7:0]   client3_tx_control,
   input  logic [4:0]   client3_tx_id,
-  output logic [31:0]  client3_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client3_tx_room,
   output logic         client3_rx_valid,
   input  logic         client3_rx_ready,
   output logic [63:0]  client3_rx_data,
@@ -63,7 +63,7 @@ module fgmx_top (
   input  logic [63:0]  client4_tx_data,
   input  logic [7:0]   client4_tx_control,
   input  logic [4:0]   client4_tx_id,
-  output logic [31:0]  client4_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client4_tx_room,
   output logic         client4_rx_valid,
   input  logic         client4_rx_ready,
   output logic [63:0]  client4_rx_data,
@@ -75,7 +75,7 @@ module fgmx_top (
   input  logic [63:0]  client5_tx_data,
   input  logic [7:0]   client5_tx_control,
   input  logic [4:0]   client5_tx_id,
-  output logic [31:0]  client5_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client5_tx_room,
   output logic         client5_rx_valid,
   input  logic         client5_rx_ready,
   output logic [63:0]  client5_rx_data,
@@ -87,7 +87,7 @@ module fgmx_top (
   input  logic [63:0]  client6_tx_data,
   input  logic [7:0]   client6_tx_control,
   input  logic [4:0]   client6_tx_id,
-  output logic [31:0]  client6_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client6_tx_room,
   output logic         client6_rx_valid,
   input  logic         client6_rx_ready,
   output logic [63:0]  client6_rx_data,
@@ -99,7 +99,7 @@ module fgmx_top (
   input  logic [63:0]  client7_tx_data,
   input  logic [7:0]   client7_tx_control,
   input  logic [4:0]   client7_tx_id,
-  output logic [31:0]  client7_tx_room,
+  output logic [fgmx_pkg::CLIENTS-1:0] client7_tx_room,
   output logic         client7_rx_valid,
   input  logic         client7_rx_ready,
   output logic [63:0]  client7_rx_data,
@@ -558,14 +558,14 @@ module fgmx_top (
   );
 
   // CLIENT ROOM
-  assign client0_tx_room = 32'(tx_room[0]);
-  assign client1_tx_room = 32'(tx_room[1]);
-  assign client2_tx_room = 32'(tx_room[2]);
-  assign client3_tx_room = 32'(tx_room[3]);
-  assign client4_tx_room = 32'(tx_room[4]);
-  assign client5_tx_room = 32'(tx_room[5]);
-  assign client6_tx_room = 32'(tx_room[6]);
-  assign client7_tx_room = 32'(tx_room[7]);
+  assign client0_tx_room = tx_room[0];
+  assign client1_tx_room = tx_room[1];
+  assign client2_tx_room = tx_room[2];
+  assign client3_tx_room = tx_room[3];
+  assign client4_tx_room = tx_room[4];
+  assign client5_tx_room = tx_room[5];
+  assign client6_tx_room = tx_room[6];
+  assign client7_tx_room = tx_room[7];
 
   assign scan_out[34:32] = '0;
 
