@@ -25,7 +25,7 @@ and fixed in the plan.
      - high
      - Sub-slot s is group s / 20 of frame s mod 20, software spreads each client's sub-slots, and base and size
        of every region are registers.
-     - ``test=workload`` (32 clients, every sub-slot), ``test=multislot`` (one client on every sub-slot), no loss
+     - ``test=workload`` (24 clients, every sub-slot), ``test=multislot`` (one client on every sub-slot), no loss
    * - DR-2
      - One client on all 480 sub-slots of a slot sends 1,500-byte packets at 4.9 against 4.95 Gb/s. Reads find the
        FIFO empty 41 times in 3,840 and put idles inside packets.
@@ -94,7 +94,7 @@ and fixed in the plan.
      - the placed timing of the return path
    * - DR-12
      - A client with one sub-slot fills its FIFO while the source keeps sending. The FIFO then overwrites data,
-       or a shared holding queue stalls all 32 clients.
+       or a shared holding queue stalls every client of the partition.
      - high
      - A registered room bit per client on the client port (``client<N>_tx_room``), computed from accepted words
        with a margin of 8 for its latency. The source sends only for clients with room. A word for a full FIFO is
@@ -104,13 +104,15 @@ and fixed in the plan.
      - A short last packet stays in the FIFO for good when the threshold is above its length and no more traffic
        comes.
      - high
-     - A packet also starts when a complete packet is stored, from a per-client count of stored end blocks.
+     - A packet also starts when a complete packet is stored, from a per-client count of stored blocks that end a
+       packet.
      - ``test=long_packets``
    * - DR-14
      - The same client in consecutive requests needs the type of a block whose data the macro has not yet
        returned to make its idle and threshold decision.
      - high
-     - Start and end flags of every stored block are kept in registers and read with the FIFO pointer.
+     - A flag for every stored block, set when its client is out of a packet after it, is kept in registers and
+       read with the FIFO pointer.
      - ``test=peak``
    * - DR-15
      - A receive queue overflow drops blocks from the middle of a packet and delivers the rest as a good packet.

@@ -4,7 +4,7 @@ Meadowland-FGMX interface specification
 
 FGMX multiplexes client packet streams into the fine-grain sub-slots of 5 Gb/s slots and demultiplexes them
 on the way back. One block carries 40 slots. It holds eight partitions, and each partition serves five slots
-(local slots 0 to 4, block slots 5p to 5p+4 for partition p) and up to 32 clients. A client owns sub-slots of
+(local slots 0 to 4, block slots 5p to 5p+4 for partition p) and up to 24 clients. A client owns sub-slots of
 about 10 Mb/s in any of its partition's slots. The line side is a 264-bit bus of four 66-bit lanes shared by
 all 40 slots. Each partition has its own client bus in each direction and its own registers, reached through
 one request/acknowledge register port.
@@ -114,10 +114,10 @@ partitions 4 to 7 on the south edge, each beside its partition.
      - in
      - 5
      - N/S
-     - client number
+     - client number, 0 to 23
    * - ``client<N>_tx_room``
      - out
-     - 32
+     - 24
      - N/S
      - bit c is high when client c's transmit FIFO can take words
    * - ``client<N>_rx_valid``
@@ -248,7 +248,7 @@ A transfer takes place in a cycle in which valid and ready are both high. ``clie
 ``client<N>_tx_room`` come from registers. On receive, valid, data, control and id come from registers and hold
 their values while valid is high and ready is low. Data, control and id are meaningful only while valid is high.
 
-On transmit, one word is taken at most in each cycle, for any client. ``client<N>_tx_ready`` is shared by the 32
+On transmit, one word is taken at most in each cycle, for any client. ``client<N>_tx_ready`` is shared by the 24
 clients of the partition. It falls when the partition's write holding queue is nearly full, which happens only
 when several words meet reads on one memory bank, and it never falls because one client's FIFO is full.
 
@@ -256,8 +256,9 @@ Room bits
 ---------
 
 Each client has its own room bit, ``client<N>_tx_room[c]``. It is high when the client's fill, counting words
-accepted but not yet written, plus 8 is at most the region size of that client. The source sends words for
-client c only while room bit c is high, and it may send at most 4 words for c after the bit falls. A source that
+accepted but not yet written, plus 8 is at most the region size of that client. A word taken at the port in
+cycle t counts in the room bit from cycle t + 4. The source sends words for client c only while room bit c is
+high, and it may send at most 4 words for c after the bit falls. A source that
 follows this rule never loses a word to a full FIFO. A word for a full FIFO is dropped and counted as an
 overflow. It never overwrites a stored block. A client whose region size is below 8 never has room.
 
@@ -307,7 +308,8 @@ Slot maps
 ---------
 
 The transmit map ``TX_MAP`` and the receive map ``RX_MAP`` give each position a slot or mark it unused. An entry
-holds a valid bit and a slot number 0 to 39, whose partition is slot / 5 and whose local slot is slot mod 5.
+holds a valid bit and a slot number 0 to 39, whose partition is slot / 5 and whose local slot is slot mod 5. A
+valid entry with a slot number above 39 is treated as unused and sets no error bit. It reads back as written.
 After the core reset every entry is unused. A slot that owns a position in a direction moves one block of its
 stream there in every period, so it carries one block every 14 cycles, 5.03 Gb/s of payload.
 
@@ -320,14 +322,14 @@ entry as it stands when its position is served.
    A served position whose slot is not above the slot of its partition's last valid position in this period is
    a violation. A valid position is a served position that is not a violation. This also catches a slot mapped
    twice.
-3. On receive, a served position whose slot is mapped at an earlier position of the period is a violation. The
-   receive map may order a partition's slots in any way.
-4. A valid entry whose slot number is above 39 belongs to no partition and is a violation.
+3. On receive, a served position whose slot is mapped at an earlier position of the period, served or not, is a
+   violation. The receive map may order a partition's slots in any way.
 
-An extra lane or a violation carries no block. On transmit it gets no request and its ``line_tx_valid`` bit
-is 0, and on receive its block is dropped. Either sets the sticky bit ``tx_map_error`` or ``rx_map_error`` of
-``TOP_EVENTS``. The other positions of the period are not affected. A transmit slot that loses a position to a
-rule misses that period's block, so its far end sees a gap in the slot's stream.
+An extra lane or a violation carries no block. On transmit it gets no request and its ``line_tx_valid`` bit is 0,
+and on receive its block is dropped. Either sets the sticky bit ``tx_map_error`` or ``rx_map_error`` of
+``TOP_EVENTS``, on receive whether or not the lane's ``line_rx_valid`` bit is set. The other positions of the
+period are not affected. A transmit slot that loses a position to a rule misses that period's block, so its far end
+sees a gap in the slot's stream.
 
 A transmit slot with a served position and its ``SLOT_ENABLE`` transmit bit at 0 gives ``line_tx_valid`` = 0 on
 that position, and its FIFOs and calendar are not read. A slot with no transmit position gets no requests.
@@ -383,6 +385,8 @@ Calendars
 Each partition has a transmit and a receive calendar of 2,400 entries (5 slots of 480 sub-slots). An entry is 6
 bits. Bit 5 is valid and bits 4 to 0 are the client. The entry of local slot k and sub-slot s is field j = s mod
 10 of word 48k + s / 10, in bits 6j+5 to 6j. Words 0 to 239 are in use and bits 63 to 60 of every word read 0.
+A valid entry whose client is 24 or above is treated as not valid. On transmit it sends an idle block without
+an underrun, and on receive its blocks are discarded without an event.
 
 A payload block of sub-slot s belongs to the client of its entry. A sub-slot whose entry is not valid is
 unassigned. The receive calendar at the far end must match the transmit calendar of the near end for each slot.
@@ -547,9 +551,15 @@ Each accepted word is encoded into one block, and the block is then handled in t
 
 1. An idle block of a client that is out of packet at the encoder is deleted when the client's fill, counting
    accepted blocks that have not reached the memory, is above its high mark. A deleted block is not counted.
+   An idle block for a full FIFO is therefore deleted whenever the high mark is below the size.
 2. A block for a client whose FIFO is full, counting accepted blocks, is dropped. It raises an overflow, which
-   counts in ``TX_OVERFLOW_COUNT`` and sets the client's bit in ``TX_OVERFLOW_CLIENTS``.
+   counts in ``TX_OVERFLOW_COUNT`` and sets the client's bit in ``TX_OVERFLOW_CLIENTS``. A word whose client
+   number is 24 or above is dropped in the same way and counted, and no client bit records it.
 3. Any other block is written at the tail of the client's FIFO.
+
+Each stored block carries a flag that tells whether its client is out of a packet after it. The flag follows the
+blocks that are stored, not the encoder. When a start block is dropped, the rest of its packet is stored as
+blocks between packets. When a terminate block is dropped, the next packet is stored as part of the open one.
 
 Read side
 ---------
@@ -584,11 +594,11 @@ sub-slot names the client. Each client has a read-side packet state, which the c
      - not empty
      - the head block, which is read. A terminate or error block ends the packet.
 
-A complete packet is stored when the FIFO holds a terminate or error block behind the head. Short last packets
-therefore start even when the threshold is above their length. Idle blocks are inserted only between packets.
-An underrun counts in ``TX_UNDERRUN_COUNT`` and sets the client's bit in ``TX_UNDERRUN_CLIENTS``. A client that
-owns sub-slots in several slots has its blocks read in order of block index and then of slot number, because
-its partition's transmit positions follow rising slot number.
+A complete packet is stored when the FIFO holds a block behind the head whose flag ends the packet, which is its
+terminate or error block. Short last packets therefore start even when the threshold is above their length. Idle
+blocks are inserted only between packets. An underrun counts in ``TX_UNDERRUN_COUNT`` and sets the client's bit in
+``TX_UNDERRUN_CLIENTS``. A client that owns sub-slots in several slots has its blocks read in order of block index
+and then of slot number, because its partition's transmit positions follow rising slot number.
 
 Blocks 0, 1 and 2 of every frame are the frame start and overhead blocks of the frame's number. They read no
 calendar entry and no FIFO.
@@ -617,12 +627,14 @@ Blocks of a slot that is not locked are discarded.
 Deskew
 ------
 
-Slots that are both enabled for receive and locked take part in the deskew. Each holds up to 5 blocks, so the
-slots may be up to 4 blocks apart. The deskew releases blocks when every slot that takes part holds at least
+Slots that are both enabled for receive and locked take part in the deskew. Each holds up to 5 blocks, so the slots
+may be up to 4 blocks (56 cycles) apart. The deskew releases blocks when every slot that takes part holds at least
 one. It then releases, in order of slot number, the oldest block of each slot whose index is the earliest among
 those oldest blocks. Index x is earlier than index y when (y - x) mod 3,900 lies between 1 and 1,949.
 
-* A block that would be a slot's sixth raises ``deskew_error`` and the slot's oldest block is dropped.
+* A block that would be a slot's sixth raises ``deskew_error`` and the slot's oldest block is dropped. When that
+  block is already being released, the new block and every block that the slot holds are dropped instead, and
+  the slot starts again empty.
 * A block whose index is not later than the last released index, as happens when a slot joins, is discarded
   without an event.
 * A slot that stops taking part discards the blocks it holds.
@@ -649,7 +661,8 @@ Queue full
 A non-idle block for a client whose queue is full is dropped. Each dropped block counts in ``RX_DROP_COUNT`` and
 sets the client's bit in ``RX_DROP_CLIENTS``. The first drop puts the client into the dropping state.
 
-* As soon as the queue has room, an error block is written for the client. It is not counted.
+* As soon as the queue has room, an error block is written for the client. It is not counted. It takes a cycle
+  in which the partition receives no block, or the place of the client's next block, which counts as a drop.
 * The client's blocks are then discarded, and each non-idle one counts as a drop, until its next S0 block.
 * That S0 block is written as usual and ends the dropping state. An S0 block that arrives while the error block
   still waits, or while the queue is still full, is dropped and counted, and the state stays.
@@ -746,15 +759,15 @@ Addresses are within the partition, so the full address is 0x1000 (p + 1) plus t
    * - 0x008
      - ``TX_UNDERRUN_CLIENTS``
      - W1C
-     - [31:0] sticky, one bit for each client
+     - [23:0] sticky, one bit for each client
    * - 0x009
      - ``TX_OVERFLOW_CLIENTS``
      - W1C
-     - [31:0] sticky
+     - [23:0] sticky
    * - 0x00A
      - ``RX_DROP_CLIENTS``
      - W1C
-     - [31:0] sticky
+     - [23:0] sticky
    * - 0x100 + 4c
      - ``TX_REGION[c]``
      - RW
@@ -788,15 +801,17 @@ Addresses are within the partition, so the full address is 0x1000 (p + 1) plus t
      - RW
      - as ``TX_CAL``
 
-Client c runs from 0 to 31. RC marks a read-only counter that any write clears.
+Client c runs from 0 to 23. Addresses 0x160 to 0x17F, which would belong to clients 24 to 31, are unmapped. RC
+marks a read-only counter that any write clears.
 
 Calendar access
 ---------------
 
-Each calendar has its own staging register of 32 bits, which the core reset clears. A write of the low half
-stores the data there. A write of the high half writes the calendar word, with the high half from the write data
-and the low half from the staging register, which keeps its value. Bits 63 to 60 are stored as 0. A read of
-either half reads the word from the memory and returns that half.
+Each calendar has its own staging register of 32 bits. No reset clears it, so software writes the low half of a
+word before its high half. A write of the low half stores the data there and is answered at once. A write of the
+high half writes the calendar word, with the high half from the write data and the low half from the staging
+register, which keeps its value. Bits 63 to 60 are stored as 0. A read of either half reads the word from the
+memory and returns that half.
 
 A register access to a calendar waits for a cycle in which the datapath does not read that memory. The
 datapath never waits for it.
@@ -838,16 +853,17 @@ their domain is in reset, so gated registers reset too.
      - ``reg_rst_n`` alone
    * - cleared
      - datapath state (FIFO and queue pointers, packet states, frame lock, deskew, multiframe and calendar
-       counters), every register of the register map, calendar staging registers, both sides of the register
-       handshake
+       counters), every register of the register map, both sides of the register handshake
      - the register side of the port and both sides of the handshake
    * - kept
-     - memory contents (calendars and buffers), the handshake's held address and data registers
+     - memory contents (calendars and buffers), calendar staging registers, the handshake's held address and
+       data registers
      - every register of the register map and all datapath state, so traffic continues
    * - ports during
      - ``client*_tx_ready``, ``client*_tx_room``, ``client*_rx_valid``, ``line_tx_valid`` and ``line_tx_start``
        are 0. ``line_rx_*`` is ignored. Register requests are answered with ``reg_error`` = 1.
-     - ``reg_ack`` is 0 and requests are ignored. Line and client ports are not affected.
+     - ``reg_ack`` is 0 from the fourth ``reg_clk`` cycle of the reset and requests are ignored. Line and
+       client ports are not affected.
    * - ports after
      - Maps are unused, slots disabled and regions empty, so no block moves and no room bit rises until
        software configures them. ``client*_tx_ready`` rises and ``line_tx_start`` resumes.
@@ -861,17 +877,20 @@ Behaviour at the edges of a reset:
   carries the normal answer if that was already on its way, and ``reg_error`` = 1 otherwise. A write has then
   either taken effect before the reset reached the core or not at all. Since the reset clears every register,
   only a calendar write can be seen to have landed.
-* A request in progress when ``reg_rst_n`` falls gets no ``reg_ack``. It has taken effect or not by the time the
-  reset ends, and it is never carried out later. No answer from before a reset is ever given to a later request.
-* ``reg_ack`` is 0 while ``reg_rst_n`` is low and until its synchronizer releases the port.
+* The register side sees ``reg_rst_n`` through its synchronizer, so ``reg_ack`` can still pulse in the first 3
+  ``reg_clk`` cycles after ``reg_rst_n`` falls, for a request that was about to be answered or one that starts
+  in those cycles. From the fourth cycle ``reg_ack`` is 0 until the synchronizer releases the port.
+* Any other request in progress when ``reg_rst_n`` falls gets no ``reg_ack``. It has taken effect or not by the
+  time the reset ends, and it is never carried out later. No answer from before a reset is ever given to a later
+  request.
 * A request may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It stays on the port until the
   register side leaves reset and is then answered as usual, within 64 cycles of its start.
 * A request that starts in one of the first 8 ``reg_clk`` cycles after ``core_rst_n`` rises is answered either
   with ``reg_error`` = 1, and not carried out, or as usual. Later requests are answered as usual.
 
 Both resets together clear everything that either clears. They may be asserted and released in any order and
-may overlap in any way. While ``reg_rst_n`` is low the port gives no answer, and while only ``core_rst_n`` is
-low it answers with ``reg_error`` = 1.
+may overlap in any way. While ``reg_rst_n`` is low the port gives no answer after the first 3 cycles, and while
+only ``core_rst_n`` is low it answers with ``reg_error`` = 1.
 
 Each reset must be held low for at least 64 ``reg_clk`` cycles (256 ns, 282 ``core_clk`` cycles), with both
 clocks running, alone or together. The design plan derives this length.
@@ -910,7 +929,8 @@ Requests that meet
    * - ``TX_REGION[c]`` write during traffic
      - In one cycle the client's FIFO becomes empty at the new base, its stored-packet count and both packet
        states are cleared. Blocks of the client accepted before that cycle and not yet in the memory are
-       discarded and not counted. A read decided before that cycle may still send a block of the old FIFO.
+       discarded and not counted, and so are words taken at the client port up to and including that cycle.
+       A read decided before that cycle may still send a block of the old FIFO.
        Later words of the client are encoded from the out-of-packet state. Other clients are not affected.
    * - ``RX_REGION[c]`` write during traffic
      - In one cycle the client's queue becomes empty at the new base and its dropping state is cleared. Blocks
@@ -951,7 +971,7 @@ at its boundary.
    * - ``client_tx_valid``, ``client_tx_data[63:0]``, ``client_tx_control[7:0]``, ``client_tx_id[4:0]``
      - in
      - transmit client bus
-   * - ``client_tx_ready``, ``client_tx_room[31:0]``
+   * - ``client_tx_ready``, ``client_tx_room[23:0]``
      - out
      - transmit flow control
    * - ``client_rx_valid``, ``client_rx_data[63:0]``, ``client_rx_control[7:0]``, ``client_rx_id[4:0]``
@@ -986,6 +1006,7 @@ at its boundary.
      - scan, driven low in the RTL
 
 A request in cycle t gives ``line_tx_valid`` and ``line_tx_data`` in cycle t + 8. The block is not valid when
-the request's transmit slot is disabled, and its data is then zero. The spine steers the block into its lane one
-cycle later, merges the columns the cycle after, and registers it on ``line_tx_data`` at the west edge 11 cycles
-after the request, within the 12 that the requirements allow.
+the request's transmit slot is disabled or its local slot is above 4, and its data is then zero. The spine
+registers the block at its column one cycle later, steers it into its lane and merges the columns into the next
+register, and registers it on ``line_tx_data`` at the west edge 11 cycles after the request, within the 12 that
+the requirements allow.

@@ -3,7 +3,7 @@ Meadowland-FGMX design plan
 ===========================
 
 FGMX is the fine-grain sub-slot multiplexer of the metro transport switch. One block carries 40 slots of
-5.03 Gb/s, each cut into 480 sub-slots of about 10 Mb/s, for up to 256 clients. It holds eight copies of the
+5.03 Gb/s, each cut into 480 sub-slots of about 10 Mb/s, for up to 192 clients. It holds eight copies of the
 hardened partition ``fgmx_partition`` and the top logic of ``fgmx_top`` on a spine between them. Both levels
 close on ASAP7 at 1.1 GHz under the product's yield rules. The block has about 224,000 placed cells and 80 SRAM
 macros.
@@ -40,8 +40,8 @@ Each scan chain holds registers of one clock, so no lockup latch is needed. Cloc
 the wrapper ``fgmx_clock_gate``, with the test enable on ``scan_en``. SRAMs sit behind ``fgmx_sram_256x34`` and
 ``fgmx_sram_256x64``, and every crossing of a clock domain goes through the two-stage ``fgmx_sync``.
 
-The sizing parameter is ``CLIENTS``, planned at 32. It sets the per-client state, the region registers and the
-register count. The architects accept 24 to 32, and it is set against placed cells after the first placement.
+The sizing parameter is ``CLIENTS``, set at 24 (``fgmx_pkg::CLIENTS``). It sets the per-client state, the region
+registers and the register count. The section on sizes gives the reason.
 
 Data flow
 =========
@@ -59,45 +59,62 @@ Transmit units
   full FIFO.
 * ``tx_buffer`` holds 512 blocks in four ``fakeram7_256x34``, as two banks of two macros side by side (a 68-bit
   word holds the 66-bit block and two spare bits). The bank is the low address bit, so every client's FIFO
-  alternates between the banks. Reads have priority. A write that meets a read on its bank waits in a holding
-  queue of 8 entries, and ``client_tx_ready`` falls once 4 are held. Fill levels and empty tests count only
-  writes that have reached the macro. A register array of 512 x 2 bits keeps the start and end flags of every
-  stored block, and each client keeps a count of stored end blocks (terminate or error).
+  alternates between the banks. The macro address is bits 8 to 1, the low macro of a bank holds block bits 33
+  to 0 and the high macro bits 65 to 34 with the two spare bits at 0. Reads have priority. A write that meets a
+  read on its bank waits in a holding queue of 4 entries, and ``client_tx_ready`` falls once 2 are held, which
+  covers the 3 words that can be on their way from the port. A word takes 3 cycles from the port to its accept
+  decision. Fill levels and empty tests count only writes that have reached the macro, and a write that lands in
+  cycle L counts for read decisions from cycle L + 1. A register array of 512 flags records for every stored block
+  whether its client is out of a packet after it, and each client keeps a count of stored blocks with the flag
+  set. Each client also keeps the flag of its last accepted block, from which the next block's flag follows.
+* The room bit of a client is registered and comes from a count of free space, the region size less the blocks
+  accepted, with ``room[c]`` = free >= 8.
 * ``tx_calendar`` holds 2,400 entries in one ``fakeram_256x64``, ten 6-bit entries a word, 48 words for each
   slot and 240 words in use.
 * ``tx_interleaver`` answers each slot request from the spine. It builds the frame start and overhead blocks,
-  reads the calendar entry of the payload group, and decides from the head flags whether to read the client's
-  FIFO, send an idle, or send an error block.
+  reads the calendar entry of the payload group, and decides from the head flag whether to read the client's
+  FIFO, send an idle, or send an error block. The buffer is read for every valid payload entry of an enabled
+  slot, even when the decision then finds the FIFO empty.
 
 Receive units
 -------------
 
 * ``rx_frame_lock`` finds the frame start blocks of each slot with lock and loss hysteresis and recovers the
-  frame number.
+  frame number. From here on a block is carried in 65 bits, a control bit and the payload. A block with a bad
+  sync header becomes a control block of type 0, which decodes to every lane ``/E/`` as the original would.
 * ``rx_deskew`` aligns the five slots to one multiframe phase. It holds five blocks for each slot in registers.
+  A released entry stays occupied until the demultiplexer has read its data. Start, overhead and idle blocks
+  leave at release.
 * ``rx_calendar`` is the receive calendar, of the same shape as the transmit one, in one ``fakeram_256x64``.
 * ``rx_demux`` looks up the owner of each payload block and writes it to that client's queue. It runs the
   dropping state of each client and writes the error block after a drop.
-* ``rx_queue`` holds 512 blocks in four ``fakeram7_256x34``, with banks and regions as on transmit. The line
-  cannot wait, so a demultiplexer write always takes its bank and the decoder's read waits a cycle.
+* ``rx_queue`` holds 512 blocks in four ``fakeram7_256x34``, with banks and regions as on transmit, and keeps its
+  pointers as offsets within the region. The line cannot wait, so a demultiplexer write always takes its bank and
+  the decoder's read waits a cycle.
 * ``rx_decoder`` is a time-shared 66b to 64b decoder. It drains the queues to the client bus, round robin over
   the clients with data.
 * ``partition_registers`` holds configuration and status on the config bus and the event counters. A calendar
-  access waits for a cycle with no datapath read of that macro.
+  access waits for a cycle with no datapath read of that macro, and the calendar answers 3 cycles after the
+  request when nothing waits.
 
 Spine units
 -----------
 
 * ``line_rx_distributor`` has the input registers at the west edge, the receive slot map, the rule checks and a
-  4-lane bus east along the spine. Each column taps the lanes that its two partitions own.
+  4-lane bus east along the spine. Each column taps the lanes that its two partitions own. A block reaches the
+  partition port register 3 cycles after the input register for columns 0 and 1 and 4 cycles for columns 2 and 3.
 * ``line_tx_scheduler`` keeps in each column its own copy of the transmit calendar counter and of its
   partitions' map entries, and issues their slot requests where it stands. Each column steers its partitions'
   blocks into their lanes, the columns are merged by OR on the way west, and the output registers sit at the
-  west edge. A lane that carries no block is zero, which the OR merge needs.
+  west edge. A lane that carries no block is zero, which the OR merge needs. Each column snoops map writes on the
+  config bus and holds them back by its own column number, so every copy of the map changes in the same cycle.
 * ``multiframe_timer`` counts blocks and frames for transmit, so all 40 transmit slots stay in one phase.
-* ``register_port`` is the request/acknowledge port on ``reg_clk``. It crosses into the core domain with a toggle
-  handshake through ``fgmx_sync``, with address and data held stable, and drives a pipelined config bus to the
-  eight partitions.
+* ``register_port`` is the request/acknowledge port on ``reg_clk``. It crosses into the core domain with a
+  four-phase handshake through ``fgmx_sync``, with address and data held stable, and drives a pipelined config
+  bus to the eight partitions. Its core side answers selector values 9 to 15 itself. A busy flag, which only the
+  core reset clears, holds off the next request until the answer of the access on the bus has returned, so a late
+  answer to an access abandoned by a register reset is dropped. The round trip on the config bus is 5 cycles for
+  column 3 and 11 for column 0 and the top registers, plus up to 17 for a calendar access.
 * The reset synchronizers, and a pipelined copy of the core reset to each partition.
 
 Memory use
@@ -105,8 +122,10 @@ Memory use
 
 Every memory is single port. The datapath reads a calendar at most once a cycle and at most 5 times in 14 cycles,
 so a register access to a calendar waits 5 cycles at most. A buffer bank sees at most 5 reads in 14 cycles, which
-leaves 9 cycles for writes. A single client writes at most one block a cycle and alternates banks, so the holding
-queue fills only when reads and writes of several clients meet on one bank.
+leaves 9 cycles for writes. Every valid payload entry of an enabled slot reads its bank even when the FIFO then
+turns out empty, so the reads of a bank follow the calendar and not the fill. A single client writes at most one
+block a cycle and alternates banks, so the holding queue fills only when reads and writes of several clients meet
+on one bank.
 
 Transmit return path
 --------------------
@@ -139,10 +158,10 @@ plan uses 11 cycles and keeps one for a repeater stage in the spine if placement
      - calendar word, entry selected
    * - 5
      - partition
-     - FIFO pointer looked up, empty and idle decision, buffer address
+     - read pointer looked up, previous pop of the client forwarded, buffer address
    * - 6
-     - buffer macro
-     - address sampled
+     - buffer macro and partition
+     - address sampled, pop, idle or error decision registered
    * - 7
      - partition
      - buffer data
@@ -151,19 +170,20 @@ plan uses 11 cycles and keeps one for a repeater stage in the spine if placement
      - frame block assembled
    * - 9
      - spine, column
-     - block steered into its lane
+     - block and its lane
    * - 10
      - spine, west end
-     - columns merged
+     - blocks steered into their lanes and columns merged by OR
    * - 11
      - west edge
      - ``line_tx_data`` register
 
-The decision at edge 5 for a client may follow a decision for the same client one cycle earlier, before that
-block's data has come out of the macro. It therefore reads the start and end flags of the head from registers
-and updates the client's packet state and pointer in the same cycle. The calendar word changes once per group of
-eight blocks, so it could be read ahead of the request. We keep it in the path as drawn until timing asks for
-more.
+The lookup at edge 5 for a client may follow a pop of the same client one cycle earlier, before that block's data
+has come out of the macro. It therefore reads the head's flag from registers and forwards the previous pop to the
+pointer and packet state. The decision is registered at edge 6 with the macro's address, and the macro is read
+for every valid payload entry, so a read that finds the FIFO empty still holds back a write to that bank for a
+cycle. The calendar word changes once per group of eight blocks, so it could be read ahead of the request. We
+keep it in the path as drawn until timing asks for more.
 
 Floorplan
 =========
@@ -227,13 +247,13 @@ Pin edges
      - at the spine, beside the clock trunk
    * - ``client<N>_*``
      - north (N = 0 to 3) and south (N = 4 to 7)
-     - 190 pins within the width of partition N, on M5 and M7, about 0.6 um apart
+     - 182 pins within the width of partition N, on M5 and M7, about 0.6 um apart
    * - ``reg_*``, ``scan_*``
      - east
      - 157 pins at the spine, on M4 and M6
    * - partition client bus
      - partition north
-     - 190 pins on M5 over the macro band
+     - 182 pins on M5 over the macro band
    * - partition spine ports
      - partition south
      - about 245 pins on M5 at the centre of the edge, clock pin in the middle
@@ -259,10 +279,12 @@ Resets
 
 Every register resets synchronously. ``core_rst_n`` and ``reg_rst_n`` each pass a two-stage synchronizer in their
 own domain and another in the other domain. The partitions get a registered copy of the core reset from the
-spine, so their ``core_rst_n`` is synchronous to ``core_clk``. That copy has exactly as many register stages as
-the config bus to the same partition. A partition therefore leaves reset no later than the first config request
-that can reach it, because the register side sees the end of the core reset through its own synchronizer before
-it forwards anything. The clock gate wrapper opens while its domain's reset is asserted, so gated registers reset
+spine, so their ``core_rst_n`` is synchronous to ``core_clk``. After the synchronizer at the west end, the copy has
+one register at the west end and one at each column, shared by the column and its two partitions, so column c
+leaves reset c + 1 cycles after the west end. The line calendar counter of each column starts from that offset.
+The core side of the register handshake sits at the east end and leaves reset one cycle after column 3, so no
+config request reaches a partition that is still in reset. ``line_tx_start`` first rises 12 cycles after the west
+end leaves reset. The clock gate wrapper opens while its domain's reset is asserted, so gated registers reset
 too. The handshake's address and data registers have no reset, because they must hold still while the other side
 samples them. Both clocks must run during either reset.
 
@@ -301,6 +323,12 @@ Cells and partition outline
 
 We plan about 26,000 placed cells for each partition and 16,000 for the top, 224,000 in all, with 80 macros.
 Synthesis counts them first, and the first placement gives the growth from scan, tree, repair and hold buffers.
+
+``CLIENTS`` is 24. The first synthesis of the partition (flow/synth.tcl, ``CLIENTS`` = 32) gave 45,300 cells
+against the planned 26,000, so we took 24, the lowest value that the requirements allow (24 to 32). Each client
+costs about 150 registers of region settings, pointers, counts and status, so 24 clients hold about 3,600 of them
+and 32 held about 4,800 (estimate from the RTL). The register map keeps 4 registers for each client, 96 in all.
+The cell and area figures below are still the planned ones, until synthesis at 24 clients is recorded.
 
 Utilization is the area of all standard cells except fill and decap, taps included and padding not counted, over
 the core area less the macro area. Halos, channels and blockages stay in the denominator. The project's
@@ -378,7 +406,7 @@ either way. Each figure is the worst of those cases, and all are estimates.
      - 10
      - 24
      - 17
-   * - 75 sub-slots (32 equal clients)
+   * - 75 sub-slots
      - 8.2
      - 13
      - 10
@@ -403,25 +431,28 @@ either way. Each figure is the worst of those cases, and all are estimates.
      - 40
      - 25
 
+24 equal clients hold 100 sub-slots each, which lies between the rows for 75 and 240 sub-slots. The model was
+not run for that case.
+
 The region must also hold the room margin of 8 and about 2 accepted words in flight. Two kinds of source give two
 sizes.
 
 * A source paced by the room bits, such as the switch core's packet queues, keeps the FIFO near size - 8. It
   needs only the margin, the client's reads during its refill latency and one block. With a refill latency of
   about 24 cycles (estimate), a client in one slot reads at most 2 blocks in that time, and a client with all
-  five slots at one time position at most 10. A region of 16 blocks serves every client but the largest, so 32
-  clients of 16 blocks fill the 512 exactly. The start threshold is then size - 8, the most that the room bit lets
-  the source store, and short packets start as complete packets.
+  five slots at one time position at most 10. A region of 16 blocks serves every client but the largest. With
+  24 clients the 512 blocks give each client 21 blocks (504 in all), 5 more than it needs. The start threshold is
+  then size - 8, the most that the room bit lets the source store, and short packets start as complete packets.
 * A source at its own rate, which relies on idle insertion and deletion, needs the peak plus 10. That is 27 to 38
   blocks for a client of 1 to 240 sub-slots (model to bound), so 512 blocks hold between 13 and 19 such clients.
 
-32 clients at once are therefore served when the sources follow the room bits, so the workload run must drive
+All 24 clients at once are therefore served when the sources follow the room bits, so the workload run must drive
 its sources by them. Software may mix the two kinds as long as the regions add up to at most 512.
 
 The receive queues need less. The decoder drains one word a cycle against a partition's 5 blocks in 14 cycles, so
-a queue holds at most one burst while ``client_rx_ready`` is high. A region of 16 blocks lets a client of 75
-sub-slots (0.011 blocks a cycle) ride out about (16 - 8) / 0.011 = 730 cycles of ``client_rx_ready`` low before it
-drops (estimate).
+a queue holds at most one burst while ``client_rx_ready`` is high. A region of 21 blocks lets a client of 100
+sub-slots (800 blocks in 54,600 cycles, 0.0147 blocks a cycle) ride out about (21 - 8) / 0.0147 = 880 cycles of
+``client_rx_ready`` low before it drops (estimate).
 
 Deskew range
 ------------
@@ -455,8 +486,8 @@ the domains that the reset clears.
    * - synchronizer in the other domain
      - 3 reg
      - 3 core
-   * - pipelined copy to the partitions (at most 4 stages)
-     - 4 core
+   * - registered copy along the spine (west end, four columns, east end)
+     - 6 core
      -
    * - clock gates open, one cycle for the gate's latch
      - 1 core
@@ -464,22 +495,19 @@ the domains that the reset clears.
    * - deepest pipeline to drain with its valid bits cleared (the return path and the encoder)
      - 16 core
      -
-   * - a config access already in a partition, which that reset does not clear, answers and is discarded
-     -
-     - 64 + 8 core
    * - register side answers an abandoned request
      - 8 reg
      -
    * - total, taken in series
-     - 24 core + 11 reg = 66 ns
-     - 3 reg + 76 core = 81 ns
+     - 26 core + 11 reg = 68 ns
+     - 3 reg + 4 core = 16 ns
 
-The longest chain is the register reset alone, because a partition may still answer a request that it took
-before the reset reached the core side. The core side must stay in reset until that answer has come and gone,
-which takes 76 core cycles, or 81 ns with the register side's own synchronizer. 64 ``reg_clk`` cycles give 256
-ns, more than three times that. The figure also equals the longest register access that the port allows, so even
-an access that the reset did not reach would have ended before the reset is released. No answer from before a
-reset can then be taken for the answer to a later request, which was the failure of DR-4.
+The longest chain is the core reset, at 68 ns. 64 ``reg_clk`` cycles give 256 ns, almost four times that. A
+register reset alone does not wait for a config access already in a partition, which that reset does not clear.
+The core side's busy flag holds off the next request until that access has answered, at most 28 core cycles
+after it was issued, and its answer is then dropped. No answer from before a reset can therefore be taken for the
+answer to a later request, which was the failure of DR-4. The 64 cycles also equal the longest register access
+that the port allows.
 
 A reset shorter than the chain of its row could leave the other domain unaware of it. The register side would
 then wait for an answer that the cleared core side never gives.
@@ -526,4 +554,4 @@ Risks
   of the 12 cycles.
 * A partition is crowded by padded flops at 56%, ten macros and thinned M6, while the SLVT cap bites on the
   encoder and on the return path.
-* Rate-paced clients need larger regions than 32 clients can share, as derived above.
+* Clients at their own rate need larger regions than 24 clients can share, as derived above.

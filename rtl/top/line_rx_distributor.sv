@@ -167,7 +167,7 @@ module line_rx_distributor (
     if (!west_reset_n) begin
       bus_valid[0] <= '0;
     end else begin
-      bus_valid[0] <= served & input_valid;
+      bus_valid[0] <= served;
     end
   end
 
@@ -179,10 +179,14 @@ module line_rx_distributor (
     end
   end
 
+  // A served position with no block on its lane still gives its slot a block, all zero with sync
+  // header 00, so that the slot's frame lock sees the missing start blocks and loses lock.
   always_ff @(posedge clk) begin
     bus_partition[0] <= lane_partition;
     bus_local[0] <= lane_local;
-    bus_data[0] <= input_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      bus_data[0][lane] <= input_data[lane] & {66{input_valid[lane]}};
+    end
     bus_partition[1] <= bus_partition[0];
     bus_local[1] <= bus_local[0];
     bus_data[1] <= bus_data[0];
