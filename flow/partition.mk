@@ -1,0 +1,83 @@
+PARTITION_DIR := build/partition
+THREADS ?= 4
+PARTITION_OUTLINE ?=
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+.DELETE_ON_ERROR:
+
+# SOURCES
+PARTITION_JSON := designs/fgmx_partition.json
+ifneq ($(wildcard $(PARTITION_JSON)),)
+PARTITION_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PARTITION_JSON))
+else
+PARTITION_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+endif
+PARTITION_SDC := constraints/fgmx_partition_func.sdc constraints/fgmx_partition_shift.sdc
+
+# LIBERTY COPIES
+# Yosys and ABC read Liberty uncompressed, so the compressed kit files are unpacked once into the build folder.
+PARTITION_LIB_NAMES := $(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120)
+PARTITION_LIBS := $(foreach name,$(PARTITION_LIB_NAMES),$(PARTITION_DIR)/lib/$(name).lib)
+KIT_LIBS := $(foreach name,$(PARTITION_LIB_NAMES),$(KIT_LIB_DIR)/$(name).lib.gz) \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/fakeram7_256x34.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_SCRIPTS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/openRoad/tapcell.tcl \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/liberty_suppressions.tcl $(FLOW_HOME)/scripts/abc_area.script
+
+$(PARTITION_DIR)/lib/%.lib: | $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@
+
+# CONTENT STAMPS
+# A stage depends on its stamp, which holds the settings and the sha256 of every input and is rewritten only when one of them changes, so new file dates alone redo nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+PARTITION_ENV := LEVEL=partition BUILD_DIR=$(PARTITION_DIR) LIB_DIR=$(PARTITION_DIR)/lib THREADS=$(THREADS) OUTLINE="$(PARTITION_OUTLINE)"
+OPENROAD_RUN = /usr/bin/time -f '$* %e s' -o $(PARTITION_DIR)/$*.time openroad -no_init -exit -log $(PARTITION_DIR)/$*.log
+OPENROAD_VIEWS := flow/views.tcl flow/platform.tcl flow/partition/config.tcl $(KIT_LIBS)
+TOOL_VERSIONS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+# SYNTHESIS
+$(PARTITION_DIR)/synth.stamp: FORCE
+	$(call content_stamp,flow/synth.tcl flow/platform.tcl flow/partition/config.tcl $(PARTITION_RTL) $(KIT_LIBS) $(KIT_SCRIPTS),$(TOOL_VERSIONS))
+
+$(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/synth.stamp | $(PARTITION_LIBS)
+	$(PARTITION_ENV) RTL_FILES="$(PARTITION_RTL)" /usr/bin/time -f 'synth %e s' -o $(PARTITION_DIR)/synth.time \
+	  yosys -q -l $(PARTITION_DIR)/synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area" $(PARTITION_DIR)/synth_stat.txt
+	@cat $(PARTITION_DIR)/synth.time
+
+# FLOORPLAN
+$(PARTITION_DIR)/floorplan.stamp: $(PARTITION_DIR)/synth.v FORCE
+	$(call content_stamp,$< flow/floorplan.tcl flow/partition/floorplan.tcl flow/partition/pins.tcl $(PARTITION_SDC) $(OPENROAD_VIEWS) $(KIT_LEFS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS) outline $(PARTITION_OUTLINE))
+
+# POWER GRID
+$(PARTITION_DIR)/pdn.stamp: $(PARTITION_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$< flow/pdn.tcl flow/partition/pdn.tcl $(OPENROAD_VIEWS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# GLOBAL PLACEMENT
+$(PARTITION_DIR)/global_place.stamp: $(PARTITION_DIR)/pdn.odb FORCE
+	$(call content_stamp,$< flow/global_place.tcl flow/padding.tcl flow/partition/pins.tcl $(PARTITION_SDC) $(OPENROAD_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# PLACEMENT
+$(PARTITION_DIR)/place.stamp: $(PARTITION_DIR)/global_place.odb FORCE
+	$(call content_stamp,$< flow/place.tcl flow/padding.tcl flow/report.tcl $(PARTITION_SDC) $(OPENROAD_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# OPENROAD STAGES
+$(PARTITION_DIR)/%.odb: $(PARTITION_DIR)/%.stamp | $(PARTITION_LIBS)
+	$(PARTITION_ENV) $(OPENROAD_RUN) flow/$*.tcl
+	@cat $(PARTITION_DIR)/$*.time
+
+# PICTURE
+$(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place.odb
+	IMAGE_ODB=$< IMAGE_PNG=$(abspath $@) xvfb-run -a -s "-screen 0 1600x1200x24" openroad -gui flow/image.tcl > $(PARTITION_DIR)/image.log 2>&1
+
+.PHONY: FORCE
+FORCE:
