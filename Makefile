@@ -1,4 +1,6 @@
 include flow/partition.mk
+include flow/top.mk
+include flow/ci.mk
 
 .PHONY: synth-partition floorplan-partition pdn-partition partition-gpl place-partition image-partition
 

@@ -14,6 +14,32 @@ sdc = ["constraints/fgmx_partition_func.sdc"]
 name = "shift"
 sdc = ["constraints/fgmx_partition_shift.sdc"]
 
+# PORT BUDGETS
+# The partition's own budgets, from the block's: client ports take the block's 365 ps and the top's wire across
+# the channel, spine ports sit between two registers of the same clock.
+[[timing.port]]
+name = ["client*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["line_*", "timing_*", "config_*", "core_rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]

@@ -1,0 +1,192 @@
+set partition_db $::env(PARTITION_DB)
+set abstract_dir $::env(ABSTRACT_DIR)
+set view $::env(VIEW)
+source flow/platform.tcl
+source flow/partition/config.tcl
+
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# LIBERTY OF THE CORNER
+# Each session loads one corner only: with several loaded, every view gets the slow corner's clock-to-output.
+proc corner_libraries {libraries corner} {
+  global lib_dir kit_lib_dir
+  set found {}
+  foreach liberty $libraries {
+    set name [string map [list _SS_ _${corner}_] [file tail $liberty]]
+    if {[file exists $lib_dir/$name]} {
+      lappend found $lib_dir/$name
+    } elseif {[file exists $kit_lib_dir/$name]} {
+      lappend found $kit_lib_dir/$name
+    } else {
+      lappend found $kit_lib_dir/$name.gz
+    }
+  }
+  return $found
+}
+
+# BUSES OF THE TIMING VIEW
+# write_timing_model writes every bus bit as a pin of its own with escaped brackets, which matches neither the LEF's
+# bits nor the netlist's bus connections. The bits of each bus go back into a bus group of their own type.
+proc group_buses {liberty_name} {
+  set liberty_file [open $liberty_name r]
+  set lines [split [read $liberty_file] "\n"]
+  close $liberty_file
+  set before {}
+  set after {}
+  set pin_order {}
+  set pin_lines [dict create]
+  set current ""
+  foreach line $lines {
+    regsub -all {\\([][])} $line {\1} line
+    if {[regexp {^    pin\("([^"]+)"\) \{} $line match name]} {
+      set current $name
+      lappend pin_order $name
+      dict set pin_lines $name [list $line]
+    } elseif {$current != ""} {
+      dict lappend pin_lines $current $line
+      if {$line == "    \}"} {
+        set current ""
+      }
+    } elseif {[llength $pin_order] == 0} {
+      lappend before $line
+    } else {
+      lappend after $line
+    }
+  }
+
+  set bus_bits [dict create]
+  foreach name $pin_order {
+    if {[regexp {^(.+)\[([0-9]+)\]$} $name match bus bit]} {
+      dict lappend bus_bits $bus $bit
+    }
+  }
+
+  set types {}
+  dict for {bus bits} $bus_bits {
+    set msb [tcl::mathfunc::max {*}$bits]
+    set lsb [tcl::mathfunc::min {*}$bits]
+    lappend types "  type (${bus}_type) \{" "    base_type : array;" "    data_type : bit;" \
+      "    bit_width : [expr {$msb - $lsb + 1}];" "    bit_from : $msb;" "    bit_to : $lsb;" "    downto : true;" "  \}"
+  }
+  set cell_line [lsearch -regexp $before {^  cell \(}]
+  set output [concat [lrange $before 0 [expr {$cell_line - 1}]] $types [lrange $before $cell_line end]]
+
+  set written [dict create]
+  foreach name $pin_order {
+    if {![regexp {^(.+)\[([0-9]+)\]$} $name match bus bit]} {
+      lappend output {*}[dict get $pin_lines $name]
+      continue
+    }
+    if {[dict exists $written $bus]} {
+      continue
+    }
+    dict set written $bus 1
+    regexp {direction : (\w+);} [join [dict get $pin_lines $name] " "] match direction
+    lappend output "    bus(\"$bus\") \{" "      bus_type : ${bus}_type;" "      direction : $direction;"
+    foreach bit [lsort -integer -decreasing [dict get $bus_bits $bus]] {
+      lappend output {*}[dict get $pin_lines "$bus\[$bit\]"]
+    }
+    lappend output "    \}"
+  }
+  lappend output {*}$after
+
+  set liberty_file [open $liberty_name w]
+  puts -nonewline $liberty_file [join $output "\n"]
+  close $liberty_file
+}
+
+read_db $partition_db
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+if {$view == "lef"} {
+  # PARTITION ROUTING LAYERS
+  # The partition will route M1 to M6, so the abstract blocks those layers over the whole outline now.
+  # On M6 it leaves every reserved track open, with the wire's spacing on both sides, for the chip's own routing.
+  # The partition's own obstructions on those tracks go first, so that the abstract does not block them.
+  set die [$block getDieArea]
+  set reserved_layer [$tech findLayer $reserved_track_layer]
+  set half_width [expr {[$reserved_layer getWidth] / 2}]
+  set clearance [expr {$half_width + [$reserved_layer getSpacing]}]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] == $reserved_layer} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set reserved_positions {}
+  set track_index 0
+  foreach position [[$block findTrackGrid $reserved_layer] getGridY] {
+    if {$track_index % $reserved_track_every == 0} {
+      lappend reserved_positions $position
+    }
+    incr track_index
+  }
+
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  set band_start [$die yMin]
+  foreach position $reserved_positions {
+    set band_end [expr {$position - $clearance}]
+    if {$band_end > $band_start} {
+      odb::dbObstruction_create $block $reserved_layer [$die xMin] $band_start [$die xMax] $band_end
+    }
+    set band_start [expr {$position + $clearance}]
+  }
+  if {[$die yMax] > $band_start} {
+    odb::dbObstruction_create $block $reserved_layer [$die xMin] $band_start [$die xMax] [$die yMax]
+  }
+  puts "abstract leaves [llength $reserved_positions] M6 tracks open"
+
+  set lef_name $abstract_dir/$design.lef
+  write_abstract_lef -bloat_factor 0 $lef_name
+
+  # The partition's ports keep the escaped bus brackets of its netlist, and the LEF gives them plain ones.
+  set lef_file [open $lef_name r]
+  set lef_text [read $lef_file]
+  close $lef_file
+  regsub -all {\\([][])} $lef_text {\1} lef_text
+  set lef_file [open $lef_name w]
+  puts -nonewline $lef_file $lef_text
+  close $lef_file
+} else {
+  # TIMING VIEW
+  set corner $view
+  foreach liberty [concat [corner_libraries [concat $liberty_lvt $liberty_slvt] $corner] $liberty_macros] {
+    read_liberty $liberty
+  }
+
+  # The views read the partition's functional constraints without set_driving_cell, which write_timing_model would
+  # otherwise count into every arc.
+  set source [open $sdc_func r]
+  set view_sdc_name $abstract_dir/${design}_views_$corner.sdc
+  set view_sdc [open $view_sdc_name w]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      continue
+    }
+    puts $view_sdc $line
+  }
+  close $source
+  close $view_sdc
+  read_sdc $view_sdc_name
+
+  # Unplaced cells have no wires to estimate, so a floorplan database gives arcs without wire load.
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      set placed 1
+      break
+    }
+  }
+  if {$placed} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
+
+  set liberty_name $abstract_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_name
+
+  group_buses $liberty_name
+}

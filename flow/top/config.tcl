@@ -1,0 +1,27 @@
+set design fgmx_top
+set clock_period_ps 909
+
+# PARTITION
+# The partition comes in as the abstract that flow/abstract.tcl writes, one Liberty view per corner.
+set partition_master fgmx_partition
+set abstract_dir build/top/abstract
+set lef_macros [list $abstract_dir/$partition_master.lef]
+set liberty_macros [list $abstract_dir/${partition_master}_SS.lib]
+set liberty_partition_fast $abstract_dir/${partition_master}_FF.lib
+
+# The partition's RTL refers to the SRAMs, which synthesis of the spine reads only as cells.
+set liberty_partition_memories [list $kit_lib_dir/fakeram7_256x34.lib $kit_lib_dir/fakeram_256x64.lib]
+
+# CONSTRAINTS
+set sdc_func constraints/fgmx_top_func.sdc
+set sdc_shift constraints/fgmx_top_shift.sdc
+
+# YIELD RULES
+set reserved_track_layer M7
+set reserved_track_every 4
+
+# ROUTING LAYERS
+# Signals route on M2 to M7 over M1 pins. Clock nets above the last buffer level take M6 and M7 only, which the
+# clock tree stage applies.
+set signal_layers M2-M7
+set clock_trunk_layers M6-M7

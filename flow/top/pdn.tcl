@@ -1,0 +1,33 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The spine cells get the partition's rails and its M5 and M6 straps. M7 carries straps of the narrowest width only:
+# a wider M7 wire needs 0.072 um of spacing and would reach the reserved track beside it. Each M7 strap lies on the
+# middle track between two reserved tracks, 0.144 um past a multiple of 0.256 um, with VDD and VSS 2.048 um apart;
+# the offsets count from the core edge at 1.08 um to the strap centres. M8 and M9 are a mesh of 1.6 um straps, each
+# rail on an 8 um pitch, so that a 16 um bump pad always covers at least two straps of its rail.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 2.528 -pitch 5.376 -offset 0.28
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.016 -pitch 4.096 -offset 0.088
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays above M6 break the spacing rules of the cuts, so every connection up there has its own cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRIDS
+# The partitions' supply pins are their M6 straps, which the top's M7 straps cross and join.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
