@@ -1,0 +1,2453 @@
+`timescale 1ns/100fs
+
+module fgmx_tb;
+
+  import fgmx_model_pkg::*;
+  import fgmx_scoreboard_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  real core_period_ns = 0.909;
+
+  // LINE PORTS
+  logic [263:0] line_rx_data = '0;
+  logic [3:0] line_rx_valid = '0;
+  logic line_rx_start = 1'b0;
+  wire [263:0] line_tx_data;
+  wire [3:0] line_tx_valid;
+  wire line_tx_start;
+
+  // CLIENT PORTS
+  logic [7:0] client_tx_valid = '0;
+  wire [7:0] client_tx_ready;
+  logic [63:0] client_tx_data [PARTITIONS];
+  logic [7:0] client_tx_control [PARTITIONS];
+  logic [4:0] client_tx_id [PARTITIONS];
+  wire [31:0] client_tx_room [PARTITIONS];
+  wire [7:0] client_rx_valid;
+  logic [7:0] client_rx_ready = '0;
+  wire [63:0] client_rx_data [PARTITIONS];
+  wire [7:0] client_rx_control [PARTITIONS];
+  wire [4:0] client_rx_id [PARTITIONS];
+
+  // REGISTER AND SCAN PORTS
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire reg_error;
+  logic scan_en = 1'b0;
+  logic [34:0] scan_in = '0;
+  wire [34:0] scan_out;
+
+  fgmx_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .line_rx_data(line_rx_data),
+    .line_rx_valid(line_rx_valid),
+    .line_rx_start(line_rx_start),
+    .line_tx_data(line_tx_data),
+    .line_tx_valid(line_tx_valid),
+    .line_tx_start(line_tx_start),
+    .client0_tx_valid(client_tx_valid[0]),
+    .client0_tx_ready(client_tx_ready[0]),
+    .client0_tx_data(client_tx_data[0]),
+    .client0_tx_control(client_tx_control[0]),
+    .client0_tx_id(client_tx_id[0]),
+    .client0_tx_room(client_tx_room[0]),
+    .client0_rx_valid(client_rx_valid[0]),
+    .client0_rx_ready(client_rx_ready[0]),
+    .client0_rx_data(client_rx_data[0]),
+    .client0_rx_control(client_rx_control[0]),
+    .client0_rx_id(client_rx_id[0]),
+    .client1_tx_valid(client_tx_valid[1]),
+    .client1_tx_ready(client_tx_ready[1]),
+    .client1_tx_data(client_tx_data[1]),
+    .client1_tx_control(client_tx_control[1]),
+    .client1_tx_id(client_tx_id[1]),
+    .client1_tx_room(client_tx_room[1]),
+    .client1_rx_valid(client_rx_valid[1]),
+    .client1_rx_ready(client_rx_ready[1]),
+    .client1_rx_data(client_rx_data[1]),
+    .client1_rx_control(client_rx_control[1]),
+    .client1_rx_id(client_rx_id[1]),
+    .client2_tx_valid(client_tx_valid[2]),
+    .client2_tx_ready(client_tx_ready[2]),
+    .client2_tx_data(client_tx_data[2]),
+    .client2_tx_control(client_tx_control[2]),
+    .client2_tx_id(client_tx_id[2]),
+    .client2_tx_room(client_tx_room[2]),
+    .client2_rx_valid(client_rx_valid[2]),
+    .client2_rx_ready(client_rx_ready[2]),
+    .client2_rx_data(client_rx_data[2]),
+    .client2_rx_control(client_rx_control[2]),
+    .client2_rx_id(client_rx_id[2]),
+    .client3_tx_valid(client_tx_valid[3]),
+    .client3_tx_ready(client_tx_ready[3]),
+    .client3_tx_data(client_tx_data[3]),
+    .client3_tx_control(client_tx_control[3]),
+    .client3_tx_id(client_tx_id[3]),
+    .client3_tx_room(client_tx_room[3]),
+    .client3_rx_valid(client_rx_valid[3]),
+    .client3_rx_ready(client_rx_ready[3]),
+    .client3_rx_data(client_rx_data[3]),
+    .client3_rx_control(client_rx_control[3]),
+    .client3_rx_id(client_rx_id[3]),
+    .client4_tx_valid(client_tx_valid[4]),
+    .client4_tx_ready(client_tx_ready[4]),
+    .client4_tx_data(client_tx_data[4]),
+    .client4_tx_control(client_tx_control[4]),
+    .client4_tx_id(client_tx_id[4]),
+    .client4_tx_room(client_tx_room[4]),
+    .client4_rx_valid(client_rx_valid[4]),
+    .client4_rx_ready(client_rx_ready[4]),
+    .client4_rx_data(client_rx_data[4]),
+    .client4_rx_control(client_rx_control[4]),
+    .client4_rx_id(client_rx_id[4]),
+    .client5_tx_valid(client_tx_valid[5]),
+    .client5_tx_ready(client_tx_ready[5]),
+    .client5_tx_data(client_tx_data[5]),
+    .client5_tx_control(client_tx_control[5]),
+    .client5_tx_id(client_tx_id[5]),
+    .client5_tx_room(client_tx_room[5]),
+    .client5_rx_valid(client_rx_valid[5]),
+    .client5_rx_ready(client_rx_ready[5]),
+    .client5_rx_data(client_rx_data[5]),
+    .client5_rx_control(client_rx_control[5]),
+    .client5_rx_id(client_rx_id[5]),
+    .client6_tx_valid(client_tx_valid[6]),
+    .client6_tx_ready(client_tx_ready[6]),
+    .client6_tx_data(client_tx_data[6]),
+    .client6_tx_control(client_tx_control[6]),
+    .client6_tx_id(client_tx_id[6]),
+    .client6_tx_room(client_tx_room[6]),
+    .client6_rx_valid(client_rx_valid[6]),
+    .client6_rx_ready(client_rx_ready[6]),
+    .client6_rx_data(client_rx_data[6]),
+    .client6_rx_control(client_rx_control[6]),
+    .client6_rx_id(client_rx_id[6]),
+    .client7_tx_valid(client_tx_valid[7]),
+    .client7_tx_ready(client_tx_ready[7]),
+    .client7_tx_data(client_tx_data[7]),
+    .client7_tx_control(client_tx_control[7]),
+    .client7_tx_id(client_tx_id[7]),
+    .client7_tx_room(client_tx_room[7]),
+    .client7_rx_valid(client_rx_valid[7]),
+    .client7_rx_ready(client_rx_ready[7]),
+    .client7_rx_data(client_rx_data[7]),
+    .client7_rx_control(client_rx_control[7]),
+    .client7_rx_id(client_rx_id[7]),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  int failures = 0;
+  int core_cycle = 0;
+  int cycle_limit = 100000;
+  int core_low_cycles = 0;
+  int core_high_cycles = 0;
+  bit core_reset_acted = 1'b0;
+  bit core_live = 1'b0;
+  int reg_low_cycles = 0;
+  bit reg_reset_acted = 1'b0;
+  bit reg_ack_last = 1'b0;
+  realtime reg_edge_time = -1.0;
+  bit reg_start_now = 1'b0;
+  int access_count = 0;
+  int access_cycles = 0;
+
+  // CONFIGURATION AS WRITTEN
+  int tx_map [POSITIONS];
+  int rx_map [POSITIONS];
+  logic [4:0] tx_enable [PARTITIONS];
+  logic [4:0] rx_enable [PARTITIONS];
+  int tx_cal [PARTITIONS][LOCAL_SLOTS][SUBSLOTS];    // -2 unknown, -1 unassigned, else client
+  int rx_cal [PARTITIONS][LOCAL_SLOTS][SUBSLOTS];
+  int tx_cal_old [PARTITIONS][LOCAL_SLOTS][SUBSLOTS];
+  int tx_cal_window [PARTITIONS][CALENDAR_WORDS];   // core cycle until which the old word may still be read
+  logic [31:0] tx_staging [PARTITIONS];
+  logic [31:0] rx_staging [PARTITIONS];
+  int tx_size [PARTITIONS][CLIENTS];
+  logic [31:0] no_room [PARTITIONS];               // clients whose room bit must stay low
+  int room_settle = 0;
+
+  // TRANSMIT POSITIONS EXPECTED
+  bit tx_change_request = 1'b0;
+  bit tx_change_done = 1'b0;
+  bit rx_map_request = 1'b0;
+  int tx_expect [POSITIONS];                       // served and enabled slot, or -1
+  int tx_expect_old [POSITIONS];
+  int tx_window = 0;                               // core cycle until which the old map may still be seen
+  bit tx_map_broken = 1'b0;
+  int rx_served [POSITIONS];
+  bit rx_map_broken = 1'b0;
+
+  // TRANSMIT LINE STATE
+  bit tx_phase_known = 1'b0;
+  int tx_cycle = 0;
+  int tx_period = 0;
+  int tx_index = 0;                                // multiframe index n of the current period
+  bit start_overdue_reported = 1'b0;
+  block_t history_block [SLOTS][16];
+  int history_period [SLOTS][16];
+
+  // RECEIVE LINE MODEL
+  int line_rx_slot [POSITIONS];                    // slot that the far end puts at each receive position
+  int line_rx_copy [POSITIONS];                    // slot whose block is repeated at a position, to test drops
+  int skew [SLOTS];
+  bit corrupt_starts [SLOTS];
+  int corrupted_starts [SLOTS];
+  int delivered_starts [SLOTS];
+  bit rx_active [SLOTS];                           // the slot's payload reaches the demultiplexer
+  int rx_cycle = PERIOD_CYCLES - 1;
+  int rx_base = -100;
+
+  // CLIENT MODELS
+  tx_scoreboard tx_board [PARTITIONS][CLIENTS];
+  rx_scoreboard rx_board [PARTITIONS][CLIENTS];
+  packet_source source [PARTITIONS][CLIENTS];
+  bit encoder_in_packet [PARTITIONS][CLIENTS];
+  bit ignore_room [PARTITIONS][CLIENTS];
+  real rate [PARTITIONS][CLIENTS];
+  real credit [PARTITIONS][CLIENTS];
+  int probe_wait [PARTITIONS][CLIENTS];
+  bit probing [PARTITIONS];
+  bit source_held [PARTITIONS];
+  int source_last [PARTITIONS];
+  int sink_mode [PARTITIONS];                      // 0 ready, 1 random, 2 held low
+  int sink_percent [PARTITIONS];
+  bit sink_check [PARTITIONS];
+  bit sink_hold [PARTITIONS];
+  logic [63:0] sink_held_data [PARTITIONS];
+  logic [7:0] sink_held_control [PARTITIONS];
+  logic [4:0] sink_held_id [PARTITIONS];
+
+  // RUN PLAN
+  int plan_tx_map [POSITIONS];
+  int plan_rx_map [POSITIONS];
+  int plan_tx_cal [SLOTS][SUBSLOTS];
+  int plan_rx_cal [SLOTS][SUBSLOTS];
+  bit plan_tx_calendar [SLOTS];
+  bit plan_rx_calendar [SLOTS];
+  logic [4:0] plan_tx_enable [PARTITIONS];
+  logic [4:0] plan_rx_enable [PARTITIONS];
+  logic [4:0] plan_lock [PARTITIONS];
+  bit plan_client [PARTITIONS][CLIENTS];
+  int plan_tx_base [PARTITIONS][CLIENTS];
+  int plan_tx_size [PARTITIONS][CLIENTS];
+  int plan_threshold [PARTITIONS][CLIENTS];
+  int plan_high_mark [PARTITIONS][CLIENTS];
+  int plan_rx_base [PARTITIONS][CLIENTS];
+  int plan_rx_size [PARTITIONS][CLIENTS];
+  bit drain_skip [PARTITIONS][CLIENTS];
+  int expect_overflow [PARTITIONS];
+  logic [31:0] expect_overflow_clients [PARTITIONS];
+  logic [31:0] expect_events [PARTITIONS];
+  logic [31:0] expect_top_events = '0;
+  int enable_cycle = 0;
+
+  // THROUGHPUT WINDOW
+  bit window_on = 1'b0;
+  bit rx_window_on = 1'b0;
+  int window_periods = 0;
+  int rx_window_periods = 0;
+  int window_cycles = 0;
+  int rx_window_cycles = 0;
+  int tx_blocks [PARTITIONS];
+  int rx_blocks [PARTITIONS];
+
+  // FAILURES
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", core_cycle, message);
+    if (failures >= 10) begin
+      $display("BENCH FAIL %0d failures, run stopped", failures);
+      $finish;
+    end
+  endfunction
+
+  // CLOCK GENERATION
+  // The reg_clk edges sit 0.2 ps off the 100 fs grid multiples of the core half period, so the two clocks
+  // never share a time step and the bench's processes in the two domains never race.
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.2347;
+    forever begin
+      #2.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d core cycles", test_name, cycle_limit));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // MAP EXPECTATIONS
+  function automatic void compute_tx_expect();
+    int served [POSITIONS];
+    bit broken;
+    int slot;
+    serve_map(tx_map, 1'b1, served, broken);
+    tx_map_broken = broken;
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      slot = served[position];
+      tx_expect[position] = -1;
+      if (slot >= 0 && tx_enable[slot / LOCAL_SLOTS][slot % LOCAL_SLOTS]) begin
+        tx_expect[position] = slot;
+      end
+    end
+  endfunction
+
+  function automatic void compute_rx_served();
+    bit broken;
+    serve_map(rx_map, 1'b0, rx_served, broken);
+    rx_map_broken = broken;
+  endfunction
+
+  // CORE RESET STATE
+  function automatic void clear_core_state();
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      tx_map[position] = -1;
+      rx_map[position] = -1;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      tx_enable[p] = '0;
+      rx_enable[p] = '0;
+      tx_staging[p] = '0;
+      rx_staging[p] = '0;
+      no_room[p] = '1;
+      source_held[p] = 1'b0;
+      sink_hold[p] = 1'b0;
+      probing[p] = 1'b0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        tx_size[p][c] = 0;
+        tx_board[p][c].clear();
+        rx_board[p][c].clear();
+        source[p][c].active = 1'b0;
+        source[p][c].restart();
+        encoder_in_packet[p][c] = 1'b0;
+        ignore_room[p][c] = 1'b0;
+        credit[p][c] = 0.0;
+      end
+    end
+    compute_tx_expect();
+    compute_rx_served();
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      tx_expect_old[position] = -1;
+    end
+    tx_window = 0;
+    tx_phase_known = 1'b0;
+    start_overdue_reported = 1'b0;
+    tx_cycle = 0;
+    tx_period = 0;
+    tx_index = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      /*verilator unroll_disable*/
+      rx_active[slot] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        /*verilator unroll_disable*/
+        history_period[slot][i] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (line_tx_valid != 0 || line_tx_start != 0) begin
+      fail("line_tx_valid or line_tx_start high during the core reset");
+    end
+    if (client_tx_ready != 0 || client_rx_valid != 0) begin
+      fail("client ready or receive valid high during the core reset");
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (client_tx_room[p] != 0) begin
+        fail($sformatf("client%0d_tx_room not 0 during the core reset", p));
+      end
+    end
+  endfunction
+
+  // TRANSMIT LINE MONITOR
+  function automatic void start_period();
+    int ring;
+    ring = tx_period % 16;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      history_period[slot][ring] = -1;
+    end
+    window_on = window_periods > 0;
+    if (window_on) begin
+      window_periods--;
+      window_cycles += PERIOD_CYCLES;
+    end
+  endfunction
+
+  function automatic int calendar_entry(input int partition, input int local_slot, input int subslot,
+                                        input block_t block);
+    int word;
+    int entry;
+    int old_entry;
+    word = calendar_word(local_slot, subslot);
+    entry = tx_cal[partition][local_slot][subslot];
+    if (core_cycle < tx_cal_window[partition][word]) begin
+      old_entry = tx_cal_old[partition][local_slot][subslot];
+      if (old_entry != entry) begin
+        if (entry >= 0 && tx_board[partition][entry].fits(block)) begin
+          return entry;
+        end
+        if (entry < 0 && is_idle(block)) begin
+          return entry;
+        end
+        return old_entry;
+      end
+    end
+    return entry;
+  endfunction
+
+  // True when the block can be the slot's block of this period; nothing changes.
+  function automatic bit tx_block_fits(input int slot, input block_t block);
+    int block_number;
+    int entry;
+    block_number = block_of(tx_index);
+    if (block_number == 0) begin
+      return block == frame_start_block(frame_of(tx_index));
+    end
+    if (block_number < 3) begin
+      return block == overhead_block(block_number, frame_of(tx_index));
+    end
+    entry = tx_cal[slot / LOCAL_SLOTS][slot % LOCAL_SLOTS][subslot_of(tx_index)];
+    if (entry < 0) begin
+      return is_idle(block);
+    end
+    return tx_board[slot / LOCAL_SLOTS][entry].fits(block);
+  endfunction
+
+  function automatic void check_tx_block(input int slot, input block_t block);
+    int partition;
+    int local_slot;
+    int frame;
+    int block_number;
+    int subslot;
+    int client;
+    string message;
+    partition = slot / LOCAL_SLOTS;
+    local_slot = slot % LOCAL_SLOTS;
+    history_block[slot][tx_period % 16] = block;
+    history_period[slot][tx_period % 16] = tx_period;
+    frame = frame_of(tx_index);
+    block_number = block_of(tx_index);
+    if (block_number == 0) begin
+      if (block != frame_start_block(frame)) begin
+        fail($sformatf("slot %0d index %0d: %h is not the frame start of frame %0d", slot, tx_index, block, frame));
+      end
+      return;
+    end
+    if (block_number < 3) begin
+      if (block != overhead_block(block_number, frame)) begin
+        fail($sformatf("slot %0d index %0d: %h is not overhead block %0d", slot, tx_index, block, block_number));
+      end
+      return;
+    end
+    subslot = subslot_of(tx_index);
+    client = calendar_entry(partition, local_slot, subslot, block);
+    if (client < 0) begin
+      if (!is_idle(block)) begin
+        fail($sformatf("slot %0d sub-slot %0d (no client): %h is not idle", slot, subslot, block));
+      end
+      return;
+    end
+    message = tx_board[partition][client].take(block);
+    if (message != "") begin
+      fail($sformatf("slot %0d sub-slot %0d, partition %0d client %0d: %s", slot, subslot, partition, client,
+                     message));
+    end
+  endfunction
+
+  // Pushes what each receive slot will carry for this period into its clients' receive expectations, in slot
+  // order, which is the order in which the deskew releases one index.
+  function automatic void end_period();
+    int ring;
+    int subslot;
+    int client;
+    int slot;
+    block_t block;
+    ring = tx_period % 16;
+    subslot = subslot_of(tx_index);
+    if (subslot < 0) begin
+      return;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        slot = LOCAL_SLOTS * p + k;
+        if (!rx_active[slot]) begin
+          continue;
+        end
+        block = '0;
+        if (history_period[slot][ring] == tx_period) begin
+          block = history_block[slot][ring];
+        end
+        client = rx_cal[p][k][subslot];
+        if (client == -2) begin
+          fail($sformatf("bench: receive calendar of slot %0d not written", slot));
+          continue;
+        end
+        if (client >= 0 && !is_idle(block)) begin
+          rx_board[p][client].push(block);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void monitor_tx_line();
+    int position;
+    int slot;
+    bit in_window;
+    block_t block;
+    if (line_tx_start) begin
+      if (tx_phase_known && tx_cycle != PERIOD_CYCLES - 1) begin
+        fail($sformatf("line_tx_start in period cycle %0d", tx_cycle + 1));
+      end
+      if (!tx_phase_known) begin
+        tx_phase_known = 1'b1;
+        tx_period = 0;
+        tx_index = 0;
+        if (core_high_cycles > 33) begin
+          fail($sformatf("first line_tx_start %0d cycles after the core reset", core_high_cycles - 1));
+        end
+      end else begin
+        tx_period++;
+        tx_index = (tx_index + 1) % MULTIFRAME_BLOCKS;
+      end
+      tx_cycle = 0;
+      start_period();
+    end else if (tx_phase_known) begin
+      tx_cycle++;
+      if (tx_cycle == PERIOD_CYCLES) begin
+        fail("line_tx_start missing at the end of a period");
+        tx_cycle = 0;
+        tx_period++;
+        tx_index = (tx_index + 1) % MULTIFRAME_BLOCKS;
+        start_period();
+      end
+    end else begin
+      if (core_high_cycles > 34 && !start_overdue_reported) begin
+        fail("no line_tx_start within 32 cycles of the core reset");
+        start_overdue_reported = 1'b1;
+      end
+      if (line_tx_valid != 0) begin
+        fail("line_tx_valid high before the first line_tx_start");
+      end
+      return;
+    end
+    in_window = core_cycle < tx_window;
+    for (int l = 0; l < LANES; l++) begin
+      position = LANES * tx_cycle + l;
+      slot = tx_expect[position];
+      if (line_tx_valid[l]) begin
+        block = line_tx_data[66 * l +: 66];
+        if (in_window && tx_expect_old[position] >= 0 && tx_expect_old[position] != slot) begin
+          if (slot < 0 || !tx_block_fits(slot, block)) begin
+            slot = tx_expect_old[position];
+          end
+        end
+        if (slot < 0) begin
+          fail($sformatf("valid block at transmit position %0d, which serves no enabled slot", position));
+          continue;
+        end
+        if (window_on) begin
+          tx_blocks[slot / LOCAL_SLOTS]++;
+        end
+        check_tx_block(slot, block);
+      end else if (slot >= 0 && !(in_window && tx_expect_old[position] != slot)) begin
+        fail($sformatf("no block at transmit position %0d of slot %0d", position, slot));
+      end
+    end
+    if (tx_cycle == PERIOD_CYCLES - 1) begin
+      end_period();
+    end
+  endfunction
+
+  // RECEIVE LINE MODEL
+  function automatic void drive_rx_line();
+    logic [263:0] data;
+    logic [3:0] valid;
+    int position;
+    int slot;
+    int period;
+    int ring;
+    block_t block;
+    rx_cycle = (rx_cycle + 1) % PERIOD_CYCLES;
+    if (rx_cycle == 0) begin
+      rx_base = tx_phase_known ? tx_period - 1 : -100;
+      rx_window_on = rx_window_periods > 0;
+      if (rx_window_on) begin
+        rx_window_periods--;
+        rx_window_cycles += PERIOD_CYCLES;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      data[66 * l +: 66] = {$urandom, $urandom, $urandom};
+      valid[l] = 1'b0;
+      position = LANES * rx_cycle + l;
+      slot = line_rx_slot[position];
+      if (slot < 0) begin
+        slot = line_rx_copy[position];
+      end
+      if (slot < 0 || rx_base < 0) begin
+        continue;
+      end
+      period = rx_base - skew[slot];
+      ring = period % 16;
+      if (period < 0 || history_period[slot][ring] != period) begin
+        continue;
+      end
+      block = history_block[slot][ring];
+      if (line_rx_slot[position] >= 0 && is_frame_start(block)) begin
+        if (corrupt_starts[slot]) begin
+          block[15:8] = 8'h5B;
+          corrupted_starts[slot]++;
+        end else begin
+          delivered_starts[slot]++;
+        end
+      end
+      valid[l] = 1'b1;
+      data[66 * l +: 66] = block;
+      if (rx_window_on && rx_served[position] >= 0) begin
+        rx_blocks[rx_served[position] / LOCAL_SLOTS]++;
+      end
+    end
+    line_rx_start <= (rx_cycle == 0);
+    line_rx_valid <= valid;
+    line_rx_data <= data;
+  endfunction
+
+  // CLIENT SOURCES
+  function automatic void source_step(input int p);
+    int c;
+    bit found;
+    block_t block;
+    logic [63:0] data;
+    logic [7:0] control;
+    if (client_tx_valid[p] && client_tx_ready[p]) begin
+      c = client_tx_id[p];
+      block = encode(client_tx_data[p], client_tx_control[p], encoder_in_packet[p][c]);
+      if (!is_idle(block)) begin
+        tx_board[p][c].push(block);
+      end
+      source[p][c].advance();
+      source_held[p] = 1'b0;
+    end
+    if (probing[p]) begin
+      for (int i = 0; i < CLIENTS; i++) begin
+        if (source[p][i].active && source[p][i].single_words && !source[p][i].single_ready
+            && !source[p][i].stopping
+            && tx_board[p][i].expected.size() == 0 && !(source_held[p] && client_tx_id[p] == 5'(i))) begin
+          if (probe_wait[p][i] <= 0) begin
+            source[p][i].single_ready = 1'b1;
+            probe_wait[p][i] = 1 + $urandom % 23;
+          end else begin
+            probe_wait[p][i]--;
+          end
+        end
+      end
+    end
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (rate[p][i] > 0.0 && credit[p][i] < 2.0) begin
+        credit[p][i] += rate[p][i];
+      end
+    end
+    if (source_held[p]) begin
+      return;
+    end
+    found = 1'b0;
+    c = 0;
+    for (int i = 1; i <= CLIENTS; i++) begin
+      c = (source_last[p] + i) % CLIENTS;
+      if (!source[p][c].has_word()) begin
+        continue;
+      end
+      if (!client_tx_room[p][c] && !ignore_room[p][c]) begin
+        continue;
+      end
+      if (rate[p][c] > 0.0 && credit[p][c] < 1.0) begin
+        continue;
+      end
+      found = 1'b1;
+      break;
+    end
+    if (!found) begin
+      client_tx_valid[p] <= 1'b0;
+      client_tx_data[p] <= {$urandom, $urandom};
+      client_tx_control[p] <= 8'($urandom);
+      client_tx_id[p] <= 5'($urandom);
+      return;
+    end
+    if (rate[p][c] > 0.0) begin
+      credit[p][c] -= 1.0;
+    end
+    source[p][c].peek(data, control);
+    source_last[p] = c;
+    source_held[p] = 1'b1;
+    client_tx_valid[p] <= 1'b1;
+    client_tx_data[p] <= data;
+    client_tx_control[p] <= control;
+    client_tx_id[p] <= 5'(c);
+  endfunction
+
+  // CLIENT SINKS
+  function automatic void sink_step(input int p);
+    string message;
+    int c;
+    if (client_rx_valid[p]) begin
+      if (sink_hold[p] && (client_rx_data[p] != sink_held_data[p] || client_rx_control[p] != sink_held_control[p]
+                           || client_rx_id[p] != sink_held_id[p])) begin
+        fail($sformatf("client%0d receive word changed while valid and not ready", p));
+      end
+      if (client_rx_ready[p]) begin
+        sink_hold[p] = 1'b0;
+        c = client_rx_id[p];
+        if (sink_check[p]) begin
+          message = rx_board[p][c].take(client_rx_data[p], client_rx_control[p]);
+          if (message != "") begin
+            fail($sformatf("partition %0d client %0d receive: %s", p, c, message));
+          end
+        end
+      end else begin
+        sink_hold[p] = 1'b1;
+        sink_held_data[p] = client_rx_data[p];
+        sink_held_control[p] = client_rx_control[p];
+        sink_held_id[p] = client_rx_id[p];
+      end
+    end else if (sink_hold[p]) begin
+      fail($sformatf("client%0d_rx_valid fell while ready was low", p));
+      sink_hold[p] = 1'b0;
+    end
+    case (sink_mode[p])
+      0: client_rx_ready[p] <= 1'b1;
+      1: client_rx_ready[p] <= ($urandom % 100) < sink_percent[p];
+      default: client_rx_ready[p] <= 1'b0;
+    endcase
+  endfunction
+
+  // A map or enable write may show on the line from its request until a few periods after its acknowledge, so
+  // the positions expected before it stay allowed in that window.
+  function automatic void update_expectations();
+    if (tx_change_done) begin
+      tx_window = core_cycle + 3 * PERIOD_CYCLES + 12;
+      tx_change_done = 1'b0;
+    end
+    if (tx_change_request) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (core_cycle >= tx_window || tx_expect_old[position] < 0) begin
+          tx_expect_old[position] = tx_expect[position];
+        end
+      end
+      compute_tx_expect();
+      tx_window = 32'h7FFF_FFFF;
+      tx_change_request = 1'b0;
+    end
+    if (rx_map_request) begin
+      compute_rx_served();
+      rx_map_request = 1'b0;
+    end
+  endfunction
+
+  // CORE CYCLE
+  always @(posedge core_clk) begin
+    core_cycle++;
+    update_expectations();
+    if (!core_rst_n) begin
+      core_high_cycles = 0;
+      core_low_cycles++;
+      if (core_low_cycles == 1) begin
+        clear_core_state();
+        client_tx_valid <= '0;
+      end
+      if (core_low_cycles > 8) begin
+        core_reset_acted = 1'b1;
+        check_reset_outputs();
+      end
+      core_live = 1'b0;
+      drive_rx_line();
+    end else begin
+      core_low_cycles = 0;
+      core_high_cycles++;
+      core_live = core_reset_acted;
+      if (core_live) begin
+        if (core_high_cycles <= 2) begin
+          check_reset_outputs();
+        end
+        monitor_tx_line();
+        drive_rx_line();
+        for (int p = 0; p < PARTITIONS; p++) begin
+          sink_step(p);
+          source_step(p);
+          if (core_cycle > room_settle && (client_tx_room[p] & no_room[p]) != 0) begin
+            fail($sformatf("client%0d_tx_room %h has a bit of a client without room", p, client_tx_room[p]));
+          end
+        end
+      end
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  // The port is sampled in the middle of each reg_clk cycle.
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low_cycles++;
+      if (reg_low_cycles > 4) begin
+        reg_reset_acted = 1'b1;
+      end
+      if (reg_ack && reg_reset_acted) begin
+        fail($sformatf("reg_ack high in reg_clk cycle %0d of reg_rst_n low, reg_req %0d", reg_low_cycles, reg_req));
+      end
+    end else begin
+      reg_low_cycles = 0;
+      if (reg_ack && !reg_req && reg_reset_acted) begin
+        fail("reg_ack high without a request");
+      end
+      if (reg_ack && reg_ack_last && reg_reset_acted) begin
+        fail("reg_ack high for more than one cycle");
+      end
+    end
+    reg_ack_last = reg_ack;
+  end
+
+  // REGISTER HOST
+  // One process drives the port; the tasks below hand it their requests, which keeps the compiled bench small.
+  bit host_pending = 1'b0;
+  bit host_write = 1'b0;
+  logic [15:0] host_address = '0;
+  logic [31:0] host_data = '0;
+  logic [31:0] host_read_data = '0;
+  bit host_error = 1'b0;
+
+  initial begin : register_host
+    int cycles;
+    forever begin
+      wait (host_pending);
+      if ($realtime != reg_edge_time && !reg_start_now) begin
+        @(posedge reg_clk);
+      end
+      reg_start_now = 1'b0;
+      reg_req <= 1'b1;
+      reg_write <= host_write;
+      reg_addr <= host_address;
+      reg_wdata <= host_data;
+      cycles = 0;
+      host_read_data = '0;
+      host_error = 1'b1;
+      forever begin
+        @(negedge reg_clk);
+        cycles++;
+        if (reg_ack) begin
+          host_read_data = reg_rdata;
+          host_error = reg_error;
+          break;
+        end
+        if (cycles > 65) begin
+          fail($sformatf("no reg_ack within 64 cycles for the %s of %h", host_write ? "write" : "read",
+                         host_address));
+          break;
+        end
+      end
+      @(posedge reg_clk);
+      reg_req <= 1'b0;
+      reg_edge_time = $realtime;
+      access_count++;
+      access_cycles += cycles;
+      host_pending = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_pending = 1'b1;
+    wait (!host_pending);
+    read_data = host_read_data;
+    error = host_error;
+  endtask
+
+  function automatic logic [15:0] partition_address(input int p, input int offset);
+    return 16'(((p + 1) << 12) | offset);
+  endfunction
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    reg_access(1'b1, address, data, read_data, error);
+    if (error) begin
+      fail($sformatf("write of %h to %h answered reg_error", data, address));
+    end
+    if (read_data != 0) begin
+      fail($sformatf("write to %h answered read data %h", address, read_data));
+    end
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    reg_access(1'b0, address, '0, data, error);
+    if (error) begin
+      fail($sformatf("read of %h answered reg_error", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s (%h) read %h, expected %h", name, address, data, expected));
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // CONFIGURATION WRITES
+  task automatic write_tx_map(input int position, input int slot);
+    tx_map[position] = slot;
+    tx_change_request = 1'b1;
+    write_register(16'h0100 + 16'(position), slot < 0 ? 32'h0 : 32'h40 | 32'(slot));
+    tx_change_done = 1'b1;
+  endtask
+
+  task automatic write_rx_map(input int position, input int slot);
+    write_register(16'h0200 + 16'(position), slot < 0 ? 32'h0 : 32'h40 | 32'(slot));
+    rx_map[position] = slot;
+    rx_map_request = 1'b1;
+  endtask
+
+  task automatic write_slot_enable(input int p, input logic [4:0] transmit, input logic [4:0] receive);
+    tx_enable[p] = transmit;
+    rx_enable[p] = receive;
+    tx_change_request = 1'b1;
+    write_register(partition_address(p, 16'h000), {19'b0, receive, 3'b0, transmit});
+    tx_change_done = 1'b1;
+  endtask
+
+  task automatic write_calendar_word(input int p, input bit receive, input int word, input logic [63:0] value);
+    int offset;
+    int local_slot;
+    int subslot;
+    int entry;
+    offset = (receive ? 16'h600 : 16'h400) + 2 * word;
+    local_slot = word / SLOT_WORDS;
+    if ((receive ? rx_staging[p] : tx_staging[p]) != value[31:0]) begin
+      write_register(partition_address(p, offset), value[31:0]);
+      if (receive) begin
+        rx_staging[p] = value[31:0];
+      end else begin
+        tx_staging[p] = value[31:0];
+      end
+    end
+    if (!receive) begin
+      for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+        subslot = ENTRIES_PER_WORD * (word % SLOT_WORDS) + j;
+        tx_cal_old[p][local_slot][subslot] = tx_cal[p][local_slot][subslot];
+      end
+      tx_cal_window[p][word] = 32'h7FFF_FFFF;
+    end
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      subslot = ENTRIES_PER_WORD * (word % SLOT_WORDS) + j;
+      entry = value[6 * j + 5] ? int'(value[6 * j +: 5]) : -1;
+      if (receive) begin
+        rx_cal[p][local_slot][subslot] = entry;
+      end else begin
+        tx_cal[p][local_slot][subslot] = entry;
+      end
+    end
+    write_register(partition_address(p, offset + 1), value[63:32]);
+    if (!receive) begin
+      tx_cal_window[p][word] = core_cycle + 40;
+    end
+  endtask
+
+  function automatic logic [63:0] plan_word(input int slot, input bit receive, input int local_word);
+    int entries [ENTRIES_PER_WORD];
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      entries[j] = receive ? plan_rx_cal[slot][ENTRIES_PER_WORD * local_word + j]
+                           : plan_tx_cal[slot][ENTRIES_PER_WORD * local_word + j];
+    end
+    return calendar_value(entries);
+  endfunction
+
+  // Words whose low half is already staged go first, so most words need only their high half.
+  task automatic write_slot_calendar(input int slot, input bit receive);
+    logic [63:0] values [SLOT_WORDS];
+    bit done [SLOT_WORDS];
+    int chosen;
+    int p;
+    p = slot / LOCAL_SLOTS;
+    for (int w = 0; w < SLOT_WORDS; w++) begin
+      /*verilator unroll_disable*/
+      values[w] = plan_word(slot, receive, w);
+      done[w] = 1'b0;
+    end
+    for (int round = 0; round < SLOT_WORDS; round++) begin
+      /*verilator unroll_disable*/
+      chosen = -1;
+      for (int w = 0; w < SLOT_WORDS; w++) begin
+        /*verilator unroll_disable*/
+        if (!done[w] && values[w][31:0] == (receive ? rx_staging[p] : tx_staging[p])) begin
+          chosen = w;
+          break;
+        end
+      end
+      if (chosen < 0) begin
+        for (int w = 0; w < SLOT_WORDS; w++) begin
+          /*verilator unroll_disable*/
+          if (!done[w]) begin
+            chosen = w;
+            break;
+          end
+        end
+      end
+      write_calendar_word(p, receive, SLOT_WORDS * (slot % LOCAL_SLOTS) + chosen, values[chosen]);
+      done[chosen] = 1'b1;
+    end
+  endtask
+
+  task automatic write_tx_region(input int p, input int c, input int base, input int size);
+    if (size >= 8) begin
+      no_room[p][c] = 1'b0;
+    end
+    write_register(partition_address(p, 16'h100 + 4 * c), {6'b0, 10'(size), 7'b0, 9'(base)});
+    tx_size[p][c] = size;
+    if (size < 8) begin
+      room_settle = core_cycle + 16;
+      no_room[p][c] = 1'b1;
+    end
+  endtask
+
+  task automatic write_tx_marks(input int p, input int c, input int threshold, input int high_mark);
+    write_register(partition_address(p, 16'h101 + 4 * c), {6'b0, 10'(high_mark), 6'b0, 10'(threshold)});
+  endtask
+
+  task automatic write_rx_region(input int p, input int c, input int base, input int size);
+    write_register(partition_address(p, 16'h102 + 4 * c), {6'b0, 10'(size), 7'b0, 9'(base)});
+  endtask
+
+  function automatic void clear_plan();
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      plan_tx_map[position] = -1;
+      plan_rx_map[position] = -1;
+      line_rx_slot[position] = -1;
+      line_rx_copy[position] = -1;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      /*verilator unroll_disable*/
+      plan_tx_calendar[slot] = 1'b0;
+      plan_rx_calendar[slot] = 1'b0;
+      skew[slot] = 0;
+      corrupt_starts[slot] = 1'b0;
+      for (int s = 0; s < SUBSLOTS; s++) begin
+        /*verilator unroll_disable*/
+        plan_tx_cal[slot][s] = -1;
+        plan_rx_cal[slot][s] = -1;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      plan_tx_enable[p] = '0;
+      plan_rx_enable[p] = '0;
+      plan_lock[p] = '0;
+      expect_overflow[p] = 0;
+      expect_overflow_clients[p] = '0;
+      expect_events[p] = '0;
+      sink_mode[p] = 0;
+      sink_percent[p] = 100;
+      sink_check[p] = 1'b1;
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        plan_client[p][c] = 1'b0;
+        plan_tx_base[p][c] = 0;
+        plan_tx_size[p][c] = 0;
+        plan_threshold[p][c] = 0;
+        plan_high_mark[p][c] = 0;
+        plan_rx_base[p][c] = 0;
+        plan_rx_size[p][c] = 0;
+        drain_skip[p][c] = 1'b0;
+        rate[p][c] = 0.0;
+      end
+    end
+    expect_top_events = '0;
+  endfunction
+
+  // One slot's transmit and receive positions, with the far end placing it where the receive map says.
+  function automatic void plan_slot(input int slot, input int tx_position, input int rx_position);
+    int p;
+    p = slot / LOCAL_SLOTS;
+    plan_tx_map[tx_position] = slot;
+    plan_rx_map[rx_position] = slot;
+    line_rx_slot[rx_position] = slot;
+    plan_tx_enable[p][slot % LOCAL_SLOTS] = 1'b1;
+    plan_rx_enable[p][slot % LOCAL_SLOTS] = 1'b1;
+    plan_lock[p][slot % LOCAL_SLOTS] = 1'b1;
+    plan_tx_calendar[slot] = 1'b1;
+    plan_rx_calendar[slot] = 1'b1;
+  endfunction
+
+  function automatic void plan_subslot(input int slot, input int subslot, input int client);
+    plan_tx_cal[slot][subslot] = client;
+    plan_rx_cal[slot][subslot] = client;
+  endfunction
+
+  function automatic void plan_clients(input int p, input int count, input int tx_size, input int rx_size,
+                                       input int threshold, input int high_mark);
+    for (int c = 0; c < count; c++) begin
+      /*verilator unroll_disable*/
+      plan_client[p][c] = 1'b1;
+      plan_tx_base[p][c] = c * tx_size;
+      plan_tx_size[p][c] = tx_size;
+      plan_rx_base[p][c] = c * rx_size;
+      plan_rx_size[p][c] = rx_size;
+      plan_threshold[p][c] = threshold;
+      plan_high_mark[p][c] = high_mark;
+    end
+  endfunction
+
+  function automatic void shape_traffic(input int p, input int min_length, input int max_length, input int max_gap);
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      source[p][c].min_length = min_length;
+      source[p][c].max_length = max_length;
+      source[p][c].max_gap = max_gap;
+    end
+  endfunction
+
+  // BRING-UP
+  // Maps and enables go first, so that frame lock runs while the calendars and regions are written. Until the
+  // sources start, every payload block is idle, whatever the unwritten calendars hold.
+  task automatic bring_up();
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      if (plan_tx_map[position] != -1) begin
+        write_tx_map(position, plan_tx_map[position]);
+      end
+    end
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      if (plan_rx_map[position] != -1) begin
+        write_rx_map(position, plan_rx_map[position]);
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      if (plan_tx_enable[p] != 0 || plan_rx_enable[p] != 0) begin
+        write_slot_enable(p, plan_tx_enable[p], plan_rx_enable[p]);
+      end
+    end
+    enable_cycle = core_cycle;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      /*verilator unroll_disable*/
+      if (plan_tx_calendar[slot]) begin
+        write_slot_calendar(slot, 1'b0);
+      end
+      if (plan_rx_calendar[slot]) begin
+        write_slot_calendar(slot, 1'b1);
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        if (plan_client[p][c]) begin
+          write_tx_region(p, c, plan_tx_base[p][c], plan_tx_size[p][c]);
+          write_tx_marks(p, c, plan_threshold[p][c], plan_high_mark[p][c]);
+          write_rx_region(p, c, plan_rx_base[p][c], plan_rx_size[p][c]);
+        end
+      end
+    end
+  endtask
+
+  // Lock comes after two frame starts, 5,460 cycles apart; the slots were enabled at the start of bring-up.
+  task automatic wait_for_lock();
+    logic [31:0] status;
+    int deadline;
+    deadline = enable_cycle + 4 * FRAME_BLOCKS * PERIOD_CYCLES;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      if (plan_lock[p] == 0) begin
+        continue;
+      end
+      forever begin
+        read_register(partition_address(p, 16'h001), status);
+        if (status[4:0] == plan_lock[p]) begin
+          break;
+        end
+        if (core_cycle > deadline) begin
+          fail($sformatf("partition %0d RX_STATUS %h, expected %h", p, status, plan_lock[p]));
+          break;
+        end
+        wait_core(400);
+      end
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        /*verilator unroll_disable*/
+        if (plan_lock[p][k] && rx_cal[p][k][0] != -2) begin
+          rx_active[LOCAL_SLOTS * p + k] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic start_clients();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        if (plan_client[p][c]) begin
+          source[p][c].restart();
+          source[p][c].active = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit client_busy(input int p, input int c);
+    if (drain_skip[p][c]) begin
+      return 1'b0;
+    end
+    if (source[p][c].active && source[p][c].has_word()) begin
+      return 1'b1;
+    end
+    if (tx_board[p][c].expected.size() != 0 && !tx_board[p][c].lossy) begin
+      return 1'b1;
+    end
+    return rx_board[p][c].expected.size() != 0 && !rx_board[p][c].resync;
+  endfunction
+
+  // Sources finish their packets, then every expected block must arrive.
+  task automatic drain(input int limit);
+    int deadline;
+    bit busy;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        source[p][c].stopping = 1'b1;
+      end
+    end
+    deadline = core_cycle + limit;
+    forever begin
+      busy = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < CLIENTS; c++) begin
+          /*verilator unroll_disable*/
+          busy |= client_busy(p, c);
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      if (core_cycle > deadline) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          /*verilator unroll_disable*/
+          for (int c = 0; c < CLIENTS; c++) begin
+            /*verilator unroll_disable*/
+            if (client_busy(p, c)) begin
+              fail($sformatf("drain: partition %0d client %0d still holds %0d transmit and %0d receive blocks", p,
+                             c, tx_board[p][c].expected.size(), rx_board[p][c].expected.size()));
+            end
+          end
+        end
+        break;
+      end
+      wait_core(100);
+    end
+    wait_core(200);
+  endtask
+
+  // Counters and sticky bits against what the line and the client buses showed.
+  task automatic check_partition(input int p);
+    int underruns;
+    int drops;
+    logic [31:0] underrun_clients;
+    logic [31:0] drop_clients;
+    underruns = 0;
+    drops = 0;
+    underrun_clients = '0;
+    drop_clients = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      rx_board[p][c].settle();
+      underruns += tx_board[p][c].underrun_blocks;
+      drops += rx_board[p][c].lost_blocks;
+      if (tx_board[p][c].underrun_blocks > 0) begin
+        underrun_clients[c] = 1'b1;
+      end
+      if (rx_board[p][c].lost_blocks > 0 || rx_board[p][c].error_words > 0) begin
+        drop_clients[c] = 1'b1;
+      end
+    end
+    expect_register(partition_address(p, 16'h004), underruns > 16'hFFFF ? 32'hFFFF : 32'(underruns),
+               $sformatf("partition %0d TX_UNDERRUN_COUNT", p));
+    expect_register(partition_address(p, 16'h008), underrun_clients, $sformatf("partition %0d TX_UNDERRUN_CLIENTS", p));
+    expect_register(partition_address(p, 16'h005), 32'(expect_overflow[p]), $sformatf("partition %0d TX_OVERFLOW_COUNT", p));
+    expect_register(partition_address(p, 16'h009), expect_overflow_clients[p],
+               $sformatf("partition %0d TX_OVERFLOW_CLIENTS", p));
+    expect_register(partition_address(p, 16'h006), drops > 16'hFFFF ? 32'hFFFF : 32'(drops),
+               $sformatf("partition %0d RX_DROP_COUNT", p));
+    expect_register(partition_address(p, 16'h00A), drop_clients, $sformatf("partition %0d RX_DROP_CLIENTS", p));
+    expect_register(partition_address(p, 16'h002), expect_events[p], $sformatf("partition %0d EVENTS", p));
+    expect_register(partition_address(p, 16'h001), {27'b0, plan_lock[p]}, $sformatf("partition %0d RX_STATUS", p));
+  endtask
+
+  task automatic check_partitions();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      if (plan_tx_enable[p] != 0 || plan_rx_enable[p] != 0) begin
+        check_partition(p);
+      end
+    end
+    expect_register(16'h0001, expect_top_events, "TOP_EVENTS");
+  endtask
+
+  task automatic finish_run();
+    wait_core(20);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("register accesses %0d, %0d reg_clk cycles on average", access_count,
+             access_count > 0 ? access_cycles / access_count : 0);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  // POWER-UP
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #300.0;
+    reg_rst_n = 1'b1;
+    #3.3;
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge reg_clk);
+  endtask
+
+  function automatic void init_bench();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      client_tx_data[p] = '0;
+      client_tx_control[p] = '0;
+      client_tx_id[p] = '0;
+      source_last[p] = 0;
+      tx_blocks[p] = 0;
+      rx_blocks[p] = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        tx_board[p][c] = new();
+        rx_board[p][c] = new();
+        source[p][c] = new(p, c);
+        probe_wait[p][c] = 0;
+        credit[p][c] = 0.0;
+      end
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        /*verilator unroll_disable*/
+        for (int s = 0; s < SUBSLOTS; s++) begin
+          /*verilator unroll_disable*/
+          tx_cal[p][k][s] = -2;
+          rx_cal[p][k][s] = -2;
+          tx_cal_old[p][k][s] = -2;
+        end
+      end
+      for (int w = 0; w < CALENDAR_WORDS; w++) begin
+        /*verilator unroll_disable*/
+        tx_cal_window[p][w] = 0;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      /*verilator unroll_disable*/
+      corrupted_starts[slot] = 0;
+      delivered_starts[slot] = 0;
+    end
+    clear_plan();
+    clear_core_state();
+  endfunction
+
+  // THROUGHPUT FIGURE
+  task automatic measure_throughput(input int periods);
+    int least;
+    int figure;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      tx_blocks[p] = 0;
+      rx_blocks[p] = 0;
+    end
+    window_cycles = 0;
+    rx_window_cycles = 0;
+    window_periods = periods;
+    rx_window_periods = periods;
+    wait_core(PERIOD_CYCLES * (periods + 3));
+    least = 32'h7FFF_FFFF;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      if (tx_blocks[p] != LOCAL_SLOTS * periods || rx_blocks[p] != LOCAL_SLOTS * periods) begin
+        fail($sformatf("partition %0d moved %0d transmit and %0d receive blocks in %0d periods, expected %0d", p,
+                       tx_blocks[p], rx_blocks[p], periods, LOCAL_SLOTS * periods));
+      end
+      least = (tx_blocks[p] < least) ? tx_blocks[p] : least;
+      least = (rx_blocks[p] < least) ? rx_blocks[p] : least;
+    end
+    figure = (least * 1000) / (PERIOD_CYCLES * periods);
+    if (window_cycles != PERIOD_CYCLES * periods || rx_window_cycles != PERIOD_CYCLES * periods) begin
+      fail("throughput window out of step");
+    end
+    $display("FIGURE blocks_per_kcycle %0d", figure);
+  endtask
+
+  // WORKLOAD
+  // Every slot in both maps, every sub-slot assigned by the spreading rule, 32 clients in every partition.
+  task automatic run_workload();
+    int tx_lanes [PERIOD_CYCLES];
+    int rx_lanes [PERIOD_CYCLES];
+    int tx_at;
+    int rx_at;
+    int slot;
+    cycle_limit = 2_000_000;
+    clear_plan();
+    for (int c = 0; c < PERIOD_CYCLES; c++) begin
+      /*verilator unroll_disable*/
+      tx_lanes[c] = 0;
+      rx_lanes[c] = 0;
+    end
+    for (int q = 0; q < PARTITIONS; q++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        /*verilator unroll_disable*/
+        slot = LOCAL_SLOTS * q + k;
+        tx_at = 2 * k + q % 4;
+        rx_at = (tx_at + 5) % PERIOD_CYCLES;
+        plan_slot(slot, LANES * tx_at + tx_lanes[tx_at], LANES * rx_at + rx_lanes[rx_at]);
+        tx_lanes[tx_at]++;
+        rx_lanes[rx_at]++;
+        skew[slot] = (3 * q + k) % 3;
+        for (int s = 0; s < SUBSLOTS; s++) begin
+          /*verilator unroll_disable*/
+          plan_subslot(slot, s, (LOCAL_SLOTS * time_position(s) + k) % CLIENTS);
+        end
+      end
+      plan_clients(q, CLIENTS, 16, 16, 8, 6);
+      shape_traffic(q, 2, 24, 2);
+    end
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(2000);
+    measure_throughput(400);
+    wait_core(2000);
+    drain(20000);
+    check_partitions();
+  endtask
+
+  // PEAK
+  // Partition 2 has its five slots in consecutive cycles each way. Probe clients own the same group in all
+  // five slots and write single control blocks into their empty FIFOs at random moments while those five
+  // reads arrive one a cycle.
+  task automatic run_peak();
+    int q;
+    cycle_limit = 400_000;
+    clear_plan();
+    for (int k = 0; k < LOCAL_SLOTS; k++) begin
+      /*verilator unroll_disable*/
+      plan_slot(10 + k, LANES * (3 + k), LANES * (8 + k) + 1);
+      for (int s = 0; s < SUBSLOTS; s++) begin
+        /*verilator unroll_disable*/
+        q = time_position(s);
+        if (q % 4 == 0) begin
+          plan_subslot(10 + k, s, (q % 24) / 4);
+        end else begin
+          plan_subslot(10 + k, s, 8 + (5 * q + k) % 16);
+        end
+      end
+    end
+    plan_clients(2, 24, 16, 16, 4, 4);
+    for (int c = 6; c < 8; c++) begin
+      plan_client[2][c] = 1'b0;
+    end
+    shape_traffic(2, 2, 12, 2);
+    for (int c = 0; c < 6; c++) begin
+      /*verilator unroll_disable*/
+      source[2][c].single_words = 1'b1;
+    end
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    probing[2] = 1'b1;
+    wait_core(2 * FRAME_BLOCKS * PERIOD_CYCLES + 1000);
+    for (int c = 0; c < 6; c++) begin
+      /*verilator unroll_disable*/
+      if (source[2][c].words_sent < 5) begin
+        fail($sformatf("probe client %0d sent only %0d words", c, source[2][c].words_sent));
+      end
+    end
+    drain(8000);
+    check_partitions();
+  endtask
+
+  // RESET TASKS
+  // Answers to requests made while the core is in reset come from the register side itself.
+  task automatic expect_reset_answer(input bit write, input logic [15:0] address);
+    logic [31:0] data;
+    bit error;
+    int start;
+    start = access_cycles;
+    reg_access(write, address, 32'h0000_0015, data, error);
+    if (!error || data != 0) begin
+      fail($sformatf("%s of %h during the core reset answered error %0d data %h", write ? "write" : "read",
+                     address, error, data));
+    end
+    if (access_cycles - start > 9) begin
+      fail($sformatf("answer during the core reset took %0d cycles", access_cycles - start - 1));
+    end
+  endtask
+
+  // RESET_CORE
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [31:0] calendar_low;
+    bit error;
+    int q;
+    realtime fall_time;
+    realtime release_time;
+    cycle_limit = 400_000;
+    clear_plan();
+    plan_slot(0, 4, 30);
+    plan_slot(31, 22, 9);
+    skew[31] = 2;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      q = time_position(s);
+      plan_subslot(0, s, q % 4);
+      plan_subslot(31, s, (q % 24) % 8);
+    end
+    plan_clients(0, 4, 64, 64, 8, 16);
+    plan_clients(6, 8, 32, 32, 8, 12);
+    shape_traffic(0, 2, 30, 2);
+    shape_traffic(6, 2, 30, 2);
+    sink_mode[6] = 1;
+    sink_percent[6] = 60;
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(3000);
+    read_register(partition_address(0, 16'h400 + 2 * 7), calendar_low);
+
+    // Request in flight when the core reset falls
+    fork
+      begin
+        reg_access(1'b0, partition_address(6, 16'h101), '0, data, error);
+        if (error && data != 0) begin
+          fail("read cut by the core reset answered reg_error with data");
+        end
+      end
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        #0.7;
+        core_rst_n = 1'b0;
+        fall_time = $realtime;
+      end
+    join
+    if ($realtime > fall_time + 36.0) begin
+      fail("a request in flight got its answer more than 8 cycles after the core reset fell");
+    end
+
+    // Requests during the core reset
+    repeat (3) @(posedge reg_clk);
+    expect_reset_answer(1'b0, 16'h0000);
+    expect_reset_answer(1'b1, 16'h0100 + 10);
+    expect_reset_answer(1'b1, partition_address(0, 16'h101 + 4 * 5));
+    expect_reset_answer(1'b0, partition_address(7, 16'h400));
+
+    // Release at the minimum length, with a write that starts in the first reg_clk cycle after it
+    if ($realtime < fall_time + 256.0) begin
+      #(fall_time + 256.0 - $realtime);
+    end
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+    reg_start_now = 1'b1;
+    reg_access(1'b1, partition_address(0, 16'h101 + 4 * 9), 32'h0005_0006, data, error);
+    if (error && data != 0) begin
+      fail("the first request after the core reset answered reg_error with data");
+    end
+    if ($realtime < release_time + 36.5) begin
+      #(release_time + 36.5 - $realtime);
+    end
+    reg_edge_time = -1.0;
+    expect_register(partition_address(0, 16'h101 + 4 * 9), error ? 32'h0 : 32'h0005_0006,
+               "TX_MARKS written in the first cycle after the core reset");
+
+    // Nothing survives but the memories
+    expect_register(16'h0000, 32'h4647_4D58, "ID");
+    expect_register(16'h0100 + 4, 32'h0, "TX_MAP[4] after the core reset");
+    expect_register(16'h0200 + 9, 32'h0, "RX_MAP[9] after the core reset");
+    expect_register(16'h0100 + 10, 32'h0, "TX_MAP[10] written during the core reset");
+    expect_register(16'h0001, 32'h0, "TOP_EVENTS after the core reset");
+    for (int p = 0; p < PARTITIONS; p += 6) begin
+      /*verilator unroll_disable*/
+      expect_register(partition_address(p, 16'h000), 32'h0, "SLOT_ENABLE after the core reset");
+      expect_register(partition_address(p, 16'h001), 32'h0, "RX_STATUS after the core reset");
+      expect_register(partition_address(p, 16'h100), 32'h0, "TX_REGION[0] after the core reset");
+      expect_register(partition_address(p, 16'h102), 32'h0, "RX_REGION[0] after the core reset");
+      expect_register(partition_address(p, 16'h101), 32'h0, "TX_MARKS[0] after the core reset");
+      expect_register(partition_address(p, 16'h103), 32'h0, "FILL[0] after the core reset");
+    end
+    expect_register(partition_address(0, 16'h101 + 4 * 5), 32'h0, "TX_MARKS[5] written during the core reset");
+    expect_register(partition_address(0, 16'h400 + 2 * 7), calendar_low, "TX_CAL[7] low after the core reset");
+    write_calendar_word(0, 1'b0, 47, plan_word(0, 1'b0, 47) & 64'hFFFF_FFFF_0000_0000);
+    expect_register(partition_address(0, 16'h400 + 2 * 47), 32'h0, "TX_CAL[47] low from a cleared staging register");
+    write_calendar_word(0, 1'b0, 47, plan_word(0, 1'b0, 47));
+    wait_core(1500);
+
+    // Clean restart from the kept calendars
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      /*verilator unroll_disable*/
+      plan_tx_calendar[slot] = 1'b0;
+      plan_rx_calendar[slot] = 1'b0;
+    end
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(3000);
+    drain(10000);
+    check_partitions();
+  endtask
+
+  // RESET_REG
+  // A write and a read are each cut by reg_rst_n in every cycle of their transfer while traffic runs.
+  task automatic reg_transfer_with_reset(input bit write, input logic [15:0] address, input logic [31:0] value,
+                                         input int offset);
+    bit acknowledged;
+    if ($realtime != reg_edge_time) begin
+      @(posedge reg_clk);
+    end
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= value;
+    for (int i = 0; i < offset; i++) begin
+      @(negedge reg_clk);
+      acknowledged = reg_ack;
+      @(posedge reg_clk);
+      if (acknowledged) begin
+        reg_req <= 1'b0;
+      end
+    end
+    #0.7;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    repeat (63) @(posedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b1;
+    reg_start_now = 1'b1;
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [15:0] marks;
+    int length;
+    int q;
+    cycle_limit = 300_000;
+    clear_plan();
+    plan_slot(16, 17, 46);
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      q = time_position(s);
+      plan_subslot(16, s, (q % 24) % 3);
+    end
+    plan_clients(3, 3, 64, 64, 8, 16);
+    shape_traffic(3, 2, 40, 2);
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(1000);
+    marks = partition_address(7, 16'h101 + 4 * 3);
+    write_register(marks, 32'h0001_0001);
+    length = access_cycles;
+    read_register(marks, data);
+    length = access_cycles - length;
+    previous = 32'h0001_0001;
+    $display("partition 7 read takes %0d reg_clk cycles", length);
+    for (int offset = 0; offset < length; offset++) begin
+      logic [31:0] value;
+      logic [31:0] settled;
+      value = {6'b0, 10'(offset + 2), 6'b0, 10'(offset + 2)};
+      settled = {6'b0, 10'(500 + offset), 6'b0, 10'(600 + offset)};
+      reg_transfer_with_reset(1'b1, marks, value, offset);
+      read_register(marks, data);
+      if (data != value && data != previous) begin
+        fail($sformatf("write cut by reg_rst_n in cycle %0d: TX_MARKS reads %h", offset, data));
+      end
+      write_register(marks, settled);
+      reg_transfer_with_reset(1'b0, partition_address(7, 16'h103), '0, offset);
+      expect_register(16'h0000, 32'h4647_4D58, $sformatf("ID after a read cut in cycle %0d", offset));
+      expect_register(marks, settled, $sformatf("TX_MARKS after a read cut in cycle %0d", offset));
+      previous = settled;
+    end
+
+    // A reset with no transfer, and the configuration after all of them
+    @(posedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b0;
+    repeat (64) @(posedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b1;
+    reg_start_now = 1'b1;
+    expect_register(16'h0100 + 17, 32'h40 | 32'd16, "TX_MAP[17] after reg_rst_n");
+    expect_register(16'h0200 + 46, 32'h40 | 32'd16, "RX_MAP[46] after reg_rst_n");
+    expect_register(partition_address(3, 16'h000), 32'h0000_0202, "SLOT_ENABLE after reg_rst_n");
+    expect_register(partition_address(3, 16'h100 + 4 * 2), {16'd64, 16'd128}, "TX_REGION[2] after reg_rst_n");
+    expect_register(partition_address(3, 16'h101 + 4 * 2), {16'd16, 16'd8}, "TX_MARKS[2] after reg_rst_n");
+    expect_register(partition_address(3, 16'h001), 32'h0000_0002, "RX_STATUS after reg_rst_n");
+    expect_register(partition_address(3, 16'h600 + 2 * 60 + 1), plan_word(16, 1'b1, 12) >> 32,
+               "RX_CAL[60] high after reg_rst_n");
+
+    // Unmapped and read-only addresses
+    begin
+      bit error;
+      reg_access(1'b1, 16'h9000, 32'h1234_5678, data, error);
+      if (!error) begin
+        fail("write to selector 9 answered without reg_error");
+      end
+      reg_access(1'b0, 16'hF123, 32'h0, data, error);
+      if (!error || data != 0) begin
+        fail("read of selector 15 answered without reg_error or with data");
+      end
+      reg_access(1'b0, partition_address(3, 16'h003), 32'h0, data, error);
+      if (!error || data != 0) begin
+        fail("read of the gap at partition address 0x003 answered without reg_error");
+      end
+      reg_access(1'b1, 16'h0000, 32'h0, data, error);
+      if (error) begin
+        fail("write to ID answered reg_error");
+      end
+    end
+    expect_register(16'h0000, 32'h4647_4D58, "ID after a write");
+    wait_core(2000);
+    drain(10000);
+    check_partitions();
+  endtask
+
+  // RESET_BOTH
+  task automatic run_reset_both();
+    int first;
+    int second;
+    int tx_at;
+    int rx_at;
+    int q;
+    logic [31:0] data;
+    cycle_limit = 400_000;
+    clear_plan();
+
+    // Random slots, positions, calendars and regions
+    first = $urandom % 20;
+    second = 20 + $urandom % 20;
+    tx_at = $urandom % 6;
+    rx_at = $urandom % 14;
+    plan_slot(first, LANES * tx_at + $urandom % 4, LANES * rx_at + $urandom % 4);
+    plan_slot(second, LANES * (tx_at + 1 + $urandom % 7) + $urandom % 4,
+              LANES * ((rx_at + 1 + $urandom % 12) % 14) + $urandom % 4);
+    skew[first] = $urandom % 5;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_subslot(first, s, ($urandom % 3 == 0) ? -1 : int'($urandom % 6));
+      plan_subslot(second, s, ($urandom % 3 == 0) ? -1 : int'($urandom % 6));
+    end
+    plan_clients(first / LOCAL_SLOTS, 6, 16 + 8 * ($urandom % 8), 64, 1 + $urandom % 12, $urandom % 20);
+    plan_clients(second / LOCAL_SLOTS, 6, 16 + 8 * ($urandom % 8), 64, 1 + $urandom % 12, $urandom % 20);
+    shape_traffic(first / LOCAL_SLOTS, 2, 2 + $urandom % 40, 3);
+    shape_traffic(second / LOCAL_SLOTS, 2, 2 + $urandom % 40, 3);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      sink_check[p] = 1'b0;
+      sink_mode[p] = 1;
+      sink_percent[p] = 20 + $urandom % 80;
+    end
+    $display("random start: slots %0d and %0d", first, second);
+    power_up();
+    bring_up();
+    start_clients();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        if (plan_client[p][c] && $urandom % 2 == 0) begin
+          ignore_room[p][c] = 1'b1;
+          tx_board[p][c].lossy = 1'b1;
+        end
+      end
+    end
+    wait_core(2000 + $urandom % 3000);
+
+    // Both resets together at the minimum length, with a request in flight, released in a random order
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= partition_address(second / LOCAL_SLOTS, 16'h103);
+    repeat ($urandom % 6) @(posedge reg_clk);
+    #1.1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    repeat (64) @(posedge reg_clk);
+    if ($urandom % 2 == 0) begin
+      #0.9;
+      reg_rst_n = 1'b1;
+      #($urandom % 40);
+      core_rst_n = 1'b1;
+    end else begin
+      #0.9;
+      core_rst_n = 1'b1;
+      #($urandom % 40);
+      reg_rst_n = 1'b1;
+    end
+    reg_edge_time = -1.0;
+    repeat (10) @(posedge reg_clk);
+
+    // Reset values, and no stale block for a while
+    expect_register(16'h0100 + 16'(LANES * tx_at), 32'h0, "TX_MAP after both resets");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      expect_register(partition_address(p, 16'h000), 32'h0, "SLOT_ENABLE after both resets");
+      expect_register(partition_address(p, 16'h005), 32'h0, "TX_OVERFLOW_COUNT after both resets");
+    end
+    expect_register(partition_address(first / LOCAL_SLOTS, 16'h100), 32'h0, "TX_REGION[0] after both resets");
+    expect_register(partition_address(first / LOCAL_SLOTS, 16'h103), 32'h0, "FILL[0] after both resets");
+    wait_core(1000);
+
+    // Clean restart on other slots
+    clear_plan();
+    plan_slot(12, 8, 20);
+    plan_slot(14, 40, 13);
+    skew[14] = 3;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      q = time_position(s);
+      plan_subslot(12, s, (q % 24) % 4);
+      plan_subslot(14, s, (q % 24) % 2 == 0 ? 4 : -1);
+    end
+    plan_clients(2, 5, 64, 64, 8, 16);
+    shape_traffic(2, 2, 30, 2);
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(3000);
+    drain(10000);
+    check_partitions();
+  endtask
+
+  // CONFIG_TRAFFIC
+  task automatic wait_client_quiet(input int p, input int c, input int limit);
+    int deadline;
+    deadline = core_cycle + limit;
+    source[p][c].stopping = 1'b1;
+    while (source[p][c].has_word() || (source_held[p] && client_tx_id[p] == 5'(c))
+           || tx_board[p][c].expected.size() != 0 || rx_board[p][c].expected.size() != 0) begin
+      if (core_cycle > deadline) begin
+        fail($sformatf("partition %0d client %0d did not go quiet", p, c));
+        break;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  task automatic run_config_traffic();
+    int subslot;
+    int word;
+    int field;
+    int owner;
+    int next_owner;
+    logic [31:0] data;
+    int h;
+    cycle_limit = 400_000;
+    clear_plan();
+    plan_slot(20, 5, 8);
+    plan_slot(21, 21, 28);
+    plan_slot(22, 37, 44);
+    skew[20] = 1;
+    skew[22] = 2;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      h = time_position(s) % 24;
+      plan_subslot(20, s, h % 5);
+      plan_subslot(21, s, (h + 1) % 5);
+      plan_subslot(22, s, (h % 2 == 0) ? 5 : -1);
+      plan_tx_cal[23][s] = (h % 3 == 0) ? 4 : -1;
+    end
+    plan_tx_calendar[23] = 1'b1;
+    plan_clients(4, 6, 64, 64, 8, 16);
+    shape_traffic(4, 2, 20, 2);
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(2000);
+
+    // Sub-slot in progress moved to another client: transmit off, receive moved, transmit on
+    subslot = subslot_of(tx_index);
+    while (subslot < 0) begin
+      wait_core(PERIOD_CYCLES);
+      subslot = subslot_of(tx_index);
+    end
+    word = calendar_word(0, subslot);
+    field = calendar_field(subslot);
+    owner = plan_tx_cal[20][subslot];
+    next_owner = (owner + 2) % 5;
+    $display("moving slot 20 sub-slot %0d from client %0d to client %0d", subslot, owner, next_owner);
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      if (j == field) begin
+        plan_tx_cal[20][ENTRIES_PER_WORD * (word % SLOT_WORDS) + j] = -1;
+      end
+    end
+    write_calendar_word(4, 1'b0, word, plan_word(20, 1'b0, word % SLOT_WORDS));
+    plan_rx_cal[20][subslot] = next_owner;
+    write_calendar_word(4, 1'b1, word, plan_word(20, 1'b1, word % SLOT_WORDS));
+    plan_tx_cal[20][subslot] = next_owner;
+    write_calendar_word(4, 1'b0, word, plan_word(20, 1'b0, word % SLOT_WORDS));
+    wait_core(1000);
+
+    // Marks during traffic
+    write_tx_marks(4, 1, 12, 20);
+    wait_core(500);
+    write_tx_marks(4, 1, 8, 16);
+
+    // Transmit region of client 2 moved during traffic; its old blocks may still leave until the write lands
+    source[4][2].stopping = 1'b1;
+    while (source[4][2].has_word() || (source_held[4] && client_tx_id[4] == 5'd2)) begin
+      wait_core(1);
+    end
+    tx_board[4][2].flushed = tx_board[4][2].expected;
+    tx_board[4][2].expected.delete();
+    write_tx_region(4, 2, 384, 64);
+    wait_core(40);
+    tx_board[4][2].flushed.delete();
+    tx_board[4][2].line_in_packet = 1'b0;
+    read_register(partition_address(4, 16'h103 + 4 * 2), data);
+    if (data[9:0] != 0) begin
+      fail($sformatf("FILL[2] transmit %0d after its region was written", data[9:0]));
+    end
+    source[4][2].stopping = 1'b0;
+
+    // Receive region of client 3 moved while it is quiet
+    wait_client_quiet(4, 3, 20000);
+    write_rx_region(4, 3, 448, 64);
+    read_register(partition_address(4, 16'h103 + 4 * 3), data);
+    if (data[25:16] != 0) begin
+      fail($sformatf("FILL[3] receive %0d after its region was written", data[25:16]));
+    end
+    source[4][3].stopping = 1'b0;
+
+    // Clears and unrelated map writes during traffic
+    write_register(partition_address(4, 16'h004), 32'h0);
+    expect_register(partition_address(4, 16'h004), 32'h0, "TX_UNDERRUN_COUNT after a clear");
+    write_register(16'h0001, 32'h3);
+    expect_register(16'h0001, 32'h0, "TOP_EVENTS after a clear");
+    write_tx_map(55, -1);
+    write_rx_map(8, 20);
+    wait_core(500);
+
+    // A new transmit slot joins during traffic; the far end puts it where the receive map has nothing
+    line_rx_slot[55] = 23;
+    write_tx_map(50, 23);
+    write_slot_enable(4, 5'b01111, 5'b00111);
+    wait_core(3000);
+
+    // Transmit slot 22 off for a while: its receive side sees empty lanes, so its payload turns into errors
+    write_slot_enable(4, 5'b01011, 5'b00111);
+    wait_core(600);
+    write_slot_enable(4, 5'b01111, 5'b00111);
+    wait_core(2000);
+    drain(15000);
+    check_partitions();
+  endtask
+
+  // MAP_ERRORS
+  task automatic run_map_errors();
+    logic [31:0] data;
+    int h;
+    cycle_limit = 400_000;
+    clear_plan();
+
+    // Transmit map: an extra lane, a falling slot number, a slot mapped twice and a slot above 39
+    plan_tx_map[8] = 5;
+    plan_tx_map[9] = 6;
+    plan_tx_map[16] = 8;
+    plan_tx_map[36] = 7;
+    plan_tx_map[44] = 9;
+    plan_tx_map[52] = 9;
+    plan_tx_map[30] = 45;
+
+    // Receive map: an extra lane, a slot mapped twice and a slot above 39, each with a block on the line
+    plan_rx_map[1] = 5;
+    plan_rx_map[2] = 8;
+    plan_rx_map[24] = 9;
+    plan_rx_map[40] = 9;
+    plan_rx_map[50] = 50;
+    line_rx_slot[1] = 5;
+    line_rx_slot[2] = 8;
+    line_rx_slot[24] = 9;
+    line_rx_copy[40] = 9;
+    line_rx_copy[50] = 5;
+    plan_tx_enable[1] = 5'b11111;
+    plan_rx_enable[1] = 5'b11001;
+    plan_lock[1] = 5'b10001;
+    for (int slot = 5; slot < 10; slot++) begin
+      /*verilator unroll_disable*/
+      plan_tx_calendar[slot] = 1'b1;
+    end
+    plan_rx_calendar[5] = 1'b1;
+    plan_rx_calendar[8] = 1'b1;
+    plan_rx_calendar[9] = 1'b1;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      h = time_position(s) % 24;
+      plan_subslot(5, s, (h % 2 == 0) ? 0 : -1);
+      plan_subslot(9, s, (h % 2 == 0) ? 1 : -1);
+      plan_subslot(8, s, (h % 2 == 1) ? 2 : -1);
+      plan_subslot(7, s, (h % 2 == 0) ? 3 : -1);
+      plan_subslot(6, s, (h % 2 == 1) ? 4 : -1);
+    end
+    plan_clients(1, 5, 64, 64, 8, 16);
+    shape_traffic(1, 2, 20, 2);
+    drain_skip[1][3] = 1'b1;
+    drain_skip[1][4] = 1'b1;
+    drain_skip[1][2] = 1'b1;
+    expect_top_events = 32'h3;
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(3000);
+    expect_register(16'h0001, 32'h3, "TOP_EVENTS with broken maps");
+    write_register(16'h0001, 32'h3);
+    wait_core(3 * PERIOD_CYCLES);
+    expect_register(16'h0001, 32'h3, "TOP_EVENTS cleared while the maps are still broken");
+    expect_register(partition_address(1, 16'h001), 32'h11, "RX_STATUS with broken maps");
+    if (source[1][3].words_sent == 0 || source[1][4].words_sent == 0) begin
+      fail("clients of unserved slots sent nothing");
+    end
+
+    // Maps repaired; rules may break between the writes
+    wait_client_quiet(1, 2, 20000);
+    write_tx_map(9, -1);
+    write_tx_map(52, -1);
+    write_tx_map(30, -1);
+    write_tx_map(12, 6);
+    write_tx_map(16, 7);
+    write_tx_map(36, 8);
+    line_rx_copy[40] = -1;
+    line_rx_copy[50] = -1;
+    write_rx_map(40, -1);
+    write_rx_map(50, -1);
+    line_rx_slot[2] = -1;
+    write_rx_map(2, -1);
+    line_rx_slot[14] = 8;
+    write_rx_map(14, 8);
+    wait_core(3 * PERIOD_CYCLES);
+    write_register(16'h0001, 32'h3);
+    wait_core(10 * PERIOD_CYCLES);
+    expect_register(16'h0001, 32'h0, "TOP_EVENTS after the maps were repaired");
+    expect_top_events = 32'h0;
+    drain_skip[1][3] = 1'b0;
+    drain_skip[1][4] = 1'b0;
+    drain_skip[1][2] = 1'b0;
+    plan_lock[1] = 5'b11001;
+    enable_cycle = core_cycle;
+    wait_for_lock();
+    source[1][2].stopping = 1'b0;
+    wait_core(3000);
+    drain(30000);
+    check_partitions();
+  endtask
+
+  // RELOCK
+  // Slot 3 loses lock to corrupt start blocks and finds it again while slot 1 carries traffic. Partition 7 has
+  // two idle slots 6 blocks apart, which the deskew cannot hold.
+  task automatic run_relock();
+    int base;
+    logic [31:0] status;
+    int h;
+    cycle_limit = 400_000;
+    clear_plan();
+    plan_slot(1, 20, 27);
+    plan_slot(3, 41, 6);
+    skew[1] = 2;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      h = time_position(s) % 24;
+      plan_subslot(1, s, (h % 2 == 0) ? 0 : 2);
+      plan_subslot(3, s, (h % 2 == 0) ? 1 : 2);
+    end
+    plan_clients(0, 3, 128, 128, 8, 16);
+    shape_traffic(0, 2, 30, 2);
+    plan_slot(36, 11, 18);
+    plan_slot(38, 35, 45);
+    plan_tx_calendar[36] = 1'b0;
+    plan_rx_calendar[36] = 1'b0;
+    plan_tx_calendar[38] = 1'b0;
+    plan_rx_calendar[38] = 1'b0;
+    skew[38] = 6;
+    expect_events[7] = 32'h1;
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(2000);
+
+    // Loss after three corrupt start blocks in a row, not after two
+    wait_client_quiet(0, 1, 20000);
+    wait_client_quiet(0, 2, 20000);
+    rx_active[3] = 1'b0;
+    base = corrupted_starts[3];
+    corrupt_starts[3] = 1'b1;
+    while (corrupted_starts[3] < base + 2) begin
+      wait_core(50);
+    end
+    wait_core(300);
+    expect_register(partition_address(0, 16'h001), 32'h0A, "RX_STATUS after two corrupt start blocks");
+    while (corrupted_starts[3] < base + 3) begin
+      wait_core(50);
+    end
+    wait_core(300);
+    expect_register(partition_address(0, 16'h001), 32'h02, "RX_STATUS after three corrupt start blocks");
+
+    // Relock after two good start blocks
+    corrupt_starts[3] = 1'b0;
+    base = delivered_starts[3];
+    while (delivered_starts[3] < base + 1) begin
+      wait_core(50);
+    end
+    wait_core(300);
+    expect_register(partition_address(0, 16'h001), 32'h02, "RX_STATUS after one good start block");
+    while (delivered_starts[3] < base + 2) begin
+      wait_core(50);
+    end
+    wait_core(300);
+    expect_register(partition_address(0, 16'h001), 32'h0A, "RX_STATUS after two good start blocks");
+    rx_active[3] = 1'b1;
+    source[0][1].stopping = 1'b0;
+    source[0][2].stopping = 1'b0;
+    wait_core(3000);
+
+    // The deskew error stays while the skew does
+    write_register(partition_address(7, 16'h002), 32'h1);
+    wait_core(100);
+    expect_register(partition_address(7, 16'h002), 32'h1, "EVENTS of partition 7 after a clear");
+    drain(20000);
+    check_partitions();
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    int lost;
+    cycle_limit = 400_000;
+    clear_plan();
+    for (int k = 0; k < LOCAL_SLOTS; k++) begin
+      /*verilator unroll_disable*/
+      plan_slot(30 + k, LANES * (2 * k + 1) + 2, LANES * (2 * k) + 3);
+      for (int s = 0; s < SUBSLOTS; s++) begin
+        /*verilator unroll_disable*/
+        plan_subslot(30 + k, s, (LOCAL_SLOTS * time_position(s) + k) % 4);
+      end
+    end
+    plan_clients(6, 4, 128, 128, 16, 32);
+    shape_traffic(6, 4, 40, 1);
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(2000);
+
+    // Short stop: the queues hold it all, and the line keeps its bank while the decoder catches up
+    sink_mode[6] = 2;
+    wait_core(300);
+    sink_mode[6] = 0;
+    wait_core(2000);
+    expect_register(partition_address(6, 16'h006), 32'h0, "RX_DROP_COUNT after a short stop");
+
+    // Long stop: the queues overflow and every loss is counted and marked
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      rx_board[6][c].lossy = 1'b1;
+    end
+    sink_mode[6] = 2;
+    wait_core(3000);
+    sink_mode[6] = 0;
+    wait_core(3000);
+    drain(20000);
+    check_partitions();
+    lost = 0;
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      lost += rx_board[6][c].lost_blocks;
+    end
+    $display("blocks dropped in the long stop: %0d", lost);
+    if (lost == 0) begin
+      fail("the long stop dropped nothing");
+    end
+  endtask
+
+  // MULTISLOT
+  // Client 7 owns the same sub-slots in three slots, the receive map orders the slots 27, 25, 26 and the far
+  // end delays them by 3, 0 and 4 blocks.
+  task automatic run_multislot();
+    int h;
+    cycle_limit = 400_000;
+    clear_plan();
+    plan_slot(25, 5, 21);
+    plan_slot(26, 26, 51);
+    plan_slot(27, 40, 8);
+    skew[25] = 3;
+    skew[27] = 4;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      h = time_position(s) % 24;
+      for (int k = 0; k < 3; k++) begin
+        /*verilator unroll_disable*/
+        plan_subslot(25 + k, s, (h % 3 == 0) ? 7 : (h + k) % 4);
+      end
+    end
+    plan_clients(5, 8, 64, 64, 8, 16);
+    for (int c = 4; c < 7; c++) begin
+      plan_client[5][c] = 1'b0;
+    end
+    shape_traffic(5, 2, 30, 2);
+    sink_mode[5] = 1;
+    sink_percent[5] = 70;
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(6000);
+    drain(20000);
+    check_partitions();
+    if (tx_board[5][7].sent_blocks < 100) begin
+      fail($sformatf("client 7 moved only %0d blocks", tx_board[5][7].sent_blocks));
+    end
+  endtask
+
+  // LONG_PACKETS
+  // One client on all 480 sub-slots of slot 15 sends 1,500-byte packets at 98% of the slot's payload rate.
+  task automatic run_long_packets();
+    int deadline;
+    cycle_limit = 400_000;
+    clear_plan();
+    plan_slot(15, 33, 10);
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_subslot(15, s, 9);
+    end
+    plan_client[3][9] = 1'b1;
+    plan_tx_base[3][9] = 0;
+    plan_tx_size[3][9] = 128;
+    plan_threshold[3][9] = 16;
+    plan_high_mark[3][9] = 24;
+    plan_rx_base[3][9] = 0;
+    plan_rx_size[3][9] = 256;
+    source[3][9].fixed_length = 188;
+    source[3][9].max_gap = 2;
+    source[3][9].control_percent = 0;
+    rate[3][9] = 0.98 * 192.0 / (195.0 * 14.0);
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    deadline = core_cycle + 12000;
+    while (source[3][9].packets_sent < 3 && core_cycle < deadline) begin
+      wait_core(100);
+    end
+
+    // A last packet shorter than the start threshold
+    source[3][9].fixed_length = 3;
+    while (source[3][9].packets_sent < 4 && core_cycle < deadline + 2000) begin
+      wait_core(10);
+    end
+    source[3][9].stopping = 1'b1;
+    if (source[3][9].packets_sent < 4) begin
+      fail("the long packets were not all sent");
+    end
+    drain(8000);
+    check_partitions();
+  endtask
+
+  // UNDERRUN
+  task automatic run_underrun();
+    int deadline;
+    int h;
+    logic [31:0] data;
+    cycle_limit = 400_000;
+    clear_plan();
+    plan_slot(35, 44, 13);
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      h = time_position(s) % 24;
+      plan_tx_cal[35][s] = (h % 2 == 0) ? 2 : -1;
+      plan_rx_cal[35][s] = (h % 2 == 0) ? 2 : 20;
+    end
+    plan_client[7][2] = 1'b1;
+    plan_tx_base[7][2] = 0;
+    plan_tx_size[7][2] = 64;
+    plan_threshold[7][2] = 4;
+    plan_high_mark[7][2] = 8;
+    plan_rx_base[7][2] = 0;
+    plan_rx_size[7][2] = 128;
+    plan_client[7][20] = 1'b1;
+    plan_tx_base[7][20] = 256;
+    plan_tx_size[7][20] = 16;
+    plan_threshold[7][20] = 4;
+    plan_high_mark[7][20] = 8;
+    plan_rx_base[7][20] = 256;
+    plan_rx_size[7][20] = 64;
+    source[7][2].fixed_length = 40;
+    source[7][2].pause_in_packet = 1'b1;
+    source[7][2].pause_after = 10;
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    source[7][20].active = 1'b0;
+    source[7][2].pause_in_packet = 1'b1;
+
+    // A FIFO that runs dry inside a packet
+    deadline = core_cycle + 8000;
+    while (tx_board[7][2].underrun_blocks < 3 && core_cycle < deadline) begin
+      wait_core(50);
+    end
+    if (tx_board[7][2].underrun_blocks < 3) begin
+      fail("no error block from a FIFO that ran dry inside a packet");
+    end
+    source[7][2].pause_in_packet = 1'b0;
+    source[7][2].fixed_length = 0;
+    wait_core(2000);
+    wait_client_quiet(7, 2, 20000);
+
+    // A full FIFO with no sub-slot: 30 words into 16 blocks
+    ignore_room[7][20] = 1'b1;
+    tx_board[7][20].lossy = 1'b1;
+    source[7][20].fixed_length = 30;
+    source[7][20].max_gap = 0;
+    source[7][20].restart();
+    source[7][20].active = 1'b1;
+    wait_core(3);
+    source[7][20].stopping = 1'b1;
+    wait_core(400);
+    if (client_tx_room[7][20]) begin
+      fail("room bit of a full FIFO is high");
+    end
+    read_register(partition_address(7, 16'h103 + 4 * 20), data);
+    if (data[9:0] != 16) begin
+      fail($sformatf("FILL[20] transmit %0d with a full FIFO of 16", data[9:0]));
+    end
+    expect_register(partition_address(7, 16'h005), 32'd14, "TX_OVERFLOW_COUNT after 30 words into 16 blocks");
+    expect_register(partition_address(7, 16'h009), 32'h0010_0000, "TX_OVERFLOW_CLIENTS");
+    expect_overflow[7] = 14;
+    expect_overflow_clients[7] = 32'h0010_0000;
+    ignore_room[7][20] = 1'b0;
+
+    // The stored blocks leave in order once client 20 gets sub-slots
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      if (plan_tx_cal[35][s] < 0) begin
+        plan_tx_cal[35][s] = 20;
+      end
+    end
+    for (int w = 0; w < SLOT_WORDS; w++) begin
+      /*verilator unroll_disable*/
+      if ((w / 2) % 2 == 1) begin
+        write_calendar_word(7, 1'b0, w, plan_word(35, 1'b0, w));
+      end
+    end
+    deadline = core_cycle + 8000;
+    while (tx_board[7][20].sent_blocks < 16 && core_cycle < deadline) begin
+      wait_core(50);
+    end
+    if (tx_board[7][20].sent_blocks < 16 || tx_board[7][20].skipped_blocks != 0) begin
+      fail($sformatf("full FIFO gave %0d blocks with %0d skipped", tx_board[7][20].sent_blocks,
+                     tx_board[7][20].skipped_blocks));
+    end
+    source[7][20].restart();
+    source[7][20].fixed_length = 0;
+    source[7][2].stopping = 1'b0;
+    wait_core(3000);
+    drain(15000);
+    if (tx_board[7][20].skipped_blocks != 14) begin
+      fail($sformatf("%0d blocks of client 20 missing on the line, 14 overflowed",
+                     tx_board[7][20].skipped_blocks));
+    end
+    check_partitions();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    init_bench();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("run %s, core_clk period %0.3f ns", test_name, core_period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "peak": run_peak();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_both": run_reset_both();
+      "config_traffic": run_config_traffic();
+      "map_errors": run_map_errors();
+      "relock": run_relock();
+      "backpressure": run_backpressure();
+      "multislot": run_multislot();
+      "long_packets": run_long_packets();
+      "underrun": run_underrun();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
