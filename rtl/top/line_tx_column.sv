@@ -4,7 +4,10 @@ module line_tx_column #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // No clock gate here uses the scan enable.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic             config_valid,
   input  logic             config_write,
@@ -112,22 +115,15 @@ module line_tx_column #(
   logic [4:0] map_row [14][4];
 
   for (genvar position = 0; position < 56; position++) begin : map_entry
-    logic row_clk;
-
-    fgmx_clock_gate u_gate (
-      .clk(clk),
-      .enable(write_valid & write_position == 6'(position)),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .gated_clk(row_clk)
-    );
-
+    logic       row_write;
     logic [4:0] row;
 
-    always_ff @(posedge row_clk) begin
+    assign row_write = write_valid & write_position == 6'(position);
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         row <= '0;
-      end else begin
+      end else if (row_write) begin
         row <= write_row;
       end
     end

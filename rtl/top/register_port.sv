@@ -16,7 +16,10 @@ module register_port (
   input  logic             reg_reset_core_n,
   input  logic [3:0]       column_reset_n,
   input  logic             west_reset_n,
+  // No clock gate here uses the scan enable.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]       column_valid,
   output logic [3:0]       column_write,
@@ -101,39 +104,22 @@ module register_port (
     end
   end
 
-  logic hold_clk;
-  logic reg_answer_clk;
-
-  fgmx_clock_gate u_hold_gate (
-    .clk(reg_clk),
-    .enable(start),
-    .rst_n(1'b1),
-    .scan_en(scan_en),
-    .gated_clk(hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_write <= reg_write;
-    hold_addr <= reg_addr;
-    hold_wdata <= reg_wdata;
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
   end
 
-  fgmx_clock_gate u_reg_answer_gate (
-    .clk(reg_clk),
-    .enable(answer),
-    .rst_n(reg_reset_n),
-    .scan_en(scan_en),
-    .gated_clk(reg_answer_clk)
-  );
-
-  always_ff @(posedge reg_answer_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       reg_rdata <= '0;
       reg_error <= 1'b0;
-    end else if (core_down) begin
+    end else if (answer && core_down) begin
       reg_rdata <= '0;
       reg_error <= 1'b1;
-    end else begin
+    end else if (answer) begin
       reg_rdata <= answer_rdata;
       reg_error <= answer_error;
     end
@@ -211,37 +197,20 @@ module register_port (
     end
   end
 
-  logic issue_clk;
-  logic core_answer_clk;
-
-  fgmx_clock_gate u_issue_gate (
-    .clk(core_clk),
-    .enable(issue),
-    .rst_n(1'b1),
-    .scan_en(scan_en),
-    .gated_clk(issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
-    issue_write <= hold_write;
-    issue_addr <= hold_addr;
-    issue_wdata <= hold_wdata;
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      issue_write <= hold_write;
+      issue_addr <= hold_addr;
+      issue_wdata <= hold_wdata;
+    end
   end
 
-  fgmx_clock_gate u_core_answer_gate (
-    .clk(core_clk),
-    .enable(local_answer | capture),
-    .rst_n(1'b1),
-    .scan_en(scan_en),
-    .gated_clk(core_answer_clk)
-  );
-
   // An address above partition 7 is answered here with an error.
-  always_ff @(posedge core_answer_clk) begin
+  always_ff @(posedge core_clk) begin
     if (local_answer) begin
       answer_rdata <= '0;
       answer_error <= 1'b1;
-    end else begin
+    end else if (capture) begin
       answer_rdata <= return_rdata;
       answer_error <= return_error;
     end

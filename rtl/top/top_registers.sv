@@ -2,7 +2,10 @@
 module top_registers (
   input  logic             clk,
   input  logic             rst_n,
+  // No clock gate here uses the scan enable.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic             request_valid,
   input  logic             request_write,
@@ -37,40 +40,26 @@ module top_registers (
   logic [55:0][6:0] tx_map;
 
   for (genvar position = 0; position < 56; position++) begin : map_entry
-    logic tx_clk;
-    logic rx_clk;
-
-    fgmx_clock_gate u_tx_gate (
-      .clk(clk),
-      .enable(request_valid & request_write & select_tx_map & request_addr[5:0] == 6'(position)),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .gated_clk(tx_clk)
-    );
-
-    fgmx_clock_gate u_rx_gate (
-      .clk(clk),
-      .enable(request_valid & request_write & select_rx_map & request_addr[5:0] == 6'(position)),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .gated_clk(rx_clk)
-    );
-
+    logic       tx_write;
+    logic       rx_write;
     logic [6:0] tx_entry;
     logic [6:0] rx_entry;
 
-    always_ff @(posedge tx_clk) begin
+    assign tx_write = request_valid & request_write & select_tx_map & request_addr[5:0] == 6'(position);
+    assign rx_write = request_valid & request_write & select_rx_map & request_addr[5:0] == 6'(position);
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         tx_entry <= '0;
-      end else begin
+      end else if (tx_write) begin
         tx_entry <= request_wdata;
       end
     end
 
-    always_ff @(posedge rx_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         rx_entry <= '0;
-      end else begin
+      end else if (rx_write) begin
         rx_entry <= request_wdata;
       end
     end
