@@ -7,7 +7,6 @@ set partition_master fgmx_partition
 set abstract_dir build/top/abstract
 set lef_macros [list $abstract_dir/$partition_master.lef]
 set liberty_macros [list $abstract_dir/${partition_master}_SS.lib]
-set liberty_partition_fast $abstract_dir/${partition_master}_FF.lib
 
 # The partition's RTL refers to the SRAMs, which synthesis of the spine reads only as cells.
 set liberty_partition_memories [list $kit_lib_dir/fakeram7_256x34.lib $kit_lib_dir/fakeram_256x64.lib]
