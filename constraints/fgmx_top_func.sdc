@@ -57,21 +57,16 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # as it holds scan_en, so they carry no paths here.
 set_case_analysis 0 [get_ports scan_in*]
 
-# Each scan output gets a zero output delay on its chain's clock, so that no output is left without one. Chain 34
-# is on reg_clk.
+# Scan outputs carry no data in functional mode, but each keeps a budget on its chain's clock so that no output is
+# left unconstrained: the 410 ps of the line ports for the core chains and 2.0 ns for the reg_clk chain, scan_out[34].
 set core_scan_outputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
   lappend core_scan_outputs [get_ports [format {scan_out[%d]} $chain]]
 }
-set_output_delay 0 -clock core_clk $core_scan_outputs
-set_output_delay 0 -clock reg_clk [get_ports {scan_out[34]}]
-
-# The tester reads scan_out in shift mode only. In functional mode one core cycle bounds the wire from the last flop
-# of each chain to its pin, without clock latency.
-set_max_delay 909 -ignore_clock_latency -to [get_ports scan_out*]
-
-# A scan output has no functional capture to hold against.
-set_false_path -hold -to [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 410 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$reg_outside -max 2000 [get_ports {scan_out[34]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[34]}]
 
 # ASYNCHRONOUS RESETS
 # Each reset gets a zero input delay on its own clock, so that no input is left without one.

@@ -15,6 +15,19 @@ sdc = ["constraints/fgmx_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/fgmx_top_shift.sdc"]
 
+# SCAN OUTPUTS IN FUNCTIONAL MODE
+# scan_en is held low in func, so scan_out carries no data there; the core chains take the line ports' budget and
+# the reg_clk chain the register port's.
+[[timing.port]]
+name = ["scan_out[34]"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
 [[macro]]
 name = "fgmx_partition"
 lef = "build/top/abstract/fgmx_partition.lef"
