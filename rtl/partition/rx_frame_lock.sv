@@ -2,9 +2,7 @@
 module rx_frame_lock (
   input  logic        clk,
   input  logic        rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,  // no clock gate in this module
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        scan_en,
 
   input  logic        line_rx_valid,
   input  logic [2:0]  line_rx_slot,
@@ -157,27 +155,33 @@ module rx_frame_lock (
   // SLOT STATE REGISTERS
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic       gated_clk;
     logic [1:0] state;
     logic [7:0] block_count;
     logic [4:0] frame_count;
     logic [1:0] misses;
 
-    always_ff @(posedge clk) begin
+    fgmx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write[k]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         state <= HUNT;
-      end else if (slot_write[k]) begin
+      end else begin
         state <= new_state;
       end
     end
 
-    // Counts matter only outside HUNT, and every way out of HUNT loads them. They also load during reset,
-    // because block_number and block_frame carry them for a slot in HUNT.
-    always_ff @(posedge clk) begin
-      if (slot_write[k] || !rst_n) begin
-        block_count <= new_block;
-        frame_count <= new_frame;
-        misses <= new_misses;
-      end
+    // Counts matter only outside HUNT, and every way out of HUNT loads them.
+    always_ff @(posedge gated_clk) begin
+      block_count <= new_block;
+      frame_count <= new_frame;
+      misses <= new_misses;
     end
 
     assign slot_state[k] = state;

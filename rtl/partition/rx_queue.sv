@@ -4,9 +4,7 @@ module rx_queue #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    scan_en,  // no clock gate in this module
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    scan_en,
 
   input  logic                    owner_block,
   input  logic                    owner_error,
@@ -316,6 +314,9 @@ module rx_queue #(
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     logic write_hit;
     logic read_hit;
+    logic write_clk;
+    logic read_clk;
+    logic fill_clk;
     logic [8:0] write_offset_q;
     logic [8:0] read_offset_q;
     logic [9:0] fill_q;
@@ -325,28 +326,52 @@ module rx_queue #(
     assign write_hit = store && (write_client == 5'(c));
     assign read_hit = read_accept && (read_client == 5'(c));
 
-    always_ff @(posedge clk) begin
+    fgmx_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_hit || region_flush[c]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    fgmx_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_hit || region_flush[c]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    fgmx_clock_gate u_fill_gate (
+      .clk       (clk),
+      .enable    ((write_hit != read_hit) || region_flush[c]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (fill_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       if (!rst_n || region_flush[c]) begin
         write_offset_q <= '0;
-      end else if (write_hit) begin
+      end else begin
         write_offset_q <= write_next;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       if (!rst_n || region_flush[c]) begin
         read_offset_q <= '0;
-      end else if (read_hit) begin
+      end else begin
         read_offset_q <= read_next;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fill_clk) begin
       if (!rst_n || region_flush[c]) begin
         fill_q <= '0;
-      end else if (write_hit && !read_hit) begin
+      end else if (write_hit) begin
         fill_q <= fill_plus;
-      end else if (read_hit && !write_hit) begin
+      end else begin
         fill_q <= fill_minus;
       end
     end
