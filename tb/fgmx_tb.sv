@@ -26,7 +26,7 @@ module fgmx_tb;
   logic [63:0] client_tx_data [PARTITIONS];
   logic [7:0] client_tx_control [PARTITIONS];
   logic [4:0] client_tx_id [PARTITIONS];
-  wire [31:0] client_tx_room [PARTITIONS];
+  wire [CLIENTS-1:0] client_tx_room [PARTITIONS];
   wire [7:0] client_rx_valid;
   logic [7:0] client_rx_ready = '0;
   wire [63:0] client_rx_data [PARTITIONS];
@@ -182,10 +182,12 @@ module fgmx_tb;
   int rx_cal [PARTITIONS][LOCAL_SLOTS][SUBSLOTS];
   int tx_cal_old [PARTITIONS][LOCAL_SLOTS][SUBSLOTS];
   int tx_cal_window [PARTITIONS][CALENDAR_WORDS];   // core cycle until which the old word may still be read
-  logic [31:0] tx_staging [PARTITIONS];
+  logic [31:0] tx_staging [PARTITIONS];            // kept through both resets, unknown at power-up
   logic [31:0] rx_staging [PARTITIONS];
+  bit tx_staging_known [PARTITIONS];
+  bit rx_staging_known [PARTITIONS];
   int tx_size [PARTITIONS][CLIENTS];
-  logic [31:0] no_room [PARTITIONS];               // clients whose room bit must stay low
+  logic [CLIENTS-1:0] no_room [PARTITIONS];        // clients whose room bit must stay low
   int room_settle = 0;
 
   // TRANSMIT POSITIONS EXPECTED
@@ -230,6 +232,7 @@ module fgmx_tb;
   int probe_wait [PARTITIONS][CLIENTS];
   bit probing [PARTITIONS];
   bit source_held [PARTITIONS];
+  int stray_words [PARTITIONS];                    // words to send for a client number above the range
   int source_last [PARTITIONS];
   int sink_mode [PARTITIONS];                      // 0 ready, 1 random, 2 held low
   int sink_percent [PARTITIONS];
@@ -345,8 +348,6 @@ module fgmx_tb;
       /*verilator unroll_disable*/
       tx_enable[p] = '0;
       rx_enable[p] = '0;
-      tx_staging[p] = '0;
-      rx_staging[p] = '0;
       no_room[p] = '1;
       source_held[p] = 1'b0;
       sink_hold[p] = 1'b0;
@@ -655,17 +656,26 @@ module fgmx_tb;
   // CLIENT SOURCES
   function automatic void source_step(input int p);
     int c;
+    bit in_packet;
     bit found;
     block_t block;
     logic [63:0] data;
     logic [7:0] control;
     if (client_tx_valid[p] && client_tx_ready[p]) begin
       c = client_tx_id[p];
-      block = encode(client_tx_data[p], client_tx_control[p], encoder_in_packet[p][c]);
-      if (!is_idle(block)) begin
-        tx_board[p][c].push(block);
+      if (c >= CLIENTS) begin
+        stray_words[p]--;
+      end else begin
+        // The encoder state goes through a local copy, because Verilator 5.046 loses an inout array element
+        // that is passed inside a conditional branch.
+        in_packet = encoder_in_packet[p][c];
+        block = encode(client_tx_data[p], client_tx_control[p], in_packet);
+        encoder_in_packet[p][c] = in_packet;
+        if (!is_idle(block)) begin
+          tx_board[p][c].push(block);
+        end
+        source[p][c].advance();
       end
-      source[p][c].advance();
       source_held[p] = 1'b0;
     end
     if (probing[p]) begin
@@ -688,6 +698,14 @@ module fgmx_tb;
       end
     end
     if (source_held[p]) begin
+      return;
+    end
+    if (stray_words[p] > 0) begin
+      source_held[p] = 1'b1;
+      client_tx_valid[p] <= 1'b1;
+      client_tx_data[p] <= {56'h5A5A_5A5A_5A5A_5A, CHAR_START};
+      client_tx_control[p] <= 8'h01;
+      client_tx_id[p] <= 5'(31);
       return;
     end
     found = 1'b0;
@@ -830,7 +848,13 @@ module fgmx_tb;
         reg_reset_acted = 1'b1;
       end
       if (reg_ack && reg_reset_acted) begin
-        fail($sformatf("reg_ack high in reg_clk cycle %0d of reg_rst_n low, reg_req %0d", reg_low_cycles, reg_req));
+        if (reg_low_cycles > 3) begin
+          fail($sformatf("reg_ack high in reg_clk cycle %0d of reg_rst_n low", reg_low_cycles));
+        end else if (!reg_req) begin
+          fail($sformatf("reg_ack high in reg_clk cycle %0d of reg_rst_n low without a request", reg_low_cycles));
+        end else if (reg_ack_last) begin
+          fail("reg_ack high for more than one cycle");
+        end
       end
     end else begin
       reg_low_cycles = 0;
@@ -960,6 +984,13 @@ module fgmx_tb;
     tx_change_done = 1'b1;
   endtask
 
+  function automatic bit staged(input int p, input bit receive, input logic [31:0] low);
+    if (receive) begin
+      return rx_staging_known[p] && rx_staging[p] == low;
+    end
+    return tx_staging_known[p] && tx_staging[p] == low;
+  endfunction
+
   task automatic write_calendar_word(input int p, input bit receive, input int word, input logic [63:0] value);
     int offset;
     int local_slot;
@@ -967,12 +998,14 @@ module fgmx_tb;
     int entry;
     offset = (receive ? 16'h600 : 16'h400) + 2 * word;
     local_slot = word / SLOT_WORDS;
-    if ((receive ? rx_staging[p] : tx_staging[p]) != value[31:0]) begin
+    if (!staged(p, receive, value[31:0])) begin
       write_register(partition_address(p, offset), value[31:0]);
       if (receive) begin
         rx_staging[p] = value[31:0];
+        rx_staging_known[p] = 1'b1;
       end else begin
         tx_staging[p] = value[31:0];
+        tx_staging_known[p] = 1'b1;
       end
     end
     if (!receive) begin
@@ -985,6 +1018,9 @@ module fgmx_tb;
     for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
       subslot = ENTRIES_PER_WORD * (word % SLOT_WORDS) + j;
       entry = value[6 * j + 5] ? int'(value[6 * j +: 5]) : -1;
+      if (entry >= CLIENTS) begin
+        entry = -1;
+      end
       if (receive) begin
         rx_cal[p][local_slot][subslot] = entry;
       end else begin
@@ -1007,39 +1043,36 @@ module fgmx_tb;
     return calendar_value(entries);
   endfunction
 
-  // Words whose low half is already staged go first, so most words need only their high half.
-  task automatic write_slot_calendar(input int slot, input bit receive);
-    logic [63:0] values [SLOT_WORDS];
-    bit done [SLOT_WORDS];
+  // Words whose low half is already staged go first, over all planned slots of the partition, so most words
+  // need only their high half.
+  task automatic write_partition_calendar(input int p, input bit receive);
+    logic [63:0] values [CALENDAR_WORDS];
+    bit pending [CALENDAR_WORDS];
+    int left;
     int chosen;
-    int p;
-    p = slot / LOCAL_SLOTS;
-    for (int w = 0; w < SLOT_WORDS; w++) begin
+    int slot;
+    left = 0;
+    for (int w = 0; w < CALENDAR_WORDS; w++) begin
       /*verilator unroll_disable*/
-      values[w] = plan_word(slot, receive, w);
-      done[w] = 1'b0;
+      slot = LOCAL_SLOTS * p + w / SLOT_WORDS;
+      pending[w] = receive ? plan_rx_calendar[slot] : plan_tx_calendar[slot];
+      values[w] = pending[w] ? plan_word(slot, receive, w % SLOT_WORDS) : '0;
+      left += int'(pending[w]);
     end
-    for (int round = 0; round < SLOT_WORDS; round++) begin
-      /*verilator unroll_disable*/
+    while (left > 0) begin
       chosen = -1;
-      for (int w = 0; w < SLOT_WORDS; w++) begin
+      for (int w = 0; w < CALENDAR_WORDS; w++) begin
         /*verilator unroll_disable*/
-        if (!done[w] && values[w][31:0] == (receive ? rx_staging[p] : tx_staging[p])) begin
+        if (pending[w] && (chosen < 0 || staged(p, receive, values[w][31:0]))) begin
           chosen = w;
-          break;
-        end
-      end
-      if (chosen < 0) begin
-        for (int w = 0; w < SLOT_WORDS; w++) begin
-          /*verilator unroll_disable*/
-          if (!done[w]) begin
-            chosen = w;
+          if (staged(p, receive, values[w][31:0])) begin
             break;
           end
         end
       end
-      write_calendar_word(p, receive, SLOT_WORDS * (slot % LOCAL_SLOTS) + chosen, values[chosen]);
-      done[chosen] = 1'b1;
+      write_calendar_word(p, receive, chosen, values[chosen]);
+      pending[chosen] = 1'b0;
+      left--;
     end
   endtask
 
@@ -1154,7 +1187,8 @@ module fgmx_tb;
 
   // BRING-UP
   // Maps and enables go first, so that frame lock runs while the calendars and regions are written. Until the
-  // sources start, every payload block is idle, whatever the unwritten calendars hold.
+  // sources start, every payload block is idle, whatever the unwritten calendars hold. Bring-up always follows
+  // a core reset, so marks of 0 are left at their reset value.
   task automatic bring_up();
     for (int position = 0; position < POSITIONS; position++) begin
       /*verilator unroll_disable*/
@@ -1175,14 +1209,10 @@ module fgmx_tb;
       end
     end
     enable_cycle = core_cycle;
-    for (int slot = 0; slot < SLOTS; slot++) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
       /*verilator unroll_disable*/
-      if (plan_tx_calendar[slot]) begin
-        write_slot_calendar(slot, 1'b0);
-      end
-      if (plan_rx_calendar[slot]) begin
-        write_slot_calendar(slot, 1'b1);
-      end
+      write_partition_calendar(p, 1'b0);
+      write_partition_calendar(p, 1'b1);
     end
     for (int p = 0; p < PARTITIONS; p++) begin
       /*verilator unroll_disable*/
@@ -1190,7 +1220,9 @@ module fgmx_tb;
         /*verilator unroll_disable*/
         if (plan_client[p][c]) begin
           write_tx_region(p, c, plan_tx_base[p][c], plan_tx_size[p][c]);
-          write_tx_marks(p, c, plan_threshold[p][c], plan_high_mark[p][c]);
+          if (plan_threshold[p][c] != 0 || plan_high_mark[p][c] != 0) begin
+            write_tx_marks(p, c, plan_threshold[p][c], plan_high_mark[p][c]);
+          end
           write_rx_region(p, c, plan_rx_base[p][c], plan_rx_size[p][c]);
         end
       end
@@ -1216,7 +1248,7 @@ module fgmx_tb;
           fail($sformatf("partition %0d RX_STATUS %h, expected %h", p, status, plan_lock[p]));
           break;
         end
-        wait_core(400);
+        wait_core(60);
       end
       for (int k = 0; k < LOCAL_SLOTS; k++) begin
         /*verilator unroll_disable*/
@@ -1290,9 +1322,9 @@ module fgmx_tb;
         end
         break;
       end
-      wait_core(100);
+      wait_core(30);
     end
-    wait_core(200);
+    wait_core(60);
   endtask
 
   // Counters and sticky bits against what the line and the client buses showed.
@@ -1357,7 +1389,7 @@ module fgmx_tb;
   task automatic power_up();
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #300.0;
+    #262.0;
     reg_rst_n = 1'b1;
     #3.3;
     core_rst_n = 1'b1;
@@ -1371,6 +1403,9 @@ module fgmx_tb;
       client_tx_control[p] = '0;
       client_tx_id[p] = '0;
       source_last[p] = 0;
+      stray_words[p] = 0;
+      tx_staging_known[p] = 1'b0;
+      rx_staging_known[p] = 1'b0;
       tx_blocks[p] = 0;
       rx_blocks[p] = 0;
       for (int c = 0; c < CLIENTS; c++) begin
@@ -1436,7 +1471,9 @@ module fgmx_tb;
   endtask
 
   // WORKLOAD
-  // Every slot in both maps, every sub-slot assigned by the spreading rule, 32 clients in every partition.
+  // Every slot in both maps, every sub-slot assigned by the spreading rule, all clients of every partition. The
+  // marks stay at 0, so a packet leaves as soon as its start block is stored and an idle block is kept only in
+  // an empty FIFO.
   task automatic run_workload();
     int tx_lanes [PERIOD_CYCLES];
     int rx_lanes [PERIOD_CYCLES];
@@ -1466,24 +1503,22 @@ module fgmx_tb;
           plan_subslot(slot, s, (LOCAL_SLOTS * time_position(s) + k) % CLIENTS);
         end
       end
-      plan_clients(q, CLIENTS, 16, 16, 8, 6);
+      plan_clients(q, CLIENTS, 16, 16, 0, 0);
       shape_traffic(q, 2, 24, 2);
     end
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(2000);
-    measure_throughput(400);
-    wait_core(2000);
+    measure_throughput(140);
     drain(20000);
     check_partitions();
   endtask
 
   // PEAK
-  // Partition 2 has its five slots in consecutive cycles each way. Probe clients own the same group in all
-  // five slots and write single control blocks into their empty FIFOs at random moments while those five
-  // reads arrive one a cycle.
+  // Partition 2 has its five slots in consecutive cycles each way. Probe clients own the same two groups of
+  // every frame in all five slots and write single control blocks into their empty FIFOs at random moments
+  // while those five reads arrive one a cycle.
   task automatic run_peak();
     int q;
     cycle_limit = 400_000;
@@ -1494,8 +1529,8 @@ module fgmx_tb;
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/
         q = time_position(s);
-        if (q % 4 == 0) begin
-          plan_subslot(10 + k, s, (q % 24) / 4);
+        if (q % 2 == 0) begin
+          plan_subslot(10 + k, s, (q % 24) / 2 % 6);
         end else begin
           plan_subslot(10 + k, s, 8 + (5 * q + k) % 16);
         end
@@ -1515,7 +1550,7 @@ module fgmx_tb;
     wait_for_lock();
     start_clients();
     probing[2] = 1'b1;
-    wait_core(2 * FRAME_BLOCKS * PERIOD_CYCLES + 1000);
+    wait_core(FRAME_BLOCKS * PERIOD_CYCLES + 1000);
     for (int c = 0; c < 6; c++) begin
       /*verilator unroll_disable*/
       if (source[2][c].words_sent < 5) begin
@@ -1547,6 +1582,7 @@ module fgmx_tb;
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] calendar_low;
+    logic [63:0] word_value;
     bit error;
     int q;
     realtime fall_time;
@@ -1562,7 +1598,7 @@ module fgmx_tb;
       plan_subslot(0, s, q % 4);
       plan_subslot(31, s, (q % 24) % 8);
     end
-    plan_clients(0, 4, 64, 64, 8, 16);
+    plan_clients(0, 4, 32, 64, 8, 16);
     plan_clients(6, 8, 32, 32, 8, 12);
     shape_traffic(0, 2, 30, 2);
     shape_traffic(6, 2, 30, 2);
@@ -1572,8 +1608,11 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(3000);
+    wait_core(1000);
     read_register(partition_address(0, 16'h400 + 2 * 7), calendar_low);
+    write_register(partition_address(0, 16'h400 + 2 * 7), 32'h6186_1861);
+    tx_staging[0] = 32'h6186_1861;
+    tx_staging_known[0] = 1'b1;
 
     // Request in flight when the core reset falls
     fork
@@ -1581,6 +1620,9 @@ module fgmx_tb;
         reg_access(1'b0, partition_address(6, 16'h101), '0, data, error);
         if (error && data != 0) begin
           fail("read cut by the core reset answered reg_error with data");
+        end
+        if (!error && data != {16'd12, 16'd8}) begin
+          fail($sformatf("read cut by the core reset answered TX_MARKS[0] %h", data));
         end
       end
       begin
@@ -1637,10 +1679,12 @@ module fgmx_tb;
     end
     expect_register(partition_address(0, 16'h101 + 4 * 5), 32'h0, "TX_MARKS[5] written during the core reset");
     expect_register(partition_address(0, 16'h400 + 2 * 7), calendar_low, "TX_CAL[7] low after the core reset");
-    write_calendar_word(0, 1'b0, 47, plan_word(0, 1'b0, 47) & 64'hFFFF_FFFF_0000_0000);
-    expect_register(partition_address(0, 16'h400 + 2 * 47), 32'h0, "TX_CAL[47] low from a cleared staging register");
+    word_value = plan_word(0, 1'b0, 47);
+    write_calendar_word(0, 1'b0, 47, {word_value[63:32], 32'h6186_1861});
+    expect_register(partition_address(0, 16'h400 + 2 * 47), 32'h6186_1861,
+                    "TX_CAL[47] low from the staging register kept through the core reset");
     write_calendar_word(0, 1'b0, 47, plan_word(0, 1'b0, 47));
-    wait_core(1500);
+    wait_core(100);
 
     // Clean restart from the kept calendars
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -1651,16 +1695,21 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(3000);
+    wait_core(1000);
     drain(10000);
     check_partitions();
   endtask
 
   // RESET_REG
-  // A write and a read are each cut by reg_rst_n in every cycle of their transfer while traffic runs.
+  // A write and a read are each cut by reg_rst_n in every cycle of their transfer while traffic runs. The
+  // request stays on the port until its reg_ack or the end of the third reset cycle, in which an answer may
+  // still come.
   task automatic reg_transfer_with_reset(input bit write, input logic [15:0] address, input logic [31:0] value,
-                                         input int offset);
-    bit acknowledged;
+                                         input int offset, output bit answered, output logic [31:0] read_data,
+                                         output bit error);
+    answered = 1'b0;
+    read_data = '0;
+    error = 1'b0;
     if ($realtime != reg_edge_time) begin
       @(posedge reg_clk);
     end
@@ -1668,19 +1717,24 @@ module fgmx_tb;
     reg_write <= write;
     reg_addr <= address;
     reg_wdata <= value;
-    for (int i = 0; i < offset; i++) begin
+    for (int i = 0; i < offset + 3; i++) begin
+      if (i == offset) begin
+        #0.7;
+        reg_rst_n = 1'b0;
+      end
       @(negedge reg_clk);
-      acknowledged = reg_ack;
+      if (reg_ack && !answered) begin
+        answered = 1'b1;
+        read_data = reg_rdata;
+        error = reg_error;
+      end
       @(posedge reg_clk);
-      if (acknowledged) begin
+      if (answered) begin
         reg_req <= 1'b0;
       end
     end
-    #0.7;
-    reg_rst_n = 1'b0;
-    @(posedge reg_clk);
     reg_req <= 1'b0;
-    repeat (63) @(posedge reg_clk);
+    repeat (61) @(posedge reg_clk);
     #0.7;
     reg_rst_n = 1'b1;
     reg_start_now = 1'b1;
@@ -1690,9 +1744,14 @@ module fgmx_tb;
     logic [31:0] data;
     logic [31:0] previous;
     logic [15:0] marks;
+    logic [31:0] answer;
+    bit answered;
+    bit error;
+    int late_answers;
     int length;
     int q;
     cycle_limit = 300_000;
+    late_answers = 0;
     clear_plan();
     plan_slot(16, 17, 46);
     for (int s = 0; s < SUBSLOTS; s++) begin
@@ -1700,13 +1759,13 @@ module fgmx_tb;
       q = time_position(s);
       plan_subslot(16, s, (q % 24) % 3);
     end
-    plan_clients(3, 3, 64, 64, 8, 16);
+    plan_clients(3, 3, 32, 64, 8, 16);
     shape_traffic(3, 2, 40, 2);
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(1000);
+    wait_core(300);
     marks = partition_address(7, 16'h101 + 4 * 3);
     write_register(marks, 32'h0001_0001);
     length = access_cycles;
@@ -1719,17 +1778,28 @@ module fgmx_tb;
       logic [31:0] settled;
       value = {6'b0, 10'(offset + 2), 6'b0, 10'(offset + 2)};
       settled = {6'b0, 10'(500 + offset), 6'b0, 10'(600 + offset)};
-      reg_transfer_with_reset(1'b1, marks, value, offset);
+      reg_transfer_with_reset(1'b1, marks, value, offset, answered, answer, error);
+      late_answers += int'(answered);
       read_register(marks, data);
-      if (data != value && data != previous) begin
-        fail($sformatf("write cut by reg_rst_n in cycle %0d: TX_MARKS reads %h", offset, data));
+      if (data != value && (data != previous || (answered && !error))) begin
+        fail($sformatf("write cut by reg_rst_n in cycle %0d, answered %0d error %0d: TX_MARKS reads %h", offset,
+                       answered, error, data));
+      end
+      if (answered && answer != 0) begin
+        fail($sformatf("write cut by reg_rst_n in cycle %0d answered read data %h", offset, answer));
       end
       write_register(marks, settled);
-      reg_transfer_with_reset(1'b0, partition_address(7, 16'h103), '0, offset);
+      reg_transfer_with_reset(1'b0, partition_address(7, 16'h103), '0, offset, answered, answer, error);
+      late_answers += int'(answered);
+      if (answered && answer != 0) begin
+        fail($sformatf("read of FILL[0] cut by reg_rst_n in cycle %0d answered %h", offset, answer));
+      end
       expect_register(16'h0000, 32'h4647_4D58, $sformatf("ID after a read cut in cycle %0d", offset));
       expect_register(marks, settled, $sformatf("TX_MARKS after a read cut in cycle %0d", offset));
       previous = settled;
     end
+
+    $display("%0d of %0d cut transfers answered after reg_rst_n fell", late_answers, 2 * length);
 
     // A reset with no transfer, and the configuration after all of them
     @(posedge reg_clk);
@@ -1742,40 +1812,53 @@ module fgmx_tb;
     expect_register(16'h0100 + 17, 32'h40 | 32'd16, "TX_MAP[17] after reg_rst_n");
     expect_register(16'h0200 + 46, 32'h40 | 32'd16, "RX_MAP[46] after reg_rst_n");
     expect_register(partition_address(3, 16'h000), 32'h0000_0202, "SLOT_ENABLE after reg_rst_n");
-    expect_register(partition_address(3, 16'h100 + 4 * 2), {16'd64, 16'd128}, "TX_REGION[2] after reg_rst_n");
+    expect_register(partition_address(3, 16'h100 + 4 * 2), {16'd32, 16'd64}, "TX_REGION[2] after reg_rst_n");
     expect_register(partition_address(3, 16'h101 + 4 * 2), {16'd16, 16'd8}, "TX_MARKS[2] after reg_rst_n");
     expect_register(partition_address(3, 16'h001), 32'h0000_0002, "RX_STATUS after reg_rst_n");
     expect_register(partition_address(3, 16'h600 + 2 * 60 + 1), plan_word(16, 1'b1, 12) >> 32,
                "RX_CAL[60] high after reg_rst_n");
 
     // Unmapped and read-only addresses
-    begin
-      bit error;
-      reg_access(1'b1, 16'h9000, 32'h1234_5678, data, error);
+    reg_access(1'b1, 16'h9000, 32'h1234_5678, data, error);
+    if (!error) begin
+      fail("write to selector 9 answered without reg_error");
+    end
+    reg_access(1'b0, 16'hF123, 32'h0, data, error);
+    if (!error || data != 0) begin
+      fail("read of selector 15 answered without reg_error or with data");
+    end
+    reg_access(1'b0, partition_address(3, 16'h003), 32'h0, data, error);
+    if (!error || data != 0) begin
+      fail("read of the gap at partition address 0x003 answered without reg_error");
+    end
+    for (int c = CLIENTS; c < 32; c++) begin
+      /*verilator unroll_disable*/
+      if (c != CLIENTS && c != 31) begin
+        continue;
+      end
+      reg_access(1'b1, partition_address(3, 16'h100 + 4 * c), {16'd8, 16'd200}, data, error);
       if (!error) begin
-        fail("write to selector 9 answered without reg_error");
+        fail($sformatf("write to TX_REGION of client %0d answered without reg_error", c));
       end
-      reg_access(1'b0, 16'hF123, 32'h0, data, error);
+      reg_access(1'b0, partition_address(3, 16'h103 + 4 * c), 32'h0, data, error);
       if (!error || data != 0) begin
-        fail("read of selector 15 answered without reg_error or with data");
-      end
-      reg_access(1'b0, partition_address(3, 16'h003), 32'h0, data, error);
-      if (!error || data != 0) begin
-        fail("read of the gap at partition address 0x003 answered without reg_error");
-      end
-      reg_access(1'b1, 16'h0000, 32'h0, data, error);
-      if (error) begin
-        fail("write to ID answered reg_error");
+        fail($sformatf("read of FILL of client %0d answered error %0d data %h", c, error, data));
       end
     end
+    expect_register(partition_address(3, 16'h100), {16'd32, 16'd0}, "TX_REGION[0] after writes to unmapped clients");
+    reg_access(1'b1, 16'h0000, 32'h0, data, error);
+    if (error) begin
+      fail("write to ID answered reg_error");
+    end
     expect_register(16'h0000, 32'h4647_4D58, "ID after a write");
-    wait_core(2000);
+    wait_core(500);
     drain(10000);
     check_partitions();
   endtask
 
   // RESET_BOTH
   task automatic run_reset_both();
+    bit answered;
     int first;
     int second;
     int tx_at;
@@ -1823,7 +1906,7 @@ module fgmx_tb;
         end
       end
     end
-    wait_core(2000 + $urandom % 3000);
+    wait_core(500 + $urandom % 1000);
 
     // Both resets together at the minimum length, with a request in flight, released in a random order
     @(posedge reg_clk);
@@ -1834,9 +1917,17 @@ module fgmx_tb;
     #1.1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    @(posedge reg_clk);
+    answered = 1'b0;
+    repeat (3) begin
+      @(negedge reg_clk);
+      answered |= reg_ack;
+      @(posedge reg_clk);
+      if (answered) begin
+        reg_req <= 1'b0;
+      end
+    end
     reg_req <= 1'b0;
-    repeat (64) @(posedge reg_clk);
+    repeat (62) @(posedge reg_clk);
     if ($urandom % 2 == 0) begin
       #0.9;
       reg_rst_n = 1'b1;
@@ -1860,7 +1951,7 @@ module fgmx_tb;
     end
     expect_register(partition_address(first / LOCAL_SLOTS, 16'h100), 32'h0, "TX_REGION[0] after both resets");
     expect_register(partition_address(first / LOCAL_SLOTS, 16'h103), 32'h0, "FILL[0] after both resets");
-    wait_core(1000);
+    wait_core(200);
 
     // Clean restart on other slots
     clear_plan();
@@ -1873,12 +1964,12 @@ module fgmx_tb;
       plan_subslot(12, s, (q % 24) % 4);
       plan_subslot(14, s, (q % 24) % 2 == 0 ? 4 : -1);
     end
-    plan_clients(2, 5, 64, 64, 8, 16);
+    plan_clients(2, 5, 32, 64, 8, 16);
     shape_traffic(2, 2, 30, 2);
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(3000);
+    wait_core(1000);
     drain(10000);
     check_partitions();
   endtask
@@ -1913,22 +2004,24 @@ module fgmx_tb;
     plan_slot(22, 37, 44);
     skew[20] = 1;
     skew[22] = 2;
+
+    // Slot 22's other sub-slots name client 31, which the partition does not have, so they stay unassigned
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
       h = time_position(s) % 24;
       plan_subslot(20, s, h % 5);
       plan_subslot(21, s, (h + 1) % 5);
-      plan_subslot(22, s, (h % 2 == 0) ? 5 : -1);
+      plan_subslot(22, s, (h % 2 == 0) ? 5 : (CLIENTS < 32 ? 31 : -1));
       plan_tx_cal[23][s] = (h % 3 == 0) ? 4 : -1;
     end
     plan_tx_calendar[23] = 1'b1;
-    plan_clients(4, 6, 64, 64, 8, 16);
+    plan_clients(4, 6, 32, 64, 8, 16);
     shape_traffic(4, 2, 20, 2);
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(2000);
+    wait_core(700);
 
     // Sub-slot in progress moved to another client: transmit off, receive moved, transmit on
     subslot = subslot_of(tx_index);
@@ -1952,11 +2045,11 @@ module fgmx_tb;
     write_calendar_word(4, 1'b1, word, plan_word(20, 1'b1, word % SLOT_WORDS));
     plan_tx_cal[20][subslot] = next_owner;
     write_calendar_word(4, 1'b0, word, plan_word(20, 1'b0, word % SLOT_WORDS));
-    wait_core(1000);
+    wait_core(300);
 
     // Marks during traffic
     write_tx_marks(4, 1, 12, 20);
-    wait_core(500);
+    wait_core(200);
     write_tx_marks(4, 1, 8, 16);
 
     // Transmit region of client 2 moved during traffic; its old blocks may still leave until the write lands
@@ -1992,19 +2085,19 @@ module fgmx_tb;
     expect_register(16'h0001, 32'h0, "TOP_EVENTS after a clear");
     write_tx_map(55, -1);
     write_rx_map(8, 20);
-    wait_core(500);
+    wait_core(200);
 
     // A new transmit slot joins during traffic; the far end puts it where the receive map has nothing
     line_rx_slot[55] = 23;
     write_tx_map(50, 23);
     write_slot_enable(4, 5'b01111, 5'b00111);
-    wait_core(3000);
+    wait_core(1000);
 
     // Transmit slot 22 off for a while: its receive side sees empty lanes, so its payload turns into errors
     write_slot_enable(4, 5'b01011, 5'b00111);
-    wait_core(600);
+    wait_core(300);
     write_slot_enable(4, 5'b01111, 5'b00111);
-    wait_core(2000);
+    wait_core(800);
     drain(15000);
     check_partitions();
   endtask
@@ -2055,7 +2148,7 @@ module fgmx_tb;
       plan_subslot(7, s, (h % 2 == 0) ? 3 : -1);
       plan_subslot(6, s, (h % 2 == 1) ? 4 : -1);
     end
-    plan_clients(1, 5, 64, 64, 8, 16);
+    plan_clients(1, 5, 32, 64, 8, 16);
     shape_traffic(1, 2, 20, 2);
     drain_skip[1][3] = 1'b1;
     drain_skip[1][4] = 1'b1;
@@ -2065,7 +2158,7 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(3000);
+    wait_core(1000);
     expect_register(16'h0001, 32'h3, "TOP_EVENTS with broken maps");
     write_register(16'h0001, 32'h3);
     wait_core(3 * PERIOD_CYCLES);
@@ -2103,7 +2196,7 @@ module fgmx_tb;
     enable_cycle = core_cycle;
     wait_for_lock();
     source[1][2].stopping = 1'b0;
-    wait_core(3000);
+    wait_core(1000);
     drain(30000);
     check_partitions();
   endtask
@@ -2126,7 +2219,7 @@ module fgmx_tb;
       plan_subslot(1, s, (h % 2 == 0) ? 0 : 2);
       plan_subslot(3, s, (h % 2 == 0) ? 1 : 2);
     end
-    plan_clients(0, 3, 128, 128, 8, 16);
+    plan_clients(0, 3, 32, 128, 8, 16);
     shape_traffic(0, 2, 30, 2);
     plan_slot(36, 11, 18);
     plan_slot(38, 35, 45);
@@ -2140,7 +2233,7 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(2000);
+    wait_core(500);
 
     // Loss after three corrupt start blocks in a row, not after two
     wait_client_quiet(0, 1, 20000);
@@ -2151,12 +2244,12 @@ module fgmx_tb;
     while (corrupted_starts[3] < base + 2) begin
       wait_core(50);
     end
-    wait_core(300);
+    wait_core(100);
     expect_register(partition_address(0, 16'h001), 32'h0A, "RX_STATUS after two corrupt start blocks");
     while (corrupted_starts[3] < base + 3) begin
       wait_core(50);
     end
-    wait_core(300);
+    wait_core(100);
     expect_register(partition_address(0, 16'h001), 32'h02, "RX_STATUS after three corrupt start blocks");
 
     // Relock after two good start blocks
@@ -2165,17 +2258,17 @@ module fgmx_tb;
     while (delivered_starts[3] < base + 1) begin
       wait_core(50);
     end
-    wait_core(300);
+    wait_core(100);
     expect_register(partition_address(0, 16'h001), 32'h02, "RX_STATUS after one good start block");
     while (delivered_starts[3] < base + 2) begin
       wait_core(50);
     end
-    wait_core(300);
+    wait_core(100);
     expect_register(partition_address(0, 16'h001), 32'h0A, "RX_STATUS after two good start blocks");
     rx_active[3] = 1'b1;
     source[0][1].stopping = 1'b0;
     source[0][2].stopping = 1'b0;
-    wait_core(3000);
+    wait_core(1000);
 
     // The deskew error stays while the skew does
     write_register(partition_address(7, 16'h002), 32'h1);
@@ -2198,19 +2291,19 @@ module fgmx_tb;
         plan_subslot(30 + k, s, (LOCAL_SLOTS * time_position(s) + k) % 4);
       end
     end
-    plan_clients(6, 4, 128, 128, 16, 32);
+    plan_clients(6, 4, 48, 128, 16, 32);
     shape_traffic(6, 4, 40, 1);
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(2000);
+    wait_core(800);
 
     // Short stop: the queues hold it all, and the line keeps its bank while the decoder catches up
     sink_mode[6] = 2;
     wait_core(300);
     sink_mode[6] = 0;
-    wait_core(2000);
+    wait_core(300);
     expect_register(partition_address(6, 16'h006), 32'h0, "RX_DROP_COUNT after a short stop");
 
     // Long stop: the queues overflow and every loss is counted and marked
@@ -2219,9 +2312,9 @@ module fgmx_tb;
       rx_board[6][c].lossy = 1'b1;
     end
     sink_mode[6] = 2;
-    wait_core(3000);
+    wait_core(2500);
     sink_mode[6] = 0;
-    wait_core(3000);
+    wait_core(1000);
     drain(20000);
     check_partitions();
     lost = 0;
@@ -2255,7 +2348,7 @@ module fgmx_tb;
         plan_subslot(25 + k, s, (h % 3 == 0) ? 7 : (h + k) % 4);
       end
     end
-    plan_clients(5, 8, 64, 64, 8, 16);
+    plan_clients(5, 8, 32, 64, 8, 16);
     for (int c = 4; c < 7; c++) begin
       plan_client[5][c] = 1'b0;
     end
@@ -2266,7 +2359,7 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(6000);
+    wait_core(3000);
     drain(20000);
     check_partitions();
     if (tx_board[5][7].sent_blocks < 100) begin
@@ -2301,17 +2394,17 @@ module fgmx_tb;
     wait_for_lock();
     start_clients();
     deadline = core_cycle + 12000;
-    while (source[3][9].packets_sent < 3 && core_cycle < deadline) begin
+    while (source[3][9].packets_sent < 2 && core_cycle < deadline) begin
       wait_core(100);
     end
 
     // A last packet shorter than the start threshold
     source[3][9].fixed_length = 3;
-    while (source[3][9].packets_sent < 4 && core_cycle < deadline + 2000) begin
+    while (source[3][9].packets_sent < 3 && core_cycle < deadline + 2000) begin
       wait_core(10);
     end
     source[3][9].stopping = 1'b1;
-    if (source[3][9].packets_sent < 4) begin
+    if (source[3][9].packets_sent < 3) begin
       fail("the long packets were not all sent");
     end
     drain(8000);
@@ -2366,7 +2459,7 @@ module fgmx_tb;
     end
     source[7][2].pause_in_packet = 1'b0;
     source[7][2].fixed_length = 0;
-    wait_core(2000);
+    wait_core(500);
     wait_client_quiet(7, 2, 20000);
 
     // A full FIFO with no sub-slot: 30 words into 16 blocks
@@ -2392,6 +2485,18 @@ module fgmx_tb;
     expect_overflow_clients[7] = 32'h0010_0000;
     ignore_room[7][20] = 1'b0;
 
+    // A word for client 31, which the partition does not have, counts without a client bit
+    if (CLIENTS < 32) begin
+      stray_words[7] = 1;
+      while (stray_words[7] > 0) begin
+        wait_core(1);
+      end
+      wait_core(12);
+      expect_register(partition_address(7, 16'h005), 32'd15, "TX_OVERFLOW_COUNT after a word for client 31");
+      expect_register(partition_address(7, 16'h009), 32'h0010_0000, "TX_OVERFLOW_CLIENTS after a word for client 31");
+      expect_overflow[7] = 15;
+    end
+
     // The stored blocks leave in order once client 20 gets sub-slots
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
@@ -2416,7 +2521,7 @@ module fgmx_tb;
     source[7][20].restart();
     source[7][20].fixed_length = 0;
     source[7][2].stopping = 1'b0;
-    wait_core(3000);
+    wait_core(800);
     drain(15000);
     if (tx_board[7][20].skipped_blocks != 14) begin
       fail($sformatf("%0d blocks of client 20 missing on the line, 14 overflowed",

@@ -145,13 +145,29 @@ module line_tx_scheduler (
   end
 
   // RETURN PATH ASSERTIONS
+  // The checks look back up to RETURN_LATENCY cycles, so they wait that long after reset, when the history holds
+  // only cycles after the reset; a run that starts from random register values would fire them otherwise.
+  logic [3:0] check_settle;
+
+  always_ff @(posedge clk) begin
+    if (!west_reset_n) begin
+      check_settle <= '0;
+    end else if (check_settle != 4'(RETURN_LATENCY)) begin
+      check_settle <= check_settle + 4'd1;
+    end
+  end
+
+  logic checks_on;
+
+  assign checks_on = (check_settle == 4'(RETURN_LATENCY));
+
   for (genvar p = 0; p < 8; p++) begin : check
     // block eight cycles after its request
-    assert property (@(posedge clk) disable iff (!west_reset_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       !block_valid[p] || $past(request_valid[p], 8));
 
     // block on its lane RETURN_LATENCY cycles after its request
-    assert property (@(posedge clk) disable iff (!west_reset_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       !$past(block_valid[p] && $past(request_valid[p], RETURN_LATENCY - 3), 3)
       || (line_tx_valid[0] && line_tx_data[65:0] == $past(block_data[p], 3))
       || (line_tx_valid[1] && line_tx_data[131:66] == $past(block_data[p], 3))
@@ -161,7 +177,7 @@ module line_tx_scheduler (
 
   for (genvar l = 0; l < 4; l++) begin : lane_check
     // no lane without a returned block
-    assert property (@(posedge clk) disable iff (!west_reset_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       !line_tx_valid[l] || $past(|block_valid, 3));
   end
 

@@ -4,7 +4,7 @@ package fgmx_model_pkg;
   localparam int PARTITIONS = 8;
   localparam int LOCAL_SLOTS = 5;
   localparam int SLOTS = 40;
-  localparam int CLIENTS = 32;
+  localparam int CLIENTS = fgmx_pkg::CLIENTS;
   localparam int LANES = 4;
   localparam int PERIOD_CYCLES = 14;
   localparam int POSITIONS = 56;
