@@ -1,0 +1,76 @@
+# Meadowland-FGMX
+
+Meadowland-FGMX is the fine-grain sub-slot multiplexer and demultiplexer of a metro transport switch. One block
+carries 40 slots of 5 Gb/s on a 264-bit line bus and serves up to 24 clients in each of its eight partitions,
+each client owning sub-slots of about 10 Mb/s. It is closed on ASAP7 at 1.1 GHz: eight hardened copies of
+`fgmx_partition`, each with ten SRAM macros, and the spine logic of `fgmx_top`.
+
+<img src="runs/partition_placed.png" width="360" alt="placed partition: macro band along the north edge, calendars in the south corners">
+
+The placed partition (run P4): the buffer and queue macros along the client edge, transmit west and receive
+east, the two calendars in the south corners by the spine edge.
+
+## Status
+
+The design is not signed off. The RTL of both levels, the testbench, the constraints of both modes and the flow
+through detailed placement of both levels exist; scan stitching, the clock tree and routing of the partition are
+being brought up. No whole `signoff run` has been made yet.
+
+| target (specification) | measured | run |
+|---|---|---|
+| core_clk 1.1 GHz at SS with OCV, setup | partition +2.4 ps, top +82.4 ps, ideal clocks after placement | P4, T1 |
+| hold at SS and FF | not measured (no clock tree yet) | |
+| partition utilization 56% (routed) | 53.5% after placement, outline 135 x 114.48 um | P4 |
+| channels at most 10 um | 9.96 um, no cells | T1 |
+| cells: 26,000 a partition, 16,000 at the top (requirements) | 38,801 a partition placed at CLIENTS = 24; 22,637 at the top without taps | P4, T1 |
+| SLVT at most 25% of cells | 0% after placement | P4, T1 |
+| blocks per 1,000 cycles at least 357 | not yet printed by a passing workload run | |
+| IR drop 1.0% partition, 2.0% top | not measured | |
+| rule audit, zero violations | not written yet | |
+
+Figures come from the runs in `runs/runs.rst`, each with its RTL commit. The partition figures are from RTL
+6b7e3af and flow 8c11c39; the top's from RTL 6b7e3af and flow 12eef52. Later commits replace small clock gates
+with write enables, which adds cells that these runs do not count.
+
+Open items:
+
+- The testbench does not pass all twelve runs yet, and it simulates slowly (about 2,000 core cycles a second
+  before the clock-gate change), so mutants, coverage and gate simulation are not run.
+- The partition is about 50% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
+  outline grew from the planned 115 x 100 um to 135 x 114.48 um, and the block to 589.95 x 284.31 um.
+- The locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the
+  requirements' 26,000 and 16,000; the size check reads the locked figures.
+- Clock tree, routing, GDS, abstract from a routed partition, the rule audit, flat timing, IR drop and the
+  four-state reset simulation are still to come.
+
+## Use
+
+    make ci                 # the test command: what .ci/run runs
+    make place-partition    # partition through detailed placement
+    make place-top          # top through detailed placement, on an abstract of the placed partition
+
+`make ci` runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
+synthesizes the top, runs `signoff run --early` on both, and runs `scripts/check_floorplan.tcl`, which holds the
+placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`. Each flow
+stage saves a database under `build/` and reruns only when the content of its inputs changes.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff` (it is the project's sign-off; the project writes no
+check that it makes), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and GNU make. The layout pictures also need `xvfb-run`
+(Debian package xvfb) and ImageMagick.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog: common wrappers, the partition and the top |
+| tb/ | the block testbench, its reference model, and simulation models of the macros and the clock gate |
+| constraints/ | SDC of each level by mode (func, shift) |
+| flow/ | Yosys and OpenROAD scripts, one a stage, and the make files |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configurations, the specification's limits and the pending list |
+| designs/ | design descriptions of both levels for sign-off |
+| doc/ | specification (interface.rst), design plan (plan.rst), review table, integration notes |
+| runs/ | run table and records |
