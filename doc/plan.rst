@@ -37,7 +37,9 @@ Levels, clocks and modes
 
 There are no clock muxes and no divided clocks. In shift mode the tester drives the functional clock ports.
 Each scan chain holds registers of one clock, so no lockup latch is needed. Clock gates are the ASAP7 ICG behind
-the wrapper ``fgmx_clock_gate``, with the test enable on ``scan_en``. SRAMs sit behind ``fgmx_sram_256x34`` and
+the wrapper ``fgmx_clock_gate``, with the test enable on ``scan_en``. They sit in the partitions, on per-client
+rows, register rows and wide entries. The spine's registers, map entries included, use write enables instead,
+since their rows are small and each gate was a clock of its own in simulation. SRAMs sit behind ``fgmx_sram_256x34`` and
 ``fgmx_sram_256x64``, and every crossing of a clock domain goes through the two-stage ``fgmx_sync``.
 
 The sizing parameter is ``CLIENTS``, set at 24 (``fgmx_pkg::CLIENTS``). It sets the per-client state, the region

@@ -5,23 +5,22 @@ set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
 # CORNERS
-# Setup closes at SS and hold at SS and FF, so the stages from scan on carry both. The SRAM views are typical only and serve both corners, under the SDC's derate.
-set liberty_fast {}
-foreach vt {LVT SLVT} {
-  lappend liberty_fast \
-    $kit_lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
-    $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
-    $kit_lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
-    $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
-    $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-
-define_corners slow fast
+# Setup closes at SS and hold at SS and FF, so the stages from scan on carry both. TT gives the clock tree's insertion and slew targets. The SRAM views are typical only and serve every corner, under the SDC's derate.
+define_corners slow typical fast
 foreach liberty [concat $liberty_lvt $liberty_slvt $liberty_macros] {
   read_liberty -corner slow $liberty
 }
-foreach liberty [concat $liberty_fast $liberty_macros] {
-  read_liberty -corner fast $liberty
+foreach {corner tag} {typical TT fast FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $kit_lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $kit_lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach liberty $liberty_macros {
+    read_liberty -corner $corner $liberty
+  }
 }
 
 # PHYSICAL-ONLY CELLS

@@ -24,6 +24,9 @@ KIT_LIBS := $(foreach name,$(PARTITION_LIB_NAMES),$(KIT_LIB_DIR)/$(name).lib.gz)
   $(KIT_LIB_DIR)/fakeram7_256x34.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_CORNER_LIBS := $(foreach corner,TT FF,$(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 KIT_SCRIPTS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/openRoad/tapcell.tcl \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/liberty_suppressions.tcl $(FLOW_HOME)/scripts/abc_area.script
 
@@ -42,6 +45,7 @@ endef
 PARTITION_ENV := LEVEL=partition BUILD_DIR=$(PARTITION_DIR) LIB_DIR=$(PARTITION_DIR)/lib THREADS=$(THREADS) OUTLINE="$(PARTITION_OUTLINE)"
 OPENROAD_RUN = /usr/bin/time -f '$* %e s' -o $(PARTITION_DIR)/$*.time openroad -no_init -exit -log $(PARTITION_DIR)/$*.log
 OPENROAD_VIEWS := flow/views.tcl flow/platform.tcl flow/partition/config.tcl $(KIT_LIBS)
+CORNER_VIEWS := flow/corners.tcl flow/platform.tcl flow/partition/config.tcl flow/stage_report.tcl flow/report.tcl $(KIT_LIBS) $(KIT_CORNER_LIBS)
 TOOL_VERSIONS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 
 # SYNTHESIS
@@ -70,6 +74,45 @@ $(PARTITION_DIR)/global_place.stamp: $(PARTITION_DIR)/pdn.odb FORCE
 $(PARTITION_DIR)/place.stamp: $(PARTITION_DIR)/global_place.odb FORCE
 	$(call content_stamp,$< flow/place.tcl flow/padding.tcl flow/report.tcl $(PARTITION_SDC) $(OPENROAD_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
+# SCAN
+$(PARTITION_DIR)/scan.stamp: $(PARTITION_DIR)/place.odb FORCE
+	$(call content_stamp,$< flow/scan.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# CLOCK TREE
+$(PARTITION_DIR)/cts.stamp: $(PARTITION_DIR)/scan.odb FORCE
+	$(call content_stamp,$< flow/cts.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# ROUTING
+$(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/cts.odb FORCE
+	$(call content_stamp,$< flow/route.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# FINAL DATABASE
+$(PARTITION_DIR)/final.stamp: $(PARTITION_DIR)/route.odb FORCE
+	$(call content_stamp,$< flow/finish.tcl $(PARTITION_SDC) $(CORNER_VIEWS),$(TOOL_VERSIONS) threads $(THREADS))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/final.stamp | $(PARTITION_LIBS)
+	$(PARTITION_ENV) /usr/bin/time -f 'finish %e s' -o $(PARTITION_DIR)/finish.time openroad -no_init -exit -log $(PARTITION_DIR)/finish.log flow/finish.tcl
+	@cat $(PARTITION_DIR)/finish.time
+
+# GDS
+# KLayout streams the final DEF through the platform's technology file, whose LEF paths count from the DEF's folder. The fakeram macros have no layout in the kit and stay empty cells.
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(PARTITION_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KIT_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(KIT_LEFS) --reference-dir $(PARTITION_DIR)
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/klayout.lyt $(KIT_GDS)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f 'gds %e s' -o $(PARTITION_DIR)/gds.time klayout -zz -rd design_name=fgmx_partition \
+	  -rd in_def=$(PARTITION_DIR)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(PARTITION_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/gds.log 2>&1
+	@cat $(PARTITION_DIR)/gds.time
+
+# SCAN SHIFT SIMULATION
+# The stitched netlist must pass and a copy with two chain links swapped must fail.
+$(PARTITION_DIR)/scan_sim/scan_shift.log: $(PARTITION_DIR)/scan.odb scripts/scan_shift_sim.sh tests/scan_shift_tb.sv tests/cases/scan_swap.tcl
+	SCAN_DIR=$(PARTITION_DIR) scripts/scan_shift_sim.sh
+	SCAN_DIR=$(PARTITION_DIR) SCAN_DAMAGE=tests/cases/scan_swap.tcl scripts/scan_shift_sim.sh || true
+	grep -q "^SCAN FAIL" $(PARTITION_DIR)/scan_sim_damaged/scan_shift.log
+
 # OPENROAD STAGES
 $(PARTITION_DIR)/%.odb: $(PARTITION_DIR)/%.stamp | $(PARTITION_LIBS)
 	$(PARTITION_ENV) $(OPENROAD_RUN) flow/$*.tcl
@@ -78,6 +121,9 @@ $(PARTITION_DIR)/%.odb: $(PARTITION_DIR)/%.stamp | $(PARTITION_LIBS)
 # PICTURE
 $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/place.odb
 	IMAGE_ODB=$< IMAGE_PNG=$(abspath $@) xvfb-run -a -s "-screen 0 1600x1200x24" openroad -gui flow/image.tcl > $(PARTITION_DIR)/image.log 2>&1
+
+$(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.odb
+	IMAGE_ODB=$< IMAGE_PNG=$(abspath $@) xvfb-run -a -s "-screen 0 1600x1200x24" openroad -gui flow/image.tcl > $(PARTITION_DIR)/final_image.log 2>&1
 
 .PHONY: FORCE
 FORCE:

@@ -6,4 +6,29 @@ foreach {corner side} {slow max slow min fast min} {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
+# CLOCK TREE
+# Insertion is the arrival of the rising edge at each register and SRAM clock pin. The spread and slew are the worst over the corners, which is SS; report_clock_latency gives each corner.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set sinks [get_pins -of_objects [all_registers] -filter "is_clock == 1"]
+  set macro_sinks [get_pins -quiet */clk -filter "direction == input"]
+  foreach group {registers SRAMs} pins [list $sinks $macro_sinks] {
+    set arrivals {}
+    set worst_slew 0
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+    }
+    set total 0
+    foreach arrival $arrivals {
+      set total [expr {$total + $arrival}]
+    }
+    puts [format "clock %s: %d pins, insertion %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" $group \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$total / [llength $arrivals]}] $worst_slew]
+  }
+  foreach corner {slow typical fast} {
+    puts "clock latency at $corner"
+    report_clock_latency -clocks core_clk -scenes $corner
+  }
+}
+
 source flow/report.tcl
