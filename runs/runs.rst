@@ -66,4 +66,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 38,801
      - 5,694
 
-Records: ``partition_size.rst`` (P1 to P4).
+   * - P5
+     - partition, clock gates of TX, registers and RX queue as enables (not kept)
+     - 135 x 114.48
+     - global route, stopped (overflow)
+     - -261.1
+     - -24,908
+     - -59.8 at FF
+     - 134 edges
+     - not run
+     - 51,934
+     - 7,053
+
+Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5), ``bench_speed.rst`` (testbench
+runtime and the clock-gate trial).

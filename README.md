@@ -12,9 +12,9 @@ east, the two calendars in the south corners by the spine edge.
 
 ## Status
 
-The design is not signed off. The RTL of both levels, the testbench, the constraints of both modes and the flow
-through detailed placement of both levels exist; scan stitching, the clock tree and routing of the partition are
-being brought up. No whole `signoff run` has been made yet.
+The design is not signed off, and no whole `signoff run` has been made yet. The RTL of both levels, the testbench
+(all twelve runs pass), the constraints of both modes and the flow through detailed placement of both levels
+exist. The partition's scan, clock tree and routing stages exist, but routing has not converged (run P5).
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -24,24 +24,30 @@ being brought up. No whole `signoff run` has been made yet.
 | channels at most 10 um | 9.96 um, no cells | T1 |
 | cells: 26,000 a partition, 16,000 at the top (requirements) | 38,801 a partition placed at CLIENTS = 24; 22,637 at the top without taps | P4, T1 |
 | SLVT at most 25% of cells | 0% after placement | P4, T1 |
-| blocks per 1,000 cycles at least 357 | not yet printed by a passing workload run | |
+| blocks per 1,000 cycles at least 357 | 357 | B1 |
 | IR drop 1.0% partition, 2.0% top | not measured | |
 | rule audit, zero violations | not written yet | |
 
-Figures come from the runs in `runs/runs.rst`, each with its RTL commit. The partition figures are from RTL
+Figures come from the runs in `runs/runs.rst`, each with its RTL commit. B1 is `make ci` from a
+clean checkout of 52f01ec: on both levels the twelve runs pass, in 155 to 163 s of processor time together. The partition figures are from RTL
 6b7e3af and flow 8c11c39; the top's from RTL 6b7e3af and flow 12eef52. Later commits replace small clock gates
 with write enables, which adds cells that these runs do not count.
 
 Open items:
 
-- The testbench does not pass all twelve runs yet, and it simulates slowly (about 2,000 core cycles a second
-  before the clock-gate change), so mutants, coverage and gate simulation are not run.
+- The testbench's twelve runs take about 160 s together against the 40 s that keeps mutants and gate simulation
+  affordable; the workload's register bring-up is most of it (`runs/bench_speed.rst`). Mutants, coverage and gate
+  simulation have not been run in CI.
 - The partition is about 50% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
   outline grew from the planned 115 x 100 um to 135 x 114.48 um, and the block to 589.95 x 284.31 um.
 - The locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the
   requirements' 26,000 and 16,000; the size check reads the locked figures.
-- Clock tree, routing, GDS, abstract from a routed partition, the rule audit, flat timing, IR drop and the
+- Routing of the partition left 134 overflowed edges at 66% utilization in a trial (P5); GDS, an abstract
+  from a routed partition, the top's clock tree and routing, the rule audit, flat timing, IR drop and the
   four-state reset simulation are still to come.
+- Scan: four chains of 2,024 or 2,025 flops in the partition, and `make scan-sim-partition` shifts through all
+  four and fails on `tests/cases/scan_swap.tcl` (P5). The top's own chains are not stitched yet.
+- flow/top/synth.tcl repeats most of flow/synth.tcl, with the partition as a black box.
 
 ## Use
 
@@ -49,7 +55,7 @@ Open items:
     make place-partition    # partition through detailed placement
     make place-top          # top through detailed placement, on an abstract of the placed partition
 
-`make ci` runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
+`make ci` (about 19 minutes from a clean checkout) runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
 synthesizes the top, runs `signoff run --early` on both, and runs `scripts/check_floorplan.tcl`, which holds the
 placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`. Each flow
 stage saves a database under `build/` and reruns only when the content of its inputs changes.
