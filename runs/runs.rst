@@ -78,5 +78,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 51,934
      - 7,053
 
-Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5), ``bench_speed.rst`` (testbench
+   * - P6
+     - partition, CLIENTS = 24, RTL 4b07faf
+     - 135 x 114.48
+     - clock tree, repaired
+     - -42.5
+     - -77.8
+     - +5.3 at FF
+     - not run
+     - not run
+     - 45,384
+     - 6,623
+
+Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``bench_speed.rst`` (testbench
 runtime and the clock-gate trial).

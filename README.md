@@ -18,12 +18,12 @@ exist. The partition's scan, clock tree and routing stages exist, but routing ha
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +2.4 ps, top +82.4 ps, ideal clocks after placement | P4, T1 |
-| hold at SS and FF | not measured (no clock tree yet) | |
+| core_clk 1.1 GHz at SS with OCV, setup | partition +2.4 ps placed and -42.5 ps after the clock tree; top +82.4 ps placed, ideal clocks | P4, P6, T1 |
+| hold at SS and FF | partition +5.3 ps at FF after the clock tree (4,141 delay cells, mostly on scan inputs); top not measured | P6 |
 | partition utilization 56% (routed) | 53.5% after placement, outline 135 x 114.48 um | P4 |
 | channels at most 10 um | 9.96 um, no cells | T1 |
 | cells: 26,000 a partition, 16,000 at the top (requirements) | 38,801 a partition placed at CLIENTS = 24; 22,637 at the top without taps | P4, T1 |
-| SLVT at most 25% of cells | 0% after placement | P4, T1 |
+| SLVT at most 25% of cells | partition 0.6% after the clock tree, top 0% placed | P6, T1 |
 | blocks per 1,000 cycles at least 357 | 357 | B1 |
 | IR drop 1.0% partition, 2.0% top | not measured | |
 | rule audit, zero violations | not written yet | |
