@@ -1,6 +1,7 @@
 include flow/partition.mk
 include flow/top.mk
 include flow/ci.mk
+include flow/checks.mk
 
 .PHONY: synth-partition floorplan-partition pdn-partition partition-gpl place-partition image-partition \
   scan-partition scan-sim-partition cts-partition route-partition final-partition final-image-partition

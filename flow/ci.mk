@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan reset-xcheck
 
 # FUNCTION
 ci-function:

@@ -45,7 +45,7 @@ module rx_decoder #(
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       available[c] = (fill[c] != 10'd0);
-      if (pick_valid && (pick_client == 5'(c)) && (fill[c][9:1] == 9'd0)) begin
+      if (pick_valid && (pick_client == 5'(c)) && (fill[c] < 10'd2)) begin
         available[c] = 1'b0;
       end
     end

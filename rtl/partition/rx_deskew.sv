@@ -284,9 +284,9 @@ module rx_deskew (
   // ENTRIES
 
   logic [SLOTS-1:0][DEPTH-1:0]       entry_write;
-  logic [SLOTS-1:0][DEPTH-1:0][64:0] entry_data;
-  logic [SLOTS-1:0][DEPTH-1:0]       entry_idle;
-  logic [SLOTS-1:0][DEPTH-1:0]       entry_start;
+  logic [SLOTS*DEPTH-1:0][64:0]      entry_data;  // entry j of slot k at k * DEPTH + j
+  logic [SLOTS*DEPTH-1:0]            entry_idle;
+  logic [SLOTS*DEPTH-1:0]            entry_start;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_row
     for (genvar j = 0; j < DEPTH; j++) begin : g_entry
@@ -311,9 +311,9 @@ module rx_deskew (
         start <= block_start;
       end
 
-      assign entry_data[k][j] = data;
-      assign entry_idle[k][j] = idle;
-      assign entry_start[k][j] = start;
+      assign entry_data[k*DEPTH+j] = data;
+      assign entry_idle[k*DEPTH+j] = idle;
+      assign entry_start[k*DEPTH+j] = start;
     end
   end
 
@@ -328,8 +328,8 @@ module rx_deskew (
     for (int k = 0; k < SLOTS; k++) begin
       for (int j = 0; j < DEPTH; j++) begin
         if (pop_release[k] && (read_pointer[k] == 3'(j))) begin
-          head_idle |= entry_idle[k][j];
-          head_start |= entry_start[k][j];
+          head_idle |= entry_idle[k*DEPTH+j];
+          head_start |= entry_start[k*DEPTH+j];
         end
       end
     end
@@ -389,7 +389,7 @@ module rx_deskew (
     for (int k = 0; k < SLOTS; k++) begin
       for (int j = 0; j < DEPTH; j++) begin
         if ((stage_slot[READ_DELAY+1] == 3'(k)) && (stage_entry[READ_DELAY+1] == 3'(j))) begin
-          read_data |= entry_data[k][j];
+          read_data |= entry_data[k*DEPTH+j];
         end
       end
     end
