@@ -30,21 +30,24 @@ exist. The partition's scan, clock tree and routing stages exist, but routing ha
 
 Figures come from the runs in `runs/runs.rst`, each with its RTL commit. B1 is `make ci` from a
 clean checkout of 52f01ec: on both levels the twelve runs pass, in 155 to 163 s of processor time together. The partition figures are from RTL
-6b7e3af and flow 8c11c39; the top's from RTL 6b7e3af and flow 12eef52. Later commits replace small clock gates
-with write enables, which adds cells that these runs do not count.
+6b7e3af and flow 8c11c39; the top's from RTL 6b7e3af and flow 12eef52. A later commit replaces the spine's clock
+gates with write enables (about 225 um2), which T1 does not count.
 
 Open items:
 
 - The testbench's twelve runs take about 160 s together against the 40 s that keeps mutants and gate simulation
-  affordable; the workload's register bring-up is most of it (`runs/bench_speed.rst`). Mutants, coverage and gate
-  simulation have not been run in CI.
+  affordable; the workload's register bring-up is most of it (`runs/bench_speed.rst`). Coverage and gate simulation have
+  not been run. The top's first mutant draw, run outside CI in 50 minutes, caught 19 of 30 and 12 of 20 mutants
+  against bars of 85% and 70% (`runs/mutants_top.rst`); its survivors need better tests, and mutants are not in CI.
 - The partition is about 50% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
   outline grew from the planned 115 x 100 um to 135 x 114.48 um, and the block to 589.95 x 284.31 um.
 - The locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the
   requirements' 26,000 and 16,000; the size check reads the locked figures.
 - Routing of the partition left 134 overflowed edges at 66% utilization in a trial (P5); GDS, an abstract
-  from a routed partition, the top's clock tree and routing, the rule audit, flat timing, IR drop and the
-  four-state reset simulation are still to come.
+  from a routed partition, the top's clock tree and routing, the rule audit, flat timing and IR drop are still to
+  come.
+- The four-state reset simulation (`make reset-xcheck`, in CI) finds no unknown control output after both
+  resets at their minimum length, and fails on a copy without the line calendar counter's reset.
 - Scan: four chains of 2,024 or 2,025 flops in the partition, and `make scan-sim-partition` shifts through all
   four and fails on `tests/cases/scan_swap.tcl` (P5). The top's own chains are not stitched yet.
 - flow/top/synth.tcl repeats most of flow/synth.tcl, with the partition as a black box.
