@@ -29,13 +29,14 @@ exist. The partition's scan, clock tree and routing stages exist, but routing ha
 | rule audit, zero violations | not written yet | |
 
 Figures come from the runs in `runs/runs.rst`, each with its RTL commit. B1 is `make ci` from a
-clean checkout of 52f01ec: on both levels the twelve runs pass, in 155 to 163 s of processor time together. The partition figures are from RTL
+clean checkout of 2ad9e45 (21 minutes): on both levels the twelve runs pass, in 140 to 155 s of processor time
+together. The partition figures are from RTL
 6b7e3af and flow 8c11c39; the top's from RTL 6b7e3af and flow 12eef52. A later commit replaces the spine's clock
 gates with write enables (about 225 um2), which T1 does not count.
 
 Open items:
 
-- The testbench's twelve runs take about 160 s together against the 40 s that keeps mutants and gate simulation
+- The testbench's twelve runs take 140 to 155 s together against the 40 s that keeps mutants and gate simulation
   affordable; the workload's register bring-up is most of it (`runs/bench_speed.rst`). Coverage and gate simulation have
   not been run. The top's first mutant draw, run outside CI in 50 minutes, caught 19 of 30 and 12 of 20 mutants
   against bars of 85% and 70% (`runs/mutants_top.rst`); its survivors need better tests, and mutants are not in CI.
@@ -58,7 +59,7 @@ Open items:
     make place-partition    # partition through detailed placement
     make place-top          # top through detailed placement, on an abstract of the placed partition
 
-`make ci` (about 19 minutes from a clean checkout) runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
+`make ci` (about 21 minutes from a clean checkout) runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
 synthesizes the top, runs `signoff run --early` on both, and runs `scripts/check_floorplan.tcl`, which holds the
 placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`. Each flow
 stage saves a database under `build/` and reruns only when the content of its inputs changes.
