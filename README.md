@@ -60,8 +60,9 @@ Open items:
     make place-top          # top through detailed placement, on an abstract of the placed partition
 
 `make ci` (about 21 minutes from a clean checkout) runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
-synthesizes the top, runs `signoff run --early` on both, and runs `scripts/check_floorplan.tcl`, which holds the
-placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`. Each flow
+synthesizes the top, runs `signoff run --early` on both, runs `scripts/check_floorplan.tcl`, which holds the
+placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`, and runs the
+four-state reset simulation (`make reset-xcheck`), which must fail on a copy without one reset. Each flow
 stage saves a database under `build/` and reruns only when the content of its inputs changes.
 
 ## Tools
