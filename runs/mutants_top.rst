@@ -38,3 +38,27 @@ what they damage: a register write that also lands in a neighbouring register, a
 high mark, a second slot of one client arriving while the first is released. The answer is better tests: read
 back every register of a client after writing its neighbours, a workload client above its high mark that sends
 idles, and a deskew run whose slots arrive in the same cycle. The partition's own mutant draw has not been run.
+
+Partition, first draw
+=====================
+
+``signoff run signoff/fgmx_partition.toml --only mutants -j 4`` on RTL and testbench 2ad9e45, 1,576 s: 21 of 30
+caught over all modules (70%, bar 85%, one proved equivalent), and the control draw passed its 70% bar::
+
+    FAIL  mutants      1 of 2 items passed, 1576 s
+            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+
+The survivors:
+
+- 3 (all): ``rtl/partition/rx_queue.sv:94``: ``u_rx.u_queue.write_error stuck at 0 in 'write_block || write_error'``
+- 4 (all): ``rtl/partition/partition_registers.sv:235``: ``bit 1 of a constant inverted in 'if (!rst_n) begin'``
+- 8 (all): ``rtl/common/fgmx_clock_gate.sv:15``: ``u_registers.client_row[12].u_rx_region_gate.open stuck at 0 at pin ENA of u_registers.client_row[12].u_rx_region_gate.u_cell``
+- 9 (all): ``rtl/partition/rx_demux.sv:112``: ``u_rx.u_demux.error_ready[16] stuck at 0 as the condition of 'candidate_client <= 5'(c);'``
+- 13 (all): ``rtl/common/fgmx_sram_256x64.sv:11``: ``u_rx.u_calendar.write_data[10] stuck at 1 at pin wd_in of u_rx.u_calendar.u_sram.u_macro``
+- 14 (all): ``rtl/partition/tx_buffer.sv:316``: ``u_tx.u_buffer.request_select[12] stuck at 0 in 'region_base[c] & {9{request_select[c]}}'``
+- 21 (all): ``rtl/partition/partition_registers.sv:322``: ``'drop_client == 5'(c)' stuck at 0``
+- 27 (all): ``rtl/partition/partition_registers.sv:320``: ``bit 1 of a constant inverted in 'underrun_client == 5'(c)'``
+- 30 (all): ``rtl/partition/rx_deskew.sv:212``: ``bit 3 of '~nonempty' stuck at 0``
+- 94 (control): ``rtl/partition/tx_buffer.sv:281``: ``'head_address[3:0] == 4'(i)' stuck at 1``
+- 100 (control): ``rtl/partition/tx_buffer.sv:439``: ``u_tx.u_buffer.g_client[15].pop_hit stuck at 1 in 'pop_hit && head_out'``
+- 105 (control): ``rtl/partition/rx_deskew.sv:185``: ``u_rx.u_deskew.protect[2] inverted in '!protect[k]'``

@@ -92,4 +92,4 @@ standard-cell area without macros. Utilization follows the design plan's definit
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``bench_speed.rst`` (testbench
 runtime and the clock-gate trial), ``mutants_top.rst`` (the top's first mutant draw: 19 of 30 and 12 of 20
-caught, against bars of 85% and 70%).
+caught, against bars of 85% and 70%, and the partition's, 21 of 30).

@@ -39,7 +39,8 @@ Open items:
 - The testbench's twelve runs take 140 to 155 s together against the 40 s that keeps mutants and gate simulation
   affordable; the workload's register bring-up is most of it (`runs/bench_speed.rst`). Coverage and gate simulation have
   not been run. The top's first mutant draw, run outside CI in 50 minutes, caught 19 of 30 and 12 of 20 mutants
-  against bars of 85% and 70% (`runs/mutants_top.rst`); its survivors need better tests, and mutants are not in CI.
+  against bars of 85% and 70%, and the partition's 21 of 30 and its control draw passed (`runs/mutants_top.rst`);
+  the survivors need better tests, and mutants are not in CI.
 - The partition is about 50% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
   outline grew from the planned 115 x 100 um to 135 x 114.48 um, and the block to 589.95 x 284.31 um.
 - The locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the
