@@ -1,4 +1,5 @@
 include flow/partition.mk
+include flow/abstract.mk
 include flow/top.mk
 include flow/ci.mk
 include flow/checks.mk
