@@ -16,17 +16,12 @@ name = "shift"
 sdc = ["constraints/fgmx_top_shift.sdc"]
 
 # SCAN OUTPUTS IN FUNCTIONAL MODE
-# scan_en is held low in func, so scan_out carries no data there; the core chains take the line ports' budget and
-# the reg_clk chain the register port's.
-[[timing.port]]
-name = ["scan_out[34]"]
-modes = ["func"]
-output_ns = [0.0, 2.0]
-
+# scan_en is held low in func, so scan_out carries no data there and nothing outside captures it. Each output keeps
+# a zero budget on its chain's clock, which gives it the whole cycle and leaves no output unconstrained.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-output_ns = [0.0, 0.410]
+output_ns = [0.0, 0.0]
 
 [[macro]]
 name = "fgmx_partition"

@@ -22,9 +22,13 @@ set m4_offset 0.012
 
 # CLOCK AND RESET
 # core_clk enters at the west end of the spine, on its centre line, where the trunk along the spine starts.
+# place_pin centres a pin on its location, so each pin stands half its length inside the edge to lie within the die.
+set pin_length 0.144
+set pin_inset [expr {$pin_length / 2}]
 set clock_y [expr {$m4_offset + round(($spine_centre - $m4_offset) / $m4_pitch) * $m4_pitch}]
-place_pin -pin_name core_clk -layer M4 -location [list 0 $clock_y] -pin_size {0.144 0.024}
-place_pin -pin_name core_rst_n -layer M4 -location [list 0 [expr {$clock_y + 40 * $m4_pitch}]] -pin_size {0.144 0.024}
+place_pin -pin_name core_clk -layer M4 -location [list $pin_inset $clock_y] -pin_size [list $pin_length 0.024]
+place_pin -pin_name core_rst_n -layer M4 -location [list $pin_inset [expr {$clock_y + 40 * $m4_pitch}]] \
+  -pin_size [list $pin_length 0.024]
 
 # LINE BUS
 set line_low [expr {$die_height / 2 - 50}]
@@ -73,11 +77,26 @@ foreach bterm [$block getBTerms] {
     error "client port $name reaches no partition pin"
   }
   if {$index < 4} {
-    set y $die_height
+    set y [expr {$die_height - $pin_inset}]
   } else {
-    set y 0
+    set y $pin_inset
   }
-  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.144}
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length]
 }
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# PINS INSIDE THE DIE
+set outside 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        incr outside
+      }
+    }
+  }
+}
+if {$outside > 0} {
+  error "$outside pin shapes lie outside the die"
+}

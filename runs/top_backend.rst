@@ -1,0 +1,248 @@
+=======================================
+Top back end: scan, clock tree, routing
+=======================================
+
+These runs take the top from placement through scan, clock tree and routing. No routed partition existed when
+they were made, so the partition entered as the abstract of a copy of one of its databases, kept in
+``build/top_snapshot`` so that the partition's own reruns could not change it under a run. The make variable
+``PARTITION_ABSTRACT_DB`` names that copy, and it is the only setting that differs from a run on the routed
+partition. Slack is at SS with 5% OCV and the specification's uncertainty. Hold is at SS and FF. Area is
+standard-cell area without the partitions. Every run is on RTL 2ad9e45 and a working tree over flow 37ce0cb, at
+four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 16 9 9 12 10 8 14
+
+   * - run
+     - partition view
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - DRC
+     - cells, area (um2)
+   * - T2
+     - placed partition, ideal clock
+     - placement
+     - +86.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,294, 4,121
+   * - T3
+     - partition after its clock tree, ideal clock
+     - placement
+     - -53.8
+     - -422.6
+     - not run
+     - not run
+     - not run
+     - 33,243, 4,126
+   * - T3
+     -
+     - clock tree, repaired
+     - -55.5
+     - -299.8
+     - +19.6 / +6.8
+     - not run
+     - not run
+     - 35,058, 4,380
+   * - T3
+     -
+     - global route, repaired
+     - -64.0
+     - -334.4
+     - +22.6 / +5.9
+     - 0
+     - not run
+     -
+   * - T4
+     - as T3, pins inside the die
+     - clock tree, repaired
+     - -52.8
+     - -279.9
+     - +23.2 / +6.9
+     - not run
+     - not run
+     - 35,036, 4,374
+   * - T4
+     -
+     - global route, repaired
+     - -117.1
+     - -479.7
+     - +26.6 / +7.1
+     - 0
+     - 16,030 after the first pass, stopped
+     -
+   * - T5
+     - as T4, placed at density 0.40
+     - placement
+     - -55.6
+     - -431.1
+     - not run
+     - not run
+     - not run
+     - 33,473, 4,139
+   * - T5
+     -
+     - clock tree, repaired
+     - -78.1
+     - -479.8
+     - +25.0 / +6.9
+     - not run
+     - not run
+     -
+   * - T5
+     -
+     - global route, repaired
+     - -94.1
+     - -301.2
+     - +26.3 / +6.5
+     - 0
+     - 14,257 after the first pass, stopped
+     -
+
+Commands: ``make place-top PARTITION_ABSTRACT_DB=build/top_snapshot/place.odb THREADS=4`` (T2), and
+``make cts-top`` and ``make route-top`` with ``PARTITION_ABSTRACT_DB=build/top_snapshot/cts.odb THREADS=4`` (T3,
+T4 from the floorplan after the pin fix below, and T5 from global placement).
+
+Global placement
+================
+
+The first top placement (T1) spent 912 s in global placement, 2,478 of its 2,586 iterations in the
+routability-driven loop, which never reached its target and ended at a weighted congestion of 1.04. The spine's
+cells fill about 14% of the free rows, so the top now places timing-driven only and is judged at global routing.
+Global placement took 349 s on the T2 view and 394 s on the T3 view. The first global route after it had no
+overflow, with M4 at 24% and M6 at 11% of their capacity.
+
+The transmit columns' registers still do not sit at their columns. In T2 the median x of the 486 to 489 registers
+of ``u_tx_scheduler.column[c]`` was 230, 239, 266 and 260 um for columns 0 to 3, whose partitions span 10 to 145,
+155 to 290, 300 to 435 and 445 to 580 um. None of the failing paths below runs through them, so they were left as
+placed.
+
+Scan
+====
+
+``flow/top/scan.tcl`` stitches the top's own chains after placement. The 5,336 ``core_clk`` flops are split at
+their median height into chain 32 (north) and chain 33 (south), 2,668 flops each, and the 92 ``reg_clk`` flops form
+chain 34. Each chain starts and ends at the scan pins on the east edge and walks bands across the spine, west
+through its outer half and back east through its inner half. The seven synchronizers' second stages follow their
+first stages, so no chain ends on a first stage and a first stage feeds nothing but its second stage. The 32
+partition chains run from ``scan_in[4p+k]`` through a port buffer straight to chain k of partition p, and back to
+``scan_out[4p+k]`` through buffers alone, which the stage checks. The chains' wire between flops is 11,328 um.
+
+``make scan-sim-top`` runs ``scripts/scan_shift_sim_top.sh`` on the stitched netlist, with a scan-only model of
+the partition whose chains are two stages long. It shifts random bits through all 35 chains in Verilator:
+
+.. code-block:: text
+
+   chain 21: length 2, 8002 bits checked, 0 errors
+   chain 32: length 2668, 5336 bits checked, 0 errors
+   chain 33: length 2668, 5336 bits checked, 0 errors
+   chain 34: length 92, 184 bits checked, 0 errors
+   SCAN PASS
+
+It fails, as the make target requires, on ``tests/cases/scan_swap_top.tcl`` (two links of chain 33 swapped, 2,655
+errors on chain 33) and on ``tests/cases/scan_cross_partition.tcl`` (chains 21 and 22 crossed at partition 5).
+The whole target passed on T4, where chain 33 holds 2,669 flops and had 2,656 errors in the swapped copy. The
+partition's own chains are simulated by its own target, not here.
+
+Clock tree
+==========
+
+The partition's slow timing view gives its insertion delay as its clock tree path. The T2 view, from a placed
+partition, had the whole unbuffered clock net on its pin (2.2 pF) and an insertion of 2,083 ps, on which the tree
+builder's own balance put 496 delay buffers at the registers' root and left the partitions' pins 9 ns apart. A
+view written with an ideal clock counts the partition's registers as clocked at its pin, whatever its tree path
+says, and such a view shows it by a clock-to-output arc (92 ps in T3) shorter than its earliest insertion delay
+(194 ps). The clock tree stage then takes zero as the target, and one balanced tree serves the registers and the
+partition pins. A view of the routed partition counts its tree, and the registers are then balanced to its
+insertion delay by the tree builder's delay buffers at their root, trimmed by the timer.
+
+.. code-block:: text
+
+   round 0: spine registers against the partitions' registers at SS +17.2 ps
+   round 1: spine registers against the partitions' registers at SS -16.4 ps
+   clock core_clk registers: 5336 pins, insertion 377.7 to 451.4 ps, mean 391.2 ps, worst slew 123.3 ps
+   clock core_clk partition pins: 8 pins, insertion 399.5 to 430.1 ps, mean 408.0 ps, worst slew 49.3 ps
+   clock reg_clk registers: 92 pins, insertion 89.4 to 91.6 ps, mean 90.4 ps, worst slew 18.6 ps
+
+One delay buffer ahead of each partition pin moved the balance from +17.2 to -16.4 ps, so the step there is 34 ps
+and the balance stands within it. One register clock pin is above 60 ps of slew at SS. Its slew at TT is not
+measured yet. In T5, placed at 0.40, the tree came out tighter, and the first round, at its assumed 16 ps a
+buffer, overshot:
+
+.. code-block:: text
+
+   round 0: spine registers against the partitions' registers at SS +27.1 ps
+   round 1: spine registers against the partitions' registers at SS -35.8 ps
+   clock core_clk registers: 5336 pins, insertion 357.7 to 415.3 ps, mean 395.0 ps, worst slew 56.1 ps
+   clock core_clk partition pins: 8 pins, insertion 424.2 to 439.9 ps, mean 431.2 ps, worst slew 48.9 ps
+
+A buffer ahead of a partition pin gives 31 to 35 ps, so the first round's step should start at 32 ps, which would
+have left T5 within about 5 ps. That change is not in the T5 run.
+
+Failing paths
+=============
+
+All failing setup paths cross a partition's boundary, and every view is that of a partition before routing:
+
+* ``client<N>_rx_ready`` into each partition, -53 ps in T3, a port budget whose path lies inside the partition.
+* ``scan_out`` of partitions 0 and 4 to the east edge in functional mode: -55.5 ps in T3 and -78.1 ps in T5 after
+  the tree, -94.1 ps at T5's global route. The view gives 196 ps of clock-to-output, then 530 um of wire through
+  four buffers meets the 410 ps output budget that the functional SDC keeps on every scan output. The partitions
+  were also 36 ps late in T5 (see above). The specification gives scan outputs their budget in shift mode only,
+  where 4.0 ns leaves them far from failing. Meeting 410 ps from the west column would need the scan pins nearer
+  the west or a written exception, neither of which was made.
+
+Detailed routing
+================
+
+T4 went on into detailed routing at four threads. Its first pass took 52 minutes on the shared machine and left
+16,030 violations, two thirds of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1067      0    179      0    112      0     59      0      1      0      0
+   Metal Spacing       20    456      0    767      0    365      0     84      0      3      0      0
+   Recheck              8   2110      0   1371      0    339      0     28      0      7      0      1
+   Short                0   1674     63    455      3    314      7     27      2     20      0      3
+   eolKeepOut           0   5211      0    582      0    474      0     18      0      6      0      0
+
+At that pace the 20 passes allowed could not end in time, so the run was stopped after the first. The spine's
+cells fill about 14% of the free rows, but global placement at a density of 0.70 had packed them into groups at
+that density, so T5 placed at 0.40 to test whether the M2 violations came from that crowding. They did not. T5's
+first pass took 41 minutes and left 14,257 violations, 11% fewer, with the same M2 end-of-line keep-out count:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1123      0    130      0     78      0     53      0      5      0      0
+   Metal Spacing       23    430      0    684      0    329      0     74      0      6      0      0
+   Recheck              4   1509      0    927      0    223      0     61      0     18      0      1
+   Short                0   1589     46    311      1    190     10     34      6    106      0      3
+   eolKeepOut           0   5265      0    429      0    351      0      3      0     21      0      0
+
+T5 was stopped after that pass, so no later pass shows whether the router works them off. The cause of the M2
+markers is not found yet: the violation report was not written, since the run did not end, and the next step is a
+detailed route of a small window (one column of the spine) with its markers written out. The density of 0.40 is
+kept, because it halved global placement and brought the clock slew down from 135 to 56 ps.
+
+Not run
+=======
+
+* Detailed routing to the end, finishing, GDS and SPEF on any top. ``flow/top/finish.tcl`` and the GDS rule were
+  run once on a copy of the T4 clock-tree database in ``build/top_trial``: the database, DEF and netlist were
+  written and KLayout streamed a GDS, and extraction found no wires there, so the SPEF part is untested.
+* The top on the routed partition, which did not exist during these runs. Its view counts its own tree, so the
+  registers' delay chain at the root of ``core_clk_regs`` and its trim have not run yet.
+* Clock slew at TT, port-register skew against the mean arrival, and the rule audit of a routed top.
+
+The first T3 attempt stopped at ``detailed_route``, which no longer takes ``-bottom_routing_layer``, and its client
+pins stood half outside the die, since ``place_pin`` centres a pin on its location. Both are fixed, and T4 was run
+from the floorplan with them. The partition's own abstract has the same half-outside pins (``core_clk`` at
+y = -0.072 to 0.072 um), which its flow still has to fix.
