@@ -55,18 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload",
-      "+test=peak",
-      "+test=reset_core",
+      "+test=workload +partitions=1 +reg_clk_cycles=1",
+      "+test=peak +reg_clk_cycles=1",
+      "+test=reset_core +reg_clk_cycles=1",
       "+test=reset_reg",
-      "+test=reset_both",
-      "+test=config_traffic",
-      "+test=map_errors",
-      "+test=relock",
-      "+test=backpressure",
-      "+test=multislot",
-      "+test=long_packets",
-      "+test=underrun"
+      "+test=reset_both +reg_clk_cycles=1",
+      "+test=config_traffic +reg_clk_cycles=1",
+      "+test=map_errors +reg_clk_cycles=1",
+      "+test=relock +reg_clk_cycles=1",
+      "+test=backpressure +reg_clk_cycles=1",
+      "+test=multislot +reg_clk_cycles=1",
+      "+test=long_packets +reg_clk_cycles=1",
+      "+test=underrun +reg_clk_cycles=1"
     ]
   },
   "spec": "doc/interface.rst",

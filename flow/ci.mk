@@ -1,5 +1,5 @@
 CI_DIR := build/ci
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan

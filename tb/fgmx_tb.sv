@@ -11,6 +11,9 @@ module fgmx_tb;
   logic core_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
   real core_period_ns = 0.909;
+  localparam real REG_PERIOD_NS = 4.0;
+  int reg_clk_cycles = 0;                          // 0 for the stated reg_clk, else its period in core cycles
+  int fast_reg_clk_cycles = 0;                     // from +reg_clk_cycles
 
   // LINE PORTS
   logic [263:0] line_rx_data = '0;
@@ -196,7 +199,7 @@ module fgmx_tb;
   bit rx_map_request = 1'b0;
   int tx_expect [POSITIONS];                       // served and enabled slot, or -1
   int tx_expect_old [POSITIONS];
-  int tx_window = 0;                               // core cycle until which the old map may still be seen
+  int tx_window [POSITIONS];                       // core cycle until which the old entry may still be seen
   bit tx_map_broken = 1'b0;
   int rx_served [POSITIONS];
   bit rx_map_broken = 1'b0;
@@ -233,6 +236,8 @@ module fgmx_tb;
   bit probing [PARTITIONS];
   bit source_held [PARTITIONS];
   int stray_words [PARTITIONS];                    // words to send for a client number above the range
+  logic [76:0] inject_word [PARTITIONS][$];        // client, control and data of words sent ahead of the sources
+  bit injecting [PARTITIONS];
   int source_last [PARTITIONS];
   int sink_mode [PARTITIONS];                      // 0 ready, 1 random, 2 held low
   int sink_percent [PARTITIONS];
@@ -260,6 +265,8 @@ module fgmx_tb;
   int plan_rx_base [PARTITIONS][CLIENTS];
   int plan_rx_size [PARTITIONS][CLIENTS];
   bit drain_skip [PARTITIONS][CLIENTS];
+  int plan_shadow [PARTITIONS];                    // client number in unassigned calendar entries
+  bit plan_register_test [PARTITIONS];
   int expect_overflow [PARTITIONS];
   logic [31:0] expect_overflow_clients [PARTITIONS];
   logic [31:0] expect_events [PARTITIONS];
@@ -287,7 +294,7 @@ module fgmx_tb;
   endfunction
 
   // CLOCK GENERATION
-  // The reg_clk edges sit 0.2 ps off the 100 fs grid multiples of the core half period, so the two clocks
+  // The stated reg_clk edges sit 0.2 ps off the 100 fs grid multiples of the core half period, so the two clocks
   // never share a time step and the bench's processes in the two domains never race.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -297,11 +304,20 @@ module fgmx_tb;
     end
   end
 
+  // A fast reg_clk rises on falling core_clk edges, so it adds no time step of its own to the simulation.
   initial begin
     #1.2347;
     forever begin
-      #2.0;
-      reg_clk = ~reg_clk;
+      if (reg_clk_cycles == 0) begin
+        #(REG_PERIOD_NS / 2.0);
+        reg_clk = ~reg_clk;
+      end else begin
+        @(negedge core_clk);
+        reg_clk = 1'b1;
+        repeat (reg_clk_cycles) @(core_clk);
+        reg_clk = 1'b0;
+        repeat (reg_clk_cycles - 1) @(core_clk);
+      end
     end
   end
 
@@ -350,6 +366,8 @@ module fgmx_tb;
       rx_enable[p] = '0;
       no_room[p] = '1;
       source_held[p] = 1'b0;
+      injecting[p] = 1'b0;
+      inject_word[p].delete();
       sink_hold[p] = 1'b0;
       probing[p] = 1'b0;
       for (int c = 0; c < CLIENTS; c++) begin
@@ -369,8 +387,8 @@ module fgmx_tb;
     for (int position = 0; position < POSITIONS; position++) begin
       /*verilator unroll_disable*/
       tx_expect_old[position] = -1;
+      tx_window[position] = 0;
     end
-    tx_window = 0;
     tx_phase_known = 1'b0;
     start_overdue_reported = 1'b0;
     tx_cycle = 0;
@@ -571,10 +589,10 @@ module fgmx_tb;
       end
       return;
     end
-    in_window = core_cycle < tx_window;
     for (int l = 0; l < LANES; l++) begin
       position = LANES * tx_cycle + l;
       slot = tx_expect[position];
+      in_window = core_cycle < tx_window[position];
       if (line_tx_valid[l]) begin
         block = line_tx_data[66 * l +: 66];
         if (in_window && tx_expect_old[position] >= 0 && tx_expect_old[position] != slot) begin
@@ -674,9 +692,14 @@ module fgmx_tb;
         if (!is_idle(block)) begin
           tx_board[p][c].push(block);
         end
-        source[p][c].advance();
+        if (injecting[p]) begin
+          void'(inject_word[p].pop_front());
+        end else begin
+          source[p][c].advance();
+        end
       end
       source_held[p] = 1'b0;
+      injecting[p] = 1'b0;
     end
     if (probing[p]) begin
       for (int i = 0; i < CLIENTS; i++) begin
@@ -706,6 +729,15 @@ module fgmx_tb;
       client_tx_data[p] <= {56'h5A5A_5A5A_5A5A_5A, CHAR_START};
       client_tx_control[p] <= 8'h01;
       client_tx_id[p] <= 5'(31);
+      return;
+    end
+    if (inject_word[p].size() > 0) begin
+      source_held[p] = 1'b1;
+      injecting[p] = 1'b1;
+      client_tx_valid[p] <= 1'b1;
+      client_tx_data[p] <= inject_word[p][0][63:0];
+      client_tx_control[p] <= inject_word[p][0][71:64];
+      client_tx_id[p] <= inject_word[p][0][76:72];
       return;
     end
     found = 1'b0;
@@ -779,20 +811,26 @@ module fgmx_tb;
   endfunction
 
   // A map or enable write may show on the line from its request until a few periods after its acknowledge, so
-  // the positions expected before it stay allowed in that window.
+  // a position whose expectation it changes still allows the entry before it in that window.
   function automatic void update_expectations();
+    int previous [POSITIONS];
     if (tx_change_done) begin
-      tx_window = core_cycle + 3 * PERIOD_CYCLES + 12;
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (tx_window[position] == 32'h7FFF_FFFF) begin
+          tx_window[position] = core_cycle + 3 * PERIOD_CYCLES + 12;
+        end
+      end
       tx_change_done = 1'b0;
     end
     if (tx_change_request) begin
+      previous = tx_expect;
+      compute_tx_expect();
       for (int position = 0; position < POSITIONS; position++) begin
-        if (core_cycle >= tx_window || tx_expect_old[position] < 0) begin
-          tx_expect_old[position] = tx_expect[position];
+        if (tx_expect[position] != previous[position]) begin
+          tx_expect_old[position] = previous[position];
+          tx_window[position] = 32'h7FFF_FFFF;
         end
       end
-      compute_tx_expect();
-      tx_window = 32'h7FFF_FFFF;
       tx_change_request = 1'b0;
     end
     if (rx_map_request) begin
@@ -991,23 +1029,12 @@ module fgmx_tb;
     return tx_staging_known[p] && tx_staging[p] == low;
   endfunction
 
-  task automatic write_calendar_word(input int p, input bit receive, input int word, input logic [63:0] value);
-    int offset;
+  // Records what a calendar word will hold once its high half is written.
+  function automatic void note_calendar_word(input int p, input bit receive, input int word, input logic [63:0] value);
     int local_slot;
     int subslot;
     int entry;
-    offset = (receive ? 16'h600 : 16'h400) + 2 * word;
     local_slot = word / SLOT_WORDS;
-    if (!staged(p, receive, value[31:0])) begin
-      write_register(partition_address(p, offset), value[31:0]);
-      if (receive) begin
-        rx_staging[p] = value[31:0];
-        rx_staging_known[p] = 1'b1;
-      end else begin
-        tx_staging[p] = value[31:0];
-        tx_staging_known[p] = 1'b1;
-      end
-    end
     if (!receive) begin
       for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
         subslot = ENTRIES_PER_WORD * (word % SLOT_WORDS) + j;
@@ -1027,9 +1054,69 @@ module fgmx_tb;
         tx_cal[p][local_slot][subslot] = entry;
       end
     end
-    write_register(partition_address(p, offset + 1), value[63:32]);
+  endfunction
+
+  function automatic logic [15:0] calendar_address(input int p, input bit receive, input int word, input bit high);
+    return partition_address(p, (receive ? 16'h600 : 16'h400) + 2 * word + int'(high));
+  endfunction
+
+  function automatic void note_staging(input int p, input bit receive, input logic [31:0] low);
+    if (receive) begin
+      rx_staging[p] = low;
+      rx_staging_known[p] = 1'b1;
+    end else begin
+      tx_staging[p] = low;
+      tx_staging_known[p] = 1'b1;
+    end
+  endfunction
+
+  task automatic write_calendar_high(input int p, input bit receive, input int word, input logic [63:0] value);
+    note_calendar_word(p, receive, word, value);
+    write_register(calendar_address(p, receive, word, 1'b1), value[63:32]);
     if (!receive) begin
       tx_cal_window[p][word] = core_cycle + 40;
+    end
+  endtask
+
+  task automatic write_calendar_word(input int p, input bit receive, input int word, input logic [63:0] value);
+    if (!staged(p, receive, value[31:0])) begin
+      write_register(calendar_address(p, receive, word, 1'b0), value[31:0]);
+      note_staging(p, receive, value[31:0]);
+    end
+    write_calendar_high(p, receive, word, value);
+  endtask
+
+  task automatic expect_calendar_word(input int p, input bit receive, input int word, input logic [63:0] value);
+    expect_register(calendar_address(p, receive, word, 1'b0), value[31:0],
+                    $sformatf("partition %0d %s_CAL[%0d] low", p, receive ? "RX" : "TX", word));
+    expect_register(calendar_address(p, receive, word, 1'b1), {4'b0, value[59:32]},
+                    $sformatf("partition %0d %s_CAL[%0d] high", p, receive ? "RX" : "TX", word));
+  endtask
+
+  // CALENDAR WORDS AND STAGING
+  // Two words of a slot that the run leaves idle take complementary patterns in both calendars. The low
+  // halves go through both staging registers before either high half, with another write in between, so
+  // each staging register must keep its own value. Bits 63 to 60 are written as 1 and read back as 0.
+  task automatic test_calendar_words(input int p, input int local_slot);
+    logic [63:0] pattern [2];
+    int word;
+    pattern[0] = 64'hFAAA_AAAA_AAAA_AAAA;
+    pattern[1] = 64'h5555_5555_5555_5555;
+    word = SLOT_WORDS * local_slot;
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      write_register(calendar_address(p, 1'b0, word + i, 1'b0), pattern[i][31:0]);
+      note_staging(p, 1'b0, pattern[i][31:0]);
+      write_register(calendar_address(p, 1'b1, word + i, 1'b0), pattern[1 - i][31:0]);
+      note_staging(p, 1'b1, pattern[1 - i][31:0]);
+      write_register(partition_address(p, 16'h002), 32'h0);
+      write_calendar_high(p, 1'b0, word + i, pattern[i]);
+      write_calendar_high(p, 1'b1, word + i, pattern[1 - i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      expect_calendar_word(p, 1'b0, word + i, pattern[i]);
+      expect_calendar_word(p, 1'b1, word + i, pattern[1 - i]);
     end
   endtask
 
@@ -1040,7 +1127,7 @@ module fgmx_tb;
       entries[j] = receive ? plan_rx_cal[slot][ENTRIES_PER_WORD * local_word + j]
                            : plan_tx_cal[slot][ENTRIES_PER_WORD * local_word + j];
     end
-    return calendar_value(entries);
+    return calendar_value(entries, plan_shadow[slot / LOCAL_SLOTS]);
   endfunction
 
   // Words whose low half is already staged go first, over all planned slots of the partition, so most words
@@ -1092,8 +1179,166 @@ module fgmx_tb;
     write_register(partition_address(p, 16'h101 + 4 * c), {6'b0, 10'(high_mark), 6'b0, 10'(threshold)});
   endtask
 
+  // The write also ends the client's dropping state.
   task automatic write_rx_region(input int p, input int c, input int base, input int size);
     write_register(partition_address(p, 16'h102 + 4 * c), {6'b0, 10'(size), 7'b0, 9'(base)});
+    rx_board[p][c].resync = 1'b0;
+  endtask
+
+  // REGISTER CLOCK
+  // Reset sequences run on the stated reg_clk. The rest of a run may use the fast one.
+  task automatic use_stated_reg_clk();
+    reg_clk_cycles = 0;
+    repeat (3) @(posedge reg_clk);
+  endtask
+
+  task automatic use_fast_reg_clk();
+    reg_clk_cycles = fast_reg_clk_cycles;
+    repeat (3) @(posedge reg_clk);
+  endtask
+
+  // CLIENT REGISTERS
+  // Every client register of a partition gets a value of its own and is read back once all its neighbours
+  // have been written. Writes to registers whose addresses share low bits with client registers come in
+  // between. Planned clients then get their planned values, and the others keep the test values.
+  function automatic logic [31:0] client_test_value(input int p, input int c, input int register);
+    logic [31:0] mix;
+    mix = (32'(p) * 32'd24 + 32'(c) + 32'd1) * 32'h9E37_79B1 + 32'(register) * 32'h7F4A_7C15;
+    return mix & ((register == 1) ? 32'h03FF_03FF : 32'h03FF_01FF);
+  endfunction
+
+  task automatic test_client_registers(input int p);
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      no_room[p][c] = 1'b0;
+      for (int r = 0; r < 3; r++) begin
+        /*verilator unroll_disable*/
+        write_register(partition_address(p, 16'h100 + 4 * c + r), client_test_value(p, c, r));
+      end
+    end
+    write_register(partition_address(p, 16'h002), 32'hFFFF_FFFF);
+    write_register(partition_address(p, 16'h00A), 32'hFFFF_FFFF);
+    write_register(partition_address(p, 16'h103 + 4 * 7), 32'hFFFF_FFFF);
+
+    // The low half of odd calendar word 2c + 1 has the low address bits of RX_REGION[c]
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      write_register(calendar_address(p, 1'b0, 2 * c + 1, 1'b0), 32'h0155_00AA);
+      note_staging(p, 1'b0, 32'h0155_00AA);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 3; r++) begin
+        /*verilator unroll_disable*/
+        expect_register(partition_address(p, 16'h100 + 4 * c + r), client_test_value(p, c, r),
+                        $sformatf("partition %0d client %0d register %0d", p, c, r));
+      end
+      expect_register(partition_address(p, 16'h103 + 4 * c), 32'h0, $sformatf("partition %0d FILL[%0d]", p, c));
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      if (plan_client[p][c]) begin
+        write_tx_region(p, c, plan_tx_base[p][c], plan_tx_size[p][c]);
+        write_tx_marks(p, c, plan_threshold[p][c], plan_high_mark[p][c]);
+        write_rx_region(p, c, plan_rx_base[p][c], plan_rx_size[p][c]);
+      end
+    end
+
+    // The last write leaves ones in the partition's request data, which a client register that missed its
+    // reset would take when its clock gate opens for the reset.
+    write_register(partition_address(p, 16'h002), 32'hFFFF_FFFF);
+  endtask
+
+  task automatic expect_receive_regions(input int p, input string when);
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      if (plan_client[p][c]) begin
+        expect_register(partition_address(p, 16'h102 + 4 * c),
+                        {6'b0, 10'(plan_rx_size[p][c]), 7'b0, 9'(plan_rx_base[p][c])},
+                        $sformatf("partition %0d RX_REGION[%0d] %s", p, c, when));
+      end
+    end
+  endtask
+
+  task automatic expect_client_registers_clear(input int p);
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 4; r++) begin
+        /*verilator unroll_disable*/
+        expect_register(partition_address(p, 16'h100 + 4 * c + r), 32'h0,
+                        $sformatf("partition %0d client %0d register %0d after the core reset", p, c, r));
+      end
+    end
+  endtask
+
+  // IDLE DELETION
+  // Client c gets a region and no sub-slot, so its FIFO only fills. Idle words are deleted while the fill is
+  // above the high mark and stored otherwise, which FILL shows.
+  function automatic void inject(input int p, input int c, input logic [63:0] data, input logic [7:0] control);
+    inject_word[p].push_back({5'(c), control, data});
+  endfunction
+
+  // One packet of length words: a start word, data words and a terminate word with no data lane.
+  function automatic void inject_packet(input int p, input int c, input int length, input int number);
+    logic [63:0] data;
+    for (int i = 0; i < length; i++) begin
+      data = {3'(p), 5'(c), 8'(i), 16'(16'hE000 + number), $urandom};
+      if (i == 0) begin
+        inject(p, c, {data[63:8], CHAR_START}, 8'h01);
+      end else if (i == length - 1) begin
+        inject(p, c, {{7{CHAR_IDLE}}, CHAR_TERMINATE}, 8'hFF);
+      end else begin
+        inject(p, c, data, 8'h00);
+      end
+    end
+  endfunction
+
+  task automatic expect_tx_fill(input int p, input int c, input int expected, input string name);
+    logic [31:0] data;
+    while (inject_word[p].size() > 0 || injecting[p]) begin
+      wait_core(1);
+    end
+    wait_core(12);
+    read_register(partition_address(p, 16'h103 + 4 * c), data);
+    if (data[9:0] != 10'(expected)) begin
+      fail($sformatf("partition %0d FILL[%0d] transmit %0d %s, expected %0d", p, c, data[9:0], name, expected));
+    end
+  endtask
+
+  task automatic wait_transmitted(input int p, input int limit);
+    int deadline;
+    bit busy;
+    deadline = core_cycle + limit;
+    forever begin
+      busy = inject_word[p].size() > 0 || injecting[p];
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        busy |= tx_board[p][c].expected.size() != 0;
+      end
+      if (!busy) begin
+        break;
+      end
+      if (core_cycle > deadline) begin
+        fail($sformatf("partition %0d still holds transmit blocks", p));
+        break;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  task automatic test_idle_deletion(input int p, input int c, input int base);
+    write_tx_region(p, c, base, 40);
+    write_tx_marks(p, c, 0, 8);
+    repeat (10) inject(p, c, {{7{CHAR_IDLE}}, CHAR_ERROR}, 8'hFF);
+    expect_tx_fill(p, c, 10, "after 10 control words");
+    repeat (4) inject(p, c, {8{CHAR_IDLE}}, 8'hFF);
+    expect_tx_fill(p, c, 10, "after idle words above the high mark");
+    write_tx_marks(p, c, 0, 16);
+    repeat (4) inject(p, c, {8{CHAR_IDLE}}, 8'hFF);
+    expect_tx_fill(p, c, 14, "after idle words below the high mark");
+    write_tx_region(p, c, 0, 0);
+    write_tx_marks(p, c, 0, 0);
+    tx_board[p][c].clear();
   endtask
 
   function automatic void clear_plan();
@@ -1127,6 +1372,8 @@ module fgmx_tb;
       sink_mode[p] = 0;
       sink_percent[p] = 100;
       sink_check[p] = 1'b1;
+      plan_shadow[p] = 1;
+      plan_register_test[p] = 1'b0;
       for (int c = 0; c < CLIENTS; c++) begin
         /*verilator unroll_disable*/
         plan_client[p][c] = 1'b0;
@@ -1211,11 +1458,20 @@ module fgmx_tb;
     enable_cycle = core_cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
       /*verilator unroll_disable*/
+      if (plan_register_test[p]) begin
+        test_client_registers(p);
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
       write_partition_calendar(p, 1'b0);
       write_partition_calendar(p, 1'b1);
     end
     for (int p = 0; p < PARTITIONS; p++) begin
       /*verilator unroll_disable*/
+      if (plan_register_test[p]) begin
+        continue;
+      end
       for (int c = 0; c < CLIENTS; c++) begin
         /*verilator unroll_disable*/
         if (plan_client[p][c]) begin
@@ -1282,7 +1538,7 @@ module fgmx_tb;
     if (tx_board[p][c].expected.size() != 0 && !tx_board[p][c].lossy) begin
       return 1'b1;
     end
-    return rx_board[p][c].expected.size() != 0 && !rx_board[p][c].resync;
+    return rx_board[p][c].expected.size() != 0 && (!rx_board[p][c].resync || rx_board[p][c].strict);
   endfunction
 
   // Sources finish their packets, then every expected block must arrive.
@@ -1393,7 +1649,8 @@ module fgmx_tb;
     reg_rst_n = 1'b1;
     #3.3;
     core_rst_n = 1'b1;
-    repeat (10) @(posedge reg_clk);
+    #40.0;
+    @(posedge reg_clk);
   endtask
 
   function automatic void init_bench();
@@ -1456,6 +1713,9 @@ module fgmx_tb;
     least = 32'h7FFF_FFFF;
     for (int p = 0; p < PARTITIONS; p++) begin
       /*verilator unroll_disable*/
+      if (plan_tx_enable[p] == 0) begin
+        continue;
+      end
       if (tx_blocks[p] != LOCAL_SLOTS * periods || rx_blocks[p] != LOCAL_SLOTS * periods) begin
         fail($sformatf("partition %0d moved %0d transmit and %0d receive blocks in %0d periods, expected %0d", p,
                        tx_blocks[p], rx_blocks[p], periods, LOCAL_SLOTS * periods));
@@ -1471,23 +1731,29 @@ module fgmx_tb;
   endtask
 
   // WORKLOAD
-  // Every slot in both maps, every sub-slot assigned by the spreading rule, all clients of every partition. The
-  // marks stay at 0, so a packet leaves as soon as its start block is stored and an idle block is kept only in
-  // an empty FIFO.
+  // Every slot in both maps, every sub-slot assigned by the spreading rule, all clients of every partition in
+  // regions of 21 blocks. With +partitions=N only the first N partitions carry it, which is enough where one
+  // partition is the design under test. Even clients send as fast as their room allows, with marks of 0, so a packet leaves
+  // as soon as its start block is stored. Odd clients send short packets at 70% of their share, so their FIFOs
+  // run dry between packets, and a start block waits until its packet is complete. Some of them delete idle
+  // blocks above a high mark of 3. Sinks of odd partitions take 80% of the cycles.
   task automatic run_workload();
     int tx_lanes [PERIOD_CYCLES];
     int rx_lanes [PERIOD_CYCLES];
     int tx_at;
     int rx_at;
     int slot;
-    cycle_limit = 2_000_000;
+    int partitions;
+    cycle_limit = 400_000;
+    partitions = PARTITIONS;
+    void'($value$plusargs("partitions=%d", partitions));
     clear_plan();
     for (int c = 0; c < PERIOD_CYCLES; c++) begin
       /*verilator unroll_disable*/
       tx_lanes[c] = 0;
       rx_lanes[c] = 0;
     end
-    for (int q = 0; q < PARTITIONS; q++) begin
+    for (int q = 0; q < partitions; q++) begin
       /*verilator unroll_disable*/
       for (int k = 0; k < LOCAL_SLOTS; k++) begin
         /*verilator unroll_disable*/
@@ -1503,8 +1769,19 @@ module fgmx_tb;
           plan_subslot(slot, s, (LOCAL_SLOTS * time_position(s) + k) % CLIENTS);
         end
       end
-      plan_clients(q, CLIENTS, 16, 16, 0, 0);
+      plan_clients(q, CLIENTS, 21, 21, 0, 0);
       shape_traffic(q, 2, 24, 2);
+      for (int c = 1; c < CLIENTS; c += 2) begin
+        /*verilator unroll_disable*/
+        plan_threshold[q][c] = 12;
+        plan_high_mark[q][c] = (c % 3 == 1) ? 3 : 0;
+        source[q][c].max_length = 12;
+        rate[q][c] = 0.7 * 800.0 / (FRAME_BLOCKS * FRAMES * PERIOD_CYCLES);
+      end
+      if (q % 2 == 1) begin
+        sink_mode[q] = 1;
+        sink_percent[q] = 80;
+      end
     end
     power_up();
     bring_up();
@@ -1516,16 +1793,19 @@ module fgmx_tb;
   endtask
 
   // PEAK
-  // Partition 2 has its five slots in consecutive cycles each way. Probe clients own the same two groups of
-  // every frame in all five slots and write single control blocks into their empty FIFOs at random moments
-  // while those five reads arrive one a cycle.
+  // Partition 2 has its five slots in consecutive cycles each way, and the far end skews them by up to 55
+  // cycles, slot 13 last. Probe clients own the same two groups of every frame in all five slots and write
+  // single control blocks into their empty FIFOs at random moments while those five reads arrive one a cycle.
+  // Status and region reads in mid-traffic leave addresses on the configuration bus whose low bits name a
+  // receive region.
   task automatic run_peak();
     int q;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
     for (int k = 0; k < LOCAL_SLOTS; k++) begin
       /*verilator unroll_disable*/
       plan_slot(10 + k, LANES * (3 + k), LANES * (8 + k) + 1);
+      skew[10 + k] = (k + 1) % 5;
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/
         q = time_position(s);
@@ -1550,7 +1830,10 @@ module fgmx_tb;
     wait_for_lock();
     start_clients();
     probing[2] = 1'b1;
-    wait_core(FRAME_BLOCKS * PERIOD_CYCLES + 1000);
+    wait_core(600);
+    expect_register(partition_address(2, 16'h002), 32'h0, "EVENTS of partition 2 in mid-traffic");
+    expect_receive_regions(2, "in mid-traffic");
+    wait_core(1000);
     for (int c = 0; c < 6; c++) begin
       /*verilator unroll_disable*/
       if (source[2][c].words_sent < 5) begin
@@ -1558,6 +1841,7 @@ module fgmx_tb;
       end
     end
     drain(8000);
+    expect_receive_regions(2, "after the traffic");
     check_partitions();
   endtask
 
@@ -1579,6 +1863,11 @@ module fgmx_tb;
   endtask
 
   // RESET_CORE
+  // Partition 0's client registers carry their own values, its calendars and staging registers hold test
+  // patterns, and traffic runs when the core reset falls with a request in flight. Register accesses around
+  // the reset use the stated reg_clk. After the reset every register of the map reads 0, the memories and
+  // staging registers keep their contents, and a restart of the transmit side on the kept calendars sends no
+  // stale block. The receive map stays empty after the reset, so any word delivered then is a stale one.
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] calendar_low;
@@ -1587,7 +1876,7 @@ module fgmx_tb;
     int q;
     realtime fall_time;
     realtime release_time;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
     plan_slot(0, 4, 30);
     plan_slot(31, 22, 9);
@@ -1600,19 +1889,21 @@ module fgmx_tb;
     end
     plan_clients(0, 4, 32, 64, 8, 16);
     plan_clients(6, 8, 32, 32, 8, 12);
+    plan_register_test[0] = 1'b1;
     shape_traffic(0, 2, 30, 2);
     shape_traffic(6, 2, 30, 2);
     sink_mode[6] = 1;
     sink_percent[6] = 60;
     power_up();
     bring_up();
+    test_calendar_words(0, 4);
     wait_for_lock();
     start_clients();
-    wait_core(1000);
+    wait_core(600);
     read_register(partition_address(0, 16'h400 + 2 * 7), calendar_low);
     write_register(partition_address(0, 16'h400 + 2 * 7), 32'h6186_1861);
-    tx_staging[0] = 32'h6186_1861;
-    tx_staging_known[0] = 1'b1;
+    note_staging(0, 1'b0, 32'h6186_1861);
+    use_stated_reg_clk();
 
     // Request in flight when the core reset falls
     fork
@@ -1633,7 +1924,7 @@ module fgmx_tb;
         fall_time = $realtime;
       end
     join
-    if ($realtime > fall_time + 36.0) begin
+    if ($realtime > fall_time + 9 * REG_PERIOD_NS) begin
       fail("a request in flight got its answer more than 8 cycles after the core reset fell");
     end
 
@@ -1645,8 +1936,8 @@ module fgmx_tb;
     expect_reset_answer(1'b0, partition_address(7, 16'h400));
 
     // Release at the minimum length, with a write that starts in the first reg_clk cycle after it
-    if ($realtime < fall_time + 256.0) begin
-      #(fall_time + 256.0 - $realtime);
+    if ($realtime < fall_time + 64 * REG_PERIOD_NS) begin
+      #(fall_time + 64 * REG_PERIOD_NS - $realtime);
     end
     core_rst_n = 1'b1;
     release_time = $realtime;
@@ -1655,12 +1946,13 @@ module fgmx_tb;
     if (error && data != 0) begin
       fail("the first request after the core reset answered reg_error with data");
     end
-    if ($realtime < release_time + 36.5) begin
-      #(release_time + 36.5 - $realtime);
+    if ($realtime < release_time + 9 * REG_PERIOD_NS + 0.5) begin
+      #(release_time + 9 * REG_PERIOD_NS + 0.5 - $realtime);
     end
     reg_edge_time = -1.0;
     expect_register(partition_address(0, 16'h101 + 4 * 9), error ? 32'h0 : 32'h0005_0006,
                "TX_MARKS written in the first cycle after the core reset");
+    use_fast_reg_clk();
 
     // Nothing survives but the memories
     expect_register(16'h0000, 32'h4647_4D58, "ID");
@@ -1674,29 +1966,36 @@ module fgmx_tb;
       expect_register(partition_address(p, 16'h001), 32'h0, "RX_STATUS after the core reset");
       expect_register(partition_address(p, 16'h100), 32'h0, "TX_REGION[0] after the core reset");
       expect_register(partition_address(p, 16'h102), 32'h0, "RX_REGION[0] after the core reset");
-      expect_register(partition_address(p, 16'h101), 32'h0, "TX_MARKS[0] after the core reset");
-      expect_register(partition_address(p, 16'h103), 32'h0, "FILL[0] after the core reset");
     end
-    expect_register(partition_address(0, 16'h101 + 4 * 5), 32'h0, "TX_MARKS[5] written during the core reset");
+    expect_client_registers_clear(0);
     expect_register(partition_address(0, 16'h400 + 2 * 7), calendar_low, "TX_CAL[7] low after the core reset");
+    expect_calendar_word(0, 1'b0, SLOT_WORDS * 4, 64'hFAAA_AAAA_AAAA_AAAA);
+    expect_calendar_word(0, 1'b1, SLOT_WORDS * 4, 64'h5555_5555_5555_5555);
     word_value = plan_word(0, 1'b0, 47);
-    write_calendar_word(0, 1'b0, 47, {word_value[63:32], 32'h6186_1861});
+    write_calendar_high(0, 1'b0, 47, {word_value[63:32], 32'h6186_1861});
     expect_register(partition_address(0, 16'h400 + 2 * 47), 32'h6186_1861,
                     "TX_CAL[47] low from the staging register kept through the core reset");
     write_calendar_word(0, 1'b0, 47, plan_word(0, 1'b0, 47));
-    wait_core(100);
 
-    // Clean restart from the kept calendars
+    // Restart on the kept calendars, transmit side only
     for (int slot = 0; slot < SLOTS; slot++) begin
       /*verilator unroll_disable*/
       plan_tx_calendar[slot] = 1'b0;
       plan_rx_calendar[slot] = 1'b0;
     end
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      plan_rx_map[position] = -1;
+    end
+    plan_register_test[0] = 1'b0;
+    plan_lock[0] = '0;
+    plan_lock[6] = '0;
+    plan_rx_enable[0] = '0;
+    plan_rx_enable[6] = '0;
     bring_up();
-    wait_for_lock();
     start_clients();
-    wait_core(1000);
-    drain(10000);
+    wait_core(800);
+    drain(6000);
     check_partitions();
   endtask
 
@@ -1750,7 +2049,7 @@ module fgmx_tb;
     int late_answers;
     int length;
     int q;
-    cycle_limit = 300_000;
+    cycle_limit = 200_000;
     late_answers = 0;
     clear_plan();
     plan_slot(16, 17, 46);
@@ -1765,7 +2064,7 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(300);
+    use_stated_reg_clk();
     marks = partition_address(7, 16'h101 + 4 * 3);
     write_register(marks, 32'h0001_0001);
     length = access_cycles;
@@ -1851,41 +2150,56 @@ module fgmx_tb;
       fail("write to ID answered reg_error");
     end
     expect_register(16'h0000, 32'h4647_4D58, "ID after a write");
-    wait_core(500);
     drain(10000);
     check_partitions();
   endtask
 
   // RESET_BOTH
+  // Two random slots with random positions, calendars, regions and marks carry random traffic, some of it sent
+  // past the room bits, and a partition that the run does not use holds its own values in every client
+  // register. Both resets fall together at the minimum length with a request in flight and rise in a random
+  // order. Every register then reads 0, and the same two slots restart on their kept calendars and lock again.
   task automatic run_reset_both();
     bit answered;
     int first;
     int second;
+    int spare;
     int tx_at;
     int rx_at;
-    int q;
+    int choice;
     logic [31:0] data;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
 
     // Random slots, positions, calendars and regions
     first = $urandom % 20;
     second = 20 + $urandom % 20;
+    spare = (first / LOCAL_SLOTS == 1) ? 0 : 1;
     tx_at = $urandom % 6;
     rx_at = $urandom % 14;
     plan_slot(first, LANES * tx_at + $urandom % 4, LANES * rx_at + $urandom % 4);
     plan_slot(second, LANES * (tx_at + 1 + $urandom % 7) + $urandom % 4,
               LANES * ((rx_at + 1 + $urandom % 12) % 14) + $urandom % 4);
     skew[first] = $urandom % 5;
-    for (int s = 0; s < SUBSLOTS; s++) begin
+    // Each client owns at least two groups of every frame
+    for (int g = 0; g < GROUPS; g++) begin
       /*verilator unroll_disable*/
-      plan_subslot(first, s, ($urandom % 3 == 0) ? -1 : int'($urandom % 6));
-      plan_subslot(second, s, ($urandom % 3 == 0) ? -1 : int'($urandom % 6));
+      choice = (g < 12) ? g % 6 : int'($urandom % 7) - 1;
+      for (int f = 0; f < FRAMES; f++) begin
+        /*verilator unroll_disable*/
+        plan_subslot(first, 20 * g + f, choice);
+      end
+      choice = (g < 12) ? 5 - g % 6 : int'($urandom % 7) - 1;
+      for (int f = 0; f < FRAMES; f++) begin
+        /*verilator unroll_disable*/
+        plan_subslot(second, 20 * g + f, choice);
+      end
     end
     plan_clients(first / LOCAL_SLOTS, 6, 16 + 8 * ($urandom % 8), 64, 1 + $urandom % 12, $urandom % 20);
     plan_clients(second / LOCAL_SLOTS, 6, 16 + 8 * ($urandom % 8), 64, 1 + $urandom % 12, $urandom % 20);
     shape_traffic(first / LOCAL_SLOTS, 2, 2 + $urandom % 40, 3);
     shape_traffic(second / LOCAL_SLOTS, 2, 2 + $urandom % 40, 3);
+    plan_register_test[spare] = 1'b1;
     for (int p = 0; p < PARTITIONS; p++) begin
       /*verilator unroll_disable*/
       sink_check[p] = 1'b0;
@@ -1907,6 +2221,7 @@ module fgmx_tb;
       end
     end
     wait_core(500 + $urandom % 1000);
+    use_stated_reg_clk();
 
     // Both resets together at the minimum length, with a request in flight, released in a random order
     @(posedge reg_clk);
@@ -1941,6 +2256,7 @@ module fgmx_tb;
     end
     reg_edge_time = -1.0;
     repeat (10) @(posedge reg_clk);
+    use_fast_reg_clk();
 
     // Reset values, and no stale block for a while
     expect_register(16'h0100 + 16'(LANES * tx_at), 32'h0, "TX_MAP after both resets");
@@ -1951,21 +2267,27 @@ module fgmx_tb;
     end
     expect_register(partition_address(first / LOCAL_SLOTS, 16'h100), 32'h0, "TX_REGION[0] after both resets");
     expect_register(partition_address(first / LOCAL_SLOTS, 16'h103), 32'h0, "FILL[0] after both resets");
-    wait_core(200);
+    expect_client_registers_clear(spare);
 
-    // Clean restart on other slots
-    clear_plan();
-    plan_slot(12, 8, 20);
-    plan_slot(14, 40, 13);
-    skew[14] = 3;
-    for (int s = 0; s < SUBSLOTS; s++) begin
+    // Clean restart of the same slots on their kept calendars
+    for (int slot = 0; slot < SLOTS; slot++) begin
       /*verilator unroll_disable*/
-      q = time_position(s);
-      plan_subslot(12, s, (q % 24) % 4);
-      plan_subslot(14, s, (q % 24) % 2 == 0 ? 4 : -1);
+      plan_tx_calendar[slot] = 1'b0;
+      plan_rx_calendar[slot] = 1'b0;
     end
-    plan_clients(2, 5, 32, 64, 8, 16);
-    shape_traffic(2, 2, 30, 2);
+    plan_register_test[spare] = 1'b0;
+    plan_clients(first / LOCAL_SLOTS, 6, 32, 64, 8, 16);
+    plan_clients(second / LOCAL_SLOTS, 6, 32, 64, 8, 16);
+    shape_traffic(first / LOCAL_SLOTS, 2, 16, 2);
+    shape_traffic(second / LOCAL_SLOTS, 2, 16, 2);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      sink_check[p] = 1'b1;
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        tx_board[p][c].lossy = 1'b0;
+      end
+    end
     bring_up();
     wait_for_lock();
     start_clients();
@@ -1997,7 +2319,7 @@ module fgmx_tb;
     int next_owner;
     logic [31:0] data;
     int h;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
     plan_slot(20, 5, 8);
     plan_slot(21, 21, 28);
@@ -2005,23 +2327,44 @@ module fgmx_tb;
     skew[20] = 1;
     skew[22] = 2;
 
-    // Slot 22's other sub-slots name client 31, which the partition does not have, so they stay unassigned
+    // Some of slot 22's sub-slots name client 31, which the partition does not have, so they stay unassigned.
+    // Clients 7, 15 and 16 send 40-word packets at 60% of their share of slot 22, so their FIFOs run dry
+    // inside packets and their heads are often data blocks below the start threshold.
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
       h = time_position(s) % 24;
       plan_subslot(20, s, h % 5);
       plan_subslot(21, s, (h + 1) % 5);
-      plan_subslot(22, s, (h % 2 == 0) ? 5 : (CLIENTS < 32 ? 31 : -1));
+      plan_subslot(22, s, (h % 2 == 0) ? 5 : (h % 8 == 1) ? 15 : (h % 8 == 3) ? 7 : (h % 8 == 7) ? 16
+                                           : (CLIENTS < 32 ? 31 : -1));
       plan_tx_cal[23][s] = (h % 3 == 0) ? 4 : -1;
     end
     plan_tx_calendar[23] = 1'b1;
-    plan_clients(4, 6, 32, 64, 8, 16);
+    plan_clients(4, 6, 32, 48, 8, 16);
     shape_traffic(4, 2, 20, 2);
+    for (int i = 0; i < 3; i++) begin
+      /*verilator unroll_disable*/
+      h = (i == 0) ? 7 : (i == 1) ? 15 : 16;
+      plan_client[4][h] = 1'b1;
+      plan_tx_base[4][h] = 224 + 32 * i;
+      plan_tx_size[4][h] = 32;
+      plan_threshold[4][h] = 8;
+      plan_high_mark[4][h] = 16;
+      plan_rx_base[4][h] = 288 + 32 * i;
+      plan_rx_size[4][h] = 32;
+      source[4][h].fixed_length = 40;
+      rate[4][h] = 0.6 * 24.0 / (FRAME_BLOCKS * PERIOD_CYCLES);
+    end
+    sink_mode[4] = 1;
+    sink_percent[4] = 85;
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(700);
+    source[4][7].active = 1'b0;
+    source[4][15].active = 1'b0;
+    source[4][16].active = 1'b0;
+    wait_core(400);
 
     // Sub-slot in progress moved to another client: transmit off, receive moved, transmit on
     subslot = subslot_of(tx_index);
@@ -2041,15 +2384,17 @@ module fgmx_tb;
       end
     end
     write_calendar_word(4, 1'b0, word, plan_word(20, 1'b0, word % SLOT_WORDS));
+    wait_core(5 * PERIOD_CYCLES);
     plan_rx_cal[20][subslot] = next_owner;
     write_calendar_word(4, 1'b1, word, plan_word(20, 1'b1, word % SLOT_WORDS));
+    wait_core(5 * PERIOD_CYCLES);
     plan_tx_cal[20][subslot] = next_owner;
     write_calendar_word(4, 1'b0, word, plan_word(20, 1'b0, word % SLOT_WORDS));
     wait_core(300);
 
     // Marks during traffic
     write_tx_marks(4, 1, 12, 20);
-    wait_core(200);
+    wait_core(100);
     write_tx_marks(4, 1, 8, 16);
 
     // Transmit region of client 2 moved during traffic; its old blocks may still leave until the write lands
@@ -2081,23 +2426,41 @@ module fgmx_tb;
     // Clears and unrelated map writes during traffic
     write_register(partition_address(4, 16'h004), 32'h0);
     expect_register(partition_address(4, 16'h004), 32'h0, "TX_UNDERRUN_COUNT after a clear");
+    write_register(partition_address(4, 16'h005), 32'h0);
+    expect_register(partition_address(4, 16'h005), 32'h0, "TX_OVERFLOW_COUNT after a clear");
+    write_register(partition_address(4, 16'h006), 32'h0);
+    expect_register(partition_address(4, 16'h006), 32'h0, "RX_DROP_COUNT after a clear");
     write_register(16'h0001, 32'h3);
     expect_register(16'h0001, 32'h0, "TOP_EVENTS after a clear");
+    for (int i = 0; i < 3; i++) begin
+      /*verilator unroll_disable*/
+      h = (i == 0) ? 7 : (i == 1) ? 15 : 16;
+      source[4][h].restart();
+      source[4][h].active = 1'b1;
+    end
+
+    // Writes to read-only registers whose low address bits match a map entry
+    write_register(partition_address(4, 16'h103 + 4 * 7), 32'h0000_007F);
+    write_register(partition_address(1, 16'h103 + 4 * 7), 32'h0000_0045);
+    write_register(partition_address(4, 16'h001), 32'h0000_007F);
+    expect_register(16'h0100 + 31, 32'h0, "TX_MAP[31] after writes to FILL[7]");
+    expect_register(16'h0200 + 31, 32'h0, "RX_MAP[31] after writes to FILL[7]");
+    expect_register(partition_address(4, 16'h001), 32'h0000_0007, "RX_STATUS after a write");
     write_tx_map(55, -1);
     write_rx_map(8, 20);
-    wait_core(200);
+    wait_core(100);
 
     // A new transmit slot joins during traffic; the far end puts it where the receive map has nothing
     line_rx_slot[55] = 23;
     write_tx_map(50, 23);
     write_slot_enable(4, 5'b01111, 5'b00111);
-    wait_core(1000);
+    wait_core(800);
 
     // Transmit slot 22 off for a while: its receive side sees empty lanes, so its payload turns into errors
     write_slot_enable(4, 5'b01011, 5'b00111);
     wait_core(300);
     write_slot_enable(4, 5'b01111, 5'b00111);
-    wait_core(800);
+    wait_core(1500);
     drain(15000);
     check_partitions();
   endtask
@@ -2156,9 +2519,11 @@ module fgmx_tb;
     expect_top_events = 32'h3;
     power_up();
     bring_up();
+    expect_calendar_word(1, 1'b0, SLOT_WORDS * 3 + 2, plan_word(8, 1'b0, 2));
+    expect_calendar_word(1, 1'b1, SLOT_WORDS * 4 + 3, plan_word(9, 1'b1, 3));
     wait_for_lock();
     start_clients();
-    wait_core(1000);
+    wait_core(600);
     expect_register(16'h0001, 32'h3, "TOP_EVENTS with broken maps");
     write_register(16'h0001, 32'h3);
     wait_core(3 * PERIOD_CYCLES);
@@ -2196,44 +2561,48 @@ module fgmx_tb;
     enable_cycle = core_cycle;
     wait_for_lock();
     source[1][2].stopping = 1'b0;
-    wait_core(1000);
+    wait_core(800);
     drain(30000);
     check_partitions();
   endtask
 
   // RELOCK
-  // Slot 3 loses lock to corrupt start blocks and finds it again while slot 1 carries traffic. Partition 7 has
-  // two idle slots 6 blocks apart, which the deskew cannot hold.
+  // Slot 3 loses lock to corrupt start blocks, fails once to confirm and finds it again while slots 0 and 1
+  // carry traffic, so the deskew of partition 0 loses and regains a member. Partition 7 has two idle slots 6 blocks apart, which the
+  // deskew cannot hold.
   task automatic run_relock();
     int base;
     logic [31:0] status;
     int h;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
+    plan_slot(0, 8, 13);
     plan_slot(1, 20, 27);
     plan_slot(3, 41, 6);
+    skew[0] = 3;
     skew[1] = 2;
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
       h = time_position(s) % 24;
+      plan_subslot(0, s, (h % 2 == 0) ? 0 : -1);
       plan_subslot(1, s, (h % 2 == 0) ? 0 : 2);
       plan_subslot(3, s, (h % 2 == 0) ? 1 : 2);
     end
     plan_clients(0, 3, 32, 128, 8, 16);
     shape_traffic(0, 2, 30, 2);
-    plan_slot(36, 11, 18);
+    plan_slot(37, 11, 18);
     plan_slot(38, 35, 45);
-    plan_tx_calendar[36] = 1'b0;
-    plan_rx_calendar[36] = 1'b0;
+    plan_tx_calendar[37] = 1'b0;
+    plan_rx_calendar[37] = 1'b0;
     plan_tx_calendar[38] = 1'b0;
     plan_rx_calendar[38] = 1'b0;
-    skew[38] = 6;
+    skew[37] = 6;
     expect_events[7] = 32'h1;
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(500);
+    wait_core(300);
 
     // Loss after three corrupt start blocks in a row, not after two
     wait_client_quiet(0, 1, 20000);
@@ -2245,12 +2614,24 @@ module fgmx_tb;
       wait_core(50);
     end
     wait_core(100);
-    expect_register(partition_address(0, 16'h001), 32'h0A, "RX_STATUS after two corrupt start blocks");
+    expect_register(partition_address(0, 16'h001), 32'h0B, "RX_STATUS after two corrupt start blocks");
     while (corrupted_starts[3] < base + 3) begin
       wait_core(50);
     end
     wait_core(100);
-    expect_register(partition_address(0, 16'h001), 32'h02, "RX_STATUS after three corrupt start blocks");
+    expect_register(partition_address(0, 16'h001), 32'h03, "RX_STATUS after three corrupt start blocks");
+
+    // A good start block then a corrupt one leave the slot hunting
+    corrupt_starts[3] = 1'b0;
+    base = delivered_starts[3];
+    while (delivered_starts[3] < base + 1) begin
+      wait_core(50);
+    end
+    corrupt_starts[3] = 1'b1;
+    base = corrupted_starts[3];
+    while (corrupted_starts[3] < base + 1) begin
+      wait_core(50);
+    end
 
     // Relock after two good start blocks
     corrupt_starts[3] = 1'b0;
@@ -2259,16 +2640,16 @@ module fgmx_tb;
       wait_core(50);
     end
     wait_core(100);
-    expect_register(partition_address(0, 16'h001), 32'h02, "RX_STATUS after one good start block");
+    expect_register(partition_address(0, 16'h001), 32'h03, "RX_STATUS after one good start block");
     while (delivered_starts[3] < base + 2) begin
       wait_core(50);
     end
     wait_core(100);
-    expect_register(partition_address(0, 16'h001), 32'h0A, "RX_STATUS after two good start blocks");
+    expect_register(partition_address(0, 16'h001), 32'h0B, "RX_STATUS after two good start blocks");
     rx_active[3] = 1'b1;
     source[0][1].stopping = 1'b0;
     source[0][2].stopping = 1'b0;
-    wait_core(1000);
+    wait_core(600);
 
     // The deskew error stays while the skew does
     write_register(partition_address(7, 16'h002), 32'h1);
@@ -2279,52 +2660,95 @@ module fgmx_tb;
   endtask
 
   // BACKPRESSURE
+  // Partition 6 carries 23 clients on its five slots, skewed by up to 52 cycles with slot 32 last, with
+  // receive queues of 12 blocks. Odd clients send at 70% of their share and wait for complete packets. A
+  // short stop of the sink fits in the queues; a long one overflows every client's queue. Client 23 has no
+  // sub-slot and shows the idle deletion at its high mark.
   task automatic run_backpressure();
     int lost;
-    cycle_limit = 400_000;
+    int clients;
+    cycle_limit = 200_000;
+    clients = CLIENTS - 1;
     clear_plan();
     for (int k = 0; k < LOCAL_SLOTS; k++) begin
       /*verilator unroll_disable*/
       plan_slot(30 + k, LANES * (2 * k + 1) + 2, LANES * (2 * k) + 3);
+      skew[30 + k] = (k == 0) ? 1 : (k == 1) ? 2 : (k == 2) ? 4 : (k == 3) ? 3 : 0;
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/
-        plan_subslot(30 + k, s, (LOCAL_SLOTS * time_position(s) + k) % 4);
+        plan_subslot(30 + k, s, (LOCAL_SLOTS * (time_position(s) % 24) + k) % clients);
       end
     end
-    plan_clients(6, 4, 48, 128, 16, 32);
+    plan_clients(6, clients, 20, 12, 0, 0);
     shape_traffic(6, 4, 40, 1);
+    for (int c = 1; c < clients; c += 2) begin
+      /*verilator unroll_disable*/
+      plan_threshold[6][c] = 12;
+      source[6][c].max_length = 12;
+      rate[6][c] = 0.7 * 5.0 * 192.0 / (195.0 * 14.0 * clients);
+    end
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(800);
+    test_idle_deletion(6, clients, 464);
+    wait_core(300);
 
     // Short stop: the queues hold it all, and the line keeps its bank while the decoder catches up
     sink_mode[6] = 2;
-    wait_core(300);
+    wait_core(150);
     sink_mode[6] = 0;
     wait_core(300);
     expect_register(partition_address(6, 16'h006), 32'h0, "RX_DROP_COUNT after a short stop");
 
     // Long stop: the queues overflow and every loss is counted and marked
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < clients; c++) begin
       /*verilator unroll_disable*/
       rx_board[6][c].lossy = 1'b1;
     end
     sink_mode[6] = 2;
-    wait_core(2500);
+    wait_core(1500);
     sink_mode[6] = 0;
-    wait_core(1000);
+    wait_core(800);
     drain(20000);
     check_partitions();
     lost = 0;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < clients; c += 2) begin
       /*verilator unroll_disable*/
       lost += rx_board[6][c].lost_blocks;
+      if (rx_board[6][c].lost_blocks == 0 && rx_board[6][c].error_words == 0) begin
+        fail($sformatf("client %0d lost nothing in the long stop", c));
+      end
     end
-    $display("blocks dropped in the long stop: %0d", lost);
-    if (lost == 0) begin
-      fail("the long stop dropped nothing");
+    $display("blocks dropped in the long stop by even clients: %0d", lost);
+
+    // Recovery of every client: a packet of 16 words into a queue of 4 blocks while the sink is stopped, a
+    // pause, and a short packet that must arrive whole behind exactly one error word
+    for (int c = 0; c < clients; c++) begin
+      /*verilator unroll_disable*/
+      write_rx_region(6, c, 12 * c, 4);
+      rx_board[6][c].strict = 1'b1;
+    end
+    sink_mode[6] = 2;
+    for (int c = 0; c < clients; c++) begin
+      /*verilator unroll_disable*/
+      inject_packet(6, c, 16, 1);
+    end
+    wait_transmitted(6, 8000);
+    wait_core(150);
+    sink_mode[6] = 0;
+    wait_core(400);
+    for (int c = 0; c < clients; c++) begin
+      /*verilator unroll_disable*/
+      inject_packet(6, c, 3, 2);
+    end
+    drain(8000);
+    check_partitions();
+    for (int c = 0; c < clients; c++) begin
+      /*verilator unroll_disable*/
+      if (rx_board[6][c].resync || rx_board[6][c].expected.size() != 0) begin
+        fail($sformatf("client %0d did not recover from the overflow", c));
+      end
     end
   endtask
 
@@ -2333,7 +2757,7 @@ module fgmx_tb;
   // end delays them by 3, 0 and 4 blocks.
   task automatic run_multislot();
     int h;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
     plan_slot(25, 5, 21);
     plan_slot(26, 26, 51);
@@ -2359,7 +2783,7 @@ module fgmx_tb;
     bring_up();
     wait_for_lock();
     start_clients();
-    wait_core(3000);
+    wait_core(2500);
     drain(20000);
     check_partitions();
     if (tx_board[5][7].sent_blocks < 100) begin
@@ -2368,55 +2792,72 @@ module fgmx_tb;
   endtask
 
   // LONG_PACKETS
-  // One client on all 480 sub-slots of slot 15 sends 1,500-byte packets at 98% of the slot's payload rate.
+  // One client on all 480 sub-slots of slot 15 sends 1,500-byte packets at 98% of the slot's payload rate,
+  // and its sink takes 70% of the cycles. A last stop of the sink overflows its receive queue.
   task automatic run_long_packets();
     int deadline;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
     plan_slot(15, 33, 10);
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
-      plan_subslot(15, s, 9);
+      plan_subslot(15, s, 14);
     end
-    plan_client[3][9] = 1'b1;
-    plan_tx_base[3][9] = 0;
-    plan_tx_size[3][9] = 128;
-    plan_threshold[3][9] = 16;
-    plan_high_mark[3][9] = 24;
-    plan_rx_base[3][9] = 0;
-    plan_rx_size[3][9] = 256;
-    source[3][9].fixed_length = 188;
-    source[3][9].max_gap = 2;
-    source[3][9].control_percent = 0;
-    rate[3][9] = 0.98 * 192.0 / (195.0 * 14.0);
+    plan_client[3][14] = 1'b1;
+    plan_tx_base[3][14] = 100;
+    plan_tx_size[3][14] = 128;
+    plan_threshold[3][14] = 16;
+    plan_high_mark[3][14] = 24;
+    plan_rx_base[3][14] = 37;
+    plan_rx_size[3][14] = 40;
+    plan_shadow[3] = 9;
+    source[3][14].fixed_length = 188;
+    source[3][14].max_gap = 2;
+    source[3][14].control_percent = 0;
+    rate[3][14] = 0.98 * 192.0 / (195.0 * 14.0);
+    sink_mode[3] = 1;
+    sink_percent[3] = 70;
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
     deadline = core_cycle + 12000;
-    while (source[3][9].packets_sent < 2 && core_cycle < deadline) begin
+    while (source[3][14].packets_sent < 2 && core_cycle < deadline) begin
       wait_core(100);
     end
 
     // A last packet shorter than the start threshold
-    source[3][9].fixed_length = 3;
-    while (source[3][9].packets_sent < 3 && core_cycle < deadline + 2000) begin
+    source[3][14].fixed_length = 3;
+    while (source[3][14].packets_sent < 3 && core_cycle < deadline + 2000) begin
       wait_core(10);
     end
-    source[3][9].stopping = 1'b1;
-    if (source[3][9].packets_sent < 3) begin
+    if (source[3][14].packets_sent < 3) begin
       fail("the long packets were not all sent");
     end
+
+    // Receive queue overflow in a long packet
+    source[3][14].fixed_length = 188;
+    rx_board[3][14].lossy = 1'b1;
+    sink_mode[3] = 2;
+    wait_core(1000);
+    sink_mode[3] = 1;
+    source[3][14].stopping = 1'b1;
     drain(8000);
     check_partitions();
+    if (rx_board[3][14].lost_blocks == 0) begin
+      fail("the stop of the sink dropped nothing");
+    end
   endtask
 
   // UNDERRUN
+  // Partition 7's client registers are tested first. Client 2's FIFO runs dry inside a packet, client 20
+  // fills its FIFO with no sub-slot, client 5 shows the idle deletion, and a last stop of the sink overflows
+  // client 2's receive queue.
   task automatic run_underrun();
     int deadline;
     int h;
     logic [31:0] data;
-    cycle_limit = 400_000;
+    cycle_limit = 200_000;
     clear_plan();
     plan_slot(35, 44, 13);
     for (int s = 0; s < SUBSLOTS; s++) begin
@@ -2431,7 +2872,7 @@ module fgmx_tb;
     plan_threshold[7][2] = 4;
     plan_high_mark[7][2] = 8;
     plan_rx_base[7][2] = 0;
-    plan_rx_size[7][2] = 128;
+    plan_rx_size[7][2] = 24;
     plan_client[7][20] = 1'b1;
     plan_tx_base[7][20] = 256;
     plan_tx_size[7][20] = 16;
@@ -2442,6 +2883,8 @@ module fgmx_tb;
     source[7][2].fixed_length = 40;
     source[7][2].pause_in_packet = 1'b1;
     source[7][2].pause_after = 10;
+    plan_shadow[7] = 2;
+    plan_register_test[7] = 1'b1;
     power_up();
     bring_up();
     wait_for_lock();
@@ -2459,8 +2902,9 @@ module fgmx_tb;
     end
     source[7][2].pause_in_packet = 1'b0;
     source[7][2].fixed_length = 0;
-    wait_core(500);
+    wait_core(300);
     wait_client_quiet(7, 2, 20000);
+    test_idle_deletion(7, 5, 320);
 
     // A full FIFO with no sub-slot: 30 words into 16 blocks
     ignore_room[7][20] = 1'b1;
@@ -2471,7 +2915,7 @@ module fgmx_tb;
     source[7][20].active = 1'b1;
     wait_core(3);
     source[7][20].stopping = 1'b1;
-    wait_core(400);
+    wait_core(200);
     if (client_tx_room[7][20]) begin
       fail("room bit of a full FIFO is high");
     end
@@ -2521,7 +2965,14 @@ module fgmx_tb;
     source[7][20].restart();
     source[7][20].fixed_length = 0;
     source[7][2].stopping = 1'b0;
-    wait_core(800);
+    wait_core(300);
+
+    // Receive queue overflow
+    rx_board[7][2].lossy = 1'b1;
+    sink_mode[7] = 2;
+    wait_core(1200);
+    sink_mode[7] = 0;
+    wait_core(300);
     drain(15000);
     if (tx_board[7][20].skipped_blocks != 14) begin
       fail($sformatf("%0d blocks of client 20 missing on the line, 14 overflowed",
@@ -2535,6 +2986,9 @@ module fgmx_tb;
     init_bench();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if ($value$plusargs("reg_clk_cycles=%d", fast_reg_clk_cycles)) begin
+      reg_clk_cycles = fast_reg_clk_cycles;
     end
     $display("run %s, core_clk period %0.3f ns", test_name, core_period_ns);
     case (test_name)

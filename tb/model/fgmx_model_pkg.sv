@@ -321,14 +321,17 @@ package fgmx_model_pkg;
   endfunction
 
   // CALENDAR WORDS
-  // An entry is -1 when unassigned, else the client.
-  function automatic logic [63:0] calendar_value(input int entries [ENTRIES_PER_WORD]);
+  // An entry is -1 when unassigned, else the client. An unassigned entry still carries a client number, the
+  // shadow, with its valid bit clear.
+  function automatic logic [63:0] calendar_value(input int entries [ENTRIES_PER_WORD], input int shadow);
     /*verilator no_inline_task*/
     logic [63:0] value;
     value = '0;
     for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
       if (entries[j] >= 0) begin
         value[6 * j +: 6] = {1'b1, 5'(entries[j])};
+      end else begin
+        value[6 * j +: 6] = {1'b0, 5'(shadow)};
       end
     end
     return value;

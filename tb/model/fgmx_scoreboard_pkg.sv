@@ -114,6 +114,7 @@ package fgmx_scoreboard_pkg;
   class rx_scoreboard;
     block_t expected [$];
     bit lossy;                 // a full queue may drop blocks
+    bit strict;                // a drop gives exactly one error word, then the next packet whole
     bit resync;                // after a drop: words are discarded up to the next start word
     int received_words;
     int lost_blocks;
@@ -122,6 +123,7 @@ package fgmx_scoreboard_pkg;
     function new();
       clear();
       lossy = 0;
+      strict = 0;
     endfunction
 
     function void clear();
@@ -165,6 +167,9 @@ package fgmx_scoreboard_pkg;
       end
       if (is_error_word(data, control)) begin
         error_words++;
+        if (strict) begin
+          return "a second error word after a drop";
+        end
         return "";
       end
       if (!is_start_word(data, control)) begin
@@ -178,6 +183,9 @@ package fgmx_scoreboard_pkg;
           end
           resync = 0;
           return "";
+        end
+        if (is_start(expected[i]) && strict) begin
+          return $sformatf("start word %h after a drop is not the next packet's", data);
         end
       end
       return $sformatf("start word %h after a drop matches no expected packet", data);

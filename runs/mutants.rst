@@ -1,0 +1,242 @@
+=======
+Mutants
+=======
+
+Each draw below is one ``signoff run ... --only mutants`` (or ``--only bench,mutants``). A draw is fixed by the
+text of each expression, so later draws on the same RTL meet mostly the same mutants, and a survivor can be
+answered by a test and tried again. The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic.
+
+Top, first draw
+===============
+
+``signoff run signoff/fgmx_top.toml --only mutants -j 8`` on RTL and testbench 4b07faf, run outside CI since it
+took 2,998 s. The benches caught 19 of 30 mutants over all modules (63%, bar 85%) and 12 of 20 in control logic
+(60%, bar 70%); one mutant was proved to change no output and one was set aside::
+
+    FAIL  mutants      0 of 2 items passed, 2998 s
+            fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent, 1 set aside)
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+
+The survivors, from mutants.csv:
+
+- 1 (all): ``rtl/partition/tx_buffer.sv:91``: ``bit 5 of 'lookahead_high_mark |= high_mark[c] & {10{lookahead_select[c]}}' stuck at 1 in 'lookahead_high_mark |= high_mark[c] & {10{lookahead_select[c]}}'``
+- 2 (all): ``rtl/partition/tx_interleaver.sv:137``: ``'(wait_source[4] == SOURCE_PAYLOAD) && !entry[5]' stuck at 0 as the condition of '((wait_source[4] == SOURCE_PAYLOAD) && !entry[5]) ? SOURCE_IDLE : wait_source[4]'``
+- 5 (all): ``rtl/partition/rx_queue.sv:386``: ``u_partition_3.u_rx.u_queue.g_client[14].state_written[1] stuck at 0 in 'state_q <= ERROR_WAIT;'``
+- 7 (all): ``rtl/partition/rx_deskew.sv:212``: ``bit 0 of 'arrive & (~nonempty | full)' stuck at 0 in 'active_mask | start_mask | stale | (arrive & (~nonempty | full))'``
+- 14 (all): ``rtl/top/line_tx_column.sv:125``: ``bit 1 of the value after 'row <= write_row;' stuck at 1 in 'row <= '0;'``
+- 17 (all): ``rtl/partition/tx_calendar.sv:93``: ``u_partition_1.u_tx.u_calendar.word[7] stuck at 0 (Yosys's $dff, pin Q, bit 7 of 60)``
+- 23 (all): ``rtl/partition/tx_buffer.sv:136``: ``u_partition_6.u_tx.u_encoder.block_idle stuck at 0 in 'block_idle && !accept_delete_space[10]'``
+- 24 (all): ``rtl/partition/tx_buffer.sv:368``: ``u_partition_4.u_tx.u_buffer.read_in_packet[7] stuck at 0 in 'read_in_packet[c] & lookup_select[c]'``
+- 28 (all): ``rtl/partition/partition_registers.sv:215``: ``u_partition_1.u_rx.u_deskew.g_row[0].g_entry[0].u_gate.rst_n stuck at 1 as the condition of 'if (!rst_n) begin'``
+- 30 (all): ``rtl/partition/tx_buffer.sv:98``: ``u_partition_7.u_tx.u_buffer.lookahead_high_mark[2] stuck at 1 in '{1'b0, lookahead_size} - {1'b0, lookahead_high_mark}'``
+- 31 (all): ``rtl/partition/partition_registers.sv:152``: ``'write_strobe & select_client' stuck at 1``
+- 92 (control): ``rtl/partition/partition_registers.sv:152``: ``u_partition_7.u_registers.select_client stuck at 1 in 'write_strobe & select_client'``
+- 93 (control): ``rtl/common/fgmx_clock_gate.sv:13``: ``u_partition_6.u_tx.u_buffer.g_flag_group[10].u_gate.enable stuck at 0 in 'enable | ~rst_n'``
+- 95 (control): ``rtl/partition/tx_buffer.sv:282``: ``'head_address[3:0] == 4'(i)' stuck at 0 as the condition of 'group_flags[i] <= land_out;'``
+- 98 (control): ``rtl/partition/rx_decoder.sv:131``: ``u_partition_3.u_rx.u_decoder.hold_read[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2)``
+- 103 (control): ``rtl/top/top_registers.sv:48``: ``u_top_registers.request_valid stuck at 1 in 'request_valid & request_write'``
+- 105 (control): ``rtl/partition/rx_queue.sv:167``: ``'!write_full' inverted``
+- 106 (control): ``rtl/partition/partition_registers.sv:146``: ``'write_strobe & select_rx_calendar' inverted``
+- 108 (control): ``rtl/partition/rx_deskew.sv:167``: ``u_partition_6.u_rx.u_deskew.step_active stuck at 0``
+
+Most survivors sit in one partition copy's registers, the transmit buffer's idle deletion and packet state, the
+receive queue's error path and the deskew's head update. What they share is that the bench never reads back
+what they damage: a register write that also lands in a neighbouring register, an idle deleted or kept above the
+high mark, a second slot of one client arriving while the first is released.
+
+Partition, first draw
+=====================
+
+``signoff run signoff/fgmx_partition.toml --only mutants -j 4`` on RTL and testbench 2ad9e45, 1,576 s: 21 of 30
+caught over all modules (70%, bar 85%, one proved equivalent), and the control draw passed its 70% bar::
+
+    FAIL  mutants      1 of 2 items passed, 1576 s
+            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+
+The survivors:
+
+- 3 (all): ``rtl/partition/rx_queue.sv:94``: ``u_rx.u_queue.write_error stuck at 0 in 'write_block || write_error'``
+- 4 (all): ``rtl/partition/partition_registers.sv:235``: ``bit 1 of a constant inverted in 'if (!rst_n) begin'``
+- 8 (all): ``rtl/common/fgmx_clock_gate.sv:15``: ``u_registers.client_row[12].u_rx_region_gate.open stuck at 0 at pin ENA of u_registers.client_row[12].u_rx_region_gate.u_cell``
+- 9 (all): ``rtl/partition/rx_demux.sv:112``: ``u_rx.u_demux.error_ready[16] stuck at 0 as the condition of 'candidate_client <= 5'(c);'``
+- 13 (all): ``rtl/common/fgmx_sram_256x64.sv:11``: ``u_rx.u_calendar.write_data[10] stuck at 1 at pin wd_in of u_rx.u_calendar.u_sram.u_macro``
+- 14 (all): ``rtl/partition/tx_buffer.sv:316``: ``u_tx.u_buffer.request_select[12] stuck at 0 in 'region_base[c] & {9{request_select[c]}}'``
+- 21 (all): ``rtl/partition/partition_registers.sv:322``: ``'drop_client == 5'(c)' stuck at 0``
+- 27 (all): ``rtl/partition/partition_registers.sv:320``: ``bit 1 of a constant inverted in 'underrun_client == 5'(c)'``
+- 30 (all): ``rtl/partition/rx_deskew.sv:212``: ``bit 3 of '~nonempty' stuck at 0``
+- 94 (control): ``rtl/partition/tx_buffer.sv:281``: ``'head_address[3:0] == 4'(i)' stuck at 1``
+- 100 (control): ``rtl/partition/tx_buffer.sv:439``: ``u_tx.u_buffer.g_client[15].pop_hit stuck at 1 in 'pop_hit && head_out'``
+- 105 (control): ``rtl/partition/rx_deskew.sv:185``: ``u_rx.u_deskew.protect[2] inverted in '!protect[k]'``
+
+Tests added for the survivors
+=============================
+
+At the top every mutant sits in one copy of a module, so a partition's internal mutant is caught only by a run
+that works that very partition. At the partition level the mutant sits in the module, in all eight copies.
+The tests below were written from the interface specification and placed in the runs that use the partitions
+named by the top's survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivors
+     - test
+   * - top 1, 23, 30 (high mark and idle deletion in partitions 6 and 7)
+     - ``test=backpressure`` (partition 6, client 23) and ``test=underrun`` (partition 7, client 5): a client with
+       a region and no sub-slot takes 10 control words, then idle words above a high mark of 8 and below one of
+       16, and ``FILL`` must read 10, 10 and 14.
+   * - top 31, 92; partition 4, 8 (client register decode, reset values)
+     - every client register of a partition gets a value of its own, with writes to ``EVENTS``,
+       ``RX_DROP_CLIENTS`` and a ``FILL`` register between, and all are read back (``test=underrun`` in
+       partition 7, ``test=reset_core`` in partition 0, ``test=reset_both`` in an unused partition). The two
+       reset runs read every client register as 0 after the reset. ``test=peak`` reads ``EVENTS`` of partition
+       2 in mid-traffic, which leaves an address on the configuration bus whose low bits name ``RX_REGION[0]``.
+   * - top 28 (a lost reset of ``TX_REGION[7]`` in partition 1)
+     - ``test=reset_both`` writes every client register of partition 1 before both resets and reads them as 0
+       after.
+   * - top 17, 106; partition 13 (calendar word register, staging, calendar write data)
+     - two words of an idle slot in each calendar take complementary patterns through both staging registers,
+       with another write between the halves, and are read back (``test=reset_core``); ``test=map_errors``
+       reads back two planned words of partition 1.
+   * - top 103 (a top map entry written by a partition write)
+     - ``test=config_traffic`` writes ``FILL[7]`` of two partitions, whose low address bits are those of
+       ``TX_MAP[31]``, and reads the map entry.
+   * - top 24; partition 17, 23 (read-side packet state of clients 7, 15 and 16)
+     - ``test=config_traffic``: clients 7, 15 and 16 send 40-word packets at 60% of their share with a start
+       threshold of 8, so each packet starts before it is complete and its head is often a data block below the
+       threshold.
+   * - top 5, 105; partition 3, 9, 21 (receive queue error path)
+     - ``test=long_packets`` (partition 3, client 14) and ``test=underrun`` (partition 7, client 2) end with a
+       stop of the sink that overflows the client's receive queue. ``test=backpressure`` overflows all 23 clients'
+       queues, then gives each a 16-word packet into a queue of 4 blocks with the sink stopped, a pause, and a
+       short packet that must arrive whole behind exactly one error word.
+   * - top 93, 95; partition 14, 94, 100 (out flags, complete-packet count, region base at wrap)
+     - in ``test=workload`` odd clients send short packets at 70% of their share and wait for a complete packet,
+       so FIFOs run dry after terminate blocks in every partition; regions are 21 blocks, so bases take every bit
+       pattern and FIFOs wrap.
+   * - top 98 (decoder holding register in partition 3)
+     - ``test=long_packets`` and others take 70 to 85% of the sink's cycles.
+   * - top 108; partition 30 (deskew)
+     - ``test=peak`` and ``test=backpressure`` skew their five slots by up to 55 cycles, with a different slot
+       last in each.
+   * - top 2 (an unassigned calendar entry's client field)
+     - unassigned entries now carry a client number with the valid bit clear; the mutant sends an idle block
+       either way and is probably equivalent.
+
+Partition, second draw
+======================
+
+``signoff run signoff/fgmx_partition.toml --only bench,mutants --out build/bench_mut_partition -j 2`` on RTL
+37ce0cb with the testbench of the working tree at 05:16 UTC (the tests above without the recovery packets of
+``test=backpressure`` and without clients 15 and 16 of ``test=config_traffic``), 2,018 s for the mutants. The
+control draw passed; the draw over all modules rose from 21 to 24 of 30::
+
+    PASS  bench        15 of 15 items passed, 499 s
+    FAIL  mutants      1 of 2 items passed, 2018 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The survivors:
+
+- 3 (all): ``rtl/partition/rx_queue.sv:94``: ``u_rx.u_queue.write_error stuck at 0 in 'write_block || write_error'``
+- 9 (all): ``rtl/partition/rx_demux.sv:112``: ``u_rx.u_demux.error_ready[16] stuck at 0 as the condition of 'candidate_client <= 5'(c);'``
+- 17 (all): ``rtl/partition/tx_buffer.sv:449``: ``u_tx.u_buffer.g_client[15].read_in_packet_row stuck at 0``
+- 23 (all): ``rtl/partition/tx_buffer.sv:455``: ``u_tx.u_buffer.head_out stuck at 1 in '!head_out'`` (client 16's row)
+- 27 (all): ``rtl/partition/partition_registers.sv:320``: ``bit 1 of a constant inverted in 'underrun_client == 5'(c)'``
+- 30 (all): ``rtl/partition/rx_deskew.sv:212``: ``bit 3 of '~nonempty' stuck at 0`` (``head_change``)
+- 100 (control): ``rtl/partition/tx_buffer.sv:439``: ``u_tx.u_buffer.g_client[15].pop_hit stuck at 1 in 'pop_hit && head_out'``
+- 105 (control): ``rtl/partition/rx_deskew.sv:185``: ``u_rx.u_deskew.protect[2] inverted in '!protect[k]'``
+
+Mutants 3 and 9 change only when the error block of a full queue is written: 9 delays it from a cycle without a
+block to the client's next block, and 3 loses the state of a client whose error block and next block come in
+consecutive cycles. The overflow runs let either pass, because after a drop the bench accepted any number of
+error words and any later packet. The answer is the recovery part of ``test=backpressure``: after a pause the
+next packet must arrive whole behind exactly one error word. Mutants 17 and 23 fix the read-side packet state of
+clients 15 and 16 at "out of packet", which shows only when a packet has started before it is complete; clients
+15 and 16 now do so in ``test=config_traffic``. Mutant 27 needs an underrun of one particular client, and 30
+discards only the first block that reaches an empty slot after a jump of its index (a slot that joins the
+deskew), which the bench does not model to the cycle; both stay open.
+
+Top, second draw
+================
+
+``signoff run signoff/fgmx_top.toml --only bench,mutants --out build/bench_mut_top -j 2`` with the same testbench
+was stopped after 25 of its mutants (55 minutes at two threads), to free the threads for the draws below. Of
+those 25, mutants 2, 7, 14 and 20 passed every run; the others were caught.
+
+Partition, third draw
+=====================
+
+``signoff run signoff/fgmx_partition.toml --only bench,mutants --out build/bench_mut_partition -j 2`` on RTL
+37ce0cb with the testbench as it stands, including the recovery packets and clients 15 and 16. Both draws pass,
+27 of 30 and 18 of 20; the check took 31 minutes at two threads, 459 s for the bench and 1,873 s for the mutants::
+
+    PASS  bench        15 of 15 items passed, 459 s
+            note: the runs took 87 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1873 s
+    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Mutants 9, 17 and 23 are now caught. The survivors are 3, 27 and 30 over all modules and 100 and 105 in control
+logic. Mutant 3 needs an error block and the same client's next block in consecutive cycles, which the recovery
+test does not force: its pause is what lets the bench demand exactly one error word, and without the pause a start
+block may meet the waiting error block and be dropped as the specification allows. Mutants 100 (client 15's
+complete-packet count falls on every pop) and 105 (the deskew keeps the oldest block of local slot 2 where it
+should drop it) stay open as well.
+
+Top, third draw
+===============
+
+``signoff run signoff/fgmx_top.toml --only bench,mutants --out build/bench_mut_top -j 2`` with the same
+testbench as the partition's third draw. The control draw passes, and the draw over all modules misses its bar by
+one mutant; the check took 105 minutes at two threads (516 s of bench with its build, 6,268 s of mutants)::
+
+    PASS  bench        16 of 16 items passed, 516 s
+            note: the runs took 137 s in all; over 40 s makes gatesim and mutants slow
+    FAIL  mutants      1 of 2 items passed, 6268 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 17 of 20 caught
+
+Caught since the first draw: 1, 5, 17, 23, 24 and 30 over all modules, and 93, 98, 103, 105 and 106 in control
+logic. The survivors:
+
+- 2 (all): ``rtl/partition/tx_interleaver.sv:137``, partition 7: an invalid calendar entry stays a payload
+  request. The buffer is not read for it, so the block is idle either way; we take it to be equivalent, but the
+  proof did not finish.
+- 7 (all): ``rtl/partition/rx_deskew.sv:212``, partition 0, slot 0: a block that reaches an empty slot does not
+  clear the slot's comparison flags. The slot's head already holds the index that follows the last one
+  released, so the flags are only stale when the index jumps, which happens when a slot joins the deskew. The
+  bench cannot say to the cycle which block a joining slot starts with.
+- 14 (all): ``rtl/top/line_tx_column.sv:125``, column 2, map entry 46: the reset value of an unmapped row gets
+  a slot bit. Every use of a row is gated by its mapped bit, so we take it to be equivalent as well.
+- 28 (all): ``rtl/partition/partition_registers.sv:215``, partition 1, ``TX_REGION[7]`` base without its reset.
+  Its clock gate opens during the reset, so the row loads the partition's request data, and that was 0 since the
+  last access to partition 1 was a read. The client register test now ends with a write of ones.
+- 31 (all) and 92 (control): ``rtl/partition/partition_registers.sv:152``, partitions 2 and 7: the write strobe
+  of ``RX_REGION[c]`` for one client c fires for any access (31) or any write (92) whose address has the low bits
+  of that register. The runs left only ``EVENTS`` and ``RX_DROP_CLIENTS`` (clients 0 and 2) on the bus. Now
+  ``test=peak`` reads every receive region of partition 2 in mid-traffic and again after it, and the client
+  register test writes the low halves of calendar words 1, 3, ..., 47, whose addresses carry the low bits of
+  ``RX_REGION[0]`` to ``RX_REGION[23]``, before it reads the client registers back.
+- 95 (control): ``rtl/partition/tx_buffer.sv:282``, partition 0: one out flag of the group at addresses 192 to 207
+  is never written. It shows only when a terminate block lands on that address and the FIFO is then empty.
+- 108 (control): ``rtl/partition/rx_deskew.sv:167``, partition 6: a release step may start while another is
+  active, which needs a backlog of complete indices that no run builds.
+
+The tests for 28, 31 and 92 came after this draw. We checked them against those three mutants in our own build of
+the draw's mutated design with the final testbench; the result is in the next section. A new top draw takes
+about 105 minutes at two threads and has not been run.
+
+Top survivors 28, 31 and 92 against the final testbench
+=======================================================
+
+We rebuilt the third top draw's mutated design (``build/bench_mut_top/mutants/mutated.v``) with the final
+testbench in ``build/bench_dev/mut_top`` and ran the three mutants in the runs written for them, with the same
+seed as sign-off. All three are now caught, and the same build with no mutant passes ``test=reset_both``::
+
+    mutant 31, test=peak:       partition 2 RX_REGION[16] after the traffic (3142) read 00000000, expected 00100100
+    mutant 92, test=underrun:   partition 7 client 3 register 2 (810e) read 015500aa, expected 03da0116
+    mutant 28, test=reset_both: partition 1 client 7 register 0 after the core reset (211c) read 000001ff, expected 00000000
+
+With these, the draw over all modules would stand at 27 of 30 and the control draw at 18 of 20, but that is
+not a sign-off figure until the top's mutants are run again.
