@@ -102,7 +102,7 @@ set tech [ord::get_db_tech]
 
 if {$view == "lef"} {
   # PARTITION ROUTING LAYERS
-  # The partition will route M1 to M6, so the abstract blocks those layers over the whole outline now.
+  # The partition routes M1 to M6, so the abstract blocks those layers over the whole outline.
   # On M6 it leaves every reserved track open, with the wire's spacing on both sides, for the chip's own routing.
   # The partition's own obstructions on those tracks go first, so that the abstract does not block them.
   set die [$block getDieArea]
@@ -157,8 +157,32 @@ if {$view == "lef"} {
     read_liberty $liberty
   }
 
+  # PARASITICS
+  # A routed database takes the finishing stage's extracted parasitics, which sit beside it, and its built tree's latency; a placed one is estimated with ideal clocks, and a floorplan gives arcs without wire load.
+  set routed 0
+  set placed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] != "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      set placed 1
+      break
+    }
+  }
+  if {$routed} {
+    set ::clock_tree_built 1
+    read_spef [file rootname $partition_db].spef
+  } elseif {$placed} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
+
   # The views read the partition's functional constraints without set_driving_cell, which write_timing_model would
-  # otherwise count into every arc.
+  # otherwise count into every arc. The port budgets count from the mean clock arrival, so the SDC comes after the parasitics.
   set source [open $sdc_func r]
   set view_sdc_name $abstract_dir/${design}_views_$corner.sdc
   set view_sdc [open $view_sdc_name w]
@@ -171,19 +195,6 @@ if {$view == "lef"} {
   close $source
   close $view_sdc
   read_sdc $view_sdc_name
-
-  # Unplaced cells have no wires to estimate, so a floorplan database gives arcs without wire load.
-  set placed 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-      set placed 1
-      break
-    }
-  }
-  if {$placed} {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-  }
 
   set liberty_name $abstract_dir/${design}_$corner.lib
   write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_name

@@ -82,16 +82,26 @@ $(PARTITION_DIR)/scan.stamp: $(PARTITION_DIR)/place.odb FORCE
 $(PARTITION_DIR)/cts.stamp: $(PARTITION_DIR)/scan.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
-# ROUTING
-$(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/cts.odb FORCE
+# GLOBAL ROUTE
+$(PARTITION_DIR)/global_route.stamp: $(PARTITION_DIR)/cts.odb FORCE
+	$(call content_stamp,$< flow/global_route.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# DETAILED ROUTE
+$(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/global_route.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
+# ECO
+# A round of timing repair on the routed database, with extracted parasitics, for the last misses that sign-off finds. The final database comes from it with PARTITION_FINAL_SOURCE=eco.
+PARTITION_FINAL_SOURCE ?= route
+$(PARTITION_DIR)/eco.stamp: $(PARTITION_DIR)/route.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
 # FINAL DATABASE
-$(PARTITION_DIR)/final.stamp: $(PARTITION_DIR)/route.odb FORCE
-	$(call content_stamp,$< flow/finish.tcl $(PARTITION_SDC) $(CORNER_VIEWS),$(TOOL_VERSIONS) threads $(THREADS))
+$(PARTITION_DIR)/final.stamp: $(PARTITION_DIR)/$(PARTITION_FINAL_SOURCE).odb FORCE
+	$(call content_stamp,$< flow/finish.tcl $(PARTITION_SDC) $(CORNER_VIEWS),$(TOOL_VERSIONS) threads $(THREADS) from $(PARTITION_FINAL_SOURCE))
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/final.stamp | $(PARTITION_LIBS)
-	$(PARTITION_ENV) /usr/bin/time -f 'finish %e s' -o $(PARTITION_DIR)/finish.time openroad -no_init -exit -log $(PARTITION_DIR)/finish.log flow/finish.tcl
+	$(PARTITION_ENV) FINAL_SOURCE=$(PARTITION_FINAL_SOURCE) /usr/bin/time -f 'finish %e s' -o $(PARTITION_DIR)/finish.time openroad -no_init -exit -log $(PARTITION_DIR)/finish.log flow/finish.tcl
 	@cat $(PARTITION_DIR)/finish.time
 
 # GDS
@@ -107,10 +117,10 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/klayout.
 	@cat $(PARTITION_DIR)/gds.time
 
 # SCAN SHIFT SIMULATION
-# The stitched netlist must pass and a copy with two chain links swapped must fail.
-$(PARTITION_DIR)/scan_sim/scan_shift.log: $(PARTITION_DIR)/scan.odb scripts/scan_shift_sim.sh tests/scan_shift_tb.sv tests/cases/scan_swap.tcl
-	SCAN_DIR=$(PARTITION_DIR) scripts/scan_shift_sim.sh
-	SCAN_DIR=$(PARTITION_DIR) SCAN_DAMAGE=tests/cases/scan_swap.tcl scripts/scan_shift_sim.sh || true
+# The clock tree stage stitches the chains again in leaf order, so its netlist is the one simulated. It must pass and a copy with two chain links swapped must fail.
+$(PARTITION_DIR)/scan_sim/scan_shift.log: $(PARTITION_DIR)/cts.odb scripts/scan_shift_sim.sh tests/scan_shift_tb.sv tests/cases/scan_swap.tcl
+	SCAN_DIR=$(PARTITION_DIR) SCAN_STAGE=cts scripts/scan_shift_sim.sh
+	SCAN_DIR=$(PARTITION_DIR) SCAN_STAGE=cts SCAN_DAMAGE=tests/cases/scan_swap.tcl scripts/scan_shift_sim.sh || true
 	grep -q "^SCAN FAIL" $(PARTITION_DIR)/scan_sim_damaged/scan_shift.log
 
 # OPENROAD STAGES

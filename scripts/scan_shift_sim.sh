@@ -2,9 +2,11 @@
 set -e
 
 # SCAN_DAMAGE names a script that edits the stitched database before the netlist is written, for the failing case.
+# SCAN_STAGE names the stage whose database, netlist and chain list are simulated, where a later stage stitches again.
 build_dir=${SCAN_DIR:-build/partition}
-netlist=$build_dir/scan.v
-chains=$build_dir/scan_chains.txt
+stage=${SCAN_STAGE:-scan}
+netlist=$build_dir/$stage.v
+chains=$build_dir/${stage}_chains.txt
 work=$build_dir/scan_sim
 if [ -n "$SCAN_DAMAGE" ]; then
   work=$build_dir/scan_sim_damaged
@@ -30,7 +32,7 @@ yosys -q -l "$work/cells.log" -p "$read_commands write_verilog -noattr $work/cel
 
 # DAMAGED COPY
 if [ -n "$SCAN_DAMAGE" ]; then
-  SCAN_ODB=$build_dir/scan.odb SCAN_CHAINS=$chains SCAN_NETLIST=$work/scan.v \
+  SCAN_ODB=$build_dir/$stage.odb SCAN_CHAINS=$chains SCAN_NETLIST=$work/scan.v \
     openroad -no_init -exit -log "$work/damage.log" "$SCAN_DAMAGE"
   netlist=$work/scan.v
 fi

@@ -1,0 +1,116 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/corners.tcl
+read_db $build_dir/route.odb
+source $platform_dir/setRC.tcl
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0.15
+
+# EXTRACTED PARASITICS
+# The routed block is timed as sign-off times it: extracted, each corner reading the SPEF itself, and the SDC read after the parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build_dir/eco_routed.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+proc report_slack {label} {
+  puts $label
+  foreach {corner side} {slow max slow min fast min} {
+    puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
+      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+  }
+}
+report_slack "routed, extracted"
+
+# PLACEMENT BEFORE REPAIR
+# Each cell's master and place and each net's pins are kept, so that every net with a pin added, removed, resized or moved loses its wires and routes again.
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getId] [net_pins $net]
+  }
+}
+
+# TIMING REPAIR
+# SLVT and the HB delay cells are free as in the stages before; the hold margin is smaller, since these parasitics are the extracted ones.
+set_dont_use $dont_use_cells
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+global_route -start_incremental
+repair_timing -setup -setup_margin 2 -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 4 -setup_margin 0
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set id [$net getId]
+  if {![dict exists $nets_before $id] || [dict get $nets_before $id] != [net_pins $net]} {
+    dict set touched $id $net
+  }
+}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[dict exists $cells_before $id] && [dict get $cells_before $id] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getId] $net
+    }
+  }
+}
+dict for {id net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+# The finishing stage places the fill, as after the routing stage.
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1
+
+# REPORT
+set route_violations 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set drc_file [open $build_dir/eco_drc.rpt]
+  while {[gets $drc_file line] >= 0} {
+    if {[string match violation* $line]} {
+      incr route_violations
+    }
+  }
+  close $drc_file
+}
+puts "detailed route violations $route_violations"
+
+write_db $build_dir/eco.odb

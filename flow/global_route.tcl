@@ -1,0 +1,73 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/corners.tcl
+read_db $build_dir/cts.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# CELL CHOICE
+set_dont_use $dont_use_cells
+source flow/padding.tcl
+
+# ROUTING LAYERS
+# Signals route on M2 to M6 and the clock trunk on M5 and M6. The reserved M6 tracks are obstructions in the database since the power grid stage.
+# The kit's layer adjustment of 0.25 left global routing in overflow after 50 iterations at 64% utilization, so the router keeps 0.15.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0.15
+
+# The tree builder gives its root nets double spacing, which M5 and M6, thinned by straps and the reserved tracks, cannot spare. The global router dropped the rule on congested trunk nets anyway, so every trunk net routes at the default rule.
+set block [ord::get_db_block]
+set ruled_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled_nets
+  }
+}
+puts "nets taken off their non-default rule: $ruled_nets"
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow, so the stage stops on any. The routing stage reads the guides from the saved database.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "after global route"
+foreach {corner side} {slow max fast min} {
+  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
+    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+}
+report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 1
+
+# REPAIR AT GLOBAL ROUTE
+# Only nets that repair or legalization touched are routed again. Legalizing the hold buffers and rerouting their nets can undo a few ps of the repair, so a second round follows where slack is still negative.
+proc repair_round {build_dir round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -setup_margin 0
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  puts "after repair round $round at global route"
+  foreach {corner side} {slow max slow min fast min} {
+    puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
+      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+  }
+}
+
+repair_round $build_dir 1
+if {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner slow -min] < 0 || [sta::worst_slack -corner fast -min] < 0} {
+  repair_round $build_dir 2
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so the check finds nothing by construction.
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# REPORT
+source flow/stage_report.tcl
+
+write_db $build_dir/global_route.odb
