@@ -57,15 +57,16 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # as it holds scan_en, so they carry no paths here.
 set_case_analysis 0 [get_ports scan_in*]
 
-# Scan outputs carry no data in functional mode and nothing outside captures them. Each keeps a zero budget on its
-# chain's clock, so that no output is left unconstrained and each has the whole cycle across the spine.
+# Scan outputs carry no data in functional mode and nothing outside captures them. Each keeps a nominal 100 ps
+# budget on its chain's clock, so that no output is left unconstrained and the wire to the east edge has most of
+# the cycle.
 set core_scan_outputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
   lappend core_scan_outputs [get_ports [format {scan_out[%d]} $chain]]
 }
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_output_delay {*}$reg_outside -max 0 [get_ports {scan_out[34]}]
+set_output_delay {*}$reg_outside -max 100 [get_ports {scan_out[34]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[34]}]
 
 # ASYNCHRONOUS RESETS

@@ -240,3 +240,18 @@ seed as sign-off. All three are now caught, and the same build with no mutant pa
 
 With these, the draw over all modules would stand at 27 of 30 and the control draw at 18 of 20, but that is
 not a sign-off figure until the top's mutants are run again.
+
+Both levels in CI
+=================
+
+``make ci`` from a clean checkout of 7531b1c, with ``signoff run --only lock,design,bench,mutants -j 12`` on each
+level, on a machine shared with a layout run and a sign-off run. Both pass::
+
+    partition: PASS  mutants      2 of 2 items passed, 599 s
+               all 27 of 30 caught; control 18 of 20 caught
+    top:       PASS  mutants      2 of 2 items passed, 1900 s
+               all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+               control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The partition's survivors are 3, 27, 30, 100 and 105, as in its third draw. The top's include 2, 7 and 14, as in
+its second draw; mutants 28, 31 and 92 are now caught by the register map and read-only write tests.

@@ -3,7 +3,8 @@ Runs
 ====
 
 Each row is one run of the project's flow that decided something. Slack is at SS (0.63 V, 100 C) with 5% OCV
-and the specification's uncertainty, before the clock tree (ideal clocks), so hold is not yet measured. Area is
+and the specification's uncertainty, with ideal clocks up to placement; hold is at FF and is measured from the
+clock tree on. Area is
 standard-cell area without macros. Utilization follows the design plan's definition.
 
 .. list-table::
@@ -90,6 +91,85 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 45,384
      - 6,623
 
-Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``bench_speed.rst`` (testbench
-runtime and the clock-gate trial), ``mutants_top.rst`` (the top's first mutant draw: 19 of 30 and 12 of 20
-caught, against bars of 85% and 70%, and the partition's, 21 of 30).
+   * - P7
+     - partition, CLIENTS = 24, RTL 2ad9e45
+     - 135 x 114.48
+     - clock tree, repaired
+     - +9.4
+     - 0
+     - -3.9 at FF
+     - not run
+     - not run
+     - 42,270
+     - 6,276
+
+   * - P7
+     - as above
+     - 135 x 114.48
+     - global route, repaired
+     - +5.0
+     - 0
+     - +10.0 at FF
+     - 0
+     - not run
+     - 42,618
+     - 6,308
+
+   * - P7
+     - as above
+     - 135 x 114.48
+     - routed, extracted, GDS
+     - -5.5
+     - -12.0
+     - +3.8 at FF
+     - 0
+     - 0
+     - 42,618
+     - 6,308
+
+   * - T2
+     - top, RTL 2ad9e45, view of the placed partition
+     - 589.95 x 284.31
+     - detailed placement
+     - +86.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,294
+     - 4,121
+
+   * - T4
+     - top, view of the partition's clock tree
+     - 589.95 x 284.31
+     - global route, repaired; detailed route stopped
+     - -117.1
+     - -479.7
+     - +7.1 at FF
+     - 0
+     - 16,030 after the first pass
+     - 35,036
+     - 4,374
+
+   * - T5
+     - as T4, placed at density 0.40
+     - 589.95 x 284.31
+     - global route, repaired; detailed route stopped
+     - -94.1
+     - -301.2
+     - +6.5 at FF
+     - 0
+     - 14,257 after the first pass
+     - 33,473 placed
+     - 4,139 placed
+
+Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
+in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
+clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off run of the routed partition, flow 0633ebf),
+``checks.rst`` (the project's own layout checks and flat timing), ``bench_speed.rst`` (testbench runtime),
+``mutants.rst`` (every mutant draw) and ``coverage.rst``.
+
+P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
+threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
+slack with global-route estimates (the first two) and from the extracted layout (the last). T4 and T5 read the
+partition as the abstract of its clock-tree database, not of the routed one.

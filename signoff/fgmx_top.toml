@@ -17,11 +17,12 @@ sdc = ["constraints/fgmx_top_shift.sdc"]
 
 # SCAN OUTPUTS IN FUNCTIONAL MODE
 # scan_en is held low in func, so scan_out carries no data there and nothing outside captures it. Each output keeps
-# a zero budget on its chain's clock, which gives it the whole cycle and leaves no output unconstrained.
+# a nominal 100 ps budget on its chain's clock, so that no output is left unconstrained and the wire to the east
+# edge has most of the cycle.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 [[macro]]
 name = "fgmx_partition"

@@ -5,66 +5,82 @@ carries 40 slots of 5 Gb/s on a 264-bit line bus and serves up to 24 clients in 
 each client owning sub-slots of about 10 Mb/s. It is closed on ASAP7 at 1.1 GHz: eight hardened copies of
 `fgmx_partition`, each with ten SRAM macros, and the spine logic of `fgmx_top`.
 
-<img src="runs/partition_placed.png" width="360" alt="placed partition: macro band along the north edge, calendars in the south corners">
+<img src="runs/partition_routed.png" width="360" alt="routed partition: macro band along the north edge, calendars in the south corners">
 
-The placed partition (run P4): the buffer and queue macros along the client edge, transmit west and receive
+The routed partition (run P7): the buffer and queue macros along the client edge, transmit west and receive
 east, the two calendars in the south corners by the spine edge.
 
 ## Status
 
-The design is not signed off, and no whole `signoff run` has been made yet. The RTL of both levels, the testbench
-(all twelve runs pass), the constraints of both modes and the flow through detailed placement of both levels
-exist. The partition's scan, clock tree and routing stages exist, but routing has not converged (run P5).
+The design is not signed off. The partition is routed to GDS with no routing violation and has had its first
+whole `signoff run` (S1, `runs/partition_signoff.rst`: SIGNOFF FAIL on four checks, all listed as pending); the top is scanned and clock-treed and routes globally with no
+overflow, but its detailed routing has not converged, so it has no GDS and no whole sign-off run. RTL is not
+frozen yet. The RTL has not changed since 2ad9e45.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +2.4 ps placed and -42.5 ps after the clock tree; top +82.4 ps placed, ideal clocks | P4, P6, T1 |
-| hold at SS and FF | partition +5.3 ps at FF after the clock tree (4,141 delay cells, mostly on scan inputs); top not measured | P6 |
-| partition utilization 56% (routed) | 53.5% after placement, outline 135 x 114.48 um | P4 |
-| channels at most 10 um | 9.96 um, no cells | T1 |
-| cells: 26,000 a partition, 16,000 at the top (requirements) | 38,801 a partition placed at CLIENTS = 24; 22,637 at the top without taps | P4, T1 |
-| SLVT at most 25% of cells | partition 0.6% after the clock tree, top 0% placed | P6, T1 |
-| blocks per 1,000 cycles at least 357 | 357 | B1 |
-| IR drop 1.0% partition, 2.0% top | not measured | |
-| rule audit, zero violations | not written yet | |
+| core_clk 1.1 GHz at SS with OCV, setup | partition -5.5 ps (TNS -12.0 ps, five endpoints) routed and extracted; top -94.1 ps at global route on the partition's clock-tree view | P7, T5 |
+| hold at SS and FF | partition +16.5 ps SS, +3.8 ps FF routed; top +26.3 / +6.5 ps at global route; flat timing on clock-tree databases -145 ps on spine-to-partition paths | P7, T5, `runs/checks.rst` |
+| routing DRC zero | partition 0 violations; top 14,257 after its first pass, stopped | P7, T5 |
+| partition utilization 56% (routed) | 59.3% on 135 x 114.48 um; 137.7 x 116.64 um would give 56.1% (not run) | P7 |
+| channels at most 10 um | six of 9.96 um, no cells (`scripts/channels.tcl`) | T5, `runs/checks.rst` |
+| cells: 26,000 a partition, 16,000 at the top (requirements) | 42,618 a partition routed at CLIENTS = 24; 33,473 at the top placed | P7, T5 |
+| SLVT at most 25% of cells | partition 1.8% routed; top 0.18% after its clock tree | P7, `runs/checks.rst` |
+| clock slew 60 ps at TT | partition 74.3 ps at six of 8,097 clock pins (sign-off `clocks`) | S1 |
+| whole sign-off run | partition: 24 checks pass, slack, electrical, clocks and record fail (all in `signoff/pending`); top not run | S1 |
+| blocks per 1,000 cycles at least 357 | 357 | CI |
+| mutants 26 of 30 and 14 of 20 | partition 27/30 and 18/20, top 27/30 and 18/20: both pass | CI test of 7531b1c, `runs/mutants.rst` |
+| coverage 90% of lines and branches | partition 99.70% / 99.12%, top 99.77% / 99.56% | `runs/coverage.rst` |
+| IR drop 1.0% partition, 2.0% top | partition 0.73% (VSS), 0.65% (VDD), static; top not measured | S1, `runs/partition_signoff.rst` |
 
-Figures come from the runs in `runs/runs.rst`, each with its RTL commit. B1 is `make ci` from a
-clean checkout of 2ad9e45 (21 minutes): on both levels the twelve runs pass, in 140 to 155 s of processor time
-together. The partition figures are from RTL
-6b7e3af and flow 8c11c39; the top's from RTL 6b7e3af and flow 12eef52. A later commit replaces the spine's clock
-gates with write enables (about 225 um2), which T1 does not count.
+Figures come from the runs in `runs/runs.rst`, each with its commit. Partition layout figures are from run P7
+(RTL 2ad9e45, flow 0633ebf, eight threads); top layout figures from T5 (flow cfc7f42, four threads). Bench,
+mutant and coverage figures are from the testbench of 7531b1c (`runs/bench_speed.rst`, `runs/mutants.rst`,
+`runs/coverage.rst`).
 
 Open items:
 
-- The testbench's twelve runs take 140 to 155 s together against the 40 s that keeps mutants and gate simulation
-  affordable; the workload's register bring-up is most of it (`runs/bench_speed.rst`). Coverage and gate simulation have
-  not been run. The top's first mutant draw, run outside CI in 50 minutes, caught 19 of 30 and 12 of 20 mutants
-  against bars of 85% and 70%, and the partition's 21 of 30 and its control draw passed (`runs/mutants_top.rst`);
-  the survivors need better tests, and mutants are not in CI.
-- The partition is about 50% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
-  outline grew from the planned 115 x 100 um to 135 x 114.48 um, and the block to 589.95 x 284.31 um.
-- The locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the
-  requirements' 26,000 and 16,000; the size check reads the locked figures.
-- Routing of the partition left 134 overflowed edges at 66% utilization in a trial (P5); GDS, an abstract
-  from a routed partition, the top's clock tree and routing, the rule audit, flat timing and IR drop are still to
-  come.
-- The four-state reset simulation (`make reset-xcheck`, in CI) finds no unknown control output after both
-  resets at their minimum length, and fails on a copy without the line calendar counter's reset.
-- Scan: four chains of 2,024 or 2,025 flops in the partition, and `make scan-sim-partition` shifts through all
-  four and fails on `tests/cases/scan_swap.tcl` (P5). The top's own chains are not stitched yet.
-- flow/top/synth.tcl repeats most of flow/synth.tcl, with the partition as a black box.
+- Top: detailed routing leaves about 5,200 M2 end-of-line violations after its first pass whatever the cell
+  density (T4, T5), cause not found; the top has not been built on the routed partition's abstract; setup misses
+  by 94 ps at global route; the functional scan-out budget was the line ports' 410 ps and is now a nominal 100 ps, since scan
+  outputs carry no data in functional mode (not rerun). Flat timing on the clock-tree databases shows the top's
+  registers clocked about 300 ps ahead of the partitions' registers: the top tree is balanced to the partition's
+  clock pins, not to its registers.
+- Partition (S1): the first whole run was made without `--record`; five setup endpoints miss by up to 5.8 ps (three from `core_rst_n` into clock gate enables), 48 pins
+  break the 320 ps slew limit at SS (33 of them scan enables), and six clock pins break the 60 ps clock slew at
+  TT. The ECO stage (`flow/eco.tcl`) is written for these and has not been run. Clock skew is 132 ps at SS, from
+  the gated branches.
+- Every miss is listed with its figure in `signoff/pending`.
+- The testbench's runs take 93 s (top) and 79 s (partition) of processor time against the 40 s target: each
+  register access costs about 22 core cycles and the workload writes 3,840 calendar words (`runs/bench_speed.rst`).
+- The partition is about 60% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
+  locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the requirements'
+  26,000 and 16,000, and the size check reads the locked figures.
+- No RTL freeze; the outline of 137.7 x 116.64 um for 56% is proposed from P7 and has not been run.
+- flow/top/synth.tcl repeats most of flow/synth.tcl, and the top's scan, clock tree and routing stages repeat
+  parts of the partition's.
+
+Closed here: full-size RTL of both levels; the testbench's twelve runs pass on both levels; mutants pass at both
+levels and run in CI; coverage above 90% on both levels; scan at both levels with the shift simulations (`make
+scan-sim-partition`, `make scan-sim-top`) passing and failing on broken chains; the four-state reset simulation;
+the project's layout checks and flat timing script, each seen to fail on a bad input (`runs/checks.rst`).
 
 ## Use
 
     make ci                 # the test command: what .ci/run runs
-    make place-partition    # partition through detailed placement
-    make place-top          # top through detailed placement, on an abstract of the placed partition
+    make final-partition THREADS=8   # partition to build/partition/final.gds
+    make abstract-top THREADS=8      # the partition's LEF and one Liberty view a corner, from the routed database
+    make final-top THREADS=4         # top to build/top/final.gds (detailed routing has not converged)
+    make signoff            # everything from a clean checkout, both sign-off runs and the project's checks
+    make checks             # rule audit, utilization, channels, SLVT share, clock report, flat timing
 
-`make ci` (about 21 minutes from a clean checkout) runs `signoff run --only lock,design,bench` on both levels, synthesizes and places the partition,
-synthesizes the top, runs `signoff run --early` on both, runs `scripts/check_floorplan.tcl`, which holds the
-placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`, and runs the
-four-state reset simulation (`make reset-xcheck`), which must fail on a copy without one reset. Each flow
-stage saves a database under `build/` and reruns only when the content of its inputs changes.
+`make ci` (about 60 minutes from a clean checkout on a shared machine, of which mutants take 10 and 32)
+runs `signoff run --only lock,design,bench,mutants` on both levels, synthesizes and places the
+partition, synthesizes the top, runs `signoff run --early` on both, runs `scripts/check_floorplan.tcl`, which
+holds the placed partition to the floorplan and scan targets and must fail on `tests/cases/bad_floorplan.tcl`,
+and runs the four-state reset simulation (`make reset-xcheck`), which must fail on a copy without one reset.
+Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
+versions or its thread count change: keep one thread count for a level.
 
 ## Tools
 
