@@ -200,4 +200,13 @@ if {$view == "lef"} {
   write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_name
 
   group_buses $liberty_name
+
+  # MEAN REGISTER LATENCY
+  # The partition's port budgets count from the mean clock arrival at its registers, so the top clocks its own
+  # registers that late after the partition's clock pin. The view carries the figure as a comment for the top's tree.
+  set mean_latency [mean_clock_arrival core_clk]
+  set liberty_file [open $liberty_name a]
+  puts $liberty_file [format "/* mean register clock latency core_clk: %.2f ps */" $mean_latency]
+  close $liberty_file
+  puts [format "mean register clock latency at %s: %.2f ps" $corner $mean_latency]
 }

@@ -51,17 +51,76 @@ foreach net [$block getNets] {
   }
 }
 
+# CELL CHOICE
+set_dont_use $dont_use_cells
+
+# CLOCK LEAF SLEW
+# The specification allows 60 ps of clock slew at registers at TT. A register clock pin over 62 ps at the slowest of
+# the three corners loaded here (at least the TT slew) marks a leaf net whose registers lie far from its buffer:
+# those more than 10 um from the buffer get a buffer of their own at their centre. The SRAMs' clock pins keep their
+# own nets and their 50 ps lead, and are left out.
+set clock_slew_limit_ps 62.0
+set clock_leaf_reach_um 10.0
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set slow_leaf_nets [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
+    dict lappend slow_leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set leaf_index 0
+global_route -start_incremental
+dict for {net_name pins} $slow_leaf_nets {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    error "clock leaf net $net_name has [llength $driver] drivers"
+  }
+  set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set far_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $clock_leaf_reach_um} {
+      lappend far_pins $load
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$far_pins == {}} {
+    error "clock leaf net $net_name is over the slew limit with every load within $clock_leaf_reach_um um"
+  }
+  set count [llength $far_pins]
+  set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $far_pins -location $location \
+    -buffer_name eco_clock_leaf_$leaf_index -net_name eco_clock_leaf_net_$leaf_index
+  puts "clock leaf $net_name: $count registers moved behind eco_clock_leaf_$leaf_index at $location"
+  incr leaf_index
+}
+puts "clock leaf buffers added: $leaf_index"
+
+# SLEW AND CAPACITANCE
+# The scan enable's buffer tree drove up to 74 loads a buffer at 362 ps at FF, over the 320 ps limit.
+repair_design -slew_margin 10 -cap_margin 10
+
 # TIMING REPAIR
 # SLVT and the HB delay cells are free as in the stages before; the hold margin is smaller, since these parasitics are the extracted ones.
-set_dont_use $dont_use_cells
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-global_route -start_incremental
 repair_timing -setup -setup_margin 2 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 4 -setup_margin 0
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
+report_slack "after repair, extracted parasitics on unchanged nets"
+report_check_types -max_slew -max_capacitance -violators
 
 # NETS TO ROUTE AGAIN
 set touched [dict create]

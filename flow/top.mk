@@ -73,8 +73,12 @@ $(TOP_DIR)/scan_sim/scan_shift.log: $(TOP_DIR)/scan.odb scripts/scan_shift_sim_t
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/scan.odb FORCE
 	$(call content_stamp,$< flow/top/cts.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
-# ROUTING
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
+# GLOBAL ROUTE
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb FORCE
+	$(call content_stamp,$< flow/top/global_route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# DETAILED ROUTE
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb FORCE
 	$(call content_stamp,$< flow/top/route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # FINAL DATABASE
@@ -85,7 +89,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) /usr/bin/time -f 'finish %e s' -o $(TOP_DIR)/finish.time openroad -no_init -exit -log $(TOP_DIR)/finish.log flow/top/finish.tcl
 	@cat $(TOP_DIR)/finish.time
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/route.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
+$(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) $(TOP_OPENROAD_RUN) flow/top/$*.tcl
 	@cat $(TOP_DIR)/$*.time
 
@@ -112,7 +116,7 @@ $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb
 	IMAGE_ODB=$< IMAGE_PNG=$(abspath $@) xvfb-run -a -s "-screen 0 1600x1200x24" openroad -gui flow/top/image.tcl > $(TOP_DIR)/image.log 2>&1
 
-.PHONY: abstract-top synth-top floorplan-top pdn-top place-top image-top scan-top scan-sim-top cts-top route-top final-top
+.PHONY: abstract-top synth-top floorplan-top pdn-top place-top image-top scan-top scan-sim-top cts-top global-route-top route-top final-top
 
 abstract-top: $(ABSTRACT_VIEWS)
 
@@ -131,6 +135,8 @@ scan-top: $(TOP_DIR)/scan.odb
 scan-sim-top: $(TOP_DIR)/scan_sim/scan_shift.log
 
 cts-top: $(TOP_DIR)/cts.odb
+
+global-route-top: $(TOP_DIR)/global_route.odb
 
 route-top: $(TOP_DIR)/route.odb
 

@@ -16,8 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 # PARTITION INSERTION DELAY
 # The spine's core_clk registers are clocked with the partitions' registers, so the block has one target latency.
-# The partition's slow timing view gives the latency from its clock pin to its registers as its clock tree path, and
-# a view written with the propagated clock counts its arcs from there. A view written with an ideal clock, as from a
+# The partition's slow timing view gives the latency from its clock pin to its registers as its clock tree path, the
+# mean of those latencies, from which its port budgets count, in a comment, and a view written with the propagated
+# clock counts its arcs from there. A view written with an ideal clock, as from a
 # partition that is not routed, counts its registers as clocked at the pin: its fastest clock-to-output arc is then
 # shorter than its earliest insertion delay, and the target is zero.
 proc view_clock {liberty_name} {
@@ -39,11 +40,14 @@ proc view_clock {liberty_name} {
   if {[llength $clock_to_output] == 0} {
     error "$liberty_name has no clock-to-output arc"
   }
-  return [concat $insertion [tcl::mathfunc::min {*}$clock_to_output]]
+  if {![regexp {/\* mean register clock latency core_clk: ([0-9.]+) ps \*/} $text match mean_latency]} {
+    error "$liberty_name gives no mean register clock latency"
+  }
+  return [concat $insertion [tcl::mathfunc::min {*}$clock_to_output] $mean_latency]
 }
-lassign [view_clock $abstract_dir/${partition_master}_SS.lib] early_insertion partition_insertion fastest_output
-puts [format "partition view at SS: insertion %.1f to %.1f ps, fastest clock-to-output %.1f ps" \
-  $early_insertion $partition_insertion $fastest_output]
+lassign [view_clock $abstract_dir/${partition_master}_SS.lib] early_insertion late_insertion fastest_output partition_insertion
+puts [format "partition view at SS: insertion %.1f to %.1f ps, mean at registers %.1f ps, fastest clock-to-output %.1f ps" \
+  $early_insertion $late_insertion $partition_insertion $fastest_output]
 if {$fastest_output < $early_insertion} {
   puts "the view counts an ideal clock, so the target insertion is zero"
   set partition_insertion 0
@@ -73,8 +77,8 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 
 # LATENCY BALANCE
-# The spine's registers must see the partition pins' arrival plus the partition's insertion delay, at SS, which gives
-# every pin its latest arrival. Delay buffers go on the earlier side: ahead of every partition pin, or at the root of
+# The spine's registers must see the partition pins' arrival plus the partition's mean register latency, at SS, from
+# which the partition's port budgets count. Delay buffers go on the earlier side: ahead of every partition pin, or at the root of
 # the registers' tree. A BUFx4 ahead of a partition pin added 31 to 35 ps at SS in the first runs, and each later
 # round takes the step that the buffers of the round before gave. Each round adds the buffers that the remaining
 # offset asks for, and within half a step the balance stands.

@@ -1,6 +1,6 @@
 set build_dir $::env(BUILD_DIR)
 source flow/top/corners.tcl
-read_db $build_dir/cts.odb
+read_db $build_dir/global_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -10,57 +10,14 @@ set_dont_use $dont_use_cells
 source flow/padding.tcl
 
 # ROUTING LAYERS
-# Signals route on M2 to M7 and the clock trunk on M6 and M7. The reserved M7 tracks and the partitions' open M6
-# tracks are obstructions in the database since the floorplan and power grid stages.
-set_wire_rc -clock -layer M6
+# As in global routing: signals on M2 to M7, the clock trunk on M6 and M7.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_global_routing_layer_adjustment $signal_layers 0.15
-
-# The tree builder gives its root nets double spacing. Every clock net routes at the default rule, as in the partition.
-set block [ord::get_db_block]
-set ruled_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] != "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled_nets
-  }
-}
-puts "nets taken off their non-default rule: $ruled_nets"
-
-# GLOBAL ROUTE
-# Detailed routing starts only from a global route without overflow, so the stage stops on any.
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-puts "after global route"
-foreach {corner side} {slow max slow min fast min} {
-  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
-
-# REPAIR AT GLOBAL ROUTE
-# Only nets that repair or legalization touched are routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 8 -setup_margin 0
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-puts "after repair at global route"
-foreach {corner side} {slow max slow min fast min} {
-  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
-write_db $build_dir/global_route.odb
 
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers above, so M8 and M9 carry only the power grid.
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 20 -verbose 1
+# Iterations after the first few reroute only the areas around the markers left, so a bound of 30 costs little on a
+# route that converges and stops one that does not.
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # FILL
 # Every empty site takes filler, the padding sites included, so each row is filled end to end.
