@@ -398,11 +398,61 @@ It was not run. ``make -n signoff`` lists the whole sequence through the top's f
 checks with the sign-off runs' SPEF and netlists, and both scan simulations. ``final-top`` and ``scan-sim-top`` are
 the top flow's targets, which exist in the working tree but not yet at HEAD.
 
+Routed partition (P7)
+=====================
+
+``make -k rule-audit-partition utilization-partition slvt-share-partition clock-report-partition THREADS=1
+CHECK_PARTITION_SPEF='build/partition_signoff/parasitics/%.spef'`` on ``build/partition/final.odb`` of run P7 (RTL
+2ad9e45, flow 0633ebf), with the parasitics that sign-off run S1 extracted from it. Each target's bad input failed
+as it must.
+
+- Rule audit: FAIL, 85 violations, all of the clock-layer rule. Padding (13,814 padded cells in 416 rows) and the
+  299 reserved M6 tracks pass, and every clock trunk net has wires. Of the 69 clock nets above the last buffer
+  level, five carry 59.2 um of wire on M3 and M4 away from their pins: ``delaynet_20_core_clk`` and
+  ``delaynet_3_core_clk`` (the tree's delay chain near its root) and ``clknet_3_2_0_core_clk``,
+  ``clknet_3_6_0_core_clk`` and ``clknet_3_7_0_core_clk``. The detailed router left their guides on M5 and M6
+  for these stretches. The fix, routing those nets again held to M5 and M6, has not been written.
+- Utilization: PASS, 59.30% (42,618 cells, 6,307.9 um2, over the core of 15,041.9 um2 less 4,405.0 um2 of
+  macros); density over the rows 63.72%.
+- SLVT share: PASS, 1.90% (758 of 39,943 cells that have Liberty).
+- Clock report, extracted, every corner and mode (the modes agree):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 10 30 30 30
+
+     * - corner
+       - all 8,097 registers: insertion, mean, spread (ps)
+       - 425 port registers (func): insertion, mean, spread
+       - 10 SRAM clock pins: insertion, mean
+     * - SS
+       - 235.5 to 323.3, 276.0, 87.8
+       - 264.9 to 296.3, 283.1, 31.4
+       - 206.3 to 243.8, 228.2
+     * - TT
+       - 174.2 to 237.5, 204.0, 63.2
+       - 195.7 to 223.5, 210.8, 27.8
+       - 152.0 to 179.4, 168.2
+     * - FF
+       - 139.8 to 190.4, 163.9, 50.6
+       - 156.5 to 183.2, 170.5, 26.7
+       - 121.1 to 143.4, 134.2
+
+  The SRAM clock pins lead the mean register by 48 ps at SS, 36 at TT and 30 at FF. That lead and the data
+  paths give each SRAM input the 50 ps of hold that the design plan asks for: hold passes at every corner in S1.
+
+Top T6 at global route
+======================
+
+The flat timing of the block on T6's global-route database, with the routed partition's extracted SPEF in every
+copy, is in ``top_backend.rst`` (T6): SS func setup -85.2 ps and hold -102.7 ps, FF func hold -97.6 ps, the worst
+paths all from the ``client<N>_rx_ready`` inputs into the partitions. It ran the script directly, not through
+``make flat-timing``, so the two bad inputs were not run again with it.
+
 Open items
 ==========
 
-- No check here has run on a routed database. The audit's wire rules, the clock report with extracted parasitics
-  and the flat timing with extracted SPEF wait for the routed partition and top.
+- The rule audit fails on the routed partition's clock layers (above). No check has run on a routed top.
 - The 56% utilization is judged as a floor. If the specification means the routed figure should be close to 56%,
   the partition's 62.07% after the clock tree says the outline is tighter than planned.
 - The flat timing trial rests on placement estimates at both levels. Its hold misses of about 147 ps across every

@@ -1,6 +1,6 @@
-=====================================
-Sign-off of the routed partition (S1)
-=====================================
+==========================================
+Sign-off of the routed partition (S1, S2)
+==========================================
 
 ``signoff run signoff/fgmx_partition.toml --out build/partition_signoff -j 8``, whole, both modes, every corner,
 on the routed partition of run P7 (RTL 2ad9e45, flow 0633ebf, its final.odb, final.gds and synth.v), 2,056 s on
@@ -31,3 +31,33 @@ and final netlists.
 
 The four misses stand in ``signoff/pending``. The slack, slew and clock slew misses are what the ECO stage
 (``flow/eco.tcl``) is written for; it has not been run. The next whole run is to be made with ``--record``.
+
+S2: recorded run
+================
+
+``signoff run signoff/fgmx_partition.toml --record -j 6 --out build/partition_signoff_S2``, whole, on the same
+routed partition as S1 (final.odb of P7, unchanged), 2,440 s beside the top's runs, with signoff 1.6d. It wrote
+``runs/signoff.csv``. The same 24 checks pass with the same figures (setup -5.8 ps, hold +3.8 ps, power 56.8 mW);
+slack, clocks and electrical stand open under their pending rows with the S1 figures; record failed only because
+the pending row for the missing record then had nothing under it, and that row is removed::
+
+    OPEN  slack, clocks, electrical
+    FAIL  record       fail pending/*: nothing fails under the pending row fgmx_partition:record: remove the row
+    SIGNOFF FAIL fgmx_partition (not signed off): 24 passed; failed: record; open: slack, clocks, electrical
+
+E1: the ECO stage on the routed partition
+=========================================
+
+``make build/partition/eco.odb THREADS=8`` on P7's route.odb, with the ECO stage as committed in 4da30b9 less the
+SRAM exclusion, which was added after this run. With the extracted parasitics it read setup -5.5 ps (TNS -12.0),
+hold +16.5 ps at SS and +3.8 ps at FF, as sign-off did. The clock leaf rule put a buffer ahead of the six
+transmit holding-queue registers (at 78 ps of slew at SS, 74 at TT), and, without the exclusion, ahead of each of
+the ten SRAM clock pins (63 to 74 ps at SS); repair_design buffered six slew nets, repair_timing fixed the five
+setup endpoints by resizing six cells (five to a faster Vt) and added five hold buffers. With extracted parasitics on the unchanged
+nets it then read setup +2.3 ps, hold +19.8 ps at SS and +4.7 ps at FF, and 280 nets lost their wires.
+
+Its detailed route then broke: the router reported pins not reached by the guides on 10,518 nets and stopped with
+``checkConnectivity break`` on net ``_00002_`` and a crash (signal 11). No eco.odb was written, and the routed
+partition stays as in P7. Why the guides of untouched nets no longer reached their pins was not found. The next
+attempt is to destroy every signal wire after the edits and route the whole partition again from a fresh global
+route, which took about 75 minutes in P7.

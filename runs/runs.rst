@@ -163,13 +163,50 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 33,473 placed
      - 4,139 placed
 
+   * - E1
+     - partition ECO on P7's route.odb, RTL 2ad9e45
+     - 135 x 114.48
+     - repair on the extracted layout; detailed route crashed
+     - +2.3 before routing
+     - 0
+     - +4.7 at FF
+     - not run
+     - crash
+     - not written
+     - not written
+
+   * - T6
+     - top on the abstract of P7's final database, RTL 2ad9e45
+     - 589.95 x 284.31
+     - global route, repaired
+     - +0.5
+     - 0
+     - -62.8 at FF
+     - 0
+     - not run
+     - 35,898 after the tree
+     - 4,445 after the tree
+
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
 clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off run of the routed partition, flow 0633ebf),
-``checks.rst`` (the project's own layout checks and flat timing), ``bench_speed.rst`` (testbench runtime),
+``checks.rst`` (the project's own layout checks and flat timing; the routed partition's rule audit, utilization,
+SLVT share and clock report), S2 (the recorded whole sign-off run of P7) and E1 in ``partition_signoff.rst``, T6 in
+``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw) and ``coverage.rst``.
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
 slack with global-route estimates (the first two) and from the extracted layout (the last). T4 and T5 read the
 partition as the abstract of its clock-tree database, not of the routed one.
+
+E1 ran flow/eco.tcl as committed in 4da30b9 but for the SRAM exclusion added after it, at eight threads. T6 ran the
+flow committed as 4da30b9 at eight threads; its hold is the global-route estimate after repair.
+
+RTL freeze
+==========
+
+The RTL is frozen at 2ad9e45, the RTL of P7, S1, S2, E1 and T6. No run, review finding or failing test calls for
+an RTL change: the partition's misses in S2 are layout repairs, and the top's lie in its clock tree and hold repair.
+After the freeze an RTL change names the report, review finding or failing test that needs it. The freeze is
+declared before the top's first whole sign-off run.

@@ -246,3 +246,95 @@ The first T3 attempt stopped at ``detailed_route``, which no longer takes ``-bot
 pins stood half outside the die, since ``place_pin`` centres a pin on its location. Both are fixed, and T4 was run
 from the floorplan with them. The partition's own abstract has the same half-outside pins (``core_clk`` at
 y = -0.072 to 0.072 um), which its flow still has to fix.
+
+T6: the top on the routed partition
+===================================
+
+``make global-route-top THREADS=8`` and then ``make route-top THREADS=8``, flow 4da30b9 (RTL 2ad9e45), on the
+abstract of P7's final database: the LEF and one Liberty view a corner, each written in a session of its own from
+the routed database and its extracted SPEF. Both levels now run at eight threads, since the top's stages depend
+on the partition's and a stage reruns when its thread count changes. Global placement took 215 s, the clock tree
+stage 1,674 s and the global route stage 281 s.
+
+Clock tree balance. The routed partition's view counts its tree: insertion 164.2 to 283.2 ps at SS, fastest
+clock-to-output 347.3 ps. The view now also carries the mean register latency that the partition's port budgets
+count from (229.6 ps at SS, 173.6 at TT, 142.2 at FF), and the balance loop aims the spine's registers at the
+partition pin plus that mean:
+
+.. code-block:: text
+
+   round 0: spine registers against the partitions' registers at SS +39.2 ps
+   round 1: spine registers against the partitions' registers at SS +44.2 ps
+   round 2: spine registers against the partitions' registers at SS -189.4 ps
+   round 3: spine registers against the partitions' registers at SS -6.9 ps
+   delay buffers: 10 ahead of each partition pin, 7 at the registers' root
+
+The first buffer ahead of each partition pin moved the balance by +5 ps instead of about -32, so the loop took 5
+ps as its step, put nine more buffers there, overshot by 189 ps and came back with seven at the registers' root.
+It ends 6.9 ps early, but with seventeen more buffers in the clock paths than needed, each of which adds on-chip
+variation between the two sides. Why the first buffer moved the balance the wrong way was not found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 24 10
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+   * - clock tree, before repair
+     - -15.2
+     - -26.2
+     - n/a / -60.2
+     - not run
+   * - clock tree, repaired
+     - +13.0
+     - 0
+     - -27.3 / -38.2
+     - not run
+   * - global route
+     - +1.5
+     - 0
+     - -23.0 / -35.5
+     - 0
+   * - global route, repaired
+     - +0.5
+     - 0
+     - -52.8 / -62.8
+     - 0
+
+Setup is met, against -94.1 ps in T5; the functional scan-out budget of 100 ps took the scan outputs off the list.
+After the clock tree 35,898 cells, 4,445.2 um2, 35 of them SLVT; global routing used 12.3% of the resources, with
+no overflow. Hold repair at the clock tree added 654 buffers and at global route 91, and both left the
+``client_rx_ready`` inputs of partitions 0, 3, 4 and 7 failing (RSZ-0064): the top drives each from its port
+through one buffer, and the partition's view asks for 95 ps of hold at the pin at FF. After the repair at global
+route the global-route estimate read -62.8 ps at FF with a total of -2,186 ps, while a session on the saved
+database with placement estimates (clock wires as M6) read -39.8 ps and only those four pins. Which estimate is
+nearer the routed result waits for the extracted top.
+
+Detailed routing started from this database. The partition's own detailed route (P7) had 20,693 violations after
+its first pass, 6,363 of them M2 end-of-line keep-out, and ended with none after eleven passes; the top's first
+passes in T4 and T5 (16,030 and 14,257) are of the same kind, so stopping them after one pass told nothing about
+convergence.
+
+Flat timing on T6 at global route. ``scripts/flat_timing.tcl`` in sta, functional mode, at SS and FF, two threads
+each: the top's netlist and placement-estimated SPEF written from T6's global_route.odb by
+``scripts/placed_views.tcl`` (into ``build/checks/gr_views``), and the partition's netlist and extracted SPEF of
+each corner from S2 for every copy (852 s and 886 s):
+
+.. code-block:: text
+
+   SS func: FLAT TIMING FAIL: setup -85.2 ps, hold -102.7 ps
+     worst setup across partition boundaries (18,687 endpoints):
+       -85.2 ps  client6_rx_ready -> u_partition_6/u_rx.u_decoder.g_hold[3].u_gate.u_cell/ENA
+     worst hold across partition boundaries (4,180 endpoints):
+       -102.7 ps  client4_rx_ready -> u_partition_4/client_rx_valid_reg/D
+   FF func: FLAT TIMING FAIL: setup 156.2 ps, hold -97.6 ps (total -39,298 ps)
+       -97.6 ps  client4_rx_ready -> u_partition_4/client_rx_valid_reg/D
+
+Every one of the ten worst setup and hold paths across a partition boundary, at both corners, starts at a block
+input ``client<N>_rx_ready``, whose budget the SDC counts from the mean clock arrival of the flat block. Since the
+worst hold of the whole block is -102.7 ps at SS and -97.6 ps at FF, no spine-to-partition path is worse than
+that, against -147 ps in the trial on the clock-tree databases; how far the spine-to-partition paths lie from
+zero was not listed in this run. The shift mode was started after these figures and is not reported here.
