@@ -337,4 +337,10 @@ Every one of the ten worst setup and hold paths across a partition boundary, at 
 input ``client<N>_rx_ready``, whose budget the SDC counts from the mean clock arrival of the flat block. Since the
 worst hold of the whole block is -102.7 ps at SS and -97.6 ps at FF, no spine-to-partition path is worse than
 that, against -147 ps in the trial on the clock-tree databases; how far the spine-to-partition paths lie from
-zero was not listed in this run. The shift mode was started after these figures and is not reported here.
+zero was not listed in this run. Shift mode, the same way (598 s and 668 s):
+
+.. code-block:: text
+
+   SS shift: FLAT TIMING FAIL: setup 368.2 ps, hold -96.0 ps (total -5,802 ps)
+   FF shift: FLAT TIMING FAIL: setup 584.2 ps, hold -95.2 ps (total -38,153 ps)
+       worst hold at both: client4_rx_ready -> u_partition_4/client_rx_valid_reg/D

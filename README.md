@@ -53,7 +53,7 @@ Open items:
   hold repair could not fix. The balance loop put ten delay buffers ahead of each partition clock pin and seven at
   the registers' root, where one or two should do (its second step read 5 ps a buffer). No routed top, GDS, SPEF,
   whole sign-off run, or IR figure at the top. Flat timing of T6's global route with the routed partition in every
-  copy: SS setup -85.2 ps, hold -102.7 ps, FF hold -97.6 ps, the worst paths all from the `client<N>_rx_ready`
+  copy: SS setup -85.2 ps, hold -102.7 ps, FF hold -97.6 ps (func; shift -96.0 / -95.2 ps), the worst paths all from the `client<N>_rx_ready`
   inputs, whose budget counts from the flat block's mean clock arrival (`runs/top_backend.rst`).
 - Partition: five setup endpoints miss by up to 5.8 ps, 24 to 33 pins break the 320 ps slew limit (scan enables of
   the receive fill registers), six clock pins break the 60 ps clock slew at TT. The ECO stage (`flow/eco.tcl`)
