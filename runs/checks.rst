@@ -447,7 +447,10 @@ Top T6 at global route
 The flat timing of the block on T6's global-route database, with the routed partition's extracted SPEF in every
 copy, is in ``top_backend.rst`` (T6): SS func setup -85.2 ps and hold -102.7 ps, FF func hold -97.6 ps, SS shift hold
 -96.0 ps, FF shift hold -95.2 ps, the worst paths all from the ``client<N>_rx_ready`` inputs into the partitions. It ran the script directly, not through
-``make flat-timing``, so the two bad inputs were not run again with it.
+``make flat-timing``, so the two bad inputs were not run again with it. The rule audit (placed stage), utilization,
+SLVT share, channels and clock report of T6's global-route database are in ``top_backend.rst`` as well; each of
+those targets ran with its bad input, which failed as required. The clock report shows the eight partition clock
+pins 149 ps apart at SS.
 
 Open items
 ==========

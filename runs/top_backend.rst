@@ -344,3 +344,38 @@ zero was not listed in this run. Shift mode, the same way (598 s and 668 s):
    SS shift: FLAT TIMING FAIL: setup 368.2 ps, hold -96.0 ps (total -5,802 ps)
    FF shift: FLAT TIMING FAIL: setup 584.2 ps, hold -95.2 ps (total -38,153 ps)
        worst hold at both: client4_rx_ready -> u_partition_4/client_rx_valid_reg/D
+
+Own checks on T6's global-route database. ``make -k rule-audit-top utilization-top slvt-share-top channels
+clock-report-top THREADS=2 CHECK_TOP_ODB=build/top/global_route.odb CHECK_STAGE=placed``; every bad input failed as
+required:
+
+- rule audit PASS at the placed stage (padding and reserved tracks; the 221 clock trunk nets have no wires yet, so
+  their layers were not judged); utilization 10.56% (35,992 cells, 4,455.7 um2; no target at the top); SLVT 0.12%;
+  channels PASS, six of 9.960 um with no cells.
+- clock report, placement estimates, func (shift the same):
+
+  .. code-block:: text
+
+     SS core_clk all 5,336 registers: insertion 858.1 to 931.6 ps, mean 879.6 ps; 538 port registers spread 27.0 ps
+        partition clock pins: 620.1 to 769.5 ps, mean 694.9 ps, spread 149.4 ps
+        (u_partition_6 earliest, u_partition_4 latest)
+     TT core_clk all registers mean 689.7 ps; partition clock pins 488.9 to 622.5 ps, spread 133.5 ps
+     FF core_clk all registers mean 579.4 ps; partition clock pins 411.4 to 534.0 ps, spread 122.6 ps
+
+The eight partition clock pins are 149 ps apart at SS, and that, not the spine's balance, explains the flat
+timing above: partition 4 is clocked latest, so its inputs fail hold (client4_rx_ready, -102.7 ps), and partition
+6 earliest, so its inputs fail setup (client6_rx_ready, -85.2 ps). The balance loop adds the same number of delay
+buffers ahead of every partition pin and compares means only, so it never sees the spread; the tree builder does
+not balance the partition pins among themselves. The next step is to balance each partition pin to the latest
+one, buffer by buffer, before the spine's registers are balanced to their mean. The insertion of about 880 ps at
+SS is also far over the design plan's figure, from the delay chains and the ten buffers ahead of each pin.
+
+Detailed routing of T6 (``make route-top THREADS=8``) was converging when these records were written:
+
+.. code-block:: text
+
+   pass 0: 15,348 violations (about 25 minutes)
+   pass 1:  3,247 violations (about 21 minutes)
+   DRPASS2
+
+It had not finished, so T6 has no routed database, GDS or SPEF.

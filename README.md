@@ -28,7 +28,7 @@ whole sign-off run. RTL is frozen at 2ad9e45 (below).
 | cells: 26,000 a partition, 16,000 at the top (requirements) | 42,618 a partition routed at CLIENTS = 24; 35,898 at the top after its clock tree stage | P7, T6 |
 | SLVT at most 25% of cells | partition 1.90% routed; top 0.1% (35 cells) after its clock tree stage | P7, T6, `runs/checks.rst` |
 | clock slew 60 ps at TT | partition 74.3 ps at six of 8,097 clock pins (sign-off `clocks`) | S2 |
-| one target latency for every core_clk register | top registers 6.9 ps early against the partition pin plus its mean register latency (229.6 ps) at SS | T6 |
+| one target latency for every core_clk register | top registers 6.9 ps early on average against the partition pins plus their mean register latency (229.6 ps) at SS, but the partition pins spread over 149 ps | T6 |
 | yield rules (rule audit) | partition: padding and reserved tracks pass; 59.2 um of five clock trunk nets on M3 and M4, FAIL | P7, `runs/checks.rst` |
 | whole sign-off run | partition: 24 checks pass, slack, electrical and clocks open (all in `signoff/pending`), recorded in `runs/signoff.csv`; top not run | S2 |
 | blocks per 1,000 cycles at least 357 | 357 | CI, S2 |
@@ -48,7 +48,10 @@ test that needs it. The freeze is declared before the top's first whole sign-off
 
 Open items:
 
-- Top (T6): hold at global route misses by 52.8 ps at SS and 62.8 ps at FF (TNS -2,186 ps); with placement
+- Top (T6): the eight partition clock pins arrive 149 ps apart at SS (partition 6 earliest, partition 4 latest;
+  `scripts/clock_report.tcl` on the global-route database), which the balance loop, comparing means only, does not
+  see; it explains the flat timing misses below. Block insertion is about 880 ps at SS.
+  Hold at global route misses by 52.8 ps at SS and 62.8 ps at FF (TNS -2,186 ps); with placement
   estimates only the `client_rx_ready` inputs of partitions 0, 3, 4 and 7 miss (-32.8 to -39.8 ps at FF), which
   hold repair could not fix. The balance loop put ten delay buffers ahead of each partition clock pin and seven at
   the registers' root, where one or two should do (its second step read 5 ps a buffer). No routed top, GDS, SPEF,
