@@ -178,12 +178,12 @@ standard-cell area without macros. Utilization follows the design plan's definit
    * - T6
      - top on the abstract of P7's final database, RTL 2ad9e45
      - 589.95 x 284.31
-     - global route, repaired
+     - global route, repaired; detailed route 0 violations after six passes, stopped at fill unsaved
      - +0.5
      - 0
      - -62.8 at FF
      - 0
-     - not run
+     - 0 (not saved)
      - 35,898 after the tree
      - 4,445 after the tree
 

@@ -370,12 +370,19 @@ not balance the partition pins among themselves. The next step is to balance eac
 one, buffer by buffer, before the spine's registers are balanced to their mean. The insertion of about 880 ps at
 SS is also far over the design plan's figure, from the delay chains and the ten buffers ahead of each pin.
 
-Detailed routing of T6 (``make route-top THREADS=8``) was converging when these records were written:
+Detailed routing of T6 (``make route-top THREADS=8``) converged to no violation in six passes, 68 minutes at
+eight threads (7 h 41 min of processor time, 12.1 GB at its peak):
 
 .. code-block:: text
 
-   pass 0: 15,348 violations (about 25 minutes)
-   pass 1:  3,247 violations (about 21 minutes)
-   DRPASS2
+   pass 0: 15,348 violations
+   pass 1:  3,247
+   pass 2:  2,585
+   pass 3:    about 800 at 80% of the pass
+   pass 4:     14
+   pass 5:      0
 
-It had not finished, so T6 has no routed database, GDS or SPEF.
+The stage then stopped at fill with DPL-0050 (no filler for the SLVT rows: the 35 SLVT cells that repair chose
+need SLVT fillers, which the top's list left out) before it wrote its database, so the routed top was lost and T6
+has no routed database, GDS or SPEF. ``flow/top/route.tcl`` now lists both Vt's fillers, as the partition's
+finishing stage does, and saves ``route_unfilled.odb`` before fill; that change has not been run.

@@ -19,9 +19,13 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 # route that converges and stops one that does not.
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
 
+# The routed database is saved before fill, so that a failure after the router's hour does not lose its work.
+write_db $build_dir/route_unfilled.odb
+
 # FILL
-# Every empty site takes filler, the padding sites included, so each row is filled end to end.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every empty site takes filler, the padding sites included, so each row is filled end to end. The SLVT cells' rows
+# need the SLVT fillers, whose implant matches theirs: without them T6 stopped here (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -14,15 +14,16 @@ east, the two calendars in the south corners by the spine edge.
 
 The design is not signed off. The partition is routed to GDS with no routing violation, and its whole `signoff
 run` is recorded (S2, `runs/partition_signoff.rst`: 24 checks pass; slack, clocks and electrical stand open in
-`signoff/pending`). The top is now built on the routed partition's abstract (run T6) and routes globally with no
-overflow and setup met; its detailed routing was running when these figures were written, so it has no GDS and no
-whole sign-off run. RTL is frozen at 2ad9e45 (below).
+`signoff/pending`). The top is now built on the routed partition's abstract (run T6): it routes globally with no
+overflow and setup met, and its detailed routing reached zero violations in six passes, but the stage then
+stopped at fill (no SLVT filler listed) before saving, so it has no routed database, GDS or whole sign-off run.
+RTL is frozen at 2ad9e45 (below).
 
 | target (specification) | measured | run |
 |---|---|---|
 | core_clk 1.1 GHz at SS with OCV, setup | partition -5.8 ps (TNS -12.8 ps, five endpoints), sign-off; top +0.5 ps at global route, repaired | S2, T6 |
 | hold at SS and FF | partition +16.5 ps SS, +3.8 ps FF (sign-off +3.8 ps); top -52.8 ps SS, -62.8 ps FF at global route, -39.8 ps FF with placement estimates on four partition `client_rx_ready` pins; flat block -102.7 ps SS, -97.6 ps FF, worst from `client<N>_rx_ready` (`scripts/flat_timing.tcl`, func) | P7, S2, T6 |
-| routing DRC zero | partition 0 violations; top detailed routing not finished | P7, T6 |
+| routing DRC zero | partition 0 violations; top 0 after six passes of detailed routing, not saved (the stage stopped at fill) | P7, T6 |
 | partition utilization 56% (routed) | 59.30% on 135 x 114.48 um (`scripts/utilization.tcl`); 137.7 x 116.64 um would give 56.1% (not run) | P7, `runs/checks.rst` |
 | channels at most 10 um | six of 9.96 um, no cells (`scripts/channels.tcl`) | T5, `runs/checks.rst` |
 | cells: 26,000 a partition, 16,000 at the top (requirements) | 42,618 a partition routed at CLIENTS = 24; 35,898 at the top after its clock tree stage | P7, T6 |
@@ -54,8 +55,8 @@ Open items:
   Hold at global route misses by 52.8 ps at SS and 62.8 ps at FF (TNS -2,186 ps); with placement
   estimates only the `client_rx_ready` inputs of partitions 0, 3, 4 and 7 miss (-32.8 to -39.8 ps at FF), which
   hold repair could not fix. The balance loop put ten delay buffers ahead of each partition clock pin and seven at
-  the registers' root, where one or two should do (its second step read 5 ps a buffer). No routed top, GDS, SPEF,
-  whole sign-off run, or IR figure at the top. Flat timing of T6's global route with the routed partition in every
+  the registers' root, where one or two should do (its second step read 5 ps a buffer). No saved routed top, GDS,
+  SPEF, whole sign-off run, or IR figure at the top; the fill fix in `flow/top/route.tcl` has not been run. Flat timing of T6's global route with the routed partition in every
   copy: SS setup -85.2 ps, hold -102.7 ps, FF hold -97.6 ps (func; shift -96.0 / -95.2 ps), the worst paths all from the `client<N>_rx_ready`
   inputs, whose budget counts from the flat block's mean clock arrival (`runs/top_backend.rst`).
 - Partition: five setup endpoints miss by up to 5.8 ps, 24 to 33 pins break the 320 ps slew limit (scan enables of
@@ -84,7 +85,7 @@ partition's whole sign-off run, recorded; RTL freeze.
     make ci                 # the test command: what .ci/run runs
     make final-partition THREADS=8   # partition to build/partition/final.gds
     make abstract-top THREADS=8      # the partition's LEF and one Liberty view a corner, from the routed database
-    make final-top THREADS=8         # top to build/top/final.gds (detailed routing not yet run to its end)
+    make final-top THREADS=8         # top to build/top/final.gds (not yet run to its end)
     make signoff            # everything from a clean checkout, both sign-off runs and the project's checks
     make checks             # rule audit, utilization, channels, SLVT share, clock report, flat timing
 
