@@ -48,8 +48,12 @@ repair_timing -hold -hold_margin 8 -setup_margin 0
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route_congestion_repair.rpt
 global_connect
+
+# The incremental route of the repaired nets does not rip up the others, and in run T8 it ended in overflow after 50
+# hold buffers where the full route before them had none. A full route follows, which stops the stage on any overflow.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
 puts "after repair at global route"
 foreach {corner side} {slow max slow min fast min} {

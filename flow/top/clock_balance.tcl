@@ -1,0 +1,115 @@
+# PARTITION INSERTION DELAY
+# The spine's core_clk registers are clocked with the partitions' registers, so the block has one target latency.
+# The partition's slow timing view gives the latency from its clock pin to its registers as its clock tree path, the
+# mean of those latencies, from which its port budgets count, in a comment, and a view written with the propagated
+# clock counts its arcs from there. A view written with an ideal clock, as from a
+# partition that is not routed, counts its registers as clocked at the pin: its fastest clock-to-output arc is then
+# shorter than its earliest insertion delay, and the target is zero.
+proc view_clock {liberty_name} {
+  set liberty_file [open $liberty_name r]
+  set text [read $liberty_file]
+  close $liberty_file
+  set insertion {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text match value]} {
+      error "$liberty_name gives no $side insertion delay for its clock pin"
+    }
+    lappend insertion $value
+  }
+  set clock_to_output {}
+  foreach {match value} [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text] {
+    lappend clock_to_output $value
+  }
+  if {[llength $clock_to_output] == 0} {
+    error "$liberty_name has no clock-to-output arc"
+  }
+  if {![regexp {/\* mean register clock latency core_clk: ([0-9.]+) ps \*/} $text match mean_latency]} {
+    error "$liberty_name gives no mean register clock latency"
+  }
+  return [concat $insertion [tcl::mathfunc::min {*}$clock_to_output] $mean_latency]
+}
+
+proc partition_insertion_delay {} {
+  global abstract_dir partition_master
+  lassign [view_clock $abstract_dir/${partition_master}_SS.lib] early_insertion late_insertion fastest_output partition_insertion
+  puts [format "partition view at SS: insertion %.1f to %.1f ps, mean at registers %.1f ps, fastest clock-to-output %.1f ps" \
+    $early_insertion $late_insertion $partition_insertion $fastest_output]
+  if {$fastest_output < $early_insertion} {
+    puts "the view counts an ideal clock, so the target insertion is zero"
+    return 0
+  }
+  puts [format "partition insertion delay at SS %.1f ps" $partition_insertion]
+  return $partition_insertion
+}
+
+# LATENCY BALANCE
+proc mean_arrival {pins} {
+  set total 0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Every partition pin must see the same arrival, and the spine's registers that arrival plus the partition's mean
+# register latency, at SS, from which the partition's port budgets count. Delay buffers go on the earlier side: ahead
+# of each early partition pin, or at the root of the registers' tree. The tree builder's H-tree reaches the pins over
+# leaf wires of different lengths and its long-net repair buffers some branches only, so the pins arrived 65 ps apart
+# at SS after the tree in run T6. A BUFx4 adds about 31 ps; the first one ahead of a pin also takes the pin's load off
+# the leaf net, which speeds up that net's other pins, so each round measures again rather than learning the step.
+proc balance_clock_latency {partition_insertion stage estimate} {
+  set block [ord::get_db_block]
+  set partition_pins [get_pins u_partition_*/core_clk]
+  set register_pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock == 1"] {
+    if {![string match u_partition_* [get_full_name $pin]]} {
+      lappend register_pins $pin
+    }
+  }
+  set delay_master BUFx4_ASAP7_75t_L
+  set delay_step 31.0
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    set arrivals {}
+    foreach pin $partition_pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set latest_pin [tcl::mathfunc::max {*}$arrivals]
+    set register_target [expr {[mean_arrival $register_pins] - $partition_insertion}]
+    set target [expr {max($latest_pin, $register_target)}]
+    puts [format "balance round %d at SS: partition pins %.1f to %.1f ps, spine registers less the partition's mean latency %.1f ps" \
+      $round [tcl::mathfunc::min {*}$arrivals] $latest_pin $register_target]
+
+    set inserted 0
+    set register_count [expr {int(round(($target - $register_target) / $delay_step))}]
+    if {$register_count > 0 && [$block findNet core_clk_regs] == "NULL"} {
+      puts "the registers share the partitions' tree, so they stay early"
+      set register_count 0
+    }
+    for {set index 0} {$index < $register_count} {incr index} {
+      insert_buffer -buffer_cell $delay_master -net core_clk_regs -buffer_name ${stage}_register_clock_delay_$added \
+        -net_name ${stage}_register_clock_delay
+      incr added
+      incr inserted
+    }
+    foreach pin $partition_pins arrival $arrivals {
+      set partition_name [lindex [split [get_full_name $pin] /] 0]
+      set count [expr {int(round(($target - $arrival) / $delay_step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name ${stage}_${partition_name}_clock_delay_$added \
+          -net_name ${stage}_${partition_name}_clock_delay
+        incr added
+        incr inserted
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+    puts "balance round $round: $inserted delay buffers"
+    global_connect
+    detailed_placement
+    eval $estimate
+  }
+  puts "delay buffers added by the balance: $added"
+}
