@@ -28,31 +28,11 @@ proc report_slack {label} {
 }
 report_slack "routed, extracted"
 
-# PLACEMENT BEFORE REPAIR
-# Each cell's master and place and each net's pins are kept, so that every net with a pin added, removed, resized or moved loses its wires and routes again.
 set block [ord::get_db_block]
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getId] [net_pins $net]
-  }
-}
 
 # CELL CHOICE
 set_dont_use $dont_use_cells
+source flow/padding.tcl
 
 # CLOCK LEAF SLEW
 # The specification allows 60 ps of clock slew at registers at TT. A register clock pin over 62 ps at the slowest of
@@ -122,37 +102,18 @@ check_placement -verbose
 report_slack "after repair, extracted parasitics on unchanged nets"
 report_check_types -max_slew -max_capacitance -violators
 
-# NETS TO ROUTE AGAIN
-set touched [dict create]
+# ROUTE AGAIN
+# Routing only the touched nets again, from an incremental global route, left the detailed router without guides for
+# the others (run E1: pins not reached on 10,518 nets, then a crash). Every signal net loses its wires instead, and
+# the partition routes again from a fresh global route.
+global_route -end_incremental
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set id [$net getId]
-  if {![dict exists $nets_before $id] || [dict get $nets_before $id] != [net_pins $net]} {
-    dict set touched $id $net
-  }
-}
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[dict exists $cells_before $id] && [dict get $cells_before $id] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getId] $net
-    }
-  }
-}
-dict for {id net} $touched {
   set wire [$net getWire]
-  if {$wire != "NULL"} {
+  if {![$net isSpecial] && $wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion.rpt -verbose
 global_connect
 
 # DETAILED ROUTE

@@ -94,7 +94,7 @@ $(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/global_route.odb FORCE
 # A round of timing repair on the routed database, with extracted parasitics, for the last misses that sign-off finds. The final database comes from it with PARTITION_FINAL_SOURCE=eco.
 PARTITION_FINAL_SOURCE ?= route
 $(PARTITION_DIR)/eco.stamp: $(PARTITION_DIR)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/eco.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # FINAL DATABASE
 $(PARTITION_DIR)/final.stamp: $(PARTITION_DIR)/$(PARTITION_FINAL_SOURCE).odb FORCE
