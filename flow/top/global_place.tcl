@@ -37,6 +37,15 @@ source flow/top/pins.tcl
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# SCAN NETS
+# The functional SDC holds scan_en and the scan inputs low, and repair leaves a constant net alone: in sign-off run
+# S3 the scan enable's 5,437 flops hung on one port buffer, at 446 ns of slew at SS. Repair sizes these nets with
+# the case analysis lifted.
+set scan_ports [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_ports
+repair_design
+set_case_analysis 0 $scan_ports
+
 # CHECKS
 # The partitions' scan chains are stitched after their placement, and until then their timing views have no arc to
 # scan_out. The block's scan_out ports of the partition chains (0 to 31) are then the only endpoints that may stay

@@ -40,7 +40,11 @@ foreach {corner side} {slow max slow min fast min} {
 # REPAIR AT GLOBAL ROUTE
 # Only nets that repair or legalization touched are routed again.
 global_route -start_incremental
+# The scan nets are repaired with the case analysis lifted, as in global placement.
+set scan_ports [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_ports
 repair_design
+set_case_analysis 0 $scan_ports
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
@@ -51,8 +55,9 @@ detailed_placement
 # Hold repair did not fix the partitions' client_rx_ready pins, where the view asks for 95 ps of hold at FF: in run
 # T8 it added 50 buffers elsewhere and left four of them at -8.2 to -2.8 ps. A hold cell goes ahead of each
 # partition input still under the margin where setup can pay for it (an HB1 adds about 17 ps at FF and 35 ps at
-# SS), and a round measures again.
-set hold_margin 8.0
+# SS), and a round measures again. The margin is wide because sign-off on T8's extracted layout (S3) read these
+# pins 14 to 19 ps worse at FF than this estimate did.
+set hold_margin 25.0
 set hold_cell_setup_cost 40.0
 set partition_hold_cells 0
 for {set round 0} {$round < 3} {incr round} {

@@ -48,7 +48,7 @@ close $constraints_file
 setundef -zero
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
   -constr $abc_constraints -D $clock_period_ps
-splitnets -ports
+splitnets
 opt_clean -purge
 
 # TIES AND FEEDTHROUGHS
