@@ -56,13 +56,14 @@ detailed_placement
 # T8 it added 50 buffers elsewhere and left four of them at -8.2 to -2.8 ps. A hold cell goes ahead of each
 # partition input still under the margin where setup can pay for it (an HB1 adds about 17 ps at FF and 35 ps at
 # SS), and a round measures again. The margin is wide because sign-off on T8's extracted layout (S3) read these
-# pins 14 to 19 ps worse at FF than this estimate did.
+# pins 14 to 19 ps worse at FF than this estimate did. The partitions' clock pins are left out, since they are
+# inputs too and the first T9 attempt put hold cells on them.
 set hold_margin 25.0
 set hold_cell_setup_cost 40.0
 set partition_hold_cells 0
 for {set round 0} {$round < 3} {incr round} {
   set inserted 0
-  foreach pin [get_pins u_partition_*/* -filter "direction == input"] {
+  foreach pin [get_pins u_partition_*/* -filter "direction == input && is_clock == 0"] {
     if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $hold_cell_setup_cost} {
       continue
     }
