@@ -24,6 +24,39 @@ name = ["scan_*"]
 modes = ["func"]
 output_ns = [0.0, 0.100]
 
+# CLOCK AND RESET CROSSINGS
+# The reset entries name functional mode alone, because shift mode only moves the scan chains and has no
+# crossing to judge.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_to_reg_sync.stage1"]
+modes = ["func"]
+reason = "The core reset pin reaches only the first stage of a two-stage synchronizer in each clock domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_sync.stage1", "u_reset.u_reg_to_core_sync.stage1"]
+modes = ["func"]
+reason = "The register port reset pin reaches only the first stage of a two-stage synchronizer in each clock domain."
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level", "u_register_port.acknowledge_level", "u_register_port.core_ready"]
+reason = "Request and acknowledge are handshake levels and core ready is a status level, and each passes a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_write", "u_register_port.hold_addr", "u_register_port.hold_wdata"]
+reason = "The held request is loaded as the request level rises and is read on core_clk only while the synchronized request is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.answer_rdata", "u_register_port.answer_error"]
+reason = "The answer is loaded as the acknowledge level rises and is read on reg_clk only when the synchronized acknowledge ends a waiting access."
+
 [[macro]]
 name = "fgmx_partition"
 lef = "build/top/abstract/fgmx_partition.lef"
