@@ -452,6 +452,48 @@ SLVT share, channels and clock report of T6's global-route database are in ``top
 those targets ran with its bad input, which failed as required. The clock report shows the eight partition clock
 pins 149 ps apart at SS.
 
+Routed top T8
+=============
+
+``make -k rule-audit-top utilization-top slvt-share-top channels clock-report-top THREADS=2
+CHECK_TOP_SPEF='build/top_signoff_S3/parasitics/%.spef'`` on T8's ``build/top/final.odb``, with S3's extracted
+SPEF of each corner:
+
+- rule audit FAIL: padding and reserved tracks pass, every clock trunk net is wired, and 68 markers put 30.7 um of
+  trunk wire off M6 and M7 (short jogs on the layers below, on ``clknet_1_1_1_core_clk`` and three nets of the
+  registers' tree among others). The target stopped at that failure, so its bad input was not run again on T8.
+- utilization 10.45% (no target at the top); SLVT 0.20% (60 of 29,604 cells), PASS; channels PASS, six of 9.960
+  um with no cell, and the bad input failed as required.
+- clock report PASS at every corner and mode; func:
+
+  .. code-block:: text
+
+     SS core_clk all 5,336 registers 615.1 to 653.1 ps, mean 638.3 ps; partition clock pins 419.3 to 429.3 ps
+     TT core_clk all registers mean 483.0 ps; partition clock pins 319.8 to 335.0 ps (spread 15.1 ps)
+     FF core_clk all registers mean 394.0 ps; partition clock pins 261.4 to 279.0 ps (spread 17.6 ps)
+     reg_clk 92 registers 77.1 to 80.9 ps at SS
+
+The partition pins, 149 ps apart in T6, are 10 ps apart at SS. At FF the spine's registers lead the partitions'
+registers: 394.0 ps against about 270.7 + 142.2 = 412.9 ps, which is why the FF hold misses sit at partition
+inputs.
+
+Flat timing of T8, ``scripts/flat_timing.tcl`` run directly in sta (two threads each, 640 s at SS), func only:
+the top's netlist and extracted SPEF of each corner from S3 (``layout/final.v``, ``parasitics/CORNER.spef``), the
+partition's netlist from S2 and its finishing stage's extracted SPEF (``build/partition/final.spef``, the same
+rules serve both corners) in every copy:
+
+.. code-block:: text
+
+   SS func: FLAT TIMING FAIL: setup -17.2 ps, hold 8.5 ps
+     worst setup across partition boundaries (18,332 endpoints):
+       -17.2 ps  client3_rx_ready -> u_partition_3/u_rx.u_decoder.g_hold[3].u_gate.u_cell/ENA
+   FF func: worst setup +218.5 ps, hold -7.5 ps (total -22.8 ps)
+       -7.5 ps  client4_rx_ready -> u_partition_4/client_rx_valid_reg/D
+
+Every failing path starts at a ``client<N>_rx_ready`` input. The setup misses end at the decoder's clock gate
+enables, whose clock pins run about 100 ps ahead of the partition's registers, which the partition's view
+cannot show at its pin. Shift mode was not run on T8.
+
 Open items
 ==========
 

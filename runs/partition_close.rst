@@ -190,6 +190,11 @@ macros. At the requirements' 56% the same cells need 6,307.9 / 0.56 + 4,405.0 = 
 56.1%; that outline has not been run. The outline grows instead of shrinking because the clock tree, repair and
 hold cells added 10.7% to the placed area (5,700.1 to 6,307.9 um2), against the 2.5 points left for them in P4.
 
+The block outline for that partition follows from the top floorplan stage's rules (columns on the M5 pitch of
+0.048 um at most 10 um apart, 10 um edge margins, a 45.09 um spine, 5.13 um bands at the north and south edges),
+worked out by hand with the stage's formulas and not run: a column pitch of 147.696 um, channels of 9.996 um, and a
+die of 600.858 x 288.63 um, against 589.95 x 284.31 um for the present 135 x 114.48 um partition.
+
 Routed partition
 ================
 

@@ -61,3 +61,42 @@ Its detailed route then broke: the router reported pins not reached by the guide
 partition stays as in P7. Why the guides of untouched nets no longer reached their pins was not found. The next
 attempt is to destroy every signal wire after the edits and route the whole partition again from a fresh global
 route, which took about 75 minutes in P7.
+
+E2: the ECO stage with a fresh route
+====================================
+
+``make build/partition/eco.odb THREADS=8`` on P7's route.odb with the ECO stage as committed after E1: the edits
+as before (the clock leaf rule now left the SRAM clock pins alone and put one buffer ahead of the six transmit
+holding-queue registers; repair_design buffered six slew nets, repair_timing resized six cells and added one hold
+buffer), reading with extracted parasitics on the unchanged nets setup +2.3 ps, hold +19.8 ps at SS and +5.3 ps at
+FF. Every signal wire was then removed and the partition routed again: global route without overflow (29.5% of
+the resources), detailed route 20,769 violations after the first pass, 4,103 after the second, 396 after the
+fourth, 18 after the ninth, and 2 from the fifteenth to the thirtieth, where it stopped (6,452 s for the stage,
+1 h 38 min of it in detailed routing, 17.3 GB at the peak). Both are on M3 between net ``_00009_`` (a scan input
+and logic net of the transmit encoder) and VDD, at (38.88, 103.39) and (38.79, 103.93), by a hold cell and three
+AO32 cells.
+
+The finishing stage on ``eco.odb`` (``make final-partition PARTITION_FINAL_SOURCE=eco THREADS=8`` in a build
+folder of its own, 171 s), with the extracted parasitics of the fresh route: setup -0.9 ps (TNS -2.6 ps), hold
++22.9 ps at SS and +5.6 ps at FF; four pins over the 320 ps slew limit (worst 358.4 ps at ``input7/A``, then the
+outputs of two hold cells); the stage report's worst clock slew 74.8 ps, at SS, the same for the registers and
+the SRAM clock pins. The fresh route took back
+part of what the repair gained on P7's wires, and its two routing violations fail sign-off's ``routing`` and
+``lvs``, which P7 passes, so P7 stays the partition under the top.
+
+``signoff run signoff/fgmx_partition.toml -j 6 --out build/partition_signoff_E2`` on that final database, without
+``--record``, was stopped by hand after 24 of its checks had reported (gatesim and rtl still running), to free
+the threads for the top. drc, ir, power, grid, placement, equiv, structure and the timing set-up checks passed;
+it confirms the stage's figures:
+
+.. code-block:: text
+
+   FAIL  lvs       fail shorts: 1 shorts: VDD to _00009_
+   OPEN  electrical  slew/func/SS: 4 pins over; worst input7/A 0.3584 ns (at most 0.32), hold6450/Y 0.3482 ns
+   OPEN  slack     setup/func/SS: -0.001077 ns, client_rx_ready to u_rx.u_decoder.g_hold[1].u_gate.u_cell/ENA;
+                   3 of 25451 endpoints miss, by 0.00294 ns in all
+   FAIL  clocks    fail pending/slew/*: nothing fails under the pending row fgmx_partition:clocks:slew/*
+   FAIL  routing   rules/Metal_Spacing/M3 and rules/Short/M3: VDD and _00009_ at 38.879 103.410 and 38.788 103.950 um
+
+The clock leaf buffer closed the clock slew (no pin over 60 ps at TT), the setup miss fell from -5.8 to -1.1 ps
+and the slew misses from 24-33 pins to four; the fresh route's short against VDD is new.

@@ -186,12 +186,34 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (not saved)
      - 35,898 after the tree
      - 4,445 after the tree
+   * - E2
+     - partition ECO on P7's route.odb, fresh route, RTL 2ad9e45
+     - 135 x 114.48
+     - finished database (not used); sign-off run stopped after 24 checks
+     - -1.1
+     - -2.9
+     - +5.6 at FF
+     - 0
+     - 2
+     - not counted
+     - not counted
+   * - T8
+     - top on the abstract of P7's final database, RTL 2ad9e45
+     - 589.95 x 284.31
+     - GDS; whole sign-off run S3
+     - -2.1
+     - -2.1
+     - -7.5 at FF
+     - 0
+     - 0
+     - 35,553
+     - 4,411
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
 clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off run of the routed partition, flow 0633ebf),
 ``checks.rst`` (the project's own layout checks and flat timing; the routed partition's rule audit, utilization,
-SLVT share and clock report), S2 (the recorded whole sign-off run of P7) and E1 in ``partition_signoff.rst``, T6 in
+SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw) and ``coverage.rst``.
 
@@ -201,12 +223,17 @@ slack with global-route estimates (the first two) and from the extracted layout 
 partition as the abstract of its clock-tree database, not of the routed one.
 
 E1 ran flow/eco.tcl as committed in 4da30b9 but for the SRAM exclusion added after it, at eight threads. T6 ran the
-flow committed as 4da30b9 at eight threads; its hold is the global-route estimate after repair.
+flow committed as 4da30b9 at eight threads; its hold is the global-route estimate after repair. E2 ran the ECO stage
+of 36c161b at eight threads; its slack row is sign-off's (setup at SS, hold at FF), in a build folder of its own.
+T7 reran T6's detailed route at a2a7435 and was stopped in its first pass. T8 ran the flow of dab2912 with the
+global route stage of d8c9c81 at eight threads, from T6's scan database; its slack row is S3's, the whole
+sign-off run on its final database (``top_backend.rst``). T9 reruns the top from synthesis with 2816aa1 and
+ff7d467.
 
 RTL freeze
 ==========
 
-The RTL is frozen at 2ad9e45, the RTL of P7, S1, S2, E1 and T6. No run, review finding or failing test calls for
+The RTL is frozen at 2ad9e45, the RTL of P7, S1, S2, E1, E2, T6, T8 and S3. No run, review finding or failing test calls for
 an RTL change: the partition's misses in S2 are layout repairs, and the top's lie in its clock tree and hold repair.
 After the freeze an RTL change names the report, review finding or failing test that needs it. The freeze is
 declared before the top's first whole sign-off run.

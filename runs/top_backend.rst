@@ -386,3 +386,133 @@ The stage then stopped at fill with DPL-0050 (no filler for the SLVT rows: the 3
 need SLVT fillers, which the top's list left out) before it wrote its database, so the routed top was lost and T6
 has no routed database, GDS or SPEF. ``flow/top/route.tcl`` now lists both Vt's fillers, as the partition's
 finishing stage does, and saves ``route_unfilled.odb`` before fill; that change has not been run.
+
+T7: detailed routing of T6 again
+================================
+
+``make route-top THREADS=8`` at a2a7435 from T6's saved global route, to save the routed top before fill. It was
+stopped by hand 36 minutes into its first pass, once T8's clock tree showed the partition pins balanced, so that
+T8 could have its threads; it gave no figure.
+
+T8: each partition pin balanced
+===============================
+
+``make route-top THREADS=8`` from T6's scan database (the same placement), with the balance in
+``flow/top/clock_balance.tcl`` (dab2912) and the partition input hold cells at global route (d8c9c81). Each round
+measures every partition pin and the spine registers' mean at SS with placement estimates, and puts BUFx4 delay
+buffers ahead of each pin that is earlier than the target (the latest pin, or the spine registers' mean less the
+partition's mean register latency, whichever is later) and at the registers' root when the target is the pins':
+
+.. code-block:: text
+
+   balance round 0 at SS: partition pins 258.9 to 416.4 ps, spine registers less the partition's mean latency 373.4 ps
+   balance round 0: 23 delay buffers
+   balance round 1 at SS: partition pins 350.8 to 413.5 ps, spine registers less the partition's mean latency 401.7 ps
+   balance round 1: 4 delay buffers
+   balance round 2 at SS: partition pins 355.9 to 405.4 ps, spine registers less the partition's mean latency 401.7 ps
+   balance round 2: 5 delay buffers
+   balance round 3 at SS: partition pins 386.6 to 414.8 ps, spine registers less the partition's mean latency 401.7 ps
+   balance round 3: 1 delay buffers
+   balance round 4 at SS: partition pins 400.1 to 414.8 ps, spine registers less the partition's mean latency 401.7 ps
+   delay buffers added by the balance: 33
+
+Straight after the tree builder the pins were 158 ps apart: its H-tree reaches them over leaf wires of different
+lengths, and its long-net repair put a BUFx24 on the branch to partition 4 only (seen in a session on T6's global
+route). After the stage the pins arrive 399.5 to 413.3 ps at SS and the spine registers 616.9 to 657.0 ps (mean
+629.6 ps, against 783.4 ps in T6); the clock tree stage took 407 s against 1,674 s. With global-route estimates
+the pins arrive 404.5 to 418.5 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 24 10
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+   * - clock tree, before repair
+     - -15.2
+     - -26.2
+     - n/a / -50.7
+     - not run
+   * - clock tree, repaired
+     - +12.4
+     - 0
+     - +17.0 / -12.8
+     - not run
+   * - global route
+     - -13.9
+     - -23.1
+     - +20.5 / -8.6
+     - 0
+   * - global route, repaired
+     - +5.4
+     - 0
+     - +23.3 / +6.9
+     - 0 (12.4%)
+
+After the clock tree 35,491 cells, 4,403.6 um2, two of them SLVT. Two things in the global route stage were
+changed during T8, each rerunning only that stage (342 s):
+
+- The incremental route of the nets that repair touched ended in overflow (GRT-0116) after 50 hold buffers, where
+  the full route before them had none. The stage now lets the incremental route end in overflow and routes the
+  whole top again, which stops it on any overflow: 0 overflow.
+- Hold repair left the ``client_rx_ready`` pins of partitions 0, 3, 4 and 7 at -8.6 to -3.5 ps at FF, where the
+  partition's view asks for 95 ps of hold at the pin (RSZ-0064). In a session on the saved database, a further
+  ``repair_timing -hold`` added ten buffers and left the same four pins unchanged. The spine's registers at FF
+  arrive earlier against the partitions' registers than at SS, where the balance is made (mean 344.5 ps against
+  the partition pin's 265.0 ps plus the partition's 142.2 ps at FF). The stage now puts an HB1 ahead of each
+  partition input under the 8 ps margin whose setup slack is at least 40 ps: six cells in one round, after
+  which the worst hold at FF is +6.9 ps.
+
+Detailed routing converged to no violation in eight passes (15,465 / 3,611 / 2,561 / 258 / 28 / 1 / 1 / 0), 3,990
+s at eight threads, 12.3 GB at its peak, and the routed database was saved before fill. ``make final-top
+THREADS=8`` then filled, extracted and wrote the GDS (185 s and 41 s). With the finishing stage's extracted
+parasitics: setup -2.1 ps, hold +8.5 ps at SS and -3.9 ps at FF (TNS -15.1 ps); 35,553 cells, 4,411.0 um2, 60 of
+them SLVT (0.2%); partition clock pins 419.3 to 429.3 ps at SS (10 ps apart), spine registers 615.1 to 653.1 ps,
+mean 638.3 ps.
+
+S3: the top's first whole sign-off run
+======================================
+
+``signoff run signoff/fgmx_top.toml --record -j 8 --out build/top_signoff_S3`` on T8's final database, 7,080 s
+to its last check (drc); its figures are in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fgmx_top (not signed off): 21 passed; failed: gatesim, crossings, power, ir, drc, slack,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  lock, size, design, structure, equiv, bench, placement, coverage, grid, parasitics, corners, macros,
+         lvs, exceptions, clocks, constrained, sdc, routing, rtl, mutants, goals
+   FAIL  drc         rule/V7.M7.EN.1: 23 markers of V7 enclosure by M7 at the north edge (y 283.86 um, x 480 to
+                     489 um), in 343 of the die's 1,711 windows; 153,635 markers in 15 rules that stock blocks
+                     break too are not judged
+   FAIL  levels      fgmx_partition: the partition's whole run (S2) says FAIL
+   ERROR gatesim, power, ir   the final (and synthesised) netlist lacks the RTL's ports line_rx_data,
+                              line_rx_valid, line_tx_data, line_tx_valid, client0_tx_data and 60 more
+   FAIL  crossings   433 crossings with no [[crossing]] entry (the resets into their synchronizers, the register
+                     port's request and acknowledge, and its held data)
+   FAIL  electrical  slew: 5,470 pins over at SS, worst line_tx_data[155]$_DFF_P_/SE 445.9 ns (the scan enable);
+                     capacitance in shift: 6 pins over, worst scan_in_buffer_19/Y 124.2 fF (at most 92.16)
+   FAIL  slack       setup func SS -2.1 ps (u_rx_distributor.expected_cycle[1] to predicted_local[10], one endpoint);
+                     hold func FF -7.5 ps (client5_rx_ready to u_partition_5/client_rx_ready, 20 endpoints, -57.3 ps
+                     in all); hold shift SS -50.6 ps, TT -41.2 ps, FF -34.7 ps (scan_in[33] to rx_data[471]/SI)
+
+Causes, each read from the reports and the flow:
+
+- The top's synthesis split every bus port into escaped single bits (``splitnets -ports``), which the partition's
+  synthesis does not; the netlists then name no port of the RTL's buses.
+- The functional SDC holds scan_en and the scan inputs low, and repair leaves a constant net alone, so the scan
+  enable's 5,437 flops stayed on one port buffer and the scan input buffers on their long nets.
+- The failing hold paths at FF all end at partition inputs, 14 to 19 ps worse than the global-route estimate that
+  the hold cells of the global route stage aimed at with an 8 ps margin.
+- The shift-mode hold misses on ``scan_in[33]`` are on the spine's own chain, whose first flop the functional
+  repair never sees.
+
+- The drc markers were not read further.
+
+Each miss stands in ``signoff/pending`` with its S3 figure. All but the shift-mode hold and the drc markers are
+addressed in 2816aa1 (whole bus ports, scan nets repaired with the case analysis lifted, a
+25 ps margin for the partition input hold cells) and 00262cb (the crossings, with which ``signoff run --only
+crossings`` passes 7 of 7 on T8, ``build/crossings_try``), which T9 runs.

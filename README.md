@@ -12,61 +12,72 @@ east, the two calendars in the south corners by the spine edge.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS with no routing violation, and its whole `signoff
-run` is recorded (S2, `runs/partition_signoff.rst`: 24 checks pass; slack, clocks and electrical stand open in
-`signoff/pending`). The top is now built on the routed partition's abstract (run T6): it routes globally with no
-overflow and setup met, and its detailed routing reached zero violations in six passes, but the stage then
-stopped at fill (no SLVT filler listed) before saving, so it has no routed database, GDS or whole sign-off run.
-RTL is frozen at 2ad9e45 (below).
+The design is not signed off. Both levels are routed to GDS with no routing violation. The partition's whole
+`signoff run` is recorded (S2, `runs/partition_signoff.rst`: 24 checks pass; slack, clocks and electrical stand
+open in `signoff/pending`). The top, built on the routed partition's abstract with each partition clock pin
+balanced (run T8), had its first whole `signoff run` (S3, `runs/top_backend.rst`, recorded): 21 checks pass,
+among them routing, lvs, clocks, sdc and mutants; gatesim, power and ir could not run on its split bus ports, and
+crossings, electrical, slack, drc (23 via enclosure markers at the north edge) and levels (the partition is not
+signed off) fail, each in `signoff/pending`. The flow changes for those (whole bus ports, scan nets repaired, crossings listed,
+wider hold margin at partition inputs) are committed and were being run as T9 (see Open items). RTL is frozen at
+2ad9e45 (below).
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition -5.8 ps (TNS -12.8 ps, five endpoints), sign-off; top +0.5 ps at global route, repaired | S2, T6 |
-| hold at SS and FF | partition +16.5 ps SS, +3.8 ps FF (sign-off +3.8 ps); top -52.8 ps SS, -62.8 ps FF at global route, -39.8 ps FF with placement estimates on four partition `client_rx_ready` pins; flat block -102.7 ps SS, -97.6 ps FF, worst from `client<N>_rx_ready` (`scripts/flat_timing.tcl`, func) | P7, S2, T6 |
-| routing DRC zero | partition 0 violations; top 0 after six passes of detailed routing, not saved (the stage stopped at fill) | P7, T6 |
-| partition utilization 56% (routed) | 59.30% on 135 x 114.48 um (`scripts/utilization.tcl`); 137.7 x 116.64 um would give 56.1% (not run) | P7, `runs/checks.rst` |
-| channels at most 10 um | six of 9.96 um, no cells (`scripts/channels.tcl`) | T5, `runs/checks.rst` |
-| cells: 26,000 a partition, 16,000 at the top (requirements) | 42,618 a partition routed at CLIENTS = 24; 35,898 at the top after its clock tree stage | P7, T6 |
-| SLVT at most 25% of cells | partition 1.90% routed; top 0.1% (35 cells) after its clock tree stage | P7, T6, `runs/checks.rst` |
-| clock slew 60 ps at TT | partition 74.3 ps at six of 8,097 clock pins (sign-off `clocks`) | S2 |
-| one target latency for every core_clk register | top registers 6.9 ps early on average against the partition pins plus their mean register latency (229.6 ps) at SS, but the partition pins spread over 149 ps | T6 |
-| yield rules (rule audit) | partition: padding and reserved tracks pass; 59.2 um of five clock trunk nets on M3 and M4, FAIL | P7, `runs/checks.rst` |
-| whole sign-off run | partition: 24 checks pass, slack, electrical and clocks open (all in `signoff/pending`), recorded in `runs/signoff.csv`; top not run | S2 |
+| core_clk 1.1 GHz at SS with OCV, setup | partition -5.8 ps (TNS -12.8 ps, five endpoints); top -2.1 ps (one endpoint); flat block -17.2 ps, worst `client3_rx_ready` into a partition clock gate enable (`scripts/flat_timing.tcl`, func) | S2, S3, T8 |
+| hold at SS and FF | partition +16.5 ps SS, +3.8 ps FF; top func -7.5 ps FF (20 endpoints at partition inputs), shift -50.6 ps SS on `scan_in[33]`; flat block +8.5 ps SS, -7.5 ps FF (`client4_rx_ready`) | S2, S3, T8 |
+| routing DRC zero | partition 0; top 0 after eight passes, sign-off `routing` passes at both levels | P7, S2, T8, S3 |
+| partition utilization 56% (routed) | 59.30% on 135 x 114.48 um (`scripts/utilization.tcl`); 137.7 x 116.64 um would give 56.1%, in a 600.858 x 288.63 um block (not run) | P7, `runs/partition_close.rst` |
+| channels at most 10 um | six of 9.96 um, no cells (`scripts/channels.tcl`) | T8, `runs/checks.rst` |
+| cells: 26,000 a partition, 16,000 at the top (requirements) | 42,618 a partition routed at CLIENTS = 24; 35,553 at the top routed and filled | P7, T8 |
+| SLVT at most 25% of cells | partition 1.90%; top 0.20% (60 cells), both routed | P7, T8, `runs/checks.rst` |
+| clock slew 60 ps at TT | partition 74.3 ps at six of 8,097 clock pins (sign-off `clocks`); top passes `clocks` | S2, S3 |
+| one target latency for every core_clk register | top: partition clock pins 419.3 to 429.3 ps at SS (10 ps apart), spine registers 615.1 to 653.1 ps, mean 638.3 ps, against pin plus the partition's 229.6 ps mean (`scripts/clock_report.tcl`) | T8 |
+| yield rules (rule audit) | padding and reserved tracks pass at both levels; clock trunk nets leave their layers: partition 59.2 um on M3/M4, top 30.7 um (68 markers), FAIL | P7, T8, `runs/checks.rst` |
+| whole sign-off run | partition: 24 pass, slack, electrical and clocks open; top: 21 pass, 8 fail; both recorded, every miss in `signoff/pending` | S2, S3 |
 | blocks per 1,000 cycles at least 357 | 357 | CI, S2 |
 | mutants 26 of 30 and 14 of 20 | partition 27/30 and 18/20, top 27/30 and 18/20: both pass | CI test of 7531b1c, `runs/mutants.rst` |
 | coverage 90% of lines and branches | partition 99.70% / 99.12%, top 99.77% / 99.56% | `runs/coverage.rst`, S2 |
-| IR drop 1.0% partition, 2.0% top | partition 0.73% (VSS), 0.65% (VDD), static; top not measured | S1, S2 |
+| IR drop 1.0% partition, 2.0% top | partition 0.73% (VSS), 0.65% (VDD), static; top not measured (S3 could not run ir) | S1, S2, S3 |
 
 Figures come from the runs in `runs/runs.rst`, each with its commit. Partition layout figures are from run P7
-(RTL 2ad9e45, flow 0633ebf, eight threads); top layout figures from T6 (flow 4da30b9, eight threads, on the
-abstract of P7's final database). Bench, mutant and coverage figures are from the testbench of 7531b1c
-(`runs/bench_speed.rst`, `runs/mutants.rst`, `runs/coverage.rst`).
+(RTL 2ad9e45, flow 0633ebf, eight threads); top layout figures from T8 (flow dab2912 with the hold cells of
+d8c9c81, eight threads, on the abstract of P7's final database); S3 is the sign-off run on T8. Bench, mutant and
+coverage figures are from the testbench of 7531b1c (`runs/bench_speed.rst`, `runs/mutants.rst`,
+`runs/coverage.rst`).
 
 RTL freeze: the RTL is frozen at 2ad9e45, the RTL of every layout run since P7. No run, review finding or failing
-test calls for an RTL change: the partition's setup, slew and clock slew misses are layout repairs, and the top's
-misses lie in its clock tree and hold repair. From here an RTL change names the report, review finding or failing
-test that needs it. The freeze is declared before the top's first whole sign-off run, which may still call for one.
+test has called for an RTL change; the possible reset fault of the register port below is found by reading and
+has no failing test yet. From here an RTL change names the report, review finding or failing test that needs it.
 
 Open items:
 
-- Top (T6): the eight partition clock pins arrive 149 ps apart at SS (partition 6 earliest, partition 4 latest;
-  `scripts/clock_report.tcl` on the global-route database), which the balance loop, comparing means only, does not
-  see; it explains the flat timing misses below. Block insertion is about 880 ps at SS.
-  Hold at global route misses by 52.8 ps at SS and 62.8 ps at FF (TNS -2,186 ps); with placement
-  estimates only the `client_rx_ready` inputs of partitions 0, 3, 4 and 7 miss (-32.8 to -39.8 ps at FF), which
-  hold repair could not fix. The balance loop put ten delay buffers ahead of each partition clock pin and seven at
-  the registers' root, where one or two should do (its second step read 5 ps a buffer). No saved routed top, GDS,
-  SPEF, whole sign-off run, or IR figure at the top; the fill fix in `flow/top/route.tcl` has not been run. Flat timing of T6's global route with the routed partition in every
-  copy: SS setup -85.2 ps, hold -102.7 ps, FF hold -97.6 ps (func; shift -96.0 / -95.2 ps), the worst paths all from the `client<N>_rx_ready`
-  inputs, whose budget counts from the flat block's mean clock arrival (`runs/top_backend.rst`).
-- Partition: five setup endpoints miss by up to 5.8 ps, 24 to 33 pins break the 320 ps slew limit (scan enables of
-  the receive fill registers), six clock pins break the 60 ps clock slew at TT. The ECO stage (`flow/eco.tcl`)
-  repaired all three before its detailed route (run E1), and that route broke with pins not reached on the
-  routed database (`runs/partition_signoff.rst`).
-- Rule audit of the routed partition: five clock trunk nets leave 59.2 um of wire on M3 and M4.
-- Every sign-off miss is listed with its figure in `signoff/pending`.
-- The testbench's runs take 93 s (top) and 79 s (partition) of processor time against the 40 s target: each
-  register access costs about 22 core cycles and the workload writes 3,840 calendar words (`runs/bench_speed.rst`).
+- Top (T8, S3): gatesim, power and ir stopped because the top's synthesis split every bus port into escaped bits;
+  the scan enable hung on one port buffer (5,470 pins over the slew limit, 446 ns) and six scan input buffers
+  are over their capacitance limit, because the functional SDC holds the scan nets low and repair skips constant
+  nets; hold misses at FF on 20 partition inputs (-7.5 ps) and in shift mode on `scan_in[33]` (-50.6 ps); setup
+  -2.1 ps on one spine path. 2816aa1 and ff7d467 change the synthesis, the scan net repair and the partition
+  input hold cells, and 00262cb lists the crossings (`--only crossings` passes on T8). The shift-mode hold on the
+  spine's own chain has no fix yet. No IR figure at the top.
+- Flat timing of T8 with both levels' extracted parasitics (func): SS setup -17.2 ps, FF hold -7.5 ps, all on the
+  `client<N>_rx_ready` inputs; shift mode not run on T8.
+- Partition: five setup endpoints miss by up to 5.8 ps, 24 to 33 pins break the 320 ps slew limit, six clock pins
+  break the 60 ps clock slew at TT. The ECO stage with a fresh route (E2) brought these to -1.1 ps, four pins and
+  none, but left two routing violations (a short to VDD on M3), so the partition stays as P7
+  (`runs/partition_signoff.rst`).
+- Rule audit: the clock trunk nets leave M5/M6 (partition) and M6/M7 (top) for short jogs on the layers below;
+  no fix written.
+- Register port reset, found by reading the RTL and not tested: if `reg_rst_n` is pulled alone while an access
+  is in progress, the core side returns to idle about two core cycles after the pin while the synchronized
+  request stays high for eight to ten more, and `bus_busy` and `issue_valid` are not reset there, so the access
+  may be issued to the configuration bus a second time. The specification says that an access in progress when
+  a reset starts is never carried out later. The bench's reset test writes a register where a repeated write
+  cannot be seen; a test with a write-one-to-clear register or an assertion that nothing issues during that
+  reset would decide it.
+- Every sign-off miss of both levels is listed with its figure in `signoff/pending`. The top's drc markers (V7
+  enclosure by M7 at the north edge) were not read further.
+- The testbench's runs take 93 s (top) and 79 s (partition) of processor time against the 40 s target
+  (`runs/bench_speed.rst`).
 - The partition is about 60% above the requirements' 26,000 cells at the lowest CLIENTS they allow (24); the
   locked planned sizes (`cells = 52000` for the partition and `32000` for the top) are twice the requirements'
   26,000 and 16,000, and the size check reads the locked figures.
@@ -77,8 +88,8 @@ Open items:
 Closed here: full-size RTL of both levels; the testbench's twelve runs pass on both levels; mutants pass at both
 levels and run in CI; coverage above 90% on both levels; scan at both levels with the shift simulations (`make
 scan-sim-partition`, `make scan-sim-top`) passing and failing on broken chains; the four-state reset simulation;
-the project's layout checks and flat timing script, each seen to fail on a bad input (`runs/checks.rst`); the
-partition's whole sign-off run, recorded; RTL freeze.
+the project's layout checks and flat timing script, each seen to fail on a bad input (`runs/checks.rst`); both
+levels routed to GDS and their whole sign-off runs, recorded; RTL freeze.
 
 ## Use
 
