@@ -492,7 +492,18 @@ rules serve both corners) in every copy:
 
 Every failing path starts at a ``client<N>_rx_ready`` input. The setup misses end at the decoder's clock gate
 enables, whose clock pins run about 100 ps ahead of the partition's registers, which the partition's view
-cannot show at its pin. Shift mode was not run on T8.
+cannot show at its pin. Shift mode, the same way (341 s and 360 s to read the inputs):
+
+.. code-block:: text
+
+   SS shift: FLAT TIMING FAIL: setup 343.5 ps, hold -31.7 ps (total -48.1 ps)
+       worst hold: rx_data[471]$_DFF_P_/SI -31.7 ps, rx_data[202]$_DFF_P_/SI -16.4 ps (spine registers)
+       worst hold across partition boundaries +22.0 ps
+   FF shift: FLAT TIMING FAIL: setup 593.3 ps, hold -16.2 ps (total -22.0 ps)
+       worst hold: rx_data[471]$_DFF_P_/SI -16.2 ps; across partition boundaries +1.5 ps
+
+The shift-mode misses are the spine's own chain, as in S3 (``scan_in[33]`` into ``rx_data[471]``); no path
+across a partition boundary fails in shift mode.
 
 Open items
 ==========

@@ -25,7 +25,7 @@ wider hold margin at partition inputs) are committed and were being run as T9 (s
 | target (specification) | measured | run |
 |---|---|---|
 | core_clk 1.1 GHz at SS with OCV, setup | partition -5.8 ps (TNS -12.8 ps, five endpoints); top -2.1 ps (one endpoint); flat block -17.2 ps, worst `client3_rx_ready` into a partition clock gate enable (`scripts/flat_timing.tcl`, func) | S2, S3, T8 |
-| hold at SS and FF | partition +16.5 ps SS, +3.8 ps FF; top func -7.5 ps FF (20 endpoints at partition inputs), shift -50.6 ps SS on `scan_in[33]`; flat block +8.5 ps SS, -7.5 ps FF (`client4_rx_ready`) | S2, S3, T8 |
+| hold at SS and FF | partition +16.5 ps SS, +3.8 ps FF; top func -7.5 ps FF (20 endpoints at partition inputs), shift -50.6 ps SS on `scan_in[33]`; flat block func +8.5 ps SS, -7.5 ps FF (`client4_rx_ready`), shift -31.7 ps SS (`rx_data[471]`) | S2, S3, T8 |
 | routing DRC zero | partition 0; top 0 after eight passes, sign-off `routing` passes at both levels | P7, S2, T8, S3 |
 | partition utilization 56% (routed) | 59.30% on 135 x 114.48 um (`scripts/utilization.tcl`); 137.7 x 116.64 um would give 56.1%, in a 600.858 x 288.63 um block (not run) | P7, `runs/partition_close.rst` |
 | channels at most 10 um | six of 9.96 um, no cells (`scripts/channels.tcl`) | T8, `runs/checks.rst` |
@@ -59,8 +59,9 @@ Open items:
   -2.1 ps on one spine path. 2816aa1 and ff7d467 change the synthesis, the scan net repair and the partition
   input hold cells, and 00262cb lists the crossings (`--only crossings` passes on T8). The shift-mode hold on the
   spine's own chain has no fix yet. No IR figure at the top.
-- Flat timing of T8 with both levels' extracted parasitics (func): SS setup -17.2 ps, FF hold -7.5 ps, all on the
-  `client<N>_rx_ready` inputs; shift mode not run on T8.
+- Flat timing of T8 with both levels' extracted parasitics: func SS setup -17.2 ps, FF hold -7.5 ps, all on the
+  `client<N>_rx_ready` inputs; shift hold -31.7 ps SS and -16.2 ps FF on the spine's own chain (`rx_data[471]`),
+  none across a partition boundary.
 - Partition: five setup endpoints miss by up to 5.8 ps, 24 to 33 pins break the 320 ps slew limit, six clock pins
   break the 60 ps clock slew at TT. The ECO stage with a fresh route (E2) brought these to -1.1 ps, four pins and
   none, but left two routing violations (a short to VDD on M3), so the partition stays as P7
