@@ -208,6 +208,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0
      - 35,553
      - 4,411
+   * - T9
+     - top from synthesis on the abstract of P7's final database, RTL 2ad9e45
+     - 589.95 x 284.31
+     - GDS; partial sign-off run (slack, electrical, crossings, power, ir, gatesim)
+     - -22.0
+     - -70.9
+     - -10.0 at FF
+     - 0
+     - 0
+     - 35,756
+     - 4,495
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -227,8 +238,8 @@ flow committed as 4da30b9 at eight threads; its hold is the global-route estimat
 of 36c161b at eight threads; its slack row is sign-off's (setup at SS, hold at FF), in a build folder of its own.
 T7 reran T6's detailed route at a2a7435 and was stopped in its first pass. T8 ran the flow of dab2912 with the
 global route stage of d8c9c81 at eight threads, from T6's scan database; its slack row is S3's, the whole
-sign-off run on its final database (``top_backend.rst``). T9 reruns the top from synthesis with 2816aa1 and
-ff7d467.
+sign-off run on its final database (``top_backend.rst``). T9 ran the top from synthesis with the flow of ff7d467
+at eight threads; its slack row is that of the partial sign-off run on its final database.
 
 RTL freeze
 ==========

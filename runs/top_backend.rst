@@ -516,3 +516,45 @@ Each miss stands in ``signoff/pending`` with its S3 figure. All but the shift-mo
 addressed in 2816aa1 (whole bus ports, scan nets repaired with the case analysis lifted, a
 25 ps margin for the partition input hold cells) and 00262cb (the crossings, with which ``signoff run --only
 crossings`` passes 7 of 7 on T8, ``build/crossings_try``), which T9 runs.
+
+T9: whole bus ports and repaired scan nets
+==========================================
+
+``make route-top THREADS=8`` and ``make final-top THREADS=8`` from synthesis, with the flow of ff7d467 (whole bus
+ports, scan nets repaired with the case analysis lifted, partition input hold cells at a 25 ps margin with the
+clock pins left out). A first attempt without the clock-pin exclusion put 962 hold cells on partition inputs,
+clock pins among them, read hold -42.4 ps at SS at global route and was stopped in its detailed route.
+
+- Global placement: the lifted repair buffered the scan enable and the scan inputs with 214 buffers in 12 nets.
+- Clock tree: the same balance as T8 (33 delay buffers; partition pins 399.4 to 413.3 ps at SS).
+- Global route, repaired: setup +2.1 ps, hold +26.8 ps SS and -2.0 ps FF (TNS -3.0 ps), 110 hold cells ahead of
+  partition inputs, no overflow (12.4%).
+- Detailed route: 14,984 / 3,417 / 2,674 / 200 / 5 / 4 / 4 / 0 violations in eight passes, 3,896 s.
+- Final, extracted: setup -22.0 ps (TNS -70.9 ps, five endpoints, all ``u_rx_distributor.predicted_local``),
+  hold +22.1 ps SS and -5.3 ps FF; 35,756 cells, 4,495.2 um2, 52 SLVT; partition clock pins 403.1 to 417.3 ps at
+  SS, spine registers mean 638.7 ps.
+
+The setup miss is the path that missed by 2.1 ps in T8 (``expected_cycle`` into ``predicted_local``); the global
+route estimate read it 24 ps better than the extracted layout does, and no margin in the flow covers that.
+
+Sign-off checks on T9, ``signoff run signoff/fgmx_top.toml --only slack,electrical,clocks,crossings,power,ir,gatesim
+-j 14 --out build/top_signoff_T9`` (a partial run, so no sign-off; read at 22:15 UTC, clocks still running):
+
+.. code-block:: text
+
+   PASS  crossings   7 of 7
+   OPEN  gatesim     0 of 24: every test fails from every start at time 0 on tx_interleaver.sv:209, "request
+                     for a local slot above 4", in u_partition_0
+   OPEN  electrical  slew: 50 pins over at SS, worst place9743/A 458.8 ps; capacitance in shift: scan_in_buffer_6/Y
+                     94.4 fF (at most 92.16)
+   OPEN  slack       setup func SS -22.0 ps (five endpoints); hold func FF -10.0 ps (four endpoints, worst
+                     client0_rx_ready); hold shift SS -50.7 ps (scan_in[33] into rx_data[466])
+   OPEN  power       period/reg_clk: the workload runs reg_clk at 0.909 ns, and func signs it off at 4 ns
+   OPEN  ir          no figure, since the workload's power is not known
+
+With whole bus ports the gate simulation now runs. The partition's assertion fires because its reset input comes
+from a spine pipeline register that starts high from a random or all-ones start, while the spine's request
+registers hold arbitrary values; it is an RTL check active before the reset has passed the pipeline, and the
+RTL is frozen, so this report is what an RTL or bench change would name. The scan enable's slew misses are gone
+(5,470 to 50 pins, the rest on placement buffers). Power needs a reg_clk period for the workload in the top's
+configuration. The rows in ``signoff/pending`` carry these figures.

@@ -18,9 +18,11 @@ open in `signoff/pending`). The top, built on the routed partition's abstract wi
 balanced (run T8), had its first whole `signoff run` (S3, `runs/top_backend.rst`, recorded): 21 checks pass,
 among them routing, lvs, clocks, sdc and mutants; gatesim, power and ir could not run on its split bus ports, and
 crossings, electrical, slack, drc (23 via enclosure markers at the north edge) and levels (the partition is not
-signed off) fail, each in `signoff/pending`. The flow changes for those (whole bus ports, scan nets repaired, crossings listed,
-wider hold margin at partition inputs) are committed and were being run as T9 (see Open items). RTL is frozen at
-2ad9e45 (below).
+The flow changes for those (whole bus ports, scan nets repaired, crossings listed, wider hold margin at
+partition inputs) were run as T9 and checked by a partial sign-off run: crossings pass, the scan enable's slew
+misses fall from 5,470 pins to 50, gatesim now runs and fails on a partition assertion at time 0, power needs
+a reg_clk period for its workload, and setup fell to -22.0 ps on one spine path (see Open items). RTL is frozen
+at 2ad9e45 (below).
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -52,6 +54,13 @@ has no failing test yet. From here an RTL change names the report, review findin
 
 Open items:
 
+- Top T9 (flow ff7d467, partial sign-off run, `runs/top_backend.rst`): setup -22.0 ps at five
+  `u_rx_distributor.predicted_local` endpoints (the global-route estimate read +2.1 ps); hold -10.0 ps at FF on
+  four partition inputs and -50.7 ps in shift mode on `scan_in[33]`; 50 pins over the slew limit, one scan input
+  buffer 2 fF over its capacitance limit; gatesim fails on every test at time 0 on the partition's assertion
+  `tx_interleaver.sv:209` (its reset input comes from a spine pipeline register that starts high from random
+  starts), which an RTL or bench change after freeze would name; power and ir wait for a reg_clk period for the
+  workload in the top's configuration. No whole sign-off run of T9 yet.
 - Top (T8, S3): gatesim, power and ir stopped because the top's synthesis split every bus port into escaped bits;
   the scan enable hung on one port buffer (5,470 pins over the slew limit, 446 ns) and six scan input buffers
   are over their capacitance limit, because the functional SDC holds the scan nets low and repair skips constant
