@@ -552,9 +552,9 @@ Sign-off checks on T9, ``signoff run signoff/fgmx_top.toml --only slack,electric
    OPEN  power       period/reg_clk: the workload runs reg_clk at 0.909 ns, and func signs it off at 4 ns
    OPEN  ir          no figure, since the workload's power is not known
 
-With whole bus ports the gate simulation now runs. The partition's assertion fires because its reset input comes
-from a spine pipeline register that starts high from a random or all-ones start, while the spine's request
-registers hold arbitrary values; it is an RTL check active before the reset has passed the pipeline, and the
-RTL is frozen, so this report is what an RTL or bench change would name. The scan enable's slew misses are gone
+With whole bus ports the gate simulation now runs. The partition's assertion fires at time 0, so its reset input
+is high then; by the design plan that input is a pipelined copy of the core reset, whose registers start high
+from a random or all-ones start while the spine's request registers hold arbitrary values (read from the log and
+the plan, not traced in the netlist). The RTL is frozen, so this report is what an RTL or bench change would name. The scan enable's slew misses are gone
 (5,470 to 50 pins, the rest on placement buffers). Power needs a reg_clk period for the workload in the top's
 configuration. The rows in ``signoff/pending`` carry these figures.

@@ -58,8 +58,9 @@ Open items:
   `u_rx_distributor.predicted_local` endpoints (the global-route estimate read +2.1 ps); hold -10.0 ps at FF on
   four partition inputs and -50.7 ps in shift mode on `scan_in[33]`; 50 pins over the slew limit, one scan input
   buffer 2 fF over its capacitance limit; gatesim fails on every test at time 0 on the partition's assertion
-  `tx_interleaver.sv:209` (its reset input comes from a spine pipeline register that starts high from random
-  starts), which an RTL or bench change after freeze would name; power and ir wait for a reg_clk period for the
+  `tx_interleaver.sv:209` (its reset input is high then; by the design plan it is a pipelined copy of the core
+  reset, whose registers start high from random starts; not traced in the netlist), which an RTL or bench change
+  after freeze would name; power and ir wait for a reg_clk period for the
   workload in the top's configuration. No whole sign-off run of T9 yet.
 - Top (T8, S3): gatesim, power and ir stopped because the top's synthesis split every bus port into escaped bits;
   the scan enable hung on one port buffer (5,470 pins over the slew limit, 446 ns) and six scan input buffers
