@@ -191,6 +191,49 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 puts "drivers resized for slew: $resized_drivers"
+
+# LONG WIRE SLEW
+# A driver that has no larger drive leaves its far loads over the limit (T11: 13 loads behind the BUFx24 wire11125,
+# worst 339.1 ps at FF). Its loads over the threshold move behind a repeater halfway between the driver and their
+# centroid, which halves each wire's length.
+set repeaters 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set slow_loads {}
+    set x_sum 0
+    set y_sum 0
+    foreach load [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"] {
+      if {[get_property $load slew_max] < $slew_threshold_ps} {
+        continue
+      }
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      lappend slow_loads $load
+      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$slow_loads == {} || [larger_drive [$master getName]] != ""} {
+      continue
+    }
+    set count [llength $slow_loads]
+    set driver_box [$iterm getBBox]
+    set x [expr {(([$driver_box xMin] + [$driver_box xMax]) / 2 + $x_sum / $count) / 2}]
+    set y [expr {(([$driver_box yMin] + [$driver_box yMax]) / 2 + $y_sum / $count) / 2}]
+    puts [format "long wire %s (%s): %d loads over %.0f ps, repeater at %.2f %.2f" [$inst getName] [$master getName] \
+      $count $slew_threshold_ps [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $slow_loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_long_wire_$repeaters -net_name eco_long_wire
+    incr repeaters
+  }
+}
+puts "repeaters on long wires: $repeaters"
 report_electrical "after slew repair"
 
 # SETUP
