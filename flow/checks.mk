@@ -120,10 +120,11 @@ clock-report-top: | $(PARTITION_LIBS)
 	  $(CHECK_OPENROAD) -log $(CHECKS_DIR)/clock_report_top_$${corner}_$$mode.log scripts/clock_report.tcl; done; done
 
 # FLAT TIMING
-# The block with its eight partition copies, in one session a corner and mode, each copy annotated from the
-# partition's SPEF. It must fail when a SPEF is missing and when one copy has none, and every corner and mode runs
-# before the verdict. The defaults are the netlists and parasitics of the sign-off runs; a % in a SPEF name stands
-# for the corner.
+# The block with its eight partition copies, in one session a corner and mode, annotated from a flat SPEF that
+# scripts/flat_spef.py joins from the top's SPEF and the partition's SPEF in the checks folder. It must fail when a
+# SPEF is missing, when one copy has none and when the top has lost its half of a net into a partition pin, and every
+# corner and mode runs before the verdict. The defaults are the netlists and parasitics of the sign-off runs; a % in
+# a SPEF name stands for the corner.
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_TOP_NETLIST ?= build/signoff_top/layout/final.v
@@ -131,7 +132,8 @@ FLAT_PARTITION_NETLIST ?= build/signoff_partition/layout/final.v
 FLAT_TOP_SPEF ?= build/signoff_top/parasitics/%.spef
 FLAT_PARTITION_SPEF ?= build/signoff_partition/parasitics/%.spef
 FLAT_STA = sta -threads $(THREADS) -no_init -no_splash -exit
-FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_LIB_DIR=$(CHECK_LIB_DIR)
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_LIB_DIR=$(CHECK_LIB_DIR) \
+  FLAT_WORK_DIR=$(CHECKS_DIR)
 
 flat-timing: | $(PARTITION_LIBS)
 	@mkdir -p $(CHECKS_DIR)
@@ -142,6 +144,10 @@ flat-timing: | $(PARTITION_LIBS)
 	  FLAT_CORNER=SS FLAT_MODE=func FLAT_DAMAGE=tests/cases/flat_copy_unannotated.tcl \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_bad.log 2>&1
 	grep -q "^FLAT TIMING FAIL: .* drivers without parasitics and .* loads missing, in u_partition_5$$" $(CHECKS_DIR)/flat_timing_bad.log
+	! $(FLAT_ENV) FLAT_TOP_SPEF=$(subst %,SS,$(FLAT_TOP_SPEF)) FLAT_PARTITION_SPEF=$(subst %,SS,$(FLAT_PARTITION_SPEF)) \
+	  FLAT_CORNER=SS FLAT_MODE=func FLAT_DAMAGE=tests/cases/flat_join_cut.tcl \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_cut.log 2>&1
+	grep -q "^FLAT TIMING FAIL: 1 drivers and 0 loads on nets cut at a partition pin$$" $(CHECKS_DIR)/flat_timing_cut.log
 	failures=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  $(FLAT_ENV) FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) FLAT_PARTITION_SPEF=$(subst %,$$corner,$(FLAT_PARTITION_SPEF)) \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$${corner}_$$mode.log 2>&1 \

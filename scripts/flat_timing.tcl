@@ -24,13 +24,14 @@ set partition_copies {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_
 set partition_spefs [dict create]
 set top_spef ""
 if {$with_parasitics} {
-  foreach variable {FLAT_TOP_SPEF FLAT_PARTITION_SPEF} {
+  foreach variable {FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_WORK_DIR} {
     if {![info exists ::env($variable)]} {
       puts "FLAT TIMING FAIL: $variable is not set"
       exit 1
     }
   }
   set top_spef $::env(FLAT_TOP_SPEF)
+  set work_dir $::env(FLAT_WORK_DIR)
   foreach copy $partition_copies {
     dict set partition_spefs $copy $::env(FLAT_PARTITION_SPEF)
   }
@@ -47,6 +48,29 @@ foreach input $inputs {
     puts "FLAT TIMING FAIL: no file $input"
     exit 1
   }
+}
+
+# FLAT SPEF
+# Each level's SPEF holds only its own half of a net that crosses a partition pin, and the timer keeps only the half
+# that it reaches from the driver. The two SPEFs are therefore joined into one flat SPEF of the block, with each such
+# net whole under its top name, and it is written again whenever its inputs change.
+if {$with_parasitics} {
+  if {[llength [lsort -unique [dict values $partition_spefs]]] != 1} {
+    puts "FLAT TIMING FAIL: the partition copies name more than one SPEF"
+    exit 1
+  }
+  set flat_spef $work_dir/flat_$corner.spef
+  if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) != ""} {
+    set flat_spef $work_dir/flat_${corner}_[file rootname [file tail $::env(FLAT_DAMAGE)]].spef
+  }
+  file mkdir $work_dir
+  if {[catch {exec python3 scripts/flat_spef.py --top $top_spef --partition [lindex [dict values $partition_spefs] 0] \
+      --out $flat_spef {*}[dict keys $partition_spefs] 2>@1} joining]} {
+    puts $joining
+    puts "FLAT TIMING FAIL: no flat SPEF from $top_spef and [lindex [dict values $partition_spefs] 0]"
+    exit 1
+  }
+  puts $joining
 }
 
 # LIBERTY OF THE CORNER
@@ -97,22 +121,20 @@ set start_time [clock seconds]
 puts "flat timing, corner $corner, mode $mode"
 puts "netlists $top_netlist and $partition_netlist, [llength [get_cells -hierarchical *]] instances"
 
-# PARASITICS BY LEVEL
+# FLAT PARASITICS
 if {$with_parasitics} {
-  dict for {copy spef} $partition_spefs {
-    read_spef -path $copy $spef
-  }
-  read_spef $top_spef
-  puts "parasitics: $top_spef at the top, [lsort -unique [dict values $partition_spefs]] in [dict size $partition_spefs] partition copies"
+  read_spef $flat_spef
+  puts "parasitics: $flat_spef, joined from $top_spef at the top and [lsort -unique [dict values $partition_spefs]] in [dict size $partition_spefs] partition copies"
 } else {
   puts "parasitics: none, so every wire counts as ideal and the result is no sign-off figure"
 }
 
 # ANNOTATION
-# Every driver of a loaded net must carry parasitics from its own level's SPEF. A driver alone on its net, such as an
-# unused SRAM output or a dummy load of the clock tree, has nothing to annotate. A net that crosses a partition port
-# is cut there, each level's SPEF holding its own side, so the timer lists its driver as partly annotated, with the
-# loads on the other side of the port. A load missing on the driver's own side is a hole in that level's SPEF.
+# Every driver of a loaded net must carry parasitics that reach each of its loads. A driver alone on its net, such as
+# an unused SRAM output or a dummy load of the clock tree, has nothing to annotate. A net that crosses a partition pin
+# must be whole: a driver without parasitics whose loads lie on another level, or a load beyond a partition pin that
+# its driver's parasitics do not reach, is a net that the flat SPEF left cut. A load missing on the driver's own
+# level is a hole in that level's SPEF.
 proc level_of {name} {
   if {[regexp {^(u_partition_[0-7])/} $name match copy]} {
     return $copy
@@ -120,22 +142,24 @@ proc level_of {name} {
   return top
 }
 
-proc has_load {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin != ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } else {
-    set net [get_nets -quiet $name]
+# A driver's loads are the leaf pins and block ports on every level of its net. The name is looked up exactly,
+# since get_pins and get_nets read brackets as a pattern and may return several nets. A driver that is not found
+# stands as its own load, so that the check fails on it.
+proc loads_of {name} {
+  set pin [sta::find_pin $name]
+  if {$pin == "NULL" || $pin == ""} {
+    return [list $name]
   }
-  if {$net == ""} {
-    return 0
-  }
-  foreach other [get_pins -quiet -of_objects $net] {
-    if {$other != $pin} {
-      return 1
+  set loads {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      lappend loads [get_full_name $other]
     }
   }
-  return 0
+  $iterator finish
+  return $loads
 }
 
 if {$with_parasitics} {
@@ -148,7 +172,8 @@ if {$with_parasitics} {
   }
   set unannotated {}
   set unloaded 0
-  set cut_at_ports 0
+  set cut_drivers {}
+  set cut_loads {}
   set holes {}
   set section ""
   set driver ""
@@ -161,10 +186,19 @@ if {$with_parasitics} {
       continue
     }
     if {$section == "full" && [string length $indent] == 1} {
-      if {[has_load $name]} {
-        lappend unannotated $name
-      } else {
+      set loads [loads_of $name]
+      set crossing 0
+      foreach load $loads {
+        if {[level_of $load] != [level_of $name]} {
+          set crossing 1
+        }
+      }
+      if {[llength $loads] == 0} {
         incr unloaded
+      } elseif {$crossing} {
+        lappend cut_drivers $name
+      } else {
+        lappend unannotated $name
       }
     } elseif {$section == "partial" && [string length $indent] == 1} {
       set driver $name
@@ -172,13 +206,14 @@ if {$with_parasitics} {
       if {[level_of $name] == [level_of $driver]} {
         lappend holes "$driver to $name"
       } else {
-        incr cut_at_ports
+        lappend cut_loads "$driver to $name"
       }
     }
   }
   puts "drivers without parasitics: [llength $unannotated] on loaded nets, $unloaded alone on their nets"
-  puts "loads beyond a partition port: $cut_at_ports, loads missing on the driver's own level: [llength $holes]"
-  foreach entry [lrange [concat $unannotated $holes] 0 19] {
+  puts "loads missing on the driver's own level: [llength $holes]"
+  puts "nets cut at a partition pin: [llength $cut_drivers] drivers without parasitics, [llength $cut_loads] loads beyond the pin"
+  foreach entry [lrange [concat $unannotated $holes $cut_drivers $cut_loads] 0 19] {
     puts "  $entry"
   }
   if {[llength $unannotated] > 0 || [llength $holes] > 0} {
@@ -190,6 +225,10 @@ if {$with_parasitics} {
       }
     }
     puts "FLAT TIMING FAIL: [llength $unannotated] drivers without parasitics and [llength $holes] loads missing, in [join [lsort $places] { }]"
+    exit 1
+  }
+  if {[llength $cut_drivers] > 0 || [llength $cut_loads] > 0} {
+    puts "FLAT TIMING FAIL: [llength $cut_drivers] drivers and [llength $cut_loads] loads on nets cut at a partition pin"
     exit 1
   }
 }
