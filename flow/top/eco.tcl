@@ -1,6 +1,12 @@
 set build_dir $::env(BUILD_DIR)
 source flow/top/corners.tcl
-read_db $build_dir/route.odb
+
+# ROUNDS
+# The first round repairs the routed database and the second the first round's, where routing and extraction of the
+# repaired nets left misses that their estimates did not show.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $build_dir/$eco_input.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
@@ -19,7 +25,7 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) == "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_route.spef
+  write_spef $build_dir/${eco_output}_input.spef
   exit
 }
 proc read_parasitics {file} {
@@ -27,10 +33,10 @@ proc read_parasitics {file} {
     read_spef -corner $corner $file
   }
 }
-read_parasitics $build_dir/eco_route.spef
+read_parasitics $build_dir/${eco_output}_input.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
-read_parasitics $build_dir/eco_route.spef
+read_parasitics $build_dir/${eco_output}_input.spef
 
 # SHIFT PATHS
 # The shift SDC cannot be read over the functional one in one session, since a port budget with a reference pin can
@@ -58,14 +64,28 @@ proc report_electrical {label} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
-  puts "$label: slew and capacitance violations [regexp -all {VIOLATED} $text]"
+  set count [regexp -all {VIOLATED} $text]
+  puts "$label: slew and capacitance violations $count"
   puts $text
+  return $count
 }
 
 report_slack "routed, functional mode"
 unset_case_analysis $scan_ports
 report_slack "routed, functional and shift paths"
-report_electrical "routed, functional and shift paths"
+set electrical [report_electrical "routed, functional and shift paths"]
+
+# A round with nothing to repair passes its database on unchanged.
+set worst 0.0
+foreach {corner side} {slow max slow min fast min} {
+  set worst [expr {min($worst, [sta::worst_slack -corner $corner -$side])}]
+}
+if {$electrical == 0 && $worst >= 0.0} {
+  puts "nothing to repair: $eco_input passes on as $eco_output"
+  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/${eco_output}_input.spef $build_dir/$eco_output.spef
+  exit
+}
 
 # CELL CHOICE
 set_dont_use $dont_use_cells
@@ -103,12 +123,57 @@ est::set_parasitics_src placement
 # With the scan ports free, as in global routing, so that the scan enable and scan input trees are repaired too.
 repair_design -slew_margin 10 -cap_margin 10
 
+# LONG WIRES
+# A driver's loads over the slew threshold that lie more than 60 um from it on average move behind a repeater
+# halfway to their centroid, since a stronger driver leaves the wire's own delay. The same applies to a driver that
+# has no larger drive, however near its loads are (T11: 13 loads behind the BUFx24 wire11125 at 339.1 ps). On T12
+# a BUFx6f at a partition pin still gave 362.6 ps once routed and extracted, over 136 um of wire.
+set slew_threshold_ps 288.0
+set long_wire_um 60.0
+set repeaters 0
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repeat_long_wire {driver kind {always 0}} {
+  global slew_threshold_ps long_wire_um repeaters
+  set slow_loads {}
+  set x_sum 0
+  set y_sum 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    if {[get_property $load slew_max] >= $slew_threshold_ps} {
+      lassign [pin_center $load] x y
+      lappend slow_loads $load
+      incr x_sum $x
+      incr y_sum $y
+    }
+  }
+  if {$slow_loads == {}} {
+    return 0
+  }
+  set count [llength $slow_loads]
+  lassign [pin_center $driver] driver_x driver_y
+  set x [expr {($driver_x + $x_sum / $count) / 2}]
+  set y [expr {($driver_y + $y_sum / $count) / 2}]
+  set distance [ord::dbu_to_microns [expr {2 * (abs($x - $driver_x) + abs($y - $driver_y))}]]
+  if {!$always && $distance <= $long_wire_um} {
+    return 0
+  }
+  set cell [expr {$always ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+  puts [format "long wire from %s %s: %d loads over %.0f ps at %.1f um, %s at %.2f %.2f" $kind [get_full_name $driver] \
+    $count $slew_threshold_ps $distance $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell $cell -load_pins $slow_loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_long_wire_$repeaters -net_name eco_long_wire
+  incr repeaters
+  return 1
+}
+
 # PARTITION OUTPUT SLEW
 # repair_design judges a net by the Steiner estimate of its wire, so it leaves long partition output nets whose
 # extracted slew breaks the libraries' 320 ps limit (T9: 458.8 ps at place9743/A, behind u_partition_3/tx_data[204],
 # 4.6 kohm and 34 fF of which 28 fF couple to the neighbours in its bus). Each such net gets a buffer next to the
 # partition pin, which then drives only the stub.
-set slew_threshold_ps 288.0
 set partition_output_buffers 0
 foreach pin [get_pins u_partition_*/* -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
@@ -120,6 +185,9 @@ foreach pin [get_pins u_partition_*/* -filter "direction == output"] {
     set worst_slew [expr {max($worst_slew, [get_property $load slew_max])}]
   }
   if {$worst_slew < $slew_threshold_ps} {
+    continue
+  }
+  if {[repeat_long_wire $pin "partition output"]} {
     continue
   }
   set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -135,7 +203,8 @@ puts "buffers after partition outputs: $partition_output_buffers"
 # DRIVER SLEW
 # The same estimate leaves drivers too weak for their extracted load: on T10 after this repair _27116_/Y read
 # 324.7 ps and scan_in_buffer_26/Y 323.5 ps, and sign-off read place9800/A at 360.6 ps. A cell that drives a pin
-# over the threshold takes the next larger whole drive of its own function, in up to two rounds.
+# over the threshold takes the next larger whole drive of its own function, in up to two rounds, unless its loads
+# are far enough for a repeater (above).
 proc larger_drive {master_name} {
   if {![regexp {^(.+x)([0-9]+)(f?)(_ASAP7_75t_S?L)$} $master_name match stem drive suffix tail]} {
     return ""
@@ -174,10 +243,17 @@ for {set round 0} {$round < 2} {incr round} {
       if {$worst_slew < $slew_threshold_ps} {
         continue
       }
+      set driver [lindex [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == output"] 0]
+      if {[repeat_long_wire $driver driver]} {
+        incr resized
+        break
+      }
       set larger [larger_drive [$master getName]]
       if {$larger == ""} {
-        puts [format "driver %s (%s): slew %.1f ps, no larger drive" [$inst getName] [$master getName] $worst_slew]
-        continue
+        if {[repeat_long_wire $driver driver 1]} {
+          incr resized
+        }
+        break
       }
       puts [format "driver %s: slew %.1f ps, %s to %s" [$inst getName] $worst_slew [$master getName] $larger]
       replace_cell [$inst getName] $larger
@@ -190,49 +266,7 @@ for {set round 0} {$round < 2} {incr round} {
     break
   }
 }
-puts "drivers resized for slew: $resized_drivers"
-
-# LONG WIRE SLEW
-# A driver that has no larger drive leaves its far loads over the limit (T11: 13 loads behind the BUFx24 wire11125,
-# worst 339.1 ps at FF). Its loads over the threshold move behind a repeater halfway between the driver and their
-# centroid, which halves each wire's length.
-set repeaters 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL"} {
-      continue
-    }
-    set slow_loads {}
-    set x_sum 0
-    set y_sum 0
-    foreach load [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"] {
-      if {[get_property $load slew_max] < $slew_threshold_ps} {
-        continue
-      }
-      set box [[sta::sta_to_db_pin $load] getBBox]
-      lappend slow_loads $load
-      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$slow_loads == {} || [larger_drive [$master getName]] != ""} {
-      continue
-    }
-    set count [llength $slow_loads]
-    set driver_box [$iterm getBBox]
-    set x [expr {(([$driver_box xMin] + [$driver_box xMax]) / 2 + $x_sum / $count) / 2}]
-    set y [expr {(([$driver_box yMin] + [$driver_box yMax]) / 2 + $y_sum / $count) / 2}]
-    puts [format "long wire %s (%s): %d loads over %.0f ps, repeater at %.2f %.2f" [$inst getName] [$master getName] \
-      $count $slew_threshold_ps [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $slow_loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_long_wire_$repeaters -net_name eco_long_wire
-    incr repeaters
-  }
-}
+puts "drivers resized or repeated for slew: $resized_drivers"
 puts "repeaters on long wires: $repeaters"
 report_electrical "after slew repair"
 
@@ -277,13 +311,13 @@ report_electrical "after repair"
 route_eco_changes $block $build_dir $places_before $pins_before
 
 # The database is written before extraction, which rewrites the wires.
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_output.odb
 
 # REPORT
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_parasitics $build_dir/eco.spef
+write_spef $build_dir/$eco_output.spef
+read_parasitics $build_dir/$eco_output.spef
 report_slack "after route, functional and shift paths"
 report_electrical "after route"
 set_case_analysis 0 $scan_ports
