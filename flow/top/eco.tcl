@@ -270,16 +270,59 @@ puts "drivers resized or repeated for slew: $resized_drivers"
 puts "repeaters on long wires: $repeaters"
 report_electrical "after slew repair"
 
-# SETUP
+# PARTITION INPUT SETUP
+# Delay cells put ahead of a partition input for hold can leave it short of setup once routed (T12: -0.5 ps at
+# u_partition_7/client_rx_ready after the second round). On such an input each delay cell, from the pin back, becomes
+# a BUFx2 while the input keeps 2 ps of hold over both corners, until setup is met.
 set_case_analysis 0 $scan_ports
-repair_timing -setup -setup_margin 3 -repair_tns 100
+set swapped_hold_cells 0
+foreach pin [get_pins u_partition_*/* -filter "direction == input"] {
+  if {[get_property $pin slack_max] >= 0.0} {
+    continue
+  }
+  set current $pin
+  for {set stage 0} {$stage < 4 && [get_property $pin slack_max] < 0.0} {incr stage} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match HB*xp67_ASAP7_75t_L $master]} {
+      replace_cell [get_full_name $cell] BUFx2_ASAP7_75t_L
+      if {[get_property $pin slack_min] < 2.0} {
+        replace_cell [get_full_name $cell] $master
+      } else {
+        puts [format "partition input %s: %s from %s to BUFx2, setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
+          [get_full_name $cell] $master [get_property $pin slack_max] [get_property $pin slack_min]]
+        incr swapped_hold_cells
+      }
+    }
+    set current [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+puts "delay cells ahead of partition inputs made buffers for setup: $swapped_hold_cells"
+
+# SETUP
+# On T12's third round repair_timing stopped in its first move with GRT-0703 on a routed net. A repair that stops
+# is reported and the round goes on, so that the slack report below shows what it left.
+proc repair_or_report {args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    puts "repair_timing $args stopped: $message"
+  }
+}
+if {[sta::worst_slack -corner slow -max] < 3.0} {
+  repair_or_report -setup -setup_margin 3 -repair_tns 100
+}
 
 # HOLD
 # Functional and shift hold in one pass, at SS and FF. The margin covers the difference between these estimates of
 # the repaired nets and their extraction after routing.
 unset_case_analysis $scan_ports
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 6 -setup_margin 0
+if {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < 6.0} {
+  repair_or_report -hold -hold_margin 6 -setup_margin 0
+}
 
 # PARTITION INPUT HOLD
 # As in global routing. The margin is wider than the repair's, since on T9 one such pin read 9 ps above its estimate
