@@ -101,7 +101,35 @@ proc eco_marker_nets {block report} {
 # LEGALIZE AND ROUTE THE CHANGES
 # Shared by the ECO stages of both levels, after their repair: legalizes the new and resized cells, removes the wires
 # of the changed nets, routes them incrementally, and fills.
+# UNCONNECTED CELLS
+# In T12's third round insert_buffer, run after a repair_timing that had stopped, left one BUFx2 ahead of a partition
+# input with none of its pins connected, which sign-off's structure check fails. A cell with signal pins of which none
+# is connected is removed before legalization.
+proc remove_unconnected_cells {block} {
+  set removed {}
+  foreach inst [$block getInsts] {
+    set signal_pins 0
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr signal_pins
+      if {[$iterm getNet] != "NULL"} {
+        incr connected
+      }
+    }
+    if {$signal_pins > 0 && $connected == 0} {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "cells removed with no signal pin connected: [llength $removed] [lrange $removed 0 9]"
+}
+
 proc route_eco_changes {block build_dir places_before pins_before} {
+  remove_unconnected_cells $block
+
   # LEGALIZATION
   # Only new and resized cells may move: every other placed cell is locked while the placer runs, and placed again after.
   set locked {}
