@@ -123,12 +123,12 @@ clock-report-top: | $(PARTITION_LIBS)
 # The block with its eight partition copies, in one session a corner and mode, annotated from a flat SPEF that
 # scripts/flat_spef.py joins from the top's SPEF and the partition's SPEF in the checks folder. It must fail when a
 # SPEF is missing, when one copy has none and when the top has lost its half of a net into a partition pin, and every
-# corner and mode runs before the verdict. The defaults are the netlists and parasitics of the sign-off runs; a % in
-# a SPEF name stands for the corner.
+# corner and mode runs before the verdict. The defaults are the final netlists of both levels, which the sign-off
+# folders need not keep, and the parasitics of their sign-off runs; a % in a SPEF name stands for the corner.
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
-FLAT_TOP_NETLIST ?= build/signoff_top/layout/final.v
-FLAT_PARTITION_NETLIST ?= build/signoff_partition/layout/final.v
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_PARTITION_NETLIST ?= $(PARTITION_DIR)/final.v
 FLAT_TOP_SPEF ?= build/signoff_top/parasitics/%.spef
 FLAT_PARTITION_SPEF ?= build/signoff_partition/parasitics/%.spef
 FLAT_STA = sta -threads $(THREADS) -no_init -no_splash -exit
