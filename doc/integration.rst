@@ -7,9 +7,10 @@ with the spine logic of ``fgmx_top`` between the rows. The switch carries four s
 chip integration needs to place the block and hook it up. What is seen at the ports is specified in the
 interface specification, and the reasons for the floorplan and clocking are in the design plan.
 
-The block is not signed off. Figures below name the run that measured them: P9 for the partition and T11 for the
-top, both on the frozen outline. P9 passes the partition's whole sign-off run. T11's stages read the partition as
-the timing views of P8's final database, so its figures at the partition pins rest on those views.
+Figures below name the run that measured them: P9 for the partition and T12 for the top, both on the frozen
+outline, with some figures still from the earlier top build T11 where T12 has not been measured. P9 passes the
+partition's whole sign-off run, and T12 was built on the timing views of P9's final database, so its figures at the
+partition pins rest on those views. The sign-off state of the block is given in the README.
 
 Outline
 =======
@@ -23,13 +24,13 @@ Outline
      - current build
    * - block
      - 600.858 x 288.63 um
-     - 600.858 x 288.63 um (T11)
+     - 600.858 x 288.63 um (T12)
    * - partition
      - 137.7 x 116.64 um
      - 137.7 x 116.64 um (P9)
    * - plain channels between partitions
      - six of 9.996 um
-     - six of 9.996 um with no cells in them (T11)
+     - six of 9.996 um with no cells in them (T12)
    * - routing layers
      - block M1 to M7, partition M1 to M6
      - the same
@@ -134,7 +135,7 @@ The block keeps these tracks free of its own wires, with a wire's spacing on eac
      - 304 a partition (P9)
 
 The partition abstract obstructs M1 to M5 over the whole partition and M6 everywhere but on the reserved tracks.
-The rule audit checks both rules on the routed databases of both levels. They pass in P9 and in T11's routed
+The rule audit checks both rules on the routed databases of both levels. They pass in P9 and in T12's final
 database, where the audit fails on the clock layers only (below). M8 and M9 over the block carry only the block's
 power grid.
 
@@ -197,22 +198,22 @@ Insertion delays from the clock pin, in ps:
      - SS
      - FF
    * - ``core_clk`` pin to the spine registers, mean (range)
-     - 663.6 (640.9 to 686.0) (T11)
-     - 408.5 (394.1 to 424.4) (T11)
+     - 678.7 (653.0 to 700.9) (T12)
+     - 417.4 (399.9 to 432.6) (T12)
    * - ``core_clk`` pin to the partition clock pins
-     - 433.0 to 455.1 (T11)
-     - 267.7 to 295.2 (T11)
+     - 438.2 to 466.2 (T12)
+     - 279.5 to 298.0 (T12)
    * - partition clock pin to its registers, mean (range)
      - 272.2 (245.5 to 302.2) (P9)
      - 161.7 (146.0 to 179.2) (P9)
    * - ``reg_clk`` pin to its 92 registers
-     - 80.0 to 84.7 (T11)
-     - 46.3 to 50.5 (T11)
+     - 85.2 to 88.9 (T12)
+     - 49.1 to 52.1 (T12)
 
-All figures are late arrivals of the rising edge in functional mode from the project's clock report, on T11's
-routed database with its extracted parasitics and on P9's final database with its SPEF. T11's tree was balanced
-to the timing view of P8's final database, whose mean register latency at SS is 229.1 ps, and its partition clock
-pins rest on that view (section Estimates).
+All figures are late arrivals of the rising edge in functional mode from the project's clock report, on T12's
+final database with its extracted parasitics (``build/checks_T12s``) and on P9's final database with its SPEF.
+T12's tree was balanced to the timing view of P9's final database, whose mean register latency at SS is 225.6 ps,
+and its partition clock pins rest on that view (section Estimates).
 
 Port budgets
 ============
@@ -393,8 +394,11 @@ These figures therefore rest on them and are estimates:
 * DRC and LVS inside the macro outlines, which are empty cells in both GDS files.
 
 The top's figures at the partition pins (clock arrival at the partition clock pins, and slack on paths into and
-out of the partitions) rest on the partition's timing views and are estimates as well. In T11 these are the views
-of P8's final database.
+out of the partitions) rest on the partition's timing views and are estimates as well. In T12 these are the views
+of P9's final database. Flat timing of the whole block with P9's netlist and SPEF reads the functional setup of
+every ``client<N>_rx_ready`` input 64 ps worse than the views (-55.1 ps at SS on T12 after its first ECO round),
+since the views' input checks carry no derate and no input slew and the port budgets' reference register differs
+between the two analyses. By flat timing, these inputs do not yet meet their 365 ps input budget.
 
 Hand-off views
 ==============
@@ -437,6 +441,6 @@ and needs the final netlist with its SPEF read before the SDC and ``clock_tree_b
 or timing view of the whole block.
 
 The rule audit fails at both levels on the clock layers. Clock nets above the last buffer level leave their two
-layers for short jogs on the layers below: 71 markers and 67.1 um of wire in P9, 123 markers and 39.0 um in T11's
-routed database. Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
+layers for short jogs on the layers below: 71 markers and 67.1 um of wire in P9, 35 markers and 22.6 um in T12's
+final database (123 and 39.0 um in T11). Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
 repeats the verdicts.

@@ -415,8 +415,34 @@ setup and port skew, which nothing failed under any more; the rows were removed 
 The project's checks on P9's final database (``build/checks_P9``): SLVT share 2.16%, clock report passes at every
 corner and mode (port registers 34.4 ps apart at SS), utilization 55.85% against the 56% target (the script fails
 it), and the rule audit 71 clock-layer markers and 67.1 um of trunk wire off M5 and M6 (P8: 41 and 44.2 um), with
-padding and reserved tracks at zero. The moved clock gates take their clock from trunk nets, whose added branches
-left those layers near the gates; that was not traced further.
+padding and reserved tracks at zero.
+
+Where P9's clock trunk leaves its layers
+----------------------------------------
+
+The audit was rerun on P9's final database and each marker classified (``build/h8_audit``). All 71 lie on M3 and
+M4, on 9 of the 50 trunk nets: 43 on nets driven by root and branch buffers and 28 on delay nets. None lies on a
+net into a clock gate or on a gated branch, and the two trunk nets that took moved gates have no wire off M5 and M6
+beyond the pin reach, so the moved gates are not the cause. Nineteen markers (11.5 um) lie within 2 um of a pin;
+52 (55.6 um) are detours.
+
+Global route gave four trunk nets M4 runs away from any pin, and those carry 60 markers (62.3 um). P9's global route
+database has 33 such guides on five trunk nets, for example M4 from x 106.02 to 112.29 um at y 9.12 um on
+``clknet_3_5_0_core_clk_regs``. FastRoute's layer assignment takes the nearest lower layer where no layer of a
+net's range has a free track on an edge, and orders nets by length per pin unless they carry a non-default rule,
+so the long trunk nets come after short signal nets that have already filled M6. ``set_routing_layers -clock`` is
+therefore a soft range.
+
+A trial at global route only put the trunk nets on a rule of default width and spacing, which moves them to the
+front of layer assignment without changing their cost. From P9's clock tree database at three threads (941 s) it
+left no stray trunk guide, with no overflow and setup +19.5 ps, hold +23.6 ps SS and +9.9 ps FF (P9's own stage:
++19.1, +24.0 and +10.0 ps); from T12's clock tree database it cleared the top's five stray guides on ``net10801``.
+The rule leaves P9's GDS unchanged (XOR of a DEF written with the rule: 0 polygons). It has not been through a
+detailed route, so this third attempt is not yet judged. It does not reach the 11 remaining partition markers
+(4.8 um), which the detailed router makes: three M4 landings of 1.2 to 1.6 um at buffer inputs, two of them under
+an M5 supply strap pair (29 of P9's 263 trunk pins lie under or next to an M5 strap), and two M4 jogs between M5
+tracks. At the top, 113 of T11's 123 markers come from the detailed router too: 51 landings near pins (28.5 um) and
+62 short M5 jogs beside M6 wires (6.7 um).
 
 Flat timing on P8 and T10
 -------------------------
@@ -450,6 +476,53 @@ and input hold unchanged. It is not in the flow yet. The flat check must join th
 crosses a partition pin before its hold figure can decide anything at the partition boundaries; that is not done
 either. Input hold at partition pins also reads better in the views than flat (31.8 against -14.0 ps at SS), and
 its causes were not separated.
+
+Flat timing with joined boundary nets
+-------------------------------------
+
+OpenSTA keys a driver's parasitics by the highest net that reaches it, which for a net crossing a partition pin is
+the top's net. Read level by level, the top's half of such a net had no driver and was dropped, and the
+partition's half stood alone. ``scripts/flat_spef.py`` now writes one SPEF of the block for each corner: the top's
+nets, the partition's nets under each copy's prefix, and every crossing net whole under its top name, joined at the
+partition pin, with the partition's subnodes renumbered into it. Coupling capacitors of the joined nets are
+grounded, as the timer does when it reads without ``-keep_coupling_caps``. The check fails on a net still cut at a
+partition pin; ``tests/cases/flat_join_cut.tcl``, which removes the top's half of the net into copy 3's clock pin,
+fails it as required.
+
+On P8 and T10 (``build/h8_flat``, the inputs of ``build/checks_T10``, four threads) the generator joined 3,192 top
+nets at 3,416 partition pins and left none cut. The partition clock pin's net now reads 10.6 to 11.8 fF, and
+``u_partition_0/output414`` drives 10.0 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup, level by level / joined (ps)
+     - hold, level by level / joined (ps)
+     - hold TNS, level by level / joined (ps)
+   * - SS func
+     - -14.9 / -14.5
+     - -25.9 / -4.5
+     - -2,194.4 / -21.6
+   * - SS shift
+     - 385.8 / 385.8
+     - -25.9 / -4.5
+     - -2,169.2 / -21.6
+   * - FF func
+     - 244.1 / 224.3
+     - -25.5 / -8.7
+     - -2,174.4 / -54.3
+   * - FF shift
+     - 609.5 / 609.5
+     - -25.5 / -8.0
+     - -2,102.9 / -51.0
+
+The worst hold at SS is now ``u_partition_4/line_tx_data[35]_reg`` into
+``u_tx_scheduler.column[0].half_return_data[101]`` (-4.5 ps), and at FF ``client3_rx_ready`` into
+``u_partition_3/client_rx_valid_reg`` (-8.7 ps). The old worst path reads +17.2 ps. The joined loads also cost a
+partition input its setup: ``client6_rx_ready`` into ``u_partition_6/client_rx_data[48]_reg`` reads -8.3 ps, since
+``input475`` now drives 7.05 fF in place of 0.5 fF. These are P8's and T10's figures; P9 with a top built on its
+views is timed flat further below.
 
 Top T11
 -------
@@ -521,3 +594,160 @@ passes at every corner and mode, rule audit 123 clock-layer markers and 39.0 um 
 A trial ECO of T11 on P9's views was started and stopped once the pins were found to differ. T12, the top from
 synthesis on P9's views, was started in ``build/t12_top`` at seven threads (so that the views' stamp stays that of
 P9's views at seven threads).
+
+Top T12
+-------
+
+T12 is the top from synthesis on the views of P9's final database (mean register latency 225.6 ps at SS), with the
+flow of 2ed7323 through detailed route at seven threads. The detailed route was stopped once by the end of a work
+period and run again from the saved global route database. Its ECO rounds ran the flow of b079980 (first round),
+0d07361 (second) and eb5aea5 (third), started by hand with the stage's environment, and its final database and
+GDS were written as the make rules do, with P9's GDS merged in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ps)
+     - hold SS / FF (ps)
+     - cells, area (um2)
+   * - clock tree, repaired
+     - +12.8 / 0
+     - +11.0 / -13.6
+     - 35,928, 4,586.4
+   * - global route, repaired
+     - -3.3 / -3.3
+     - +18.7 / +5.7
+     - not read
+   * - detailed route, extracted (first round's first report)
+     - +15.7 / 0
+     - +8.8 / -8.0; with shift paths -49.9 / -35.2
+     - 36,349, 4,620.6
+   * - first ECO round, routed and extracted
+     - +8.9 / 0
+     - +20.1 / -2.5
+     - 36,508, 4,640.1
+   * - second ECO round, routed and extracted
+     - -0.5 / -0.5
+     - +20.1 / +5.1
+     - 36,634, 4,652.8
+   * - third ECO round, routed and extracted
+     - +1.0 / 0
+     - +20.1 / +5.1
+     - 36,640, 4,654.0
+
+Global route put 318 delay cells ahead of partition inputs. The detailed route took 4,183 s and ended with no
+violation. The first ECO round (2,828 s) found 39 slew and capacitance misses on the extracted database, added 59
+buffers at partition outputs, resized 50 drivers, put four repeaters behind BUFx24 long-wire buffers (the T11 case)
+and 50 delay cells ahead of partition inputs, and its incremental route ended clean. Three loads stayed over the
+slew limit once routed and extracted, all on 136 um nets from the spine's half-return registers' data, driven by a
+BUFx6f that the round had put at a partition pin (``place10184/A`` 362.6 ps at SS) or by a partition output, and
+FF hold read -2.5 ps at ``u_partition_4/client_rx_ready``. The round had estimated those nets under the threshold,
+and a buffer at the pin leaves the whole wire behind it. The second round moved far loads behind repeaters
+halfway to them (nine, at 134 to 534 um, five of them on scan input nets) and ended with no slew miss and FF hold
++5.1 ps, but setup -0.5 ps at ``u_partition_7/client_rx_ready``, where the delay cells for hold at the partition
+input meet the 365 ps input budget. The third round
+(2,037 s) made the last delay cell ahead of that input a BUFx2 (setup +3.2 ps, hold 19.8 ps before routing). Its
+``repair_timing -setup`` then stopped in its first move with GRT-0703 (no segment of the routing at a pin), which
+the round now reports and passes over, and its incremental route ended with no violation. The round's own report,
+which reads the SPEF before and after the SDC as sign-off does, gives setup +1.0 ps (``u_partition_3`` and
+``u_partition_7/client_rx_ready`` nearest), hold +20.1 ps at SS and +5.1 ps at FF, and no slew or capacitance
+miss. The finishing stage reads the SDC before its SPEF and reads the same database at -3.6 ps on
+``u_partition_3/client_rx_ready``: the port budgets' reference register is chosen when the SDC is read, so the
+stage's own report is not sign-off's figure.
+
+The first whole sign-off run on the third round's database was stopped after its structure check failed::
+
+    fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": eco_partition_input_hold_2112867.A
+
+The round's partition-input hold step had put a BUFx2 ahead of ``u_partition_3/client_rx_ready`` (hold 8.0 ps,
+setup 20.1 ps) after the stopped ``repair_timing``, and ``insert_buffer`` left the cell with none of its pins
+connected while the input kept its net. The ECO route now removes such cells before legalization
+(``remove_unconnected_cells`` in ``flow/eco_route.tcl``). On T12 that procedure ran on the third round's database in
+a session of its own (one cell removed, fill placed again, written as ``eco3_clean.odb``), and the finishing stage
+and GDS were made from it. A sign-off run on the second round's database was also started and stopped once the
+third round had ended.
+
+A sign-off run on the first round's database (``--only macros,lvs,slack,electrical,routing,levels -j 4``,
+``build/top_signoff_T12a``) confirmed that the pins now agree: macros and lvs pass (T11 on P9: 422 LEF differences
+and 1,185 open nets), routing passes, and it found the same three slew pins and -2.1 ps of FF hold (one endpoint)
+as the round's own report.
+
+Flat timing of P9 and T12
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on T12 after its first ECO round, with P9's netlist and S5's SPEF, at four threads
+(``build/checks_T12a``): every crossing net joined, none cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup (ps)
+     - hold (ps)
+   * - SS func
+     - -55.1 (TNS -1,730.2)
+     - +20.1
+   * - SS shift
+     - +413.7
+     - +20.1
+   * - FF func
+     - +181.9
+     - +1.3
+   * - FF shift
+     - +621.9
+     - +1.3
+
+Hold passes everywhere, but setup at SS misses on every ``client<N>_rx_ready`` input into its partition, worst
+``client1_rx_ready`` into ``u_partition_1/client_rx_data[63]_reg`` at -55.1 ps, which the top with the views reads
+at +9.0 ps. A study on the same databases (``build/h8_gap``, sessions of their own) split the 64.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - views (ps)
+     - flat (ps)
+     - cost in flat (ps)
+   * - launch reference clock, late
+     - 679.0
+     - 706.9
+     - +27.9
+   * - top path to the partition pin (input buffer, three delay cells)
+     - 105.1
+     - 104.4
+     - -0.7
+   * - partition data path to the register
+     - 336.6
+     - 368.1
+     - +31.6 (derate +17.5, 66 ps input slew +14.0)
+   * - top capture clock to the partition pin, early
+     - 414.5
+     - 410.1
+     - +4.4
+   * - partition clock to the capturing register
+     - 220.6
+     - 219.6
+     - +1.0 (derate +11.6, pin slew -10.6)
+
+- The reference register of the port budgets differs. ``at_mean_arrival`` averages all registers it can see: with
+  the views only the spine's 5,350 (mean 636.0 ps midway at SS), flat also the partitions' 64,864 (mean 662.8 ps),
+  since the partitions' registers sit 29.1 ps later than the spine's. The view's mean latency (225.6 ps) was
+  measured with an ideal clock at the partition pin (234.4 ps with the top's 49 ps pin slew), and
+  ``flow/top/clock_balance.tcl`` balances late arrivals against that midway figure, so the partition pins end about
+  17 ps late on average.
+- The views' input checks are scalar values, written without derates and at 0 ps input slew. The top derates the
+  views' clock-to-output arcs but not their setup and hold checks. Recomputed with the SDC's derates and the slews
+  the top gives, ``client_rx_ready`` asks 171.9 ps of setup at SS in place of 139.4 ps, and 106.5 ps of hold at FF
+  in place of 98.1 ps.
+- The views are therefore optimistic for input setup and, by 8.3 ps, for input hold too. The top's hold shortfall
+  at these inputs comes from its reference register, 20 ps early at FF, and the ECO's delay cells followed it:
+  swapping the last HB1 for a BUFx2 in a flat session moved setup from -55.1 to -30.9 ps and hold at FF from
+  +31.8 to +23.0 ps.
+
+The fix, not yet made: write each input's setup and hold checks again with the derates and the pin slews the top
+gives, measure the views' latency with the top's clock slew, balance the top's tree on midway arrivals against it,
+and let the ECO's partition-input hold step read those views. By the study's arithmetic the top's own timing would
+then read this input within about 4 ps of flat timing, and the delay cells that now cost it setup would not be put
+in. The path from port to partition pin takes 104 ps against about 35 ps that the partition's input budget leaves
+it, so the delay cells are the part to remove.

@@ -329,6 +329,39 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router); lvs 1,185 opens
      - 36,264
      - 4,569
+   * - T12
+     - top from synthesis on the views of P9's final database, RTL 5c48ed0
+     - 600.858 x 288.63
+     - global route, repaired
+     - -3.3
+     - -3.3
+     - +5.7 at FF
+     - 0
+     - not run
+     - 35,928 after the tree
+     - 4,586
+   * - T12
+     - as above
+     - 600.858 x 288.63
+     - detailed route, extracted (first ECO round's first report)
+     - +15.7
+     - 0
+     - -8.0 at FF; shift -49.9 at SS
+     - 0
+     - 0
+     - 36,349
+     - 4,621
+   * - T12
+     - as above, three ECO rounds
+     - 600.858 x 288.63
+     - GDS (third round's report; its whole sign-off run in ``closure.rst``)
+     - +1.0
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 36,640
+     - 4,654
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -337,7 +370,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5 and T11 in its second round).
+outline; P9, S5, T11 and T12 in its second round).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -354,7 +387,9 @@ at eight threads; its slack row is that of the partial sign-off run on its final
 
 P9 ran the flow of a6f6b47 from synthesis at eight threads; its first four attempts of the global route stage
 stopped or were stopped (``closure.rst``). T11 ran the flow of c0fced6 (the top's scripts are the same at a6f6b47)
-from synthesis at seven threads, on the views of P8's final database, beside P9.
+from synthesis at seven threads, on the views of P8's final database, beside P9. T12 ran the flow of 2ed7323 from
+synthesis at seven threads on the views of P9's final database, and its three ECO rounds the flow of b079980,
+0d07361 and eb5aea5, with one step by hand before finishing (``closure.rst``).
 
 RTL freeze
 ==========
