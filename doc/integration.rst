@@ -168,7 +168,7 @@ bumps is not in these figures.
      - VDD 0.734%, VSS 0.574% (P9's sign-off run, estimate)
    * - top, bumps to the partition pins and spine cells
      - 2.0%
-     - not yet measured on T11
+     - VDD 1.536%, VSS 1.520% (T12's sign-off run S6, with the partitions' power from S5)
    * - block
      - 3.0%
      - not measured

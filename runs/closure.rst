@@ -673,6 +673,57 @@ A sign-off run on the first round's database (``--only macros,lvs,slack,electric
 and 1,185 open nets), routing passes, and it found the same three slew pins and -2.1 ps of FF hold (one endpoint)
 as the round's own report.
 
+S6: whole sign-off run of T12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fgmx_top.toml --record -j 14 --out build/signoff_top`` on T12's final database and GDS (from
+``eco3_clean.odb``), with P9's views and S5's report for the partition, took about 61 minutes, drc the longest
+check (3,540 s for 354 windows)::
+
+    SIGNOFF PASS fgmx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - S6 on T12
+     - T11's run on P9's views
+   * - setup at SS, functional
+     - +0.9 ps, ``client3_rx_ready`` into partition 3
+     - passes
+   * - hold at SS / FF, both modes
+     - +20.1 / +5.4 ps, ``client4_rx_ready`` into partition 4 at FF
+     - -21.2 ps at FF, 232 endpoints
+   * - slew
+     - 0 pins over, worst 287.2 ps at SS
+     - 14 pins over
+   * - macros, lvs
+     - pass
+     - 422 LEF differences, 1,185 open nets
+   * - drc
+     - 0 violations in 354 windows
+     - no verdict
+   * - clock slew at TT, port skew at SS
+     - 38.5 ps, 20.5 ps
+     - 59.6 ps, 18.4 ps
+   * - IR drop VDD / VSS
+     - 1.536% / 1.520%
+     - 1.54% / 1.52%
+   * - power at TT, workload
+     - 220.0 mW (201.1 mW in the partitions)
+     - 219.8 mW
+   * - gatesim, mutants, coverage
+     - 24 of 24; 27 of 30 and 18 of 20; 99.79% and 99.60%
+     - the same
+
+Every other check passes as well: lock, design, bench, size, equiv, rtl, structure, crossings, placement, grid,
+routing, parasitics, corners, clocks, electrical, sdc, constrained, exceptions, levels (S5 says PASS) and goals.
+The pending list holds no sign-off row for the top. The project's own checks on the same database
+(``build/checks_T12``, ``build/checks_T12s``): channels pass, SLVT share 0.03% (10 of 30,626 cells), clock report
+passes at every corner and mode, rule audit 35 clock-layer markers and 22.6 um off M6 and M7 (fails). Flat timing
+was run on the first round's database only (below). The hand-off views were built from P9's and T12's final
+databases (``make handoff HANDOFF_PARTITION_DIR=build/p9_final``, ``build/handoff``), every view present.
+
 Flat timing of P9 and T12
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -354,13 +354,13 @@ standard-cell area without macros. Utilization follows the design plan's definit
    * - T12
      - as above, three ECO rounds
      - 600.858 x 288.63
-     - GDS (third round's report; its whole sign-off run in ``closure.rst``)
-     - +1.0
+     - GDS; whole sign-off run S6, SIGNOFF PASS (``build/signoff_top``)
+     - +0.9
      - 0
-     - +5.1 at FF
+     - +5.4 at FF
      - 0
-     - 0
-     - 36,640
+     - 0 (router, drc, lvs)
+     - 36,639
      - 4,654
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
@@ -370,7 +370,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11 and T12 in its second round).
+outline; P9, S5, T11, T12 and S6 in its second round).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from

@@ -15,15 +15,16 @@ fgmx_partition,timed_endpoints,42887
 fgmx_partition,wire_length_um,274825
 fgmx_top,bench_blocks_per_kcycle,357
 fgmx_top,bench_cycles,112377
-fgmx_top,cell_area_um2,4237.56
-fgmx_top,core_area_um2,165845
-fgmx_top,die_area_um2,167729
-fgmx_top,excepted_endpoints,516
+fgmx_top,cell_area_um2,4478.6
+fgmx_top,core_area_um2,171509
+fgmx_top,die_area_um2,173426
+fgmx_top,excepted_endpoints,520
 fgmx_top,exceptions,15
-fgmx_top,hold_slack_ns,-0.050601
+fgmx_top,hold_slack_ns,0.005374
 fgmx_top,max_delays_ns,0.909
 fgmx_top,period_ns,0.909
-fgmx_top,setup_slack_ns,-0.002079
-fgmx_top,synth_cells,25036
-fgmx_top,timed_endpoints,27473
-fgmx_top,wire_length_um,509540
+fgmx_top,power_mw,219.959
+fgmx_top,setup_slack_ns,0.000917
+fgmx_top,synth_cells,24693
+fgmx_top,timed_endpoints,27529
+fgmx_top,wire_length_um,516667
