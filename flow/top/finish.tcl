@@ -3,7 +3,6 @@ source flow/top/corners.tcl
 read_db $build_dir/$::env(FINAL_SOURCE).odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_func
 
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
@@ -18,6 +17,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach {corner tag} {slow SS typical TT fast FF} {
   write_spef $build_dir/final_$tag.spef
+  read_spef -corner $corner $build_dir/final_$tag.spef
+}
+
+# CONSTRAINTS
+# As sign-off and the ECO rounds read them: the port budgets take their reference register from the clock arrivals
+# when the SDC is read, so the SDC comes after the SPEF, which is read again after it. Read the other way round, T12's
+# report gave -3.6 ps of setup where sign-off gave +0.9 ps.
+read_sdc $sdc_func
+foreach {corner tag} {slow SS typical TT fast FF} {
   read_spef -corner $corner $build_dir/final_$tag.spef
 }
 
