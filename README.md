@@ -69,8 +69,9 @@ Open items:
   detailed route or a rebuild of either level. The other markers are the detailed router's landings and jogs.
 - Partition utilization 55.85% against 56%: the outline was frozen on P7's cell area and the partition has since
   shrunk.
-- The top's finishing stage reads its SDC before the SPEF and so reports setup 4 ps worse than sign-off (the
-  port budgets' reference register is chosen as the SDC is read); T12's figures are the ECO's and sign-off's.
+- T12's ECO rounds were started by hand with each stage's environment, at seven threads, and the ECO scripts
+  changed between rounds, so `make final-top` from a clean checkout does not repeat T12 exactly. Flat timing was
+  run on T12's first ECO round, not on its final database.
 - Release 1.0 is not cut: `make signoff` from a clean checkout has not been run. From empty it builds the
   partition (about two hours), then the top (about three and a half), then both sign-off runs (about one hour
   each).
