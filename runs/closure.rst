@@ -720,8 +720,10 @@ Every other check passes as well: lock, design, bench, size, equiv, rtl, structu
 routing, parasitics, corners, clocks, electrical, sdc, constrained, exceptions, levels (S5 says PASS) and goals.
 The pending list holds no sign-off row for the top. The project's own checks on the same database
 (``build/checks_T12``, ``build/checks_T12s``): channels pass, SLVT share 0.03% (10 of 30,626 cells), clock report
-passes at every corner and mode, rule audit 35 clock-layer markers and 22.6 um off M6 and M7 (fails). Flat timing
-was run on the first round's database only (below). The hand-off views were built from P9's and T12's final
+passes at every corner and mode, rule audit 35 clock-layer markers and 22.6 um off M6 and M7 (fails). Flat timing on the
+final database with S6's and S5's SPEF (``build/checks_T12f``, three threads): functional mode at SS setup
+-54.2 ps (TNS -2,161.3 ps), worst ``client1_rx_ready`` into ``u_partition_1/client_rx_data[63]_reg``, hold +20.1 ps;
+at FF setup +182.7 ps and hold +5.5 ps, which passes. The first round's database gave the figures below. The hand-off views were built from P9's and T12's final
 databases (``make handoff HANDOFF_PARTITION_DIR=build/p9_final``, ``build/handoff``), every view present.
 
 Flat timing of P9 and T12

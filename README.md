@@ -17,8 +17,8 @@ partition's whole sign-off run S5 on P9 gives `SIGNOFF PASS fgmx_partition`, and
 T12, the top built on P9's views, gives `SIGNOFF PASS fgmx_top` (29 checks, drc included; both recorded in
 `runs/signoff.csv`, records in `runs/closure.rst`). Three of the project's own checks still fail: the rule audit
 on the clock layers at both levels, the partition's utilization (55.85% against 56%), and flat timing of the whole
-block, whose setup at SS misses by 55.1 ps on the `client<N>_rx_ready` inputs where the partition's timing views
-read +9.0 ps. Release 1.0 is not cut. Every open item stands in `signoff/pending` with its figure.
+block, whose setup at SS misses by 54.2 ps on the `client<N>_rx_ready` inputs, which sign-off with the
+partition's timing views passes. Release 1.0 is not cut. Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -39,7 +39,7 @@ read +9.0 ps. Release 1.0 is not cut. Every open item stands in `signoff/pending
 | mutants 26 of 30 and 14 of 20 | partition 28/30 and 18/20; top 27/30 and 18/20 | S5; S6 |
 | coverage 90% of lines and branches | partition 99.72% / 99.18%; top 99.79% / 99.60% | S5; S6 |
 | gate-level simulation | partition 24 of 24; top 24 of 24 | S5; S6 |
-| flat timing of the block (project's check) | SS functional setup -55.1 ps on every `client<N>_rx_ready` into its partition, which the views read at +9.0 ps; hold, shift mode and FF pass | T12 after its first ECO round, P9 |
+| flat timing of the block (project's check) | SS functional setup -54.2 ps on every `client<N>_rx_ready` into its partition (TNS -2,161 ps), which sign-off with the views passes; hold +20.1 ps SS; FF functional passes (hold +5.5 ps) | T12's final database with S6's SPEF, P9 with S5's |
 | cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,599 a partition routed, at CLIENTS = 24, the lowest allowed; top 36,639 routed | P9, T12 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
@@ -56,8 +56,9 @@ the decoder's holding-entry gates, the register port's handshake reset, and the 
 
 Open items:
 
-- Flat timing of the block (P9 and T12 after its first ECO round): functional setup at SS -55.1 ps on every
-  `client<N>_rx_ready` input into its partition (TNS -1,730 ps), hold and shift mode pass. The partition's views
+- Flat timing of the block (P9 and T12's final database, `build/checks_T12f`): functional setup at SS -54.2 ps
+  on every `client<N>_rx_ready` input into its partition (TNS -2,161 ps); FF functional passes. On T12's first ECO
+  round it read -55.1 ps, with both shift-mode runs passing. The partition's views
   read these inputs 64 ps more easily than flat timing: their input checks carry no derate and no input slew, and
   the port budgets' reference register lies among the spine's registers, 29 ps earlier than the partitions'. The
   top's delay cells for hold at those inputs follow the views and cost the setup. The fix (views with derated,
@@ -70,13 +71,12 @@ Open items:
 - Partition utilization 55.85% against 56%: the outline was frozen on P7's cell area and the partition has since
   shrunk.
 - T12's ECO rounds were started by hand with each stage's environment, at seven threads, and the ECO scripts
-  changed between rounds, so `make final-top` from a clean checkout does not repeat T12 exactly. Flat timing was
-  run on T12's first ECO round, not on its final database.
+  changed between rounds, so `make final-top` from a clean checkout does not repeat T12 exactly.
 - Release 1.0 is not cut: `make signoff` from a clean checkout has not been run. From empty it builds the
   partition (about two hours), then the top (about three and a half), then both sign-off runs (about one hour
   each).
-- The flow's code of the two levels still repeats in synthesis, scan and the clock tree; CI takes 31 minutes
-  against the 20 aimed at.
+- The flow's code of the two levels still repeats in synthesis, scan and the clock tree; CI takes about 25
+  minutes against the 20 aimed at.
 - Surviving mutants: three of 30 and two of 20 at the top, two and two at the partition, each listed in the
   sign-off runs' notes, have no sharper test yet.
 
@@ -103,7 +103,7 @@ failing on clock layers as above).
 `make ci` runs, side by side under `make -k -j 8`: `signoff run --only lock,design,bench,coverage` on both levels,
 the mutant checks of both levels, the partition's flow through placement and the top's synthesis, `signoff run
 --early` on both, `scripts/check_floorplan.tcl` (which must fail on `tests/cases/bad_floorplan.tcl`) and the
-four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). In its last recorded run from a clean checkout with an empty HOME it passed in 1,858 s (31 minutes).
+four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of 61ba51e with an empty HOME it passed in 1,495 s (25 minutes), with one three-thread timing run beside it.
 Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
 versions or its thread count change. Both levels are meant to run at one thread count (eight): the top's GDS takes
 the partition's GDS as a prerequisite, so a top target at another count rebuilds the partition from its floorplan.
