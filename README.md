@@ -103,7 +103,7 @@ failing on clock layers as above).
 `make ci` runs, side by side under `make -k -j 8`: `signoff run --only lock,design,bench,coverage` on both levels,
 the mutant checks of both levels, the partition's flow through placement and the top's synthesis, `signoff run
 --early` on both, `scripts/check_floorplan.tcl` (which must fail on `tests/cases/bad_floorplan.tcl`) and the
-four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of 61ba51e with an empty HOME it passed in 1,495 s (25 minutes), with one three-thread timing run beside it.
+four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of df1b1a7 with an empty HOME it passed in 1,495 s (25 minutes), with one three-thread timing run beside it.
 Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
 versions or its thread count change. Both levels are meant to run at one thread count (eight): the top's GDS takes
 the partition's GDS as a prerequisite, so a top target at another count rebuilds the partition from its floorplan.
