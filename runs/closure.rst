@@ -723,7 +723,8 @@ The pending list holds no sign-off row for the top. The project's own checks on 
 passes at every corner and mode, rule audit 35 clock-layer markers and 22.6 um off M6 and M7 (fails). Flat timing on the
 final database with S6's and S5's SPEF (``build/checks_T12f``, three threads): functional mode at SS setup
 -54.2 ps (TNS -2,161.3 ps), worst ``client1_rx_ready`` into ``u_partition_1/client_rx_data[63]_reg``, hold +20.1 ps;
-at FF setup +182.7 ps and hold +5.5 ps, which passes. The first round's database gave the figures below. The hand-off views were built from P9's and T12's final
+at FF setup +182.7 ps and hold +5.5 ps, which passes. Shift mode passes at SS (setup +413.5 ps, hold +20.1 ps) and
+at FF (+622.0 ps, +5.5 ps). The first round's database gave the figures below. The hand-off views were built from P9's and T12's final
 databases (``make handoff HANDOFF_PARTITION_DIR=build/p9_final``, ``build/handoff``), every view present.
 
 Flat timing of P9 and T12

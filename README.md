@@ -39,7 +39,7 @@ partition's timing views passes. Release 1.0 is not cut. Every open item stands 
 | mutants 26 of 30 and 14 of 20 | partition 28/30 and 18/20; top 27/30 and 18/20 | S5; S6 |
 | coverage 90% of lines and branches | partition 99.72% / 99.18%; top 99.79% / 99.60% | S5; S6 |
 | gate-level simulation | partition 24 of 24; top 24 of 24 | S5; S6 |
-| flat timing of the block (project's check) | SS functional setup -54.2 ps on every `client<N>_rx_ready` into its partition (TNS -2,161 ps), which sign-off with the views passes; hold +20.1 ps SS; FF functional passes (hold +5.5 ps) | T12's final database with S6's SPEF, P9 with S5's |
+| flat timing of the block (project's check) | SS functional setup -54.2 ps on every `client<N>_rx_ready` into its partition (TNS -2,161 ps), which sign-off with the views passes; hold +20.1 ps SS; FF functional and both shift-mode runs pass (hold +5.5 ps at FF) | T12's final database with S6's SPEF, P9 with S5's |
 | cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,599 a partition routed, at CLIENTS = 24, the lowest allowed; top 36,639 routed | P9, T12 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
@@ -57,8 +57,8 @@ the decoder's holding-entry gates, the register port's handshake reset, and the 
 Open items:
 
 - Flat timing of the block (P9 and T12's final database, `build/checks_T12f`): functional setup at SS -54.2 ps
-  on every `client<N>_rx_ready` input into its partition (TNS -2,161 ps); FF functional passes. On T12's first ECO
-  round it read -55.1 ps, with both shift-mode runs passing. The partition's views
+  on every `client<N>_rx_ready` input into its partition (TNS -2,161 ps); FF functional and both shift-mode runs
+  pass (worst hold +5.5 ps at FF). On T12's first ECO round it read -55.1 ps. The partition's views
   read these inputs 64 ps more easily than flat timing: their input checks carry no derate and no input slew, and
   the port budgets' reference register lies among the spine's registers, 29 ps earlier than the partitions'. The
   top's delay cells for hold at those inputs follow the views and cost the setup. The fix (views with derated,
