@@ -22,16 +22,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.15
 
-# The tree builder gives its root nets double spacing, which M5 and M6, thinned by straps and the reserved tracks, cannot spare. The global router dropped the rule on congested trunk nets anyway, so every trunk net routes at the default rule.
-set block [ord::get_db_block]
-set ruled_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] != "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled_nets
-  }
-}
-puts "nets taken off their non-default rule: $ruled_nets"
+source flow/clock_trunk_rule.tcl
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow, so the stage stops on any. The routing stage reads the guides from the saved database.
@@ -77,6 +68,15 @@ proc repair_round {build_dir round} {
 repair_round $build_dir 1
 if {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner slow -min] < 0 || [sta::worst_slack -corner fast -min] < 0} {
   repair_round $build_dir 2
+}
+
+# CLOCK TRUNK GUIDES
+# The detailed router follows the guides, so a trunk guide off the clock layers away from the net's pins becomes a
+# clock-layer violation of the rule audit. The stage stops on any.
+set stray_guides [clock_trunk_stray_guides $block]
+puts "clock trunk guides off the clock layers away from their pins: $stray_guides"
+if {$stray_guides > 0} {
+  error "$stray_guides guides of clock trunk nets lie off the clock layers away from their pins"
 }
 
 # ANTENNAS

@@ -95,7 +95,7 @@ $(PARTITION_DIR)/cts.stamp: $(PARTITION_DIR)/scan.odb FORCE
 
 # GLOBAL ROUTE
 $(PARTITION_DIR)/global_route.stamp: $(PARTITION_DIR)/cts.odb FORCE
-	$(call content_stamp,$< flow/global_route.tcl flow/gated_branches.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/global_route.tcl flow/clock_trunk_rule.tcl flow/gated_branches.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # The first session routes the tree's database and moves late clock gates to earlier branches; the second routes
 # that database again and repairs it.

@@ -82,7 +82,7 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/scan.odb FORCE
 
 # GLOBAL ROUTE
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call content_stamp,$< flow/top/global_route.tcl flow/top/partition_input_hold.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/top/global_route.tcl flow/clock_trunk_rule.tcl flow/top/partition_input_hold.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # DETAILED ROUTE
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb FORCE

@@ -16,16 +16,7 @@ set_wire_rc -clock -layer M6
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.15
 
-# The tree builder gives its root nets double spacing. Every clock net routes at the default rule, as in the partition.
-set block [ord::get_db_block]
-set ruled_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] != "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled_nets
-  }
-}
-puts "nets taken off their non-default rule: $ruled_nets"
+source flow/clock_trunk_rule.tcl
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow, so the stage stops on any.
@@ -78,5 +69,15 @@ foreach {corner side} {slow max slow min fast min} {
   puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
     [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
 }
+
+# CLOCK TRUNK GUIDES
+# The detailed router follows the guides, so a trunk guide off the clock layers away from the net's pins becomes a
+# clock-layer violation of the rule audit. The stage stops on any.
+set stray_guides [clock_trunk_stray_guides $block]
+puts "clock trunk guides off the clock layers away from their pins: $stray_guides"
+if {$stray_guides > 0} {
+  error "$stray_guides guides of clock trunk nets lie off the clock layers away from their pins"
+}
+
 write_db $build_dir/global_route.odb
 
