@@ -96,6 +96,58 @@ proc group_buses {liberty_name} {
   close $liberty_file
 }
 
+# INPUT CHECK TABLES
+# Each input's setup and hold go in as tables over its own transition, from the checks measured in a session of
+# their own. Inputs without a measured check keep none.
+proc input_check_tables {liberty_name slews checks} {
+  set liberty_file [open $liberty_name r]
+  set lines [split [read $liberty_file] "\n"]
+  close $liberty_file
+  set index [join [lmap slew $slews {format %.5f $slew}] ", "]
+  set output {}
+  set pin ""
+  set group {}
+  foreach line $lines {
+    if {[regexp {^  cell \(} $line]} {
+      lappend output "  lu_table_template(input_check_template) \{" "    variable_1 : constrained_pin_transition;" \
+        "    index_1(\"$index\");" "  \}"
+    }
+    if {[regexp {^    pin\("([^"]+)"\) \{} $line match name]} {
+      set pin $name
+    } elseif {$pin != "" && $line == "      timing() \{"} {
+      set group [list $line]
+      continue
+    } elseif {[llength $group] > 0} {
+      lappend group $line
+      if {$line == "      \}"} {
+        if {![regexp {timing_type : (setup|hold)_rising;} [join $group " "]]} {
+          lappend output {*}$group
+        }
+        set group {}
+      }
+      continue
+    } elseif {$pin != "" && $line == "    \}"} {
+      foreach check {hold setup} {
+        if {![dict exists $checks $pin $check]} {
+          continue
+        }
+        lappend output "      timing() \{" "        related_pin : \"core_clk\";" "        timing_type : ${check}_rising;"
+        dict for {rf values} [dict get $checks $pin $check] {
+          lappend output "        ${rf}_constraint(input_check_template) \{" "          index_1(\"$index\");" \
+            "          values(\"[join $values ", "]\");" "        \}"
+        }
+        lappend output "      \}"
+      }
+      set pin ""
+    }
+    lappend output $line
+  }
+
+  set liberty_file [open $liberty_name w]
+  puts -nonewline $liberty_file [join $output "\n"]
+  close $liberty_file
+}
+
 read_db $partition_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -195,32 +247,107 @@ if {$view == "lef"} {
     }
   }
 
-  # The views read the partition's functional constraints without set_driving_cell, which write_timing_model would
-  # otherwise count into every arc. The port budgets count from the mean clock arrival, so the SDC comes after the parasitics.
-  set source [open $sdc_func r]
-  set view_sdc_name $abstract_dir/${design}_views_$corner.sdc
-  set view_sdc [open $view_sdc_name w]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      continue
+  # CLOCK PIN SLEW
+  # The top's tree reaches the partition's clock pin with this rise slew (ps), the mean over the eight partition clock
+  # pins of the routed top T12 with its sign-off parasitics at each corner, which spread by 1.3 ps at most. Latencies,
+  # clock-to-output arcs and input checks all take it, since at an ideal clock pin the mean latency reads 9 ps short
+  # at SS. Every register takes the rising edge, so the rise slew serves for both edges.
+  set clock_pin_slew [dict create SS 49.24 TT 33.76 FF 25.88]
+  set_input_transition [dict get $clock_pin_slew $corner] [get_ports core_clk]
+
+  set checks_name $abstract_dir/${design}_checks_$corner.tcl
+  if {[info exists ::env(ABSTRACT_STEP)] && $::env(ABSTRACT_STEP) == "checks"} {
+    # INPUT CHECKS
+    # write_timing_model gives each input's setup and hold as a scalar at an ideal input slew and without the SDC's
+    # derates, and the top derates delays but never a constraint. This session measures each check with the derates
+    # at every transition of the table instead, setup as the period less the setup slack and hold as the negated slack.
+    # OpenSTA can neither replace nor remove the port budgets' input delays, which have reference pins, so the
+    # session reads the constraints without port delays, and without the uncertainty, which the top adds itself.
+    set source [open $sdc_func r]
+    set checks_sdc_name $abstract_dir/${design}_checks_$corner.sdc
+    set checks_sdc [open $checks_sdc_name w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty)\M} $line]} {
+        continue
+      }
+      puts $checks_sdc $line
     }
-    puts $view_sdc $line
+    close $source
+    close $checks_sdc
+    read_sdc $checks_sdc_name
+
+    set data_inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+      if {[get_full_name $port] != "core_clk"} {
+        lappend data_inputs $port
+      }
+    }
+    set_input_delay 0 -clock core_clk $data_inputs
+    set period [get_property [get_clocks core_clk] period]
+
+    # The routed top T12 presents under 18 ps at half of these pins and 268 ps at most (SS), and the kit's cells
+    # allow 320 ps.
+    set check_slews {5 20 40 80 160 320}
+    set checks [dict create]
+    foreach slew $check_slews {
+      set_input_transition $slew $data_inputs
+      foreach port $data_inputs {
+        regsub -all {\\([][])} [get_full_name $port] {\1} name
+        foreach {check side} {setup max hold min} {
+          foreach rf {rise fall} {
+            set slack [get_property $port slack_${side}_$rf]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+              set value [expr {$side == "max" ? $period - $slack : -$slack}]
+              dict lappend checks [list $name $check $rf] [format %.5f $value]
+            }
+          }
+        }
+      }
+    }
+
+    set checks_file [open $checks_name w]
+    puts $checks_file [list set check_slews $check_slews]
+    puts $checks_file [list set input_checks {}]
+    dict for {key values} $checks {
+      if {[llength $values] != [llength $check_slews]} {
+        error "[join $key] has a check at some input slews only"
+      }
+      puts $checks_file [list dict set input_checks {*}$key $values]
+    }
+    close $checks_file
+    set checked [lsort -unique [lmap key [dict keys $checks] {lindex $key 0}]]
+    puts "input checks of [llength $checked] of [llength $data_inputs] data inputs at $corner"
+  } else {
+    # The views read the partition's functional constraints without set_driving_cell, which write_timing_model would
+    # otherwise count into every arc. The port budgets count from the mean clock arrival, so the SDC comes after the parasitics.
+    set source [open $sdc_func r]
+    set view_sdc_name $abstract_dir/${design}_views_$corner.sdc
+    set view_sdc [open $view_sdc_name w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\s*set_driving_cell\M} $line]} {
+        continue
+      }
+      puts $view_sdc $line
+    }
+    close $source
+    close $view_sdc
+    read_sdc $view_sdc_name
+
+    set liberty_name $abstract_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_name
+
+    group_buses $liberty_name
+
+    source $checks_name
+    input_check_tables $liberty_name $check_slews $input_checks
+
+    # MEAN REGISTER LATENCY
+    # The partition's port budgets count from the mean clock arrival at its registers, so the top clocks its own
+    # registers that late after the partition's clock pin. The view carries the figure as a comment for the top's tree.
+    set mean_latency [mean_clock_arrival core_clk]
+    set liberty_file [open $liberty_name a]
+    puts $liberty_file [format "/* mean register clock latency core_clk: %.2f ps */" $mean_latency]
+    close $liberty_file
+    puts [format "mean register clock latency at %s: %.2f ps" $corner $mean_latency]
   }
-  close $source
-  close $view_sdc
-  read_sdc $view_sdc_name
-
-  set liberty_name $abstract_dir/${design}_$corner.lib
-  write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_name
-
-  group_buses $liberty_name
-
-  # MEAN REGISTER LATENCY
-  # The partition's port budgets count from the mean clock arrival at its registers, so the top clocks its own
-  # registers that late after the partition's clock pin. The view carries the figure as a comment for the top's tree.
-  set mean_latency [mean_clock_arrival core_clk]
-  set liberty_file [open $liberty_name a]
-  puts $liberty_file [format "/* mean register clock latency core_clk: %.2f ps */" $mean_latency]
-  close $liberty_file
-  puts [format "mean register clock latency at %s: %.2f ps" $corner $mean_latency]
 }
