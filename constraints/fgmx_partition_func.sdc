@@ -26,7 +26,13 @@ set outside [at_mean_arrival core_clk]
 set client_inputs [get_ports -filter "direction == input" {client_tx_* client_rx_*}]
 set client_outputs [get_ports -filter "direction == output" {client_tx_* client_rx_*}]
 set_input_delay {*}$outside -max 400 $client_inputs
-set_input_delay {*}$outside -min 0 $client_inputs
+
+# The block holds its client inputs from the mean arrival at its registers, but the top launches them from a spine
+# register whose clock path shares only the tree's root with the partition's registers. The late derate on the rest
+# of the partition's clock path then took up to 22 ps of hold at FF from client_rx_ready at the top (T13), where a
+# delay cell costs setup on the partition's long paths from the same pin. The partition takes 30 ps of that hold on
+# its own short paths instead.
+set_input_delay {*}$outside -min -30 $client_inputs
 set_output_delay {*}$outside -max 400 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs
 
