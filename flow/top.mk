@@ -89,16 +89,17 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb FORCE
 	$(call content_stamp,$< flow/top/route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # ECO
-# Up to three rounds of repair on the routed top with extracted parasitics, functional and shift hold included, each
+# Up to four rounds of repair on the routed top with extracted parasitics, functional and shift hold included, each
 # with an incremental route of the changed nets. A later round repairs what routing and extraction of the previous
 # round's nets left (T12: three slew pins and -2.5 ps of hold after the first, -0.5 ps of setup after the second),
-# and passes the database on unchanged when nothing fails. The final database comes from the third unless
+# and passes the database on unchanged when nothing fails. The final database comes from the fourth unless
 # TOP_FINAL_SOURCE names another stage.
-TOP_FINAL_SOURCE ?= eco3
+TOP_FINAL_SOURCE ?= eco4
 ECO_INPUT_eco := route
 ECO_INPUT_eco2 := eco
 ECO_INPUT_eco3 := eco2
-ECO_SCRIPTS := flow/top/eco.tcl flow/top/partition_input_hold.tcl flow/eco_route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS)
+ECO_INPUT_eco4 := eco3
+ECO_SCRIPTS := flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/partition_input_hold.tcl flow/eco_route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS)
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
 	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
@@ -108,8 +109,11 @@ $(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
 $(TOP_DIR)/eco3.stamp: $(TOP_DIR)/eco2.odb FORCE
 	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
+$(TOP_DIR)/eco4.stamp: $(TOP_DIR)/eco3.odb FORCE
+	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
 # Extraction rewrites the wires it reads, so the input database is extracted in a session of its own first.
-$(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco3.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco4.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) ECO_INPUT=$(ECO_INPUT_$*) ECO_OUTPUT=$* ECO_STEP=extract openroad -no_init -exit -log $(TOP_DIR)/$*_extract.log flow/top/eco.tcl
 	$(TOP_ENV) ECO_INPUT=$(ECO_INPUT_$*) ECO_OUTPUT=$* $(TOP_OPENROAD_RUN) flow/top/eco.tcl
 	@cat $(TOP_DIR)/$*.time
@@ -178,6 +182,6 @@ global-route-top: $(TOP_DIR)/global_route.odb
 
 route-top: $(TOP_DIR)/route.odb
 
-eco-top: $(TOP_DIR)/eco3.odb
+eco-top: $(TOP_DIR)/eco4.odb
 
 final-top: $(TOP_DIR)/final.gds

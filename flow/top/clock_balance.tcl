@@ -44,68 +44,86 @@ proc partition_insertion_delay {} {
 }
 
 # LATENCY BALANCE
-proc mean_arrival {pins} {
-  set total 0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
+# Arrivals are midway between early and late at SS, as the port budgets take them. Balancing the registers' late
+# arrival against the pins' late arrival and a midway partition latency left T12's spine registers 29 ps before the
+# partitions' registers at SS, and the top, which counts its budgets from the spine registers alone, then read port
+# paths into the partitions 28 ps better than flat timing did.
+proc midway_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+}
+
+proc spine_register_arrival {} {
+  return [mean_clock_arrival core_clk slow]
 }
 
 # Every partition pin must see the same arrival, and the spine's registers that arrival plus the partition's mean
-# register latency, at SS, from which the partition's port budgets count. Delay buffers go on the earlier side: ahead
+# register latency, from which the partition's port budgets count. Delay buffers go on the earlier side: ahead
 # of each early partition pin, or at the root of the registers' tree. The tree builder's H-tree reaches the pins over
 # leaf wires of different lengths and its long-net repair buffers some branches only, so the pins arrived 65 ps apart
 # at SS after the tree in run T6. A BUFx4 adds about 31 ps; the first one ahead of a pin also takes the pin's load off
 # the leaf net, which speeds up that net's other pins, so each round measures again rather than learning the step.
-proc balance_clock_latency {partition_insertion stage estimate} {
+set delay_master BUFx4_ASAP7_75t_L
+set delay_step 31.0
+
+# With pins 0 only the registers' root takes delay, toward the pins' mean arrival: a routed top's ECO moves the spine
+# registers to the partitions' registers and leaves the partition pins' skew as the tree stage left it.
+proc insert_clock_delays {partition_insertion stage first_index {insert 1} {pins 1}} {
+  global delay_master delay_step
   set block [ord::get_db_block]
   set partition_pins [get_pins u_partition_*/core_clk]
-  set register_pins {}
-  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock == 1"] {
-    if {![string match u_partition_* [get_full_name $pin]]} {
-      lappend register_pins $pin
+  set arrivals {}
+  foreach pin $partition_pins {
+    lappend arrivals [midway_arrival $pin]
+  }
+  set latest_pin [tcl::mathfunc::max {*}$arrivals]
+  set register_target [expr {[spine_register_arrival] - $partition_insertion}]
+  set target [expr {max($latest_pin, $register_target)}]
+  puts [format "clock balance at SS, midway: partition pins %.1f to %.1f ps, spine registers less the partition's mean latency %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] $latest_pin $register_target]
+  if {!$pins} {
+    set target [expr {max([tcl::mathop::+ {*}$arrivals] / [llength $arrivals], $register_target)}]
+    set arrivals [lrepeat [llength $arrivals] $target]
+  }
+
+  set added $first_index
+  set register_count [expr {int(round(($target - $register_target) / $delay_step))}]
+  if {$register_count > 0 && [$block findNet core_clk_regs] == "NULL"} {
+    puts "the registers share the partitions' tree, so they stay early"
+    set register_count 0
+  }
+  if {!$insert} {
+    set count $register_count
+    foreach arrival $arrivals {
+      incr count [expr {int(round(($target - $arrival) / $delay_step))}]
+    }
+    return $count
+  }
+  for {set index 0} {$index < $register_count} {incr index} {
+    insert_buffer -buffer_cell $delay_master -net core_clk_regs -buffer_name ${stage}_register_clock_delay_$added \
+      -net_name ${stage}_register_clock_delay
+    incr added
+  }
+  foreach pin $partition_pins arrival $arrivals {
+    set partition_name [lindex [split [get_full_name $pin] /] 0]
+    set count [expr {int(round(($target - $arrival) / $delay_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name ${stage}_${partition_name}_clock_delay_$added \
+        -net_name ${stage}_${partition_name}_clock_delay
+      incr added
     }
   }
-  set delay_master BUFx4_ASAP7_75t_L
-  set delay_step 31.0
+  return [expr {$added - $first_index}]
+}
+
+proc balance_clock_latency {partition_insertion stage estimate} {
   set added 0
   for {set round 0} {$round < 6} {incr round} {
-    set arrivals {}
-    foreach pin $partition_pins {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    set latest_pin [tcl::mathfunc::max {*}$arrivals]
-    set register_target [expr {[mean_arrival $register_pins] - $partition_insertion}]
-    set target [expr {max($latest_pin, $register_target)}]
-    puts [format "balance round %d at SS: partition pins %.1f to %.1f ps, spine registers less the partition's mean latency %.1f ps" \
-      $round [tcl::mathfunc::min {*}$arrivals] $latest_pin $register_target]
-
-    set inserted 0
-    set register_count [expr {int(round(($target - $register_target) / $delay_step))}]
-    if {$register_count > 0 && [$block findNet core_clk_regs] == "NULL"} {
-      puts "the registers share the partitions' tree, so they stay early"
-      set register_count 0
-    }
-    for {set index 0} {$index < $register_count} {incr index} {
-      insert_buffer -buffer_cell $delay_master -net core_clk_regs -buffer_name ${stage}_register_clock_delay_$added \
-        -net_name ${stage}_register_clock_delay
-      incr added
-      incr inserted
-    }
-    foreach pin $partition_pins arrival $arrivals {
-      set partition_name [lindex [split [get_full_name $pin] /] 0]
-      set count [expr {int(round(($target - $arrival) / $delay_step))}]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name ${stage}_${partition_name}_clock_delay_$added \
-          -net_name ${stage}_${partition_name}_clock_delay
-        incr added
-        incr inserted
-      }
-    }
+    set inserted [insert_clock_delays $partition_insertion $stage $added]
     if {$inserted == 0} {
       break
     }
+    incr added $inserted
     puts "balance round $round: $inserted delay buffers"
     global_connect
     detailed_placement

@@ -75,12 +75,22 @@ unset_case_analysis $scan_ports
 report_slack "routed, functional and shift paths"
 set electrical [report_electrical "routed, functional and shift paths"]
 
+# CLOCK REFERENCE
+# The top counts its port budgets from the spine registers' mean arrival and flat timing from all registers', most of
+# which lie in the partitions. Until the clock tree stage balanced midway arrivals, the spine registers of T12 came
+# 29 ps before the partitions' registers at SS, and the top read the client_rx_ready paths 28 ps better than flat
+# timing. The round moves the earlier side by the clock tree stage's rule.
+source flow/top/clock_balance.tcl
+set partition_insertion [partition_insertion_delay]
+set clock_delays_needed [insert_clock_delays $partition_insertion eco_$eco_output 0 0 0]
+puts "clock delay buffers needed: $clock_delays_needed"
+
 # A round with nothing to repair passes its database on unchanged.
 set worst 0.0
 foreach {corner side} {slow max slow min fast min} {
   set worst [expr {min($worst, [sta::worst_slack -corner $corner -$side])}]
 }
-if {$electrical == 0 && $worst >= 0.0} {
+if {$electrical == 0 && $worst >= 0.0 && $clock_delays_needed == 0} {
   puts "nothing to repair: $eco_input passes on as $eco_output"
   write_db $build_dir/$eco_output.odb
   file copy -force $build_dir/${eco_output}_input.spef $build_dir/$eco_output.spef
@@ -118,6 +128,9 @@ foreach net [lrange [$block getNets] 0 2000] {
 # RSZ-0074 on net10082, found route to 1 pins of 26).
 global_route -start_incremental
 est::set_parasitics_src placement
+
+set clock_delays [insert_clock_delays $partition_insertion eco_$eco_output 0 1 0]
+puts "clock delay buffers added: $clock_delays"
 
 # SLEW AND CAPACITANCE
 # With the scan ports free, as in global routing, so that the scan enable and scan input trees are repaired too.
@@ -271,37 +284,69 @@ puts "repeaters on long wires: $repeaters"
 report_electrical "after slew repair"
 
 # PARTITION INPUT SETUP
-# Delay cells put ahead of a partition input for hold can leave it short of setup once routed (T12: -0.5 ps at
-# u_partition_7/client_rx_ready after the second round). On such an input each delay cell, from the pin back, becomes
-# a BUFx2 while the input keeps 2 ps of hold over both corners, until setup is met.
+# Delay cells put ahead of a partition input for hold can leave it short of setup: T12 read -0.5 ps at
+# u_partition_7/client_rx_ready after its second round, and flat timing -54 ps on every client_rx_ready, where three
+# delay cells took 60 of the 104 ps from the port to the pin. On an input short of setup, the delay cells that hold
+# repair put on its chain are removed from the pin back, and the hold repair below puts back only what setup can pay
+# for. The cells are found first and then taken out in the database, their loads moved to their input net, on one
+# thread, and the timer starts its search again: with remove_buffers, or with timing read between removals, the timer
+# crashed (signal 11 in its required-time search) at the third input of the round after T12's third.
 set_case_analysis 0 $scan_ports
-set swapped_hold_cells 0
-foreach pin [get_pins u_partition_*/* -filter "direction == input"] {
+set delay_chains [dict create]
+foreach pin [get_pins u_partition_*/* -filter "direction == input && is_clock == 0"] {
   if {[get_property $pin slack_max] >= 0.0} {
     continue
   }
-  set current $pin
-  for {set stage 0} {$stage < 4 && [get_property $pin slack_max] < 0.0} {incr stage} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $current] -filter "direction == output"]
-    if {[llength $driver] != 1} {
+  set load $pin
+  set cells {}
+  for {set stage 0} {$stage < 6} {incr stage} {
+    set net [get_nets -of_objects $load]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] != 1} {
       break
     }
     set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match HB*xp67_ASAP7_75t_L $master]} {
-      replace_cell [get_full_name $cell] BUFx2_ASAP7_75t_L
-      if {[get_property $pin slack_min] < 2.0} {
-        replace_cell [get_full_name $cell] $master
-      } else {
-        puts [format "partition input %s: %s from %s to BUFx2, setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
-          [get_full_name $cell] $master [get_property $pin slack_max] [get_property $pin slack_min]]
-        incr swapped_hold_cells
-      }
+    set name [get_full_name $cell]
+    if {![regexp {^(eco_partition_input_hold|partition_input_hold|hold)[0-9_]} $name] ||
+        ![regexp {^(HB[1-4]xp67|BUFx2)_ASAP7_75t_L$} [get_property $cell ref_name]]} {
+      break
     }
-    set current [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    lappend cells $name
+    set load [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+  if {[llength $cells] > 0} {
+    dict set delay_chains $pin [list [get_property $pin slack_max] $cells]
   }
 }
-puts "delay cells ahead of partition inputs made buffers for setup: $swapped_hold_cells"
+
+set_thread_count 1
+set removed_hold_cells 0
+dict for {pin chain} $delay_chains {
+  foreach name [lindex $chain 1] {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] != $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+    incr removed_hold_cells
+  }
+}
+sta::arrivals_invalid
+dict for {pin chain} $delay_chains {
+  puts [format "partition input %s: setup %.1f ps, %d delay cells removed, setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
+    [lindex $chain 0] [llength [lindex $chain 1]] [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+set_thread_count $::env(THREADS)
+puts "delay cells removed ahead of partition inputs for setup: $removed_hold_cells"
 
 # SETUP
 # On T12's third round repair_timing stopped in its first move with GRT-0703 on a routed net. A repair that stops
