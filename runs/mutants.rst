@@ -255,3 +255,161 @@ level, on a machine shared with a layout run and a sign-off run. Both pass::
 
 The partition's survivors are 3, 27, 30, 100 and 105, as in its third draw. The top's include 2, 7 and 14, as in
 its second draw; mutants 28, 31 and 92 are now caught by the register map and read-only write tests.
+
+Survivors of the sign-off draws
+===============================
+
+The newest draws are those of the partition's sign-off run S5 (``build/signoff_partition/mutants``) and the
+top's S6 (``build/signoff_top/mutants``). Their survivors, from mutants.csv:
+
+- partition 3 (all): ``rtl/partition/rx_queue.sv:94``: ``u_rx.u_queue.write_error stuck at 0 in 'write_block || write_error'``
+- partition 28 (all): ``rtl/partition/partition_registers.sv:320``: ``bit 1 of a constant inverted in 'underrun_client == 5'(c)'``,
+  the comparison of client 23, which then compares with 21. The third draw numbered it 27.
+- partition 100 (control): ``rtl/partition/tx_buffer.sv:439``: ``u_tx.u_buffer.g_client[15].pop_hit stuck at 1 in 'pop_hit && head_out'``
+- partition 105 (control): ``rtl/partition/rx_deskew.sv:185``: ``u_rx.u_deskew.protect[2] inverted in '!protect[k]'``
+- top 2 (all): ``rtl/partition/tx_interleaver.sv:137``: ``'(wait_source[4] == SOURCE_PAYLOAD) && !entry[5]' stuck at 0``,
+  partition 7
+- top 7 (all): ``rtl/partition/rx_deskew.sv:212``: ``bit 0 of 'arrive & (~nonempty | full)' stuck at 0``, partition 0
+- top 14 (all): ``rtl/top/line_tx_column.sv:125``: ``bit 1 of the value after 'row <= write_row;' stuck at 1 in 'row <= '0;'``,
+  column 2, map entry 46
+- top 95 (control): ``rtl/partition/tx_buffer.sv:282``: ``'head_address[3:0] == 4'(i)' stuck at 0``, partition 0,
+  flag group 12, i = 2 (buffer address 194)
+- top 108 (control): ``rtl/partition/rx_deskew.sv:167``: ``u_partition_6.u_rx.u_deskew.step_active stuck at 0``
+
+The third partition draw's mutant 30 (``bit 3 of '~nonempty' stuck at 0`` in ``head_change``) is not in S5's
+draw. It is the same change as top 7 in local slot 3, so we answered it as well.
+
+Two earlier readings were wrong. Top 14 does not change a reset value: in the netlist the forced bit is on the
+register's input whenever the column is out of reset, so map entry 46 of column 2 always has bit 1 of its local
+slot set. A slot of partition 2 or 6 mapped at transmit position 46 is then requested as another local slot,
+and local slot 4 becomes 6, which carries no block. Top 7 and partition 30 need no unknown join time either.
+When a slot leads another by a little more than five blocks (70 to about 80 cycles), its oldest block equals
+the release index whenever it overflows, so all its blocks are dropped and it restarts empty. The mutant keeps
+the old comparison for the next block, which reaches the empty slot with a later index, and releases it under
+the release index.
+
+New and changed tests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - survivors
+     - test
+   * - partition 28 (27)
+     - ``test=config_traffic``: client 23 takes three of the groups of slot 22 that client 5 had and sends
+       40-word packets at 60% of its share, as clients 7, 15 and 16 do, so it underruns and
+       ``TX_UNDERRUN_CLIENTS`` must show bit 23.
+   * - partition 100, top 95
+     - ``test=workload``: the odd clients' packets start only when complete (start threshold 12, packets of at
+       most 12 words), and after the drain each must have sent no error block.
+   * - top 95
+     - ``test=workload``, out flag: client 9 of partition 0 gets a FIFO of 16 blocks at buffer address 194. A
+       control block is stored there and sent, then the FIFO is emptied again and a start block stored there
+       and sent. Each time the FIFO then runs dry, and the client's next two line blocks must be idle blocks
+       after the control block and error blocks after the start block. A terminate block ends the packet.
+   * - top 14
+     - ``test=backpressure``: slot 34 (local slot 4 of partition 6) transmits at position 46 instead of 38.
+   * - top 7
+     - ``test=reset_core``: slot 2 is locked with its receive side off, sends idle payload and arrives 74 cycles
+       (five periods and four cycles) behind slot 0. It joins the deskew in traffic for 60 periods, in which no
+       word of slot 0 may reach partition 0's clients, and then leaves. Slot 0's blocks around the two writes may
+       be missing.
+   * - top 108
+     - ``test=reset_core``: slot 30 carries slot 31's calendar 13 cycles behind it, locked with its receive side
+       off. It joins twice, with the enable writes started in receive cycles 0 and 7 of the period, and leaves
+       between. Slot 30's blocks may be missing up to its first delivered one and are required from then on, so
+       a block of slot 30 whose index was already released, and that still comes out, reaches its client after
+       slot 31's block of that index and fails the order.
+   * - partition 30
+     - ``test=relock``: the leading idle slot 38 of partition 7 is in the case above. Its frame start and
+       overhead blocks are its only blocks that are not idle, and released under an index 6 earlier they fall in
+       group 23 of a frame. Receive calendar words 190 and 191 of partition 7 name client 0 there, which has no
+       queue, so such a block counts as a drop and ``RX_DROP_COUNT`` must stay 0.
+
+The receive scoreboard now carries each expected block's slot and whether it may be missing, for a slot that
+leaves the deskew or one that joins it. Blocks that must arrive are checked as before.
+
+Mutants against the new testbench
+---------------------------------
+
+We rebuilt each draw's mutated design with the new testbench in ``build/h9_mutants`` (``build.sh part`` and
+``build.sh top``, Verilator with the sign-off command's options) and ran the new or changed runs with
+``+verilator+seed+1 +verilator+rand+reset+1``, as the mutants check does. Partition 30 has no mutated design in
+S5, so it ran on the RTL with a copy of ``rx_deskew.sv`` that applies the same change under a plusarg
+(``build.sh rtl30``). Every mutant below is caught, and the same designs with no mutant (``+signoff_mutant=150``)
+pass all twelve runs::
+
+    partition 28,  test=config_traffic: partition 4 TX_UNDERRUN_CLIENTS (5008) read 00018080, expected 00818080
+    partition 100, test=workload:       partition 0 client 15 underran 3 times with packets that start complete
+    partition 30,  test=relock:         partition 7 RX_DROP_COUNT (8006) read 00000003, expected 00000000
+    top 7,   test=reset_core:   partition 0 client 3 receive: word 0002000195e0ed67/00 with none expected
+    top 14,  test=backpressure: no block at transmit position 46 of slot 34
+    top 95,  test=workload:     partition 0 client 9 underran 4 times with packets that start complete
+                                slot 1 sub-slot 320, partition 0 client 9: idle block inside a packet
+    top 108, test=reset_core:   partition 6 client 4 receive: word c4140001e2961139/00 where c400000236a44bfb/01 was expected
+
+Because four runs changed, we also ran every mutant that S5 or S6 recorded as caught by ``backpressure``,
+``config_traffic``, ``reset_core`` or ``workload`` against its run: all 30 are still caught. Partition 3 and 105
+pass all twelve runs, as expected from the analysis below.
+
+The bench check on the RTL passes at both levels with the new testbench (``--out build/h9_mutants/so_part_bench``
+and ``so_top_bench``, two threads)::
+
+    PASS  bench        15 of 15 items passed, 180 s     (partition; the runs took 69 s in all)
+    PASS  bench        16 of 16 items passed, 196 s     (top; the runs took 89 s in all)
+
+.. list-table:: Processor time of the changed runs at the top (RTL)
+   :header-rows: 1
+
+   * - run
+     - S6
+     - new
+   * - workload
+     - 29.1 s
+     - 29.7 s
+   * - reset_core
+     - 5.7 s
+     - 6.3 s
+   * - config_traffic
+     - 5.3 s
+     - 5.8 s
+   * - backpressure
+     - 5.9 s
+     - 5.8 s
+   * - relock
+     - 7.9 s
+     - 7.8 s
+
+Top 2 is equivalent
+-------------------
+
+An entry that is not valid asks the buffer for no read, so the buffer gives neither a pop nor an error for that
+request and the payload source yields an idle block either way. We proved this in two parts with SBY and smtbmc
+on z3 (files in ``build/h9_mutants/proofs``):
+
+- ``buffer_answer.sby``: ``tx_buffer`` answers a pop or an error only in the third cycle after a read request
+  with the reset high. Proved by k-induction in 15 s. With the second cycle instead, the base case fails at
+  step 8.
+- ``interleaver.sby``: the original and the mutated ``tx_interleaver`` on the same inputs, with the buffer's
+  answer limited as above and a reset of ten cycles, give equal outputs. Proved by k-induction (depth 16) in
+  58 s. With the answer allowed in the second cycle, BMC finds a different ``line_tx_data`` at step 18.
+
+The macros read zero and the clock gates pass the clock in the buffer proof. Its property follows the ungated
+request registers only, so neither can change the outcome.
+
+Still open
+----------
+
+- Partition 3 drops the forwarding of an error block written in a cycle without a block. It shows only when
+  the same client's start block reaches the queue in the next cycle: the original stores it, and the mutant
+  writes the error block again and drops the start block. Which cycle the error block takes depends on when the
+  decoder's read makes room, which the specification does not fix to the cycle, so the bench cannot tell
+  which start block must survive. No test was written.
+- Partition 105 inverts the protection of local slot 2 against dropping only its oldest block on an overflow.
+  Under a lasting skew beyond the deskew the leading slot delivers nothing either way: the original drops all
+  its blocks when its head is being released and the oldest otherwise, the mutant the other way round. The two
+  differ only in how many blocks the slot holds when the skew ends, and that depends on where in the six-period
+  cycle of drops a receive enable write lands. No test was written.
+- Neither draw has been run again with the new testbench.

@@ -221,6 +221,7 @@ module fgmx_tb;
   int corrupted_starts [SLOTS];
   int delivered_starts [SLOTS];
   bit rx_active [SLOTS];                           // the slot's payload reaches the demultiplexer
+  int rx_kind [SLOTS];                             // how the slot's expected blocks may be missing
   int rx_cycle = PERIOD_CYCLES - 1;
   int rx_base = -100;
 
@@ -397,6 +398,7 @@ module fgmx_tb;
     for (int slot = 0; slot < SLOTS; slot++) begin
       /*verilator unroll_disable*/
       rx_active[slot] = 1'b0;
+      rx_kind[slot] = BLOCK_REQUIRED;
       for (int i = 0; i < 16; i++) begin
         /*verilator unroll_disable*/
         history_period[slot][i] = -1;
@@ -542,7 +544,7 @@ module fgmx_tb;
           continue;
         end
         if (client >= 0 && !is_idle(block)) begin
-          rx_board[p][client].push(block);
+          rx_board[p][client].push(block, slot, rx_kind[slot]);
         end
       end
     end
@@ -1341,6 +1343,39 @@ module fgmx_tb;
     tx_board[p][c].clear();
   endtask
 
+  // OUT FLAG
+  // Client c's FIFO is emptied to start at one buffer address, first for a control block, after which the
+  // client is out of a packet, and then for a start block, after which it is in one. Each time the FIFO then
+  // runs dry, and the client's next sub-slots must carry idle blocks out of the packet and error blocks in it.
+  task automatic wait_line_blocks(input int p, input int c, input bit in_packet);
+    int base;
+    int deadline;
+    base = in_packet ? tx_board[p][c].underrun_blocks : tx_board[p][c].idle_blocks;
+    deadline = core_cycle + 12000;
+    while ((in_packet ? tx_board[p][c].underrun_blocks : tx_board[p][c].idle_blocks) < base + 2) begin
+      if (core_cycle > deadline) begin
+        fail($sformatf("partition %0d client %0d sent no %s blocks from an empty FIFO", p, c,
+                       in_packet ? "error" : "idle"));
+        break;
+      end
+      wait_core(PERIOD_CYCLES);
+    end
+  endtask
+
+  task automatic test_out_flag(input int p, input int c, input int address);
+    write_tx_marks(p, c, 0, 0);
+    write_tx_region(p, c, address, 16);
+    inject(p, c, {{7{CHAR_IDLE}}, CHAR_ERROR}, 8'hFF);
+    wait_transmitted(p, 12000);
+    wait_line_blocks(p, c, 1'b0);
+    write_tx_region(p, c, address, 16);
+    inject(p, c, {8'(c), 8'(p), 16'(address), 24'h5A_E1F0, CHAR_START}, 8'h01);
+    wait_transmitted(p, 12000);
+    wait_line_blocks(p, c, 1'b1);
+    inject(p, c, {{7{CHAR_IDLE}}, CHAR_TERMINATE}, 8'hFF);
+    wait_transmitted(p, 12000);
+  endtask
+
   function automatic void clear_plan();
     for (int position = 0; position < POSITIONS; position++) begin
       /*verilator unroll_disable*/
@@ -1508,7 +1543,7 @@ module fgmx_tb;
       end
       for (int k = 0; k < LOCAL_SLOTS; k++) begin
         /*verilator unroll_disable*/
-        if (plan_lock[p][k] && rx_cal[p][k][0] != -2) begin
+        if (plan_lock[p][k] && plan_rx_enable[p][k] && rx_cal[p][k][0] != -2) begin
           rx_active[LOCAL_SLOTS * p + k] = 1'b1;
         end
       end
@@ -1538,7 +1573,7 @@ module fgmx_tb;
     if (tx_board[p][c].expected.size() != 0 && !tx_board[p][c].lossy) begin
       return 1'b1;
     end
-    return rx_board[p][c].expected.size() != 0 && (!rx_board[p][c].resync || rx_board[p][c].strict);
+    return rx_board[p][c].waiting() && (!rx_board[p][c].resync || rx_board[p][c].strict);
   endfunction
 
   // Sources finish their packets, then every expected block must arrive.
@@ -1735,8 +1770,9 @@ module fgmx_tb;
   // regions of 21 blocks. With +partitions=N only the first N partitions carry it, which is enough where one
   // partition is the design under test. Even clients send as fast as their room allows, with marks of 0, so a packet leaves
   // as soon as its start block is stored. Odd clients send short packets at 70% of their share, so their FIFOs
-  // run dry between packets, and a start block waits until its packet is complete. Some of them delete idle
-  // blocks above a high mark of 3. Sinks of odd partitions take 80% of the cycles.
+  // run dry between packets, and a start block waits until its packet is complete, so they never underrun. Some
+  // of them delete idle blocks above a high mark of 3. Sinks of odd partitions take 80% of the cycles. At the
+  // end, client 9's FIFO of partition 0 is moved to start at buffer address 194 for the out flag test.
   task automatic run_workload();
     int tx_lanes [PERIOD_CYCLES];
     int rx_lanes [PERIOD_CYCLES];
@@ -1789,6 +1825,17 @@ module fgmx_tb;
     start_clients();
     measure_throughput(140);
     drain(20000);
+    for (int q = 0; q < partitions; q++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLIENTS; c++) begin
+        /*verilator unroll_disable*/
+        if (plan_threshold[q][c] >= source[q][c].max_length && tx_board[q][c].underrun_blocks != 0) begin
+          fail($sformatf("partition %0d client %0d underran %0d times with packets that start complete", q, c,
+                         tx_board[q][c].underrun_blocks));
+        end
+      end
+    end
+    test_out_flag(0, 9, 194);
     check_partitions();
   endtask
 
@@ -1845,6 +1892,37 @@ module fgmx_tb;
     check_partitions();
   endtask
 
+  // RECEIVE SLOT JOIN AND LEAVE
+  // Around a write of a slot's receive enable its blocks may be missing. A slot that joins is expected from a
+  // few periods before the write, so that blocks already on their way are covered, and from its first
+  // delivered block on every block of it is required. The write starts in the given receive line cycle.
+  task automatic join_receive_slot(input int slot, input int phase);
+    int p;
+    p = slot / LOCAL_SLOTS;
+    rx_kind[slot] = BLOCK_UNTIL_JOINED;
+    rx_active[slot] = 1'b1;
+    wait_core((skew[slot] + 2) * PERIOD_CYCLES);
+    while (rx_cycle != phase) begin
+      wait_core(1);
+    end
+    write_slot_enable(p, tx_enable[p], rx_enable[p] | 5'(1 << (slot % LOCAL_SLOTS)));
+    rx_kind[slot] = BLOCK_REQUIRED;
+  endtask
+
+  task automatic leave_receive_slot(input int slot);
+    int p;
+    p = slot / LOCAL_SLOTS;
+    rx_kind[slot] = BLOCK_MAY_MISS;
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      rx_board[p][c].allow_missing(slot);
+    end
+    write_slot_enable(p, tx_enable[p], rx_enable[p] & ~5'(1 << (slot % LOCAL_SLOTS)));
+    wait_core((skew[slot] + 2) * PERIOD_CYCLES);
+    rx_active[slot] = 1'b0;
+    rx_kind[slot] = BLOCK_REQUIRED;
+  endtask
+
   // RESET TASKS
   // Answers to requests made while the core is in reset come from the register side itself.
   task automatic expect_reset_answer(input bit write, input logic [15:0] address);
@@ -1868,6 +1946,12 @@ module fgmx_tb;
   // the reset use the stated reg_clk. After the reset every register of the map reads 0, the memories and
   // staging registers keep their contents, and a restart of the transmit side on the kept calendars sends no
   // stale block. The receive map stays empty after the reset, so any word delivered then is a stale one.
+  // Before the reset, two slots that are locked but not enabled for receive join the deskew in traffic:
+  // - Slot 30 carries slot 31's calendar 13 cycles behind it. It joins twice, with the writes 7 cycles apart
+  //   in the period, and each time a block whose index slot 31 has already released must be discarded, so
+  //   every index still reaches the clients in slot order.
+  // - Slot 2 sends idle payload 74 cycles behind slot 0, beyond the deskew's reach. While it takes part no
+  //   block of slot 0 may come out, and slot 0's blocks come back once it leaves.
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] calendar_low;
@@ -1879,12 +1963,20 @@ module fgmx_tb;
     cycle_limit = 200_000;
     clear_plan();
     plan_slot(0, 4, 30);
+    plan_slot(2, 24, 44);
+    plan_slot(30, 12, 5);
     plan_slot(31, 22, 9);
+    skew[2] = 5;
+    skew[30] = 3;
     skew[31] = 2;
+    plan_rx_enable[0][2] = 1'b0;
+    plan_rx_enable[6][0] = 1'b0;
+    plan_rx_calendar[2] = 1'b0;
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
       q = time_position(s);
       plan_subslot(0, s, q % 4);
+      plan_subslot(30, s, (q % 24) % 8);
       plan_subslot(31, s, (q % 24) % 8);
     end
     plan_clients(0, 4, 32, 64, 8, 16);
@@ -1900,6 +1992,30 @@ module fgmx_tb;
     wait_for_lock();
     start_clients();
     wait_core(600);
+
+    // Slot 30 joins behind slot 31, leaves and joins again
+    join_receive_slot(30, 0);
+    wait_core(20 * PERIOD_CYCLES);
+    leave_receive_slot(30);
+    wait_core(5 * PERIOD_CYCLES);
+    join_receive_slot(30, 7);
+    wait_core(20 * PERIOD_CYCLES);
+
+    // Slot 2 joins beyond the reach of slot 0 and leaves again
+    rx_kind[0] = BLOCK_MAY_MISS;
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      rx_board[0][c].allow_missing(0);
+    end
+    write_slot_enable(0, tx_enable[0], rx_enable[0] | 5'b00100);
+    wait_core(2 * PERIOD_CYCLES);
+    rx_active[0] = 1'b0;
+    wait_core(60 * PERIOD_CYCLES);
+    rx_active[0] = 1'b1;
+    wait_core(8 * PERIOD_CYCLES);
+    leave_receive_slot(2);
+    rx_kind[0] = BLOCK_REQUIRED;
+    wait_core(200);
     read_register(partition_address(0, 16'h400 + 2 * 7), calendar_low);
     write_register(partition_address(0, 16'h400 + 2 * 7), 32'h6186_1861);
     note_staging(0, 1'b0, 32'h6186_1861);
@@ -2393,7 +2509,7 @@ module fgmx_tb;
     deadline = core_cycle + limit;
     source[p][c].stopping = 1'b1;
     while (source[p][c].has_word() || (source_held[p] && client_tx_id[p] == 5'(c))
-           || tx_board[p][c].expected.size() != 0 || rx_board[p][c].expected.size() != 0) begin
+           || tx_board[p][c].expected.size() != 0 || rx_board[p][c].waiting()) begin
       if (core_cycle > deadline) begin
         fail($sformatf("partition %0d client %0d did not go quiet", p, c));
         break;
@@ -2419,23 +2535,24 @@ module fgmx_tb;
     skew[22] = 2;
 
     // Some of slot 22's sub-slots name client 31, which the partition does not have, so they stay unassigned.
-    // Clients 7, 15 and 16 send 40-word packets at 60% of their share of slot 22, so their FIFOs run dry
-    // inside packets and their heads are often data blocks below the start threshold.
+    // Clients 7, 15, 16 and 23 send 40-word packets at 60% of their share of slot 22, so their FIFOs run dry
+    // inside packets and their heads are often data blocks below the start threshold. Client 23 is the last
+    // bit of TX_UNDERRUN_CLIENTS.
     for (int s = 0; s < SUBSLOTS; s++) begin
       /*verilator unroll_disable*/
       h = time_position(s) % 24;
       plan_subslot(20, s, h % 5);
       plan_subslot(21, s, (h + 1) % 5);
-      plan_subslot(22, s, (h % 2 == 0) ? 5 : (h % 8 == 1) ? 15 : (h % 8 == 3) ? 7 : (h % 8 == 7) ? 16
-                                           : (CLIENTS < 32 ? 31 : -1));
+      plan_subslot(22, s, (h % 8 == 2) ? 23 : (h % 2 == 0) ? 5 : (h % 8 == 1) ? 15 : (h % 8 == 3) ? 7
+                                           : (h % 8 == 7) ? 16 : (CLIENTS < 32 ? 31 : -1));
       plan_tx_cal[23][s] = (h % 3 == 0) ? 4 : -1;
     end
     plan_tx_calendar[23] = 1'b1;
     plan_clients(4, 6, 32, 48, 8, 16);
     shape_traffic(4, 2, 20, 2);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       /*verilator unroll_disable*/
-      h = (i == 0) ? 7 : (i == 1) ? 15 : 16;
+      h = (i == 0) ? 7 : (i == 1) ? 15 : (i == 2) ? 16 : 23;
       plan_client[4][h] = 1'b1;
       plan_tx_base[4][h] = 224 + 32 * i;
       plan_tx_size[4][h] = 32;
@@ -2455,6 +2572,7 @@ module fgmx_tb;
     source[4][7].active = 1'b0;
     source[4][15].active = 1'b0;
     source[4][16].active = 1'b0;
+    source[4][23].active = 1'b0;
     wait_core(400);
 
     // Sub-slot in progress moved to another client: transmit off, receive moved, transmit on
@@ -2523,9 +2641,9 @@ module fgmx_tb;
     expect_register(partition_address(4, 16'h006), 32'h0, "RX_DROP_COUNT after a clear");
     write_register(16'h0001, 32'h3);
     expect_register(16'h0001, 32'h0, "TOP_EVENTS after a clear");
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       /*verilator unroll_disable*/
-      h = (i == 0) ? 7 : (i == 1) ? 15 : 16;
+      h = (i == 0) ? 7 : (i == 1) ? 15 : (i == 2) ? 16 : 23;
       source[4][h].restart();
       source[4][h].active = 1'b1;
     end
@@ -2660,7 +2778,10 @@ module fgmx_tb;
   // RELOCK
   // Slot 3 loses lock to corrupt start blocks, fails once to confirm and finds it again while slots 0 and 1
   // carry traffic, so the deskew of partition 0 loses and regains a member. Partition 7 has two idle slots 6 blocks apart, which the
-  // deskew cannot hold.
+  // deskew cannot hold, so no block of the leading slot 38 may reach the demultiplexer. Its frame start and
+  // overhead blocks are its only blocks that are not idle, and one let through in place of a block 6 indices
+  // earlier would fall in the last group of a frame. There slot 38's receive calendar names client 0, which has
+  // no queue, so the block would count as a drop.
   task automatic run_relock();
     int base;
     logic [31:0] status;
@@ -2691,6 +2812,8 @@ module fgmx_tb;
     expect_events[7] = 32'h1;
     power_up();
     bring_up();
+    write_calendar_word(7, 1'b1, SLOT_WORDS * 3 + 46, {4'b0, {ENTRIES_PER_WORD{6'b100000}}});
+    write_calendar_word(7, 1'b1, SLOT_WORDS * 3 + 47, {4'b0, {ENTRIES_PER_WORD{6'b100000}}});
     wait_for_lock();
     start_clients();
     wait_core(300);
@@ -2752,9 +2875,9 @@ module fgmx_tb;
 
   // BACKPRESSURE
   // Partition 6 carries 23 clients on its five slots, skewed by up to 52 cycles with slot 32 last, with
-  // receive queues of 12 blocks. Odd clients send at 70% of their share and wait for complete packets. A
-  // short stop of the sink fits in the queues; a long one overflows every client's queue. Client 23 has no
-  // sub-slot and shows the idle deletion at its high mark.
+  // receive queues of 12 blocks. Slot 34 transmits at position 46. Odd clients send at 70% of their share and
+  // wait for complete packets. A short stop of the sink fits in the queues; a long one overflows every
+  // client's queue. Client 23 has no sub-slot and shows the idle deletion at its high mark.
   task automatic run_backpressure();
     int lost;
     int clients;
@@ -2763,7 +2886,7 @@ module fgmx_tb;
     clear_plan();
     for (int k = 0; k < LOCAL_SLOTS; k++) begin
       /*verilator unroll_disable*/
-      plan_slot(30 + k, LANES * (2 * k + 1) + 2, LANES * (2 * k) + 3);
+      plan_slot(30 + k, LANES * ((k == 4) ? 11 : 2 * k + 1) + 2, LANES * (2 * k) + 3);
       skew[30 + k] = (k == 0) ? 1 : (k == 1) ? 2 : (k == 2) ? 4 : (k == 3) ? 3 : 0;
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/

@@ -109,16 +109,26 @@ package fgmx_scoreboard_pkg;
     endfunction
   endclass
 
+  // RECEIVE EXPECTATIONS
+  // A block of a slot that leaves the deskew may be missing. A block of a slot that joins it may be missing up
+  // to the slot's first delivered block, and every later block of that slot is then required.
+  localparam int BLOCK_REQUIRED = 0;
+  localparam int BLOCK_MAY_MISS = 1;
+  localparam int BLOCK_UNTIL_JOINED = 2;
+
   // RECEIVE SCOREBOARD
   // Blocks of one client as its words must leave the decoder.
   class rx_scoreboard;
     block_t expected [$];
+    int expected_slot [$];     // slot that carries each expected block
+    int expected_kind [$];     // BLOCK_REQUIRED or how the block may be missing
     bit lossy;                 // a full queue may drop blocks
     bit strict;                // a drop gives exactly one error word, then the next packet whole
     bit resync;                // after a drop: words are discarded up to the next start word
     int received_words;
     int lost_blocks;
     int error_words;
+    int passed_blocks;         // blocks of a joining or leaving slot that did not arrive
 
     function new();
       clear();
@@ -128,14 +138,62 @@ package fgmx_scoreboard_pkg;
 
     function void clear();
       expected.delete();
+      expected_slot.delete();
+      expected_kind.delete();
       resync = 0;
       received_words = 0;
       lost_blocks = 0;
       error_words = 0;
+      passed_blocks = 0;
     endfunction
 
-    function void push(input block_t block);
+    function void push(input block_t block, input int slot = -1, input int kind = BLOCK_REQUIRED);
       expected.push_back(block);
+      expected_slot.push_back(slot);
+      expected_kind.push_back(kind);
+    endfunction
+
+    function void pop_expected();
+      void'(expected.pop_front());
+      void'(expected_slot.pop_front());
+      void'(expected_kind.pop_front());
+    endfunction
+
+    // Blocks of the slot already expected may now be missing.
+    function void allow_missing(input int slot);
+      foreach (expected_slot[i]) begin
+        if (expected_slot[i] == slot) begin
+          expected_kind[i] = BLOCK_MAY_MISS;
+        end
+      end
+    endfunction
+
+    function bit waiting();
+      foreach (expected_kind[i]) begin
+        if (expected_kind[i] == BLOCK_REQUIRED) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Passes the blocks that may be missing ahead of the first one that the word matches. A match of a
+    // joining slot's block makes the slot's later blocks required.
+    function void pass_missing(input logic [63:0] data, input logic [7:0] control);
+      int slot;
+      while (expected.size() > 0 && expected_kind[0] != BLOCK_REQUIRED
+             && !word_matches(expected[0], data, control)) begin
+        pop_expected();
+        passed_blocks++;
+      end
+      if (expected.size() > 0 && expected_kind[0] == BLOCK_UNTIL_JOINED) begin
+        slot = expected_slot[0];
+        foreach (expected_slot[i]) begin
+          if (expected_slot[i] == slot && expected_kind[i] == BLOCK_UNTIL_JOINED) begin
+            expected_kind[i] = BLOCK_REQUIRED;
+          end
+        end
+      end
     endfunction
 
     function bit word_matches(input block_t block, input logic [63:0] data, input logic [7:0] control);
@@ -150,8 +208,9 @@ package fgmx_scoreboard_pkg;
       logic [7:0] expected_control;
       received_words++;
       if (!resync) begin
+        pass_missing(data, control);
         if (expected.size() > 0 && word_matches(expected[0], data, control)) begin
-          void'(expected.pop_front());
+          pop_expected();
           return "";
         end
         if (lossy && is_error_word(data, control)) begin
@@ -179,7 +238,7 @@ package fgmx_scoreboard_pkg;
         if (is_start(expected[i]) && word_matches(expected[i], data, control)) begin
           lost_blocks += i;
           for (int j = 0; j <= i; j++) begin
-            void'(expected.pop_front());
+            pop_expected();
           end
           resync = 0;
           return "";
@@ -196,6 +255,8 @@ package fgmx_scoreboard_pkg;
       if (resync) begin
         lost_blocks += expected.size();
         expected.delete();
+        expected_slot.delete();
+        expected_kind.delete();
       end
     endfunction
   endclass
