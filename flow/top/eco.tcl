@@ -38,6 +38,15 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 read_parasitics $build_dir/${eco_output}_input.spef
 
+# PARTITION OUTPUT ARCS
+# A view gives each output one clock-to-output arc, taken from the partition's late arrivals, and the top derates it
+# by 0.95 for hold. Flat timing of T13 read hold from the partitions into the spine's half_return_data registers at
+# -1.0 ps (SS) and -8.6 ps (FF) where the top read +29.1 and +9.0 ps. With the arcs derated to 0.875 for early paths
+# the top read those endpoints 4 to 6 ps better than flat timing at SS and 1 to 2 ps better at FF, and with 0.85
+# 3 to 5 ps worse at SS and 3 to 4 ps worse at FF. This session times them at 0.86 for its repair; sign-off's
+# constraints are unchanged.
+set_timing_derate -early -cell_delay 0.86 [get_cells u_partition_*]
+
 # SHIFT PATHS
 # The shift SDC cannot be read over the functional one in one session, since a port budget with a reference pin can
 # be neither replaced nor unset. Shift paths are timed here instead with the case analysis on scan_en and scan_in
