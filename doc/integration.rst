@@ -7,9 +7,10 @@ with the spine logic of ``fgmx_top`` between the rows. The switch carries four s
 chip integration needs to place the block and hook it up. What is seen at the ports is specified in the
 interface specification, and the reasons for the floorplan and clocking are in the design plan.
 
-Figures below name the run that measured them: P9 for the partition and T12 for the top, both on the frozen
-outline, with some figures still from the earlier top build T11 where T12 has not been measured. P9 passes the
-partition's whole sign-off run, and T12 was built on the timing views of P9's final database, so its figures at the
+Figures below name the run that measured them: P11 for the partition and T14 for the top, both on the frozen
+outline, with some figures still from the earlier top builds T12 and T11 where T14 has not been measured. T14 is
+T12 through two more ECO rounds on the same placement and wiring, and P11 has P9's pins. P11 passes the
+partition's whole sign-off run S8, and T14 rests on the timing views of P11's final database, so its figures at the
 partition pins rest on those views. The sign-off state of the block is given in the README.
 
 Outline
@@ -30,7 +31,7 @@ Outline
      - 137.7 x 116.64 um (P9)
    * - plain channels between partitions
      - six of 9.996 um
-     - six of 9.996 um with no cells in them (T12)
+     - six of 9.996 um with no cells in them (T14)
    * - routing layers
      - block M1 to M7, partition M1 to M6
      - the same
@@ -135,7 +136,7 @@ The block keeps these tracks free of its own wires, with a wire's spacing on eac
      - 304 a partition (P9)
 
 The partition abstract obstructs M1 to M5 over the whole partition and M6 everywhere but on the reserved tracks.
-The rule audit checks both rules on the routed databases of both levels. They pass in P9 and in T12's final
+The rule audit checks both rules on the routed databases of both levels. They pass in P11 and in T14's final
 database, where the audit fails on the clock layers only (below). M8 and M9 over the block carry only the block's
 power grid.
 
@@ -198,22 +199,23 @@ Insertion delays from the clock pin, in ps:
      - SS
      - FF
    * - ``core_clk`` pin to the spine registers, mean (range)
-     - 678.7 (653.0 to 700.9) (T12)
-     - 417.4 (399.9 to 432.6) (T12)
+     - 704.4 (678.7 to 726.5) (T14)
+     - 432.4 (414.9 to 447.6) (T14)
    * - ``core_clk`` pin to the partition clock pins
-     - 438.2 to 466.2 (T12)
-     - 279.5 to 298.0 (T12)
+     - 438.5 to 466.4 (T14)
+     - 279.6 to 298.2 (T14)
    * - partition clock pin to its registers, mean (range)
-     - 272.2 (245.5 to 302.2) (P9)
-     - 161.7 (146.0 to 179.2) (P9)
+     - 275.2 (246.4 to 309.9) (P11)
+     - 163.1 (146.1 to 181.8) (P11)
    * - ``reg_clk`` pin to its 92 registers
-     - 85.2 to 88.9 (T12)
-     - 49.1 to 52.1 (T12)
+     - 85.2 to 88.9 (T14)
+     - 49.1 to 52.1 (T14)
 
-All figures are late arrivals of the rising edge in functional mode from the project's clock report, on T12's
-final database with its extracted parasitics (``build/checks_T12s``) and on P9's final database with its SPEF.
-T12's tree was balanced to the timing view of P9's final database, whose mean register latency at SS is 225.6 ps,
-and its partition clock pins rest on that view (section Estimates).
+All figures are late arrivals of the rising edge in functional mode from the project's clock report, on T14's
+final database with its extracted parasitics (``build/checks_T14c``) and on P11's final database with S8's SPEF
+(``build/checks_P11c``). T14's spine registers were moved to the partitions' registers' mean by one delay buffer
+at the root of their tree (T13's ECO round), against the timing view's mean register latency of 234.5 ps at SS
+for P9 and 237.1 ps for P11, and its partition clock pins rest on that view (section Estimates).
 
 Port budgets
 ============
@@ -394,11 +396,13 @@ These figures therefore rest on them and are estimates:
 * DRC and LVS inside the macro outlines, which are empty cells in both GDS files.
 
 The top's figures at the partition pins (clock arrival at the partition clock pins, and slack on paths into and
-out of the partitions) rest on the partition's timing views and are estimates as well. In T12 these are the views
-of P9's final database. Flat timing of the whole block with P9's netlist and SPEF reads the functional setup of
-every ``client<N>_rx_ready`` input 64 ps worse than the views (-55.1 ps at SS on T12 after its first ECO round),
-since the views' input checks carry no derate and no input slew and the port budgets' reference register differs
-between the two analyses. By flat timing, these inputs do not yet meet their 365 ps input budget.
+out of the partitions) rest on the partition's timing views and are estimates as well. Each input's setup and
+hold check in a view is a table over the input's own transition, measured with the SDC's derates and the top's
+clock pin slew (49.24 ps SS, 33.76 ps TT, 25.88 ps FF, from T12). Each output has one clock-to-output arc, taken
+from the partition's late arrivals, which the top derates by 0.95 for hold: on T13, flat timing found the path
+from ``u_partition_4/line_tx_data[5]`` 31 ps shorter at SS than the view (304.4 against 335.3 ps). Hold on such paths is therefore
+judged by flat timing of the whole block (``make flat-timing``), and the top's ECO rounds time these arcs at 0.86
+for early paths when they repair hold. Sign-off with the views does not see this difference.
 
 Hand-off views
 ==============
@@ -418,7 +422,7 @@ Other databases are named with ``HANDOFF_PARTITION_DIR`` and ``HANDOFF_TOP_DIR``
      - partition abstract with the reserved M6 tracks open
    * - ``fgmx_partition_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - partition timing views, each written with only its own corner loaded and from the functional SDC without
-       its driving cell
+       its driving cell, with input checks as derated tables over input slew
    * - ``fgmx_partition.gds``, ``fgmx_top.gds``
      - the partition, and the block with the partition in its eight copies
    * - ``fgmx_partition.v``, ``fgmx_top.v``
@@ -441,6 +445,6 @@ and needs the final netlist with its SPEF read before the SDC and ``clock_tree_b
 or timing view of the whole block.
 
 The rule audit fails at both levels on the clock layers. Clock nets above the last buffer level leave their two
-layers for short jogs on the layers below: 71 markers and 67.1 um of wire in P9, 35 markers and 22.6 um in T12's
-final database (123 and 39.0 um in T11). Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
+layers for short jogs on the layers below: 43 markers and 10.1 um of wire in P11 (71 and 67.1 um in P9, before
+the trunk rule at global route), 35 markers and 22.7 um in T14's final database (123 and 39.0 um in T11). Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
 repeats the verdicts.

@@ -362,6 +362,39 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router, drc, lvs)
      - 36,639
      - 4,654
+   * - P10
+     - partition, CLIENTS = 24, RTL 352acdb, trunk rule at global route
+     - 137.7 x 116.64
+     - GDS; finishing stage's report
+     - +10.2
+     - 0
+     - +4.5 at FF
+     - 0
+     - 0 (router)
+     - 42,574
+     - 6,272
+   * - T13
+     - T12's third round through a fourth ECO round on P9's corrected views
+     - 600.858 x 288.63
+     - finished, extracted (no GDS)
+     - +4.1
+     - 0
+     - -12.1 at FF
+     - 0
+     - 0 (router)
+     - 36,625
+     - 4,653
+   * - P11
+     - partition, CLIENTS = 24, RTL 352acdb, client inputs held 30 ps early
+     - 137.7 x 116.64
+     - GDS; whole sign-off run S8, SIGNOFF PASS (``build/signoff_partition``)
+     - +9.6
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (router, drc, lvs)
+     - 42,827
+     - 6,298
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -370,7 +403,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -390,6 +423,11 @@ stopped or were stopped (``closure.rst``). T11 ran the flow of c0fced6 (the top'
 from synthesis at seven threads, on the views of P8's final database, beside P9. T12 ran the flow of 2ed7323 from
 synthesis at seven threads on the views of P9's final database, and its three ECO rounds the flow of b079980,
 0d07361 and eb5aea5, with one step by hand before finishing (``closure.rst``).
+
+P10 ran the flow of 4b3e609 and P11 that of 7d8614e, each from synthesis at eight threads in a build folder of its
+own. T13 is T12's cleaned third-round database through a fourth ECO round of dda3725 on P9's views with the
+corrected input checks, and T14 that database through a fifth round of 175e634 on P11's views, both by hand at
+seven threads; T14 was then finished and read again from its DEF with P11's abstract (``closure.rst``).
 
 RTL freeze
 ==========
