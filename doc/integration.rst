@@ -166,10 +166,10 @@ bumps is not in these figures.
      - measured
    * - partition
      - 1.0%
-     - VDD 0.734%, VSS 0.574% (P9's sign-off run, estimate)
+     - VDD 0.717%, VSS 0.552% (P11's sign-off run S8, estimate)
    * - top, bumps to the partition pins and spine cells
      - 2.0%
-     - VDD 1.536%, VSS 1.520% (T12's sign-off run S6, with the partitions' power from S5)
+     - VDD 1.540%, VSS 1.524% (T14's sign-off run S7, with the partitions' power from S8)
    * - block
      - 3.0%
      - not measured

@@ -395,6 +395,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router, drc, lvs)
      - 42,827
      - 6,298
+   * - T14
+     - T13 through a fifth ECO round on P11's views, read again with P11's abstract
+     - 600.858 x 288.63
+     - GDS; whole sign-off run S7, SIGNOFF PASS (``build/signoff_top``)
+     - +0.16
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0 (router, drc, lvs)
+     - 36,662
+     - 4,657
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,

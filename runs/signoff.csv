@@ -1,30 +1,30 @@
 name,figure,value
 fgmx_partition,bench_blocks_per_kcycle,357
-fgmx_partition,bench_cycles,19424
-fgmx_partition,cell_area_um2,6193.77
+fgmx_partition,bench_cycles,20405
+fgmx_partition,cell_area_um2,6216.96
 fgmx_partition,core_area_um2,15640.3
 fgmx_partition,die_area_um2,16061.3
 fgmx_partition,excepted_endpoints,0
 fgmx_partition,exceptions,1
-fgmx_partition,hold_slack_ns,0.004821
+fgmx_partition,hold_slack_ns,0.004359
 fgmx_partition,period_ns,0.909
-fgmx_partition,power_mw,25.1346
-fgmx_partition,setup_slack_ns,0.017458
+fgmx_partition,power_mw,25.2044
+fgmx_partition,setup_slack_ns,0.009573
 fgmx_partition,synth_cells,36373
 fgmx_partition,timed_endpoints,42887
-fgmx_partition,wire_length_um,274825
+fgmx_partition,wire_length_um,277702
 fgmx_top,bench_blocks_per_kcycle,357
-fgmx_top,bench_cycles,112377
-fgmx_top,cell_area_um2,4478.6
+fgmx_top,bench_cycles,113138
+fgmx_top,cell_area_um2,4481.85
 fgmx_top,core_area_um2,171509
 fgmx_top,die_area_um2,173426
 fgmx_top,excepted_endpoints,520
 fgmx_top,exceptions,15
-fgmx_top,hold_slack_ns,0.005374
+fgmx_top,hold_slack_ns,0.005803
 fgmx_top,max_delays_ns,0.909
 fgmx_top,period_ns,0.909
-fgmx_top,power_mw,219.959
-fgmx_top,setup_slack_ns,0.000917
+fgmx_top,power_mw,220.52
+fgmx_top,setup_slack_ns,0.000158
 fgmx_top,synth_cells,24693
 fgmx_top,timed_endpoints,27529
-fgmx_top,wire_length_um,516667
+fgmx_top,wire_length_um,516679

@@ -7,48 +7,55 @@ each client owning sub-slots of about 10 Mb/s. It is built on ASAP7 for 1.1 GHz:
 
 <img src="runs/top_routed.png" width="640" alt="routed block: eight partition outlines in two rows, the spine's wiring between them">
 
-The routed block (run T12): two rows of four partitions, the bottom row mirrored, and the spine between them with
-the line bus entering at the west edge. The routed partition (run P9) is in `runs/partition_routed.png`.
+The routed block (run T14): two rows of four partitions, the bottom row mirrored, and the spine between them with
+the line bus entering at the west edge. The routed partition (run P11) is in `runs/partition_routed.png`.
 
 ## Status
 
-**Both levels are signed off by the machine's sign-off command; the project's own checks are not all met.** The
-partition's whole sign-off run S5 on P9 gives `SIGNOFF PASS fgmx_partition`, and the top's whole sign-off run S6 on
-T12, the top built on P9's views, gives `SIGNOFF PASS fgmx_top` (29 checks, drc included; both recorded in
-`runs/signoff.csv`, records in `runs/closure.rst`). Three of the project's own checks still fail: the rule audit
-on the clock layers at both levels, the partition's utilization (55.85% against 56%), and flat timing of the whole
-block, whose setup at SS misses by 54.2 ps on the `client<N>_rx_ready` inputs, which sign-off with the
-partition's timing views passes. Release 1.0 is not cut. Every open item stands in `signoff/pending` with its figure.
+**Both levels are signed off by the machine's sign-off command on the current databases; the project's own checks
+are not all met.** The partition's whole sign-off run S8 on P11 gives `SIGNOFF PASS fgmx_partition` (28 checks),
+and the top's whole sign-off run S7 on T14, timed with P11's views, gives `SIGNOFF PASS fgmx_top` (29 checks, drc
+included); both are recorded in `runs/signoff.csv`, with records in `runs/closure.rst`. The top's setup margin is
++0.16 ps. Two of the project's own checks fail: flat timing of the whole block, whose functional setup at SS misses
+by 22.7 ps on client transmit data into three partitions (the views read those paths too easily, see below), and
+the rule audit on the clock layers at both levels. Release 1.0 is not cut. Every open item stands in
+`signoff/pending` with its figure.
+
+The earlier sign-off of the top (S6 on T12) rested on views whose input checks had no derate and no input slew;
+timed with corrected views T12 reads -24.6 ps of setup, and flat timing read -54.2 ps. S6 stays recorded as run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +17.5 ps; top +0.9 ps (`client3_rx_ready` into partition 3); shift mode +413.5 ps | S5 on P9 (a6f6b47); S6 on T12 (eb5aea5, 94e1979) |
-| hold at SS and FF, both modes | partition +20.0 ps SS, +4.8 ps FF; top +20.1 ps SS, +5.4 ps FF (`client4_rx_ready` into partition 4), both modes | S5; S6 |
-| routing DRC zero, DRC and LVS | partition 0, sign-off routing, drc and lvs pass; top routed with 0 violations; sign-off routing, drc (354 windows, 0 violations) and lvs pass | S5; S6 |
-| partition utilization 56% (routed) | 55.85% (`scripts/utilization.tcl`), which the script fails as under its 56.0% floor | P9 |
-| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P9, T12 |
-| channels at most 10 um | six of 9.996 um, no cells (`scripts/channels.tcl`) | T12 |
-| SLVT at most 25% of cells | partition 2.16%; top 0.03% (10 of 30,626 cells) | P9, T12 |
-| clock slew 60 ps at TT | partition 34.1 ps; top 38.5 ps | S5; S6 |
-| port skew at port registers | partition 27.8 ps at SS against 45.45 ps (80.0 ps on P8); top 20.5 ps at SS | S5; S6 |
-| one target latency for every core_clk register | top T12 at SS with extracted parasitics: spine registers 653.0 to 700.9 ps (mean 678.7 ps), partition clock pins 438.2 to 466.2 ps, against the views' 225.6 ps mean latency; `scripts/clock_report.tcl` passes at every corner and mode | T12 |
-| yield rules (rule audit) | padding and reserved tracks pass at both levels; clock trunk off its layers: partition 71 markers, 67.1 um; top 35 markers, 22.6 um (T11: 123, 39.0 um) | P9, T12 |
-| IR drop 1.0% partition, 2.0% top | partition 0.734% VDD, 0.574% VSS; top 1.54% VDD, 1.52% VSS with the plan's bumps (4.27% and 4.46% on T10) | S5; S6 |
-| power at the signed-off periods | partition 25.1 mW, top 220.0 mW, 201.1 mW of it in the partitions, with SRAMs at the specification's figures (plan: 235 mW) | S5; S6 |
-| blocks per 1,000 cycles at least 357 | 357 | S5, S6 |
-| mutants 26 of 30 and 14 of 20 | partition 28/30 and 18/20; top 27/30 and 18/20 | S5; S6 |
-| coverage 90% of lines and branches | partition 99.72% / 99.18%; top 99.79% / 99.60% | S5; S6 |
-| gate-level simulation | partition 24 of 24; top 24 of 24 | S5; S6 |
-| flat timing of the block (project's check) | SS functional setup -54.2 ps on every `client<N>_rx_ready` into its partition (TNS -2,161 ps), which sign-off with the views passes; hold +20.1 ps SS; FF functional and both shift-mode runs pass (hold +5.5 ps at FF) | T12's final database with S6's SPEF, P9 with S5's |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,599 a partition routed, at CLIENTS = 24, the lowest allowed; top 36,639 routed | P9, T12 |
+| core_clk 1.1 GHz at SS with OCV, setup | partition +9.6 ps; top +0.16 ps (`client7_rx_ready` into partition 7); shift mode partition and top pass (top +413.5 ps in flat timing) | S8 on P11 (7d8614e); S7 on T14 (175e634) |
+| hold at SS and FF, both modes | partition +20.6 ps SS, +4.4 ps FF; top +20.1 ps SS, +5.8 ps FF, both modes | S8; S7 |
+| routing DRC zero, DRC and LVS | partition 0, sign-off routing, drc and lvs pass; top routed with 0 violations; sign-off routing, drc (258 rules, 0 markers) and lvs pass | S8; S7 |
+| partition utilization 56% (routed) | 56.06% (`scripts/utilization.tcl`), which passes | P11 |
+| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P11, T14 |
+| channels at most 10 um | six of 9.996 um, no cells (`scripts/channels.tcl`) | T14 |
+| SLVT at most 25% of cells | partition 2.65%; top 0.04% (13 of 30,649 cells) | P11, T14 |
+| clock slew 60 ps at TT | partition 35.7 ps; top 38.5 ps | S8; S7 |
+| port skew at port registers | partition 34.2 ps at SS against 45.45 ps; top 20.5 ps at SS against 45.45 ps | S8; S7 |
+| one target latency for every core_clk register | top T14 at SS with extracted parasitics: spine registers 678.7 to 726.5 ps (mean 704.4 ps), partition clock pins 438.5 to 466.4 ps, against P11's 237.1 ps view latency (partition registers 246.4 to 309.9 ps behind the pin); `scripts/clock_report.tcl` passes at every corner and mode | T14 |
+| yield rules (rule audit) | padding and reserved tracks pass at both levels; clock trunk off its layers: partition 43 markers, 10.1 um (P9: 71, 67.1 um); top 35 markers, 22.7 um | P11, T14 |
+| IR drop 1.0% partition, 2.0% top | partition 0.717% VDD, 0.552% VSS; top 1.540% VDD, 1.524% VSS with the plan's bumps | S8; S7 |
+| power at the signed-off periods | partition 25.2 mW, top 220.5 mW, with SRAMs at the specification's figures (plan: 235 mW) | S8; S7 |
+| blocks per 1,000 cycles at least 357 | 357 | S8, S7 |
+| mutants 26 of 30 and 14 of 20 | partition 29/30 and 19/20; top 29/30 and 20/20 | S8; S7 |
+| coverage 90% of lines and branches | partition 99.72% / 98.90%; top 99.79% / 99.40% | S8; S7 |
+| gate-level simulation | partition 24 of 24; top 24 of 24 | S8; S7 |
+| flat timing of the block (project's check) | SS functional setup -22.7 ps on client transmit data into partitions 0, 3 and 4 (TNS -238.4 ps), which sign-off with the views passes; hold +9.8 ps SS, +5.0 ps FF; SS shift, FF functional and FF shift pass | T14 with its finishing stage's SPEF, P11 with S8's |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,827 a partition routed, at CLIENTS = 24, the lowest allowed; top 36,662 routed | P11, T14 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
 size check allows synthesized cells up to 1.5 times them, and both levels pass it.
 
-Figures come from the runs in `runs/runs.rst` and `runs/closure.rst`, each with its commit. P9 ran the flow of
-a6f6b47 from synthesis at eight threads. T12 ran the flow of 2ed7323 from synthesis at seven threads on the views
-of P9's final database, and its three ECO rounds the flow of b079980, 0d07361 and eb5aea5; one cell that the third
-round left unconnected was removed by the procedure of 94e1979 in a step by hand before finishing.
+Figures come from the runs in `runs/runs.rst` and `runs/closure.rst`, each with its commit. P11 ran the flow of
+7d8614e from synthesis at eight threads. T14 is the top T12 (the flow of 2ed7323 from synthesis at seven threads,
+on P9's views, with three ECO rounds of b079980, 0d07361 and eb5aea5 and one cell removed by hand by the procedure
+of 94e1979), taken through a fourth ECO round of dda3725 on P9's views with corrected input checks (T13) and a
+fifth of 175e634 on P11's views, then finished and read again from its DEF with P11's abstract by
+`flow/top/refresh_abstract.tcl`. P11's pins and routing-layer obstructions are those of P9 (compared by that
+script), so T12's wiring stays valid on P11. All rounds ran by hand at seven threads.
 
 RTL freeze: the RTL was frozen at 2ad9e45. Five changes followed, each named by a report or a failing test
 (`runs/runs.rst`, RTL freeze): the partition's reset register at its pin and the arming of its checks (twice),
@@ -56,46 +63,49 @@ the decoder's holding-entry gates, the register port's handshake reset, and the 
 
 Open items:
 
-- Flat timing of the block (P9 and T12's final database, `build/checks_T12f`): functional setup at SS -54.2 ps
-  on every `client<N>_rx_ready` input into its partition (TNS -2,161 ps); FF functional and both shift-mode runs
-  pass (worst hold +5.5 ps at FF). On T12's first ECO round it read -55.1 ps. The partition's views
-  read these inputs 64 ps more easily than flat timing: their input checks carry no derate and no input slew, and
-  the port budgets' reference register lies among the spine's registers, 29 ps earlier than the partitions'. The
-  top's delay cells for hold at those inputs follow the views and cost the setup. The fix (views with derated,
-  slew-aware input checks and the top's pin slew in their latency, a tree balanced on midway arrivals, an ECO
-  that reads them) is described in `runs/closure.rst` and not yet made; it needs the top rebuilt from its tree.
-- Rule audit, clock layers: partition 71 markers and 67.1 um (P9), top 35 markers and 22.6 um (T12). Global
-  route puts 60 of the partition's markers on trunk nets that lost their layers in layer assignment; a trunk rule
-  that puts them first cleared every stray guide at global route at both levels, but has not been through a
-  detailed route or a rebuild of either level. The other markers are the detailed router's landings and jogs.
-- Partition utilization 55.85% against 56%: the outline was frozen on P7's cell area and the partition has since
-  shrunk.
-- T12's ECO rounds were started by hand with each stage's environment, at seven threads, and the ECO scripts
-  changed between rounds, so `make final-top` from a clean checkout does not repeat T12 exactly.
+- Flat timing of the block (P11 and T14's final databases, `build/checks_T14`): functional setup at SS -22.7 ps
+  on client transmit data into partitions 0, 3 and 4 (TNS -238.4 ps), which the top with the views reads at
+  +15.8 ps; hold passes at SS (+9.8 ps); FF functional and both shift-mode runs pass (worst hold +5.0 ps at FF). The views lose every bus bit's input capacitance (the
+  bus members keep 0 fF), so the top's drivers at bus inputs look unloaded, and the top still carries delay cells
+  at client inputs that P11 now holds itself (30 ps early). Both fixes need another ECO round of the top and
+  another whole sign-off run (`runs/closure.rst`, T14). On T12 flat timing read -54.2 ps, on T13 -2.5 ps.
+- Timing views: besides the bus capacitance, each output has one clock-to-output arc from the partition's late
+  arrivals, so the top reads hold from partition outputs about 30 ps better at SS than flat timing does; the ECO
+  rounds time those arcs at 0.86 for their own hold repair, and flat timing is the check. `signoff` times the top
+  with the views and does not see either difference.
+- Rule audit, clock layers: partition 43 markers and 10.1 um (P11; 71 and 67.1 um on P9), top 35 markers and
+  22.7 um (T14). The trunk rule at global route cleared every stray trunk guide; what remains are the detailed
+  router's landings beyond the audit's 1 um pin reach and its jogs between tracks. The top's tree was not built
+  again with the rule.
+- T14 is T12 with two more ECO rounds run by hand at seven threads, finished and read again from its DEF with
+  P11's abstract, so `make final-top` from a clean checkout builds another top (from synthesis on P11's views,
+  four ECO rounds) and does not repeat T14.
 - Release 1.0 is not cut: `make signoff` from a clean checkout has not been run. From empty it builds the
-  partition (about two hours), then the top (about three and a half), then both sign-off runs (about one hour
-  each).
-- The flow's code of the two levels still repeats in synthesis, scan and the clock tree; CI takes about 25
-  minutes against the 20 aimed at.
-- Surviving mutants: three of 30 and two of 20 at the top, two and two at the partition, each listed in the
-  sign-off runs' notes, have no sharper test yet.
+  partition (about one and a half hours), then the top (about four), then both sign-off runs.
+- The flow's code of the two levels still repeats in synthesis, scan and the clock tree; CI took 1,495 s (25
+  minutes) from a clean clone of dd8be32 against the 20 aimed at.
+- Surviving mutants: partition 3 and 105 (S8) have no sharper test yet. The top's only survivor in S7, mutant 2,
+  is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`), which the draw does not count.
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation; the
-project's layout checks, each seen to fail on a bad input; the partition's sign-off (S5); the top's sign-off (S6) on a top built on the signed-off partition's views; the
-partition's setup and port skew (gated branches moved at global route, a 20 ps setup margin there); the top's
-setup on `predicted_local` (one-hot lookup select); the gate-level simulation of the top (checks armed after eight
-reset cycles); SRAM power counted once at sign-off, and the top's IR drop with the 2.0 um M8 and M9 mesh; the
-top's slew on long wires (repeaters halfway to far loads in the ECO); flat timing with nets joined across partition
-pins; `make handoff` from P9's and T12's final databases (`build/handoff`, every view present, rule audit reports
-failing on clock layers as above).
+project's layout checks, each seen to fail on a bad input; the partition's sign-off (S8 on P11, as S5 on P9
+before); the top's sign-off (S7 on T14, on P11's views); the partition's utilization (56.06% on P11, with its client inputs held 30 ps early); the
+partition's timing views with derated input checks tabled over input slew and the top's clock pin slew; the
+spine registers moved to the partitions' registers' mean arrival (one delay buffer in T13's ECO round; the clock
+tree stage now balances midway arrivals); the partition's setup and port skew (gated branches moved at global route, a 20 ps setup margin there);
+the top's setup on `predicted_local` (one-hot lookup select); the gate-level simulation of the top (checks armed
+after eight reset cycles); SRAM power counted once at sign-off, and the top's IR drop with the 2.0 um M8 and M9
+mesh; the top's slew on long wires (repeaters halfway to far loads in the ECO); flat timing with nets joined across
+partition pins; `make handoff` from P11's and T14's final databases (`build/handoff`, every view present, the rule
+audit reports failing on the clock layers as above).
 
 ## Use
 
     make ci                          # the test command: what .ci/run runs
     make final-partition THREADS=8   # partition to build/partition/final.gds
     make abstract-top THREADS=8      # the partition's LEF and one Liberty view a corner, from its final database
-    make final-top THREADS=8         # top to build/top/final.gds, through its three ECO rounds
+    make final-top THREADS=8         # top to build/top/final.gds, through its four ECO rounds
     make handoff                     # hand-off views of both final databases into build/handoff
     make signoff                     # everything from a clean checkout, both sign-off runs and the project's checks
     make checks                      # rule audit, utilization, channels, SLVT share, clock report, flat timing
@@ -103,11 +113,13 @@ failing on clock layers as above).
 `make ci` runs, side by side under `make -k -j 8`: `signoff run --only lock,design,bench,coverage` on both levels,
 the mutant checks of both levels, the partition's flow through placement and the top's synthesis, `signoff run
 --early` on both, `scripts/check_floorplan.tcl` (which must fail on `tests/cases/bad_floorplan.tcl`) and the
-four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of df1b1a7 with an empty HOME it passed in 1,495 s (25 minutes), with one three-thread timing run beside it.
+four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of dd8be32 with an empty HOME it passed in 1,495 s (25 minutes), with a partition build
+at eight threads and a three-thread timing run beside it.
 Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
 versions or its thread count change. Both levels are meant to run at one thread count (eight): the top's GDS takes
 the partition's GDS as a prerequisite, so a top target at another count rebuilds the partition from its floorplan.
-T12 ran at seven, beside other work, and its GDS was streamed by the rule's command by hand for that reason.
+T12 to T14 ran at seven, beside other work, and their GDS was streamed by the rule's command by hand for that
+reason.
 
 ## Tools
 
