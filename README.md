@@ -82,8 +82,8 @@ Open items:
   four ECO rounds) and does not repeat T14.
 - Release 1.0 is not cut: `make signoff` from a clean checkout has not been run. From empty it builds the
   partition (about one and a half hours), then the top (about four), then both sign-off runs.
-- The flow's code of the two levels still repeats in synthesis, scan and the clock tree; CI took 1,495 s (25
-  minutes) from a clean clone of dd8be32 against the 20 aimed at.
+- The flow's code of the two levels still repeats in synthesis, scan and the clock tree. CI took 1,155 s (19
+  minutes) from a clean clone of cc4a71d on an idle machine, and 1,495 s beside other runs.
 - Surviving mutants: partition 3 and 105 (S8) have no sharper test yet. The top's only survivor in S7, mutant 2,
   is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`), which the draw does not count.
 
@@ -113,8 +113,8 @@ audit reports failing on the clock layers as above).
 `make ci` runs, side by side under `make -k -j 8`: `signoff run --only lock,design,bench,coverage` on both levels,
 the mutant checks of both levels, the partition's flow through placement and the top's synthesis, `signoff run
 --early` on both, `scripts/check_floorplan.tcl` (which must fail on `tests/cases/bad_floorplan.tcl`) and the
-four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of dd8be32 with an empty HOME it passed in 1,495 s (25 minutes), with a partition build
-at eight threads and a three-thread timing run beside it.
+four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of cc4a71d with an empty HOME it passed in 1,155 s (19 minutes) with nothing else running,
+and from one of dd8be32 in 1,495 s beside a partition build at eight threads and a three-thread timing run.
 Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
 versions or its thread count change. Both levels are meant to run at one thread count (eight): the top's GDS takes
 the partition's GDS as a prerequisite, so a top target at another count rebuilds the partition from its floorplan.
