@@ -89,7 +89,21 @@ proc group_buses {liberty_name} {
     }
     lappend output "    \}"
   }
-  lappend output {*}$after
+
+  # write_timing_model also closes the cell with a bus group of each bus that holds only a capacitance of 0, which
+  # would clear every bit's own capacitance. Those groups are left out.
+  set skip 0
+  foreach line $after {
+    if {[regexp {^    bus\("([^"]+)"\) \{} $line match bus] && [dict exists $bus_bits $bus]} {
+      set skip 1
+    } elseif {$skip} {
+      if {$line == "    \}"} {
+        set skip 0
+      }
+    } else {
+      lappend output $line
+    }
+  }
 
   set liberty_file [open $liberty_name w]
   puts -nonewline $liberty_file [join $output "\n"]

@@ -1,5 +1,5 @@
 PARTITION_DIR := build/partition
-THREADS ?= 4
+THREADS ?= 8
 PARTITION_OUTLINE ?=
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

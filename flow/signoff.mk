@@ -3,18 +3,21 @@ SIGNOFF_TOP_DIR := build/signoff_top
 
 .PHONY: signoff signoff-partition signoff-top signoff-scripts
 
+SIGNOFF_PARTITION_JOBS ?= 6
+
 # SIGN-OFF FROM A CLEAN CHECKOUT
-# The partition is built to GDS first, its abstract from the routed database, then the top on that abstract.
-# The sign-off runs and the project's scripts then go on past a failure (make -k), so that one pass lists every
-# miss, and the target still fails if any of them did.
+# The partition is built to GDS first, its abstract from the routed database, then the top on that abstract, all at
+# the pinned thread count (THREADS, 8 unless given). The two sign-off runs then go side by side (6 and 8 jobs), and
+# the project's scripts follow, since they read the parasitics that the runs extract. Both steps go on past a
+# failure (make -k), so that one pass lists every miss, and the target still fails if any of them did.
 signoff:
 	$(MAKE) final-partition
 	$(MAKE) abstract-top PARTITION_ABSTRACT_DB=$(PARTITION_DIR)/final.odb
 	$(MAKE) final-top PARTITION_ABSTRACT_DB=$(PARTITION_DIR)/final.odb
-	$(MAKE) -k signoff-partition signoff-top signoff-scripts
+	$(MAKE) -k -j 2 signoff-partition signoff-top; status=$$?; $(MAKE) -k signoff-scripts && exit $$status
 
 signoff-partition: $(SRAM_VIEWS)
-	signoff run signoff/fgmx_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_PARTITION_DIR)
+	signoff run signoff/fgmx_partition.toml -j $(SIGNOFF_PARTITION_JOBS) --out $(SIGNOFF_PARTITION_DIR)
 
 signoff-top:
 	signoff run signoff/fgmx_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_DIR)

@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 TOP_DIR := build/top
 
 # SOURCES
