@@ -413,3 +413,98 @@ Still open
   differ only in how many blocks the slot holds when the skew ends, and that depends on where in the six-period
   cycle of drops a receive enable write lands. No test was written.
 - Neither draw has been run again with the new testbench.
+
+Partition survivors 3 and 105
+=============================
+
+The two partition survivors left open above now have tests in ``test=long_packets``, whose own traffic is in
+partition 3. Partition 0 gets client 1 on every sub-slot of slot 1, with a receive region of size 0, so its
+blocks are dropped and counted and never reach the decoder, client 2 on every sub-slot of slot 2, and slot 4
+with idle payload, locked but not enabled for receive. The far end delays slots 1, 2 and 4 by 1, 3 and 11
+periods.
+
+Mutant 105 keeps the oldest block of local slot 2 where the deskew should drop it. While client 2 sends
+back-to-back packets, slot 4 joins the deskew twice, for 16 and then 19 periods, 8 blocks behind slot 2. By the
+interface specification (Receive, Deskew) each sixth block of slot 2 then drops the slot's oldest block, which is
+never the one being released, so slot 2 holds its 5 newest blocks, and they are released when slot 4 leaves.
+Each enable write starts in the cycle after a block of slot 2 is on the receive line and is acknowledged 19
+cycles later, so at most one more block of slot 2 arrives before the write lands. The run requires the 4 newest
+blocks of slot 2 on the line before the leave write and every later one, and it fails with a bench message if
+more than one block arrives during the write. The mutant empties the slot at each sixth block instead, so it
+holds between 0 and 5 blocks when slot 4 leaves, and the two lengths end the overflow at points three blocks
+apart.
+
+Mutant 3 loses the state of a client whose error block and next block come in consecutive cycles. The
+specification does not fix the cycle of the error block, so the test compares two cases with the same sink
+restart instead of predicting that cycle. With the sink of partition 0 stopped, client 2 sends a packet of 13
+words into a receive queue of 4 blocks, which overflows, and then a packet of 3 words. The sink restarts a set
+number of cycles after the second packet's start block is on the receive line. Every such episode must give
+exactly one error word, and the second packet arrives whole or not at all.
+
+* Client 2's blocks reach the demultiplexer right after slot 1's block of the same index. With client 1 quiet,
+  slot 1 carries idle blocks and the cycle ahead of the start block has no block.
+* A bisection over restarts from -16 to 36 cycles finds the last restart that keeps the second packet. There the
+  error block takes exactly the free cycle ahead of the start block (Receive, Queue full: the error block takes
+  a cycle in which the partition receives no block).
+* With client 1 sending, that cycle carries client 1's block. At the same restart the error block cannot come
+  ahead of the start block, so it takes the start block's place and the second packet must be lost.
+
+The mutant writes the error block in the free cycle, then reads the client's state from before it, writes the
+error block again in the start block's cycle and drops the start block. Its last restart that keeps the packet is
+one cycle earlier, and at that restart it also keeps the packet behind client 1's block, which fails.
+
+We built the bench three times in ``build/h10_mut`` (``build.sh rtl``, ``m3`` and ``m105``, Verilator with the
+sign-off command's options and the project's cell and macro models). The ``m3`` and ``m105`` builds use a copy
+of ``rx_queue.sv`` or ``rx_deskew.sv`` that applies the mutant in partition 0 only, where the partition's draw
+places it. They are RTL copies, not the draw's mutated netlist. ``runall.sh`` ran all twelve runs of each with
+``+verilator+seed+1 +verilator+rand+reset+1``, as the mutants check does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - design
+     - ``test=long_packets``
+     - other eleven runs
+   * - RTL
+     - pass; the last restart that keeps the packet is 9 cycles
+     - pass
+   * - mutant 3
+     - fail: ``packet kept behind a block of client 1, sink restarted at 8`` (its last restart is 8 cycles)
+     - pass
+   * - mutant 105
+     - fail: ``word 021a00001c97d2b4/00 where 021500007932c6ad/00 was expected``, after the first leave
+     - pass
+
+Each of the two leaves alone also catches mutant 105, which we checked in a diagnostic copy of the bench that
+runs only one of them and is otherwise equal but for the bench message below. With the stated ``reg_clk``
+instead of ``+reg_clk_cycles=1``, ``test=long_packets`` on the RTL fails with ``more than one block of slot 2
+reached the line during the receive enable write``, so the run needs the fast register clock that both designs'
+benches give it. The top's ``test=workload`` over all eight partitions passes with the new bench as well.
+
+``signoff run signoff/fgmx_partition.toml --only bench -j 3``, before the change (``--out
+build/h10_mut/bench_before``) and after it (``--out build/h10_mut/bench``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before
+     - after
+   * - bench check
+     - PASS, 15 of 15, 141 s
+     - PASS, 15 of 15, 159 s
+   * - runs in all (``rtl_simulation_s``)
+     - 61.9 s
+     - 64.4 s
+   * - ``test=long_packets`` cycles
+     - 17,195
+     - 24,155
+
+The check's own time includes the bench build on a shared machine. Neither the partition's nor the top's mutants
+check has been run again, and the top's bench check was not run.
+
+While writing the test for mutant 3 we read in ``rx_queue.sv`` that an error block which fills the queue, followed
+at once by a start block, starts a new drop and writes a second error word. The specification (Receive, Queue
+full) says that the state stays and speaks of one error word. This case was not simulated and stays open.

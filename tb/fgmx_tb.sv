@@ -212,6 +212,7 @@ module fgmx_tb;
   bit start_overdue_reported = 1'b0;
   block_t history_block [SLOTS][16];
   int history_period [SLOTS][16];
+  int tx_start_period [SLOTS];                     // period of the slot's last start block
 
   // RECEIVE LINE MODEL
   int line_rx_slot [POSITIONS];                    // slot that the far end puts at each receive position
@@ -222,6 +223,7 @@ module fgmx_tb;
   int delivered_starts [SLOTS];
   bit rx_active [SLOTS];                           // the slot's payload reaches the demultiplexer
   int rx_kind [SLOTS];                             // how the slot's expected blocks may be missing
+  int rx_line_period [SLOTS];                      // transmit period of the slot's last block on the receive line
   int rx_cycle = PERIOD_CYCLES - 1;
   int rx_base = -100;
 
@@ -399,6 +401,8 @@ module fgmx_tb;
       /*verilator unroll_disable*/
       rx_active[slot] = 1'b0;
       rx_kind[slot] = BLOCK_REQUIRED;
+      rx_line_period[slot] = -1;
+      tx_start_period[slot] = -1;
       for (int i = 0; i < 16; i++) begin
         /*verilator unroll_disable*/
         history_period[slot][i] = -1;
@@ -512,6 +516,8 @@ module fgmx_tb;
     if (message != "") begin
       fail($sformatf("slot %0d sub-slot %0d, partition %0d client %0d: %s", slot, subslot, partition, client,
                      message));
+    end else if (is_start(block)) begin
+      tx_start_period[slot] = tx_period;
     end
   endfunction
 
@@ -544,7 +550,7 @@ module fgmx_tb;
           continue;
         end
         if (client >= 0 && !is_idle(block)) begin
-          rx_board[p][client].push(block, slot, rx_kind[slot]);
+          rx_board[p][client].push(block, slot, rx_kind[slot], tx_period);
         end
       end
     end
@@ -664,6 +670,9 @@ module fgmx_tb;
       end
       valid[l] = 1'b1;
       data[66 * l +: 66] = block;
+      if (line_rx_slot[position] == slot) begin
+        rx_line_period[slot] = period;
+      end
       if (rx_window_on && rx_served[position] >= 0) begin
         rx_blocks[rx_served[position] / LOCAL_SLOTS]++;
       end
@@ -2873,6 +2882,163 @@ module fgmx_tb;
     check_partitions();
   endtask
 
+
+  // LEADING SLOT BEYOND THE DESKEW
+  // Slot 4 of partition 0 carries idle payload 8 blocks behind slot 2, beyond the deskew's reach. While it takes
+  // part, slot 2 overflows, and since its oldest block is never the one being released, the oldest is dropped
+  // and the slot keeps its 5 newest blocks. When slot 4 leaves, those are released with every later block. The
+  // enable writes start in the cycle after a block of slot 2 is on the receive line and land before their
+  // reg_ack. With the fast reg_clk that is within 27 cycles, so at most one more block of slot 2 arrives first,
+  // and the 4 newest blocks on the line before the write must arrive.
+  function automatic int line_rx_cycle(input int slot);
+    for (int position = 0; position < POSITIONS; position++) begin
+      /*verilator unroll_disable*/
+      if (line_rx_slot[position] == slot) begin
+        return position / LANES;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_after_line_block(input int slot);
+    while (rx_cycle != (line_rx_cycle(slot) + 1) % PERIOD_CYCLES) begin
+      wait_core(1);
+    end
+  endtask
+
+  task automatic lead_beyond_deskew(input int periods);
+    int newest;
+    rx_kind[2] = BLOCK_MAY_MISS;
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      rx_board[0][c].allow_missing(2);
+    end
+    wait_after_line_block(2);
+    write_slot_enable(0, tx_enable[0], rx_enable[0] | 5'b10000);
+    wait_core(periods * PERIOD_CYCLES);
+
+    wait_after_line_block(2);
+    newest = rx_line_period[2];
+    for (int c = 0; c < CLIENTS; c++) begin
+      /*verilator unroll_disable*/
+      rx_board[0][c].require_from(2, newest - 3);
+    end
+    rx_kind[2] = BLOCK_REQUIRED;
+    write_slot_enable(0, tx_enable[0], rx_enable[0] & 5'b01111);
+    if (rx_line_period[2] > newest + 1) begin
+      fail("bench: more than one block of slot 2 reached the line during the receive enable write");
+    end
+    wait_core(12 * PERIOD_CYCLES);
+  endtask
+
+  // ERROR BLOCK AHEAD OF A START BLOCK
+  // Client 2 owns every sub-slot of slot 2 and client 1 every sub-slot of slot 1, so each block of client 2
+  // reaches the demultiplexer right after slot 1's block of the same index. Client 1 has no receive queue, so
+  // its blocks are dropped and the decoder reads client 2 alone. With the sink stopped, client 2 sends a packet
+  // of 13 words into a receive queue of 4 blocks, which overflows, and then a packet of 3 words. The sink
+  // restarts a given number of cycles after the second packet's start block is on the receive line, and the
+  // queue then has room. If the error block finds a cycle with no block before the start block, the second
+  // packet arrives whole behind one error word. If not, the start block takes the error block's place or is
+  // dropped, and the second packet is lost. Exactly one error word arrives either way.
+  int overflow_episodes = 0;
+
+  task automatic start_block_episode(input int delay, output bit kept);
+    int sent;
+    int errors;
+    int line_cycle;
+    int deadline;
+    sink_mode[0] = 2;
+    wait_core(2);
+    sent = tx_board[0][2].sent_blocks;
+    errors = rx_board[0][2].error_words;
+    inject_packet(0, 2, 13, 2 * overflow_episodes);
+    inject_packet(0, 2, 3, 2 * overflow_episodes + 1);
+    overflow_episodes++;
+    deadline = core_cycle + 4000;
+    while (tx_board[0][2].sent_blocks < sent + 14 && core_cycle < deadline) begin
+      wait_core(1);
+    end
+    if (core_cycle >= deadline) begin
+      fail("partition 0 client 2: the overflow packets did not leave on the line");
+    end
+
+    // Sink restart against the start block's receive line cycle
+    while (!(rx_cycle == 0 && rx_base == tx_start_period[2] + skew[2] - 2)) begin
+      wait_core(1);
+    end
+    line_cycle = core_cycle + 2 * PERIOD_CYCLES + line_rx_cycle(2);
+    if (line_cycle + delay <= core_cycle) begin
+      fail($sformatf("bench: a sink restart %0d cycles after the start block is already past", delay));
+    end
+    wait_core(line_cycle + delay - core_cycle);
+    sink_mode[0] = 0;
+    while (tx_board[0][2].expected.size() != 0) begin
+      wait_core(1);
+    end
+    wait_core((skew[2] + 2) * PERIOD_CYCLES + 40);
+
+    // Outcome
+    if (rx_board[0][2].error_words != errors + 1) begin
+      fail($sformatf("partition 0 client 2: %0d error words after an overflow, sink restarted at %0d",
+                     rx_board[0][2].error_words - errors, delay));
+    end
+    kept = !rx_board[0][2].resync;
+    if (rx_board[0][2].resync) begin
+      rx_board[0][2].settle();
+      rx_board[0][2].resync = 1'b0;
+    end else if (rx_board[0][2].expected.size() != 0) begin
+      fail($sformatf("partition 0 client 2: packet behind the error word incomplete, sink restarted at %0d",
+                     delay));
+    end
+  endtask
+
+  // The restart cycle at which the error block stops finding a free cycle ahead of the start block depends on
+  // latencies that the specification leaves open, so it is searched for. With client 1 quiet its blocks are
+  // idle, and the cycle ahead of the start block has no block. At the last restart that keeps the second
+  // packet the error block takes exactly that cycle. With client 1 sending, the same restart finds that cycle
+  // taken by client 1's block, so the error block cannot come ahead of the start block and the second packet
+  // must be lost.
+  task automatic test_error_ahead_of_start();
+    int early;
+    int late;
+    int middle;
+    bit kept;
+    write_rx_region(0, 2, 128, 4);
+    rx_board[0][2].lossy = 1'b1;
+    rx_board[0][2].strict = 1'b1;
+    early = -16;
+    late = 36;
+    start_block_episode(early, kept);
+    if (!kept) begin
+      fail($sformatf("partition 0 client 2: packet lost with the sink restarted at %0d", early));
+    end
+    start_block_episode(late, kept);
+    if (kept) begin
+      fail($sformatf("partition 0 client 2: packet kept with the sink restarted at %0d", late));
+    end
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      start_block_episode(middle, kept);
+      if (kept) begin
+        early = middle;
+      end else begin
+        late = middle;
+      end
+    end
+    $display("partition 0 client 2: the last sink restart that keeps the packet is %0d cycles after its start block",
+             early);
+
+    // Client 1 sending
+    source[0][1].restart();
+    source[0][1].active = 1'b1;
+    wait_core(8 * PERIOD_CYCLES);
+    start_block_episode(early, kept);
+    if (kept) begin
+      fail($sformatf("partition 0 client 2: packet kept behind a block of client 1, sink restarted at %0d", early));
+    end
+    source[0][1].stopping = 1'b1;
+  endtask
+
   // BACKPRESSURE
   // Partition 6 carries 23 clients on its five slots, skewed by up to 52 cycles with slot 32 last, with
   // receive queues of 12 blocks. Slot 34 transmits at position 46. Odd clients send at 70% of their share and
@@ -3007,7 +3173,8 @@ module fgmx_tb;
 
   // LONG_PACKETS
   // One client on all 480 sub-slots of slot 15 sends 1,500-byte packets at 98% of the slot's payload rate,
-  // and its sink takes 70% of the cycles. A last stop of the sink overflows its receive queue.
+  // and its sink takes 70% of the cycles. A last stop of the sink overflows its receive queue. Meanwhile
+  // partition 0 shows a slot that leads beyond the deskew and error blocks that meet start blocks.
   task automatic run_long_packets();
     int deadline;
     cycle_limit = 200_000;
@@ -3031,10 +3198,37 @@ module fgmx_tb;
     rate[3][14] = 0.98 * 192.0 / (195.0 * 14.0);
     sink_mode[3] = 1;
     sink_percent[3] = 70;
+
+    // Partition 0: client 1 on slot 1 with no receive queue, client 2 on slot 2, and slot 4 locked with idle
+    // payload but not enabled for receive
+    plan_slot(1, 8, 4);
+    plan_slot(2, 24, 21);
+    plan_slot(4, 36, 41);
+    skew[1] = 1;
+    skew[2] = 3;
+    skew[4] = 11;
+    plan_rx_enable[0][4] = 1'b0;
+    plan_rx_calendar[4] = 1'b0;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_subslot(1, s, 1);
+      plan_subslot(2, s, 2);
+    end
+    plan_clients(0, 3, 16, 64, 0, 0);
+    plan_client[0][0] = 1'b0;
+    plan_rx_size[0][1] = 0;
+    shape_traffic(0, 2, 30, 0);
     power_up();
     bring_up();
     wait_for_lock();
     start_clients();
+    source[0][1].active = 1'b0;
+    source[0][2].active = 1'b0;
+
+    // Client 1 of partition 0 receives nothing, so all its blocks count as lost
+    rx_board[0][1].lossy = 1'b1;
+    rx_board[0][1].resync = 1'b1;
+
     deadline = core_cycle + 12000;
     while (source[3][14].packets_sent < 2 && core_cycle < deadline) begin
       wait_core(100);
@@ -3056,6 +3250,16 @@ module fgmx_tb;
     wait_core(1000);
     sink_mode[3] = 1;
     source[3][14].stopping = 1'b1;
+
+    // Partition 0: slot 2 leads slot 4 beyond the deskew twice, with the leave three blocks later the second time
+    source[0][2].restart();
+    source[0][2].active = 1'b1;
+    wait_core(10 * PERIOD_CYCLES);
+    expect_events[0] = 32'h1;
+    lead_beyond_deskew(16);
+    lead_beyond_deskew(19);
+    wait_client_quiet(0, 2, 4000);
+    test_error_ahead_of_start();
     drain(8000);
     check_partitions();
     if (rx_board[3][14].lost_blocks == 0) begin

@@ -122,6 +122,7 @@ package fgmx_scoreboard_pkg;
     block_t expected [$];
     int expected_slot [$];     // slot that carries each expected block
     int expected_kind [$];     // BLOCK_REQUIRED or how the block may be missing
+    int expected_period [$];   // transmit period of each expected block
     bit lossy;                 // a full queue may drop blocks
     bit strict;                // a drop gives exactly one error word, then the next packet whole
     bit resync;                // after a drop: words are discarded up to the next start word
@@ -140,6 +141,7 @@ package fgmx_scoreboard_pkg;
       expected.delete();
       expected_slot.delete();
       expected_kind.delete();
+      expected_period.delete();
       resync = 0;
       received_words = 0;
       lost_blocks = 0;
@@ -147,16 +149,19 @@ package fgmx_scoreboard_pkg;
       passed_blocks = 0;
     endfunction
 
-    function void push(input block_t block, input int slot = -1, input int kind = BLOCK_REQUIRED);
+    function void push(input block_t block, input int slot = -1, input int kind = BLOCK_REQUIRED,
+                       input int period = -1);
       expected.push_back(block);
       expected_slot.push_back(slot);
       expected_kind.push_back(kind);
+      expected_period.push_back(period);
     endfunction
 
     function void pop_expected();
       void'(expected.pop_front());
       void'(expected_slot.pop_front());
       void'(expected_kind.pop_front());
+      void'(expected_period.pop_front());
     endfunction
 
     // Blocks of the slot already expected may now be missing.
@@ -164,6 +169,15 @@ package fgmx_scoreboard_pkg;
       foreach (expected_slot[i]) begin
         if (expected_slot[i] == slot) begin
           expected_kind[i] = BLOCK_MAY_MISS;
+        end
+      end
+    endfunction
+
+    // Blocks of the slot sent from the given transmit period on are required again.
+    function void require_from(input int slot, input int period);
+      foreach (expected_slot[i]) begin
+        if (expected_slot[i] == slot && expected_period[i] >= period) begin
+          expected_kind[i] = BLOCK_REQUIRED;
         end
       end
     endfunction
@@ -257,6 +271,7 @@ package fgmx_scoreboard_pkg;
         expected.delete();
         expected_slot.delete();
         expected_kind.delete();
+        expected_period.delete();
       end
     endfunction
   endclass
