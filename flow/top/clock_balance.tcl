@@ -48,7 +48,10 @@ proc partition_insertion_delay {} {
 # arrival against the pins' late arrival and a midway partition latency left T12's spine registers 29 ps before the
 # partitions' registers at SS, and the top, which counts its budgets from the spine registers alone, then read port
 # paths into the partitions 28 ps better than flat timing did.
+# The arrivals are read from the timer's paths, so timing is brought up to date first: in the clock tree stage,
+# right after the parasitics are estimated, the paths are not yet there.
 proc midway_arrival {pin} {
+  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
 }
