@@ -7,11 +7,11 @@ with the spine logic of ``fgmx_top`` between the rows. The switch carries four s
 chip integration needs to place the block and hook it up. What is seen at the ports is specified in the
 interface specification, and the reasons for the floorplan and clocking are in the design plan.
 
-Figures below name the run that measured them: P11 for the partition and T14 for the top, both on the frozen
-outline, with some figures still from the earlier top builds T12 and T11 where T14 has not been measured. T14 is
-T12 through two more ECO rounds on the same placement and wiring, and P11 has P9's pins. P11 passes the
-partition's whole sign-off run S8, and T14 rests on the timing views of P11's final database, so its figures at the
-partition pins rest on those views. The sign-off state of the block is given in the README.
+Figures below name the run that measured them: P11 for the partition and T15 for the top, both on the frozen
+outline, with some figures still from the earlier top builds T14, T12 and T11 where T15 has not been measured.
+T15 is T12 through three more ECO rounds on the same placement and wiring, and P11 has P9's pins. P11 passes the
+partition's whole sign-off run S8, and T15 passes S9 on the timing views of P11's final database, so its figures
+at the partition pins rest on those views. The sign-off state of the block is given in the README.
 
 Outline
 =======
@@ -31,7 +31,7 @@ Outline
      - 137.7 x 116.64 um (P9)
    * - plain channels between partitions
      - six of 9.996 um
-     - six of 9.996 um with no cells in them (T14)
+     - six of 9.996 um with no cells in them (T15)
    * - routing layers
      - block M1 to M7, partition M1 to M6
      - the same
@@ -136,7 +136,7 @@ The block keeps these tracks free of its own wires, with a wire's spacing on eac
      - 304 a partition (P9)
 
 The partition abstract obstructs M1 to M5 over the whole partition and M6 everywhere but on the reserved tracks.
-The rule audit checks both rules on the routed databases of both levels. They pass in P11 and in T14's final
+The rule audit checks both rules on the routed databases of both levels. They pass in P11 and in T15's final
 database, where the audit fails on the clock layers only (below). M8 and M9 over the block carry only the block's
 power grid.
 
@@ -169,7 +169,7 @@ bumps is not in these figures.
      - VDD 0.717%, VSS 0.552% (P11's sign-off run S8, estimate)
    * - top, bumps to the partition pins and spine cells
      - 2.0%
-     - VDD 1.540%, VSS 1.524% (T14's sign-off run S7, with the partitions' power from S8)
+     - VDD 1.540%, VSS 1.524% (T15's sign-off run S9, with the partitions' power from S8)
    * - block
      - 3.0%
      - not measured
@@ -199,21 +199,21 @@ Insertion delays from the clock pin, in ps:
      - SS
      - FF
    * - ``core_clk`` pin to the spine registers, mean (range)
-     - 704.4 (678.7 to 726.5) (T14)
-     - 432.4 (414.9 to 447.6) (T14)
+     - 704.4 (678.7 to 726.5) (T15)
+     - 432.4 (414.9 to 447.6) (T15)
    * - ``core_clk`` pin to the partition clock pins
-     - 438.5 to 466.4 (T14)
-     - 279.6 to 298.2 (T14)
+     - 438.5 to 466.4 (T15)
+     - 279.6 to 298.2 (T15)
    * - partition clock pin to its registers, mean (range)
      - 275.2 (246.4 to 309.9) (P11)
      - 163.1 (146.1 to 181.8) (P11)
    * - ``reg_clk`` pin to its 92 registers
-     - 85.2 to 88.9 (T14)
-     - 49.1 to 52.1 (T14)
+     - 85.2 to 88.9 (T15)
+     - 49.1 to 52.1 (T15)
 
-All figures are late arrivals of the rising edge in functional mode from the project's clock report, on T14's
-final database with its extracted parasitics (``build/checks_T14c``) and on P11's final database with S8's SPEF
-(``build/checks_P11c``). T14's spine registers were moved to the partitions' registers' mean by one delay buffer
+All figures are late arrivals of the rising edge in functional mode from the project's clock report, on T15's
+final database with its extracted parasitics (``build/checks_T15a``, the same figures as T14's) and on P11's final database with S8's SPEF
+(``build/checks_P11c``). T15's spine registers were moved to the partitions' registers' mean by one delay buffer
 at the root of their tree (T13's ECO round), against the timing view's mean register latency of 234.5 ps at SS
 for P9 and 237.1 ps for P11, and its partition clock pins rest on that view (section Estimates).
 
@@ -446,5 +446,5 @@ or timing view of the whole block.
 
 The rule audit fails at both levels on the clock layers. Clock nets above the last buffer level leave their two
 layers for short jogs on the layers below: 43 markers and 10.1 um of wire in P11 (71 and 67.1 um in P9, before
-the trunk rule at global route), 35 markers and 22.7 um in T14's final database (123 and 39.0 um in T11). Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
+the trunk rule at global route), 35 markers and 22.7 um in T15's final database (123 and 39.0 um in T11). Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
 repeats the verdicts.

@@ -508,3 +508,7 @@ check has been run again, and the top's bench check was not run.
 While writing the test for mutant 3 we read in ``rx_queue.sv`` that an error block which fills the queue, followed
 at once by a start block, starts a new drop and writes a second error word. The specification (Receive, Queue
 full) says that the state stays and speaks of one error word. This case was not simulated and stays open.
+
+The mutants checks of CI ran on a clean clone of a7dae14, which holds these tests (``make ci``, empty HOME,
+1,530 s beside other runs): the partition's draw caught 30 of 30 over all modules and 20 of 20 in control logic,
+so 3 and 105 are caught, and the top's 29 of 30 and 20 of 20, its survivor being 2 as before.

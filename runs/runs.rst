@@ -406,6 +406,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router, drc, lvs)
      - 36,662
      - 4,657
+   * - T15
+     - T14 through a sixth ECO round on P11's views with bus-bit capacitance, read again with P11's abstract
+     - 600.858 x 288.63
+     - GDS; whole sign-off run S9, SIGNOFF PASS (``build/signoff_top``)
+     - +0.14
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0 (router, drc, lvs)
+     - 36,656
+     - 4,657
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -414,7 +425,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -439,6 +450,8 @@ P10 ran the flow of 4b3e609 and P11 that of 7d8614e, each from synthesis at eigh
 own. T13 is T12's cleaned third-round database through a fourth ECO round of dda3725 on P9's views with the
 corrected input checks, and T14 that database through a fifth round of 175e634 on P11's views, both by hand at
 seven threads; T14 was then finished and read again from its DEF with P11's abstract (``closure.rst``).
+T15 is T14's fifth-round database through a sixth round of cb98572 on P11's views with the bus bits'
+capacitance, by hand at seven threads, then finished and read again with P11's abstract (``closure.rst``).
 
 RTL freeze
 ==========

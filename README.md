@@ -7,55 +7,57 @@ each client owning sub-slots of about 10 Mb/s. It is built on ASAP7 for 1.1 GHz:
 
 <img src="runs/top_routed.png" width="640" alt="routed block: eight partition outlines in two rows, the spine's wiring between them">
 
-The routed block (run T14): two rows of four partitions, the bottom row mirrored, and the spine between them with
+The routed block (run T15): two rows of four partitions, the bottom row mirrored, and the spine between them with
 the line bus entering at the west edge. The routed partition (run P11) is in `runs/partition_routed.png`.
 
 ## Status
 
 **Both levels are signed off by the machine's sign-off command on the current databases; the project's own checks
-are not all met.** The partition's whole sign-off run S8 on P11 gives `SIGNOFF PASS fgmx_partition` (28 checks),
-and the top's whole sign-off run S7 on T14, timed with P11's views, gives `SIGNOFF PASS fgmx_top` (29 checks, drc
-included); both are recorded in `runs/signoff.csv`, with records in `runs/closure.rst`. The top's setup margin is
-+0.16 ps. Two of the project's own checks fail: flat timing of the whole block, whose functional setup at SS misses
-by 22.7 ps on client transmit data into three partitions (the views read those paths too easily, see below), and
-the rule audit on the clock layers at both levels. Release 1.0 is not cut. Every open item stands in
-`signoff/pending` with its figure.
+are not all met, and release 1.0 is not cut.** The partition's whole sign-off run S8 on P11 gives `SIGNOFF PASS
+fgmx_partition` (28 checks), and the top's whole sign-off run S9 on T15, timed with P11's views, gives `SIGNOFF PASS
+fgmx_top` (29 checks, drc included); both are recorded in `runs/signoff.csv`, with records in `runs/closure.rst`.
+The top's setup margin is +0.14 ps. Two of the project's own checks fail: flat timing of the whole block, whose
+functional setup at SS misses by 10.4 ps on client inputs whose paths lie almost wholly inside the partitions (see
+below), and the rule audit on the clock layers at both levels. T15 was made by hand ECO rounds, so it does not
+follow from the committed flow by one command; `make signoff` from a clean checkout of 228e6d4 (release 1.0's
+candidate) was started and has not finished. Every open item stands in `signoff/pending` with its figure.
 
 The earlier sign-off of the top (S6 on T12) rested on views whose input checks had no derate and no input slew;
 timed with corrected views T12 reads -24.6 ps of setup, and flat timing read -54.2 ps. S6 stays recorded as run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +9.6 ps; top +0.16 ps (`client7_rx_ready` into partition 7); shift mode partition and top pass (top +413.5 ps in flat timing) | S8 on P11 (7d8614e); S7 on T14 (175e634) |
-| hold at SS and FF, both modes | partition +20.6 ps SS, +4.4 ps FF; top +20.1 ps SS, +5.8 ps FF, both modes | S8; S7 |
-| routing DRC zero, DRC and LVS | partition 0, sign-off routing, drc and lvs pass; top routed with 0 violations; sign-off routing, drc (258 rules, 0 markers) and lvs pass | S8; S7 |
+| core_clk 1.1 GHz at SS with OCV, setup | partition +9.6 ps; top +0.14 ps (`client7_rx_ready` into partition 7); shift mode partition and top pass (top +413.5 ps in flat timing) | S8 on P11 (7d8614e); S9 on T15 (cb98572) |
+| hold at SS and FF, both modes | partition +20.6 ps SS, +4.4 ps FF; top +20.1 ps SS, +5.6 ps FF, both modes | S8; S9 |
+| routing DRC zero, DRC and LVS | partition 0, sign-off routing, drc and lvs pass; top routed with 0 violations; sign-off routing, drc (258 rules, 0 markers) and lvs pass | S8; S9 |
 | partition utilization 56% (routed) | 56.06% (`scripts/utilization.tcl`), which passes | P11 |
-| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P11, T14 |
-| channels at most 10 um | six of 9.996 um, no cells (`scripts/channels.tcl`) | T14 |
-| SLVT at most 25% of cells | partition 2.65%; top 0.04% (13 of 30,649 cells) | P11, T14 |
-| clock slew 60 ps at TT | partition 35.7 ps; top 38.5 ps | S8; S7 |
-| port skew at port registers | partition 34.2 ps at SS against 45.45 ps; top 20.5 ps at SS against 45.45 ps | S8; S7 |
-| one target latency for every core_clk register | top T14 at SS with extracted parasitics: spine registers 678.7 to 726.5 ps (mean 704.4 ps), partition clock pins 438.5 to 466.4 ps, against P11's 237.1 ps view latency (partition registers 246.4 to 309.9 ps behind the pin); `scripts/clock_report.tcl` passes at every corner and mode | T14 |
-| yield rules (rule audit) | padding and reserved tracks pass at both levels; clock trunk off its layers: partition 43 markers, 10.1 um (P9: 71, 67.1 um); top 35 markers, 22.7 um | P11, T14 |
-| IR drop 1.0% partition, 2.0% top | partition 0.717% VDD, 0.552% VSS; top 1.540% VDD, 1.524% VSS with the plan's bumps | S8; S7 |
-| power at the signed-off periods | partition 25.2 mW, top 220.5 mW, with SRAMs at the specification's figures (plan: 235 mW) | S8; S7 |
-| blocks per 1,000 cycles at least 357 | 357 | S8, S7 |
-| mutants 26 of 30 and 14 of 20 | partition 29/30 and 19/20; top 29/30 and 20/20 | S8; S7 |
-| coverage 90% of lines and branches | partition 99.72% / 98.90%; top 99.79% / 99.40% | S8; S7 |
-| gate-level simulation | partition 24 of 24; top 24 of 24 | S8; S7 |
-| flat timing of the block (project's check) | SS functional setup -22.7 ps on client transmit data into partitions 0, 3 and 4 (TNS -238.4 ps), which sign-off with the views passes; hold +9.8 ps SS, +5.0 ps FF; SS shift, FF functional and FF shift pass | T14 with its finishing stage's SPEF, P11 with S8's |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,827 a partition routed, at CLIENTS = 24, the lowest allowed; top 36,662 routed | P11, T14 |
+| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P11, T15 |
+| channels at most 10 um | six of 9.996 um, no cells (`scripts/channels.tcl`) | T15 |
+| SLVT at most 25% of cells | partition 2.65%; top 0.05% (15 of 30,643 cells) | P11, T15 |
+| clock slew 60 ps at TT | partition 35.7 ps; top 38.5 ps | S8; S9 |
+| port skew at port registers | partition 34.2 ps at SS against 45.45 ps; top 20.5 ps at SS against 45.45 ps | S8; S9 |
+| one target latency for every core_clk register | top T15 at SS with extracted parasitics: spine registers 678.7 to 726.5 ps (mean 704.4 ps), partition clock pins 438.5 to 466.4 ps, against P11's 237.1 ps view latency (partition registers 246.4 to 309.9 ps behind the pin); `scripts/clock_report.tcl` passes at every corner and mode | T15 |
+| yield rules (rule audit) | padding and reserved tracks pass at both levels; clock trunk off its layers: partition 43 markers, 10.1 um (P9: 71, 67.1 um); top 35 markers, 22.7 um | P11, T15 |
+| IR drop 1.0% partition, 2.0% top | partition 0.717% VDD, 0.552% VSS; top 1.540% VDD, 1.524% VSS with the plan's bumps | S8; S9 |
+| power at the signed-off periods | partition 25.2 mW, top 220.7 mW, with SRAMs at the specification's figures (plan: 235 mW) | S8; S9 |
+| blocks per 1,000 cycles at least 357 | 357 | S8, S9 |
+| mutants 26 of 30 and 14 of 20 | partition 29/30 and 19/20 (S8), 30/30 and 20/20 with the tests of a7dae14 (CI); top 29/30 and 20/20 | S8, CI of a7dae14; S9 |
+| coverage 90% of lines and branches | partition 99.72% / 98.90%; top 99.79% / 99.40% | S8; S9 |
+| gate-level simulation | partition 24 of 24; top 24 of 24 | S8; S9 |
+| flat timing of the block (project's check) | SS functional setup -10.4 ps from `client7_rx_ready` into partition 7 (TNS -100.5 ps), which sign-off with the views passes; hold +9.8 ps SS, +5.0 ps FF; SS shift, FF functional and FF shift pass | T15 with its finishing stage's SPEF, P11 with S8's |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,827 a partition routed, at CLIENTS = 24, the lowest allowed; top 36,656 routed | P11, T15 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
 size check allows synthesized cells up to 1.5 times them, and both levels pass it.
 
 Figures come from the runs in `runs/runs.rst` and `runs/closure.rst`, each with its commit. P11 ran the flow of
-7d8614e from synthesis at eight threads. T14 is the top T12 (the flow of 2ed7323 from synthesis at seven threads,
-on P9's views, with three ECO rounds of b079980, 0d07361 and eb5aea5 and one cell removed by hand by the procedure
-of 94e1979), taken through a fourth ECO round of dda3725 on P9's views with corrected input checks (T13) and a
-fifth of 175e634 on P11's views, then finished and read again from its DEF with P11's abstract by
-`flow/top/refresh_abstract.tcl`. P11's pins and routing-layer obstructions are those of P9 (compared by that
-script), so T12's wiring stays valid on P11. All rounds ran by hand at seven threads.
+7d8614e from synthesis at eight threads, and a clean run of cb98572 repeated it bit for bit through detailed
+routing. T15 is the top T12 (the flow of 2ed7323 from synthesis at seven threads, on P9's views, with three ECO
+rounds of b079980, 0d07361 and eb5aea5 and one cell removed by hand by the procedure of 94e1979), taken through a
+fourth ECO round of dda3725 on P9's views with corrected input checks (T13), a fifth of 175e634 on P11's views
+(T14) and a sixth of cb98572 on P11's views with the bus bits' capacitance, then finished and read again from its
+DEF with P11's abstract by `flow/top/refresh_abstract.tcl`. P11's pins and routing-layer obstructions are those of
+P9 (compared by that script), so T12's wiring stays valid on P11. All rounds ran by hand at seven threads.
 
 RTL freeze: the RTL was frozen at 2ad9e45. Five changes followed, each named by a report or a failing test
 (`runs/runs.rst`, RTL freeze): the partition's reset register at its pin and the arming of its checks (twice),
@@ -63,41 +65,48 @@ the decoder's holding-entry gates, the register port's handshake reset, and the 
 
 Open items:
 
-- Flat timing of the block (P11 and T14's final databases, `build/checks_T14`): functional setup at SS -22.7 ps
-  on client transmit data into partitions 0, 3 and 4 (TNS -238.4 ps), which the top with the views reads at
-  +15.8 ps; hold passes at SS (+9.8 ps); FF functional and both shift-mode runs pass (worst hold +5.0 ps at FF). The views lose every bus bit's input capacitance (the
-  bus members keep 0 fF), so the top's drivers at bus inputs look unloaded, and the top still carries delay cells
-  at client inputs that P11 now holds itself (30 ps early). Both fixes need another ECO round of the top and
-  another whole sign-off run (`runs/closure.rst`, T14). On T12 flat timing read -54.2 ps, on T13 -2.5 ps.
-- Timing views: besides the bus capacitance, each output has one clock-to-output arc from the partition's late
-  arrivals, so the top reads hold from partition outputs about 30 ps better at SS than flat timing does; the ECO
-  rounds time those arcs at 0.86 for their own hold repair, and flat timing is the check. `signoff` times the top
-  with the views and does not see either difference.
+- Flat timing of the block (P11 and T15's final databases, `build/checks_T15`): functional setup at SS -10.4 ps
+  from `client7_rx_ready` into partition 7's registers (TNS -100.5 ps), then client inputs of partitions 5, 3, 6
+  and 0 at -5 to -9 ps, which the top with the views reads at +0.14 to +9 ps; hold passes (+9.8 ps SS, +5.0 ps
+  FF), and FF functional and both shift-mode runs pass. The paths lie almost wholly inside the partition, which S8
+  closes at +9.6 ps, while the top's partition pins arrive 26.6 ps apart (partition 7 17.4 ps before their mean)
+  and its spine registers 8.3 ps before the partitions' registers, from which flat timing counts the port budgets.
+  A delay buffer at partition 7's pin would move the block's mean arrival by about 4 ps against the other
+  partitions, so it was not tried. The fix is a partition whose client inputs keep a margin for that spread, and a
+  top on it (`runs/closure.rst`, T15). T14 read -22.7 ps, T12 -54.2 ps.
+- Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
+  from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
+  their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
 - Rule audit, clock layers: partition 43 markers and 10.1 um (P11; 71 and 67.1 um on P9), top 35 markers and
-  22.7 um (T14). The trunk rule at global route cleared every stray trunk guide; what remains are the detailed
-  router's landings beyond the audit's 1 um pin reach and its jogs between tracks. The top's tree was not built
-  again with the rule.
-- T14 is T12 with two more ECO rounds run by hand at seven threads, finished and read again from its DEF with
-  P11's abstract, so `make final-top` from a clean checkout builds another top (from synthesis on P11's views,
-  four ECO rounds) and does not repeat T14.
-- Release 1.0 is not cut: `make signoff` from a clean checkout has not been run. From empty it builds the
-  partition (about one and a half hours), then the top (about four), then both sign-off runs.
+  22.7 um (T15). The trunk rule at global route cleared every stray trunk guide; what remains are the detailed
+  router's landings beyond the audit's 1 um pin reach and its jogs between tracks. T15 keeps T12's tree, routed
+  before the rule.
+- T15 is T12 with three more ECO rounds run by hand, finished and read again from its DEF with P11's abstract, so
+  `make final-top` from a clean checkout builds another top and does not repeat T15. A database read again from
+  DEF carries no route guides, so a further ECO round must start from the last round's own database.
+- Release 1.0 is not cut. The first `make signoff` from a clean checkout (cb98572) rebuilt P11 exactly and stopped
+  in the top's clock tree stage, which read clock arrivals before any timing update; 228e6d4 fixes that (the stage
+  and global route then ran on that run's scan database). A second clean run of 228e6d4 started at 02:00 UTC on
+  2026-12-26; from empty it takes about seven hours (partition 1.7 hours, top about four, both sign-off runs side by
+  side and the project's checks after them), and it has not finished.
 - The flow's code of the two levels still repeats in synthesis, scan and the clock tree. CI took 1,155 s (19
-  minutes) from a clean clone of cc4a71d on an idle machine, and 1,495 s beside other runs.
-- Surviving mutants: partition 3 and 105 (S8) have no sharper test yet. The top's only survivor in S7, mutant 2,
-  is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`), which the draw does not count.
+  minutes) from a clean clone of cc4a71d on an idle machine, and 1,530 s for a7dae14 beside other runs.
+- Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
+  (`runs/mutants.rst`), which the draw does not count. Reading `rx_queue.sv` for the test of partition mutant 3
+  showed that an error block which fills the queue, followed at once by a start block, writes a second error word,
+  where the specification speaks of one; that case has not been simulated.
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation; the
 project's layout checks, each seen to fail on a bad input; the partition's sign-off (S8 on P11, as S5 on P9
-before); the top's sign-off (S7 on T14, on P11's views); the partition's utilization (56.06% on P11, with its client inputs held 30 ps early); the
+before); the top's sign-off (S9 on T15, on P11's views with the bus bits' capacitance, as S7 on T14 before); the partition's utilization (56.06% on P11, with its client inputs held 30 ps early); the
 partition's timing views with derated input checks tabled over input slew and the top's clock pin slew; the
 spine registers moved to the partitions' registers' mean arrival (one delay buffer in T13's ECO round; the clock
 tree stage now balances midway arrivals); the partition's setup and port skew (gated branches moved at global route, a 20 ps setup margin there);
 the top's setup on `predicted_local` (one-hot lookup select); the gate-level simulation of the top (checks armed
 after eight reset cycles); SRAM power counted once at sign-off, and the top's IR drop with the 2.0 um M8 and M9
 mesh; the top's slew on long wires (repeaters halfway to far loads in the ECO); flat timing with nets joined across
-partition pins; `make handoff` from P11's and T14's final databases (`build/handoff`, every view present, the rule
+partition pins; the partition's survivors 3 and 105 (tests in `test=long_packets`); `make handoff` from P11's and T15's final databases (`build/handoff`, every view present, the rule
 audit reports failing on the clock layers as above).
 
 ## Use
@@ -118,7 +127,7 @@ and from one of dd8be32 in 1,495 s beside a partition build at eight threads and
 Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
 versions or its thread count change. Both levels are meant to run at one thread count (eight): the top's GDS takes
 the partition's GDS as a prerequisite, so a top target at another count rebuilds the partition from its floorplan.
-T12 to T14 ran at seven, beside other work, and their GDS was streamed by the rule's command by hand for that
+T12 to T15 ran at seven, beside other work, and their GDS was streamed by the rule's command by hand for that
 reason.
 
 ## Tools
