@@ -29,14 +29,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 read_parasitics $build_dir/eco_route.spef
 
-proc report_slack {label} {
-  puts $label
-  foreach {corner side} {slow max slow min fast min} {
-    puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-  }
-}
-report_slack "routed, extracted"
+report_corner_slack "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators
 
 # CELL CHOICE
@@ -115,7 +108,7 @@ repair_timing -setup -setup_margin 3 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 6 -setup_margin 0
 set_dont_use $hold_cells
-report_slack "after repair, extracted parasitics on unchanged nets"
+report_corner_slack "after repair, extracted parasitics on unchanged nets"
 report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZE AND ROUTE
@@ -129,5 +122,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_parasitics $build_dir/eco.spef
-report_slack "after route, extracted"
+report_corner_slack "after route, extracted"
 report_check_types -max_slew -max_capacitance -violators

@@ -225,15 +225,5 @@ proc route_eco_changes {block build_dir places_before pins_before} {
   global_connect
   check_placement -verbose
 
-  set route_violations 0
-  if {[file exists $build_dir/eco_drc.rpt]} {
-    set drc_file [open $build_dir/eco_drc.rpt]
-    while {[gets $drc_file line] >= 0} {
-      if {[string match violation* $line]} {
-        incr route_violations
-      }
-    }
-    close $drc_file
-  }
-  puts "detailed route violations $route_violations"
+  puts "detailed route violations [route_violations $build_dir/eco_drc.rpt]"
 }

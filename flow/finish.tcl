@@ -32,4 +32,4 @@ read_sdc $sdc_func
 
 # REPORT
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-source flow/stage_report.tcl
+source flow/partition/stage_report.tcl

@@ -19,15 +19,6 @@ set gate_enable_margin 60.0
 set gate_tolerance 8.0
 set gate_distance_weight 0.25
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc pin_arrival {inst pin_name} {
   return [get_property [sta::find_pin [$inst getName]/$pin_name] arrival_max_rise]
 }

@@ -25,60 +25,24 @@ source flow/padding.tcl
 remove_buffers
 buffer_ports
 
-# PLACEMENT DENSITY
-# The target is 0.70 unless the padded cells fill more than 65% of the row area, which excludes macros and their halos.
-set block [ord::get_db_block]
-set row_area 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-set padded_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set width [$master getWidth]
-  if {[lsearch -exact $padded_masters [$master getName]] >= 0} {
-    set width [expr {$width + 2 * [[$master getSite] getWidth]}]
-  }
-  set padded_area [expr {$padded_area + double($width) * [$master getHeight]}]
-}
-set padded_utilization [expr {$padded_area / $row_area}]
-set place_density [expr {max(0.70, ceil(($padded_utilization + 0.05) * 100) / 100.0)}]
-puts [format "padded utilization of the rows %.3f, placement density %.2f" $padded_utilization $place_density]
-
-# ROUTING LAYERS
-# Routability-driven placement estimates congestion with the kit's layer adjustment, on the partition's own layers.
-set_global_routing_layer_adjustment $signal_layers 0.25
-set_routing_layers -signal $signal_layers
-
 # GLOBAL PLACEMENT
-# A first pass without pins lets the pins follow the cells; the second pass is timing- and routability-driven with the pins in place.
-global_placement -skip_io -density $place_density
-source flow/$level/pins.tcl
-global_placement -timing_driven -routability_driven -density $place_density
-estimate_parasitics -placement
+source flow/$level/global_place.tcl
 
-# CHECKS
-# The placed database must have no unconstrained endpoint, no illegal macro and no unconnected supply pin.
-if {![check_setup -verbose]} {
-  error "timing setup check failed"
-}
-
+# MACROS
+# The placed database must have no illegal macro and no unconnected supply pin.
+set block [ord::get_db_block]
 set die [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  lassign [$inst getLocation] x y
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     error "macro [$inst getName] lies outside the die"
   }
-  if {$x % [[ord::get_db_tech] getManufacturingGrid] != 0 || $y % [[ord::get_db_tech] getManufacturingGrid] != 0} {
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
     error "macro [$inst getName] is off the manufacturing grid"
   }
   foreach other $macros {
@@ -90,6 +54,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# SUPPLIES
 global_connect
 set unconnected 0
 foreach inst [$block getInsts] {

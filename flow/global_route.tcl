@@ -18,7 +18,7 @@ source flow/padding.tcl
 # ROUTING LAYERS
 # Signals route on M2 to M6 and the clock trunk on M5 and M6. The reserved M6 tracks are obstructions in the database since the power grid stage.
 # The kit's layer adjustment of 0.25 left global routing in overflow after 50 iterations at 64% utilization, so the router keeps 0.15.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.15
 
@@ -28,11 +28,7 @@ source flow/clock_trunk_rule.tcl
 # Detailed routing starts only from a global route without overflow, so the stage stops on any. The routing stage reads the guides from the saved database.
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-puts "after global route"
-foreach {corner side} {slow max fast min} {
-  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
+report_corner_slack "after global route" {slow max fast min}
 report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 1
 
 # CLOCK GATES ON EARLIER BRANCHES
@@ -58,11 +54,7 @@ proc repair_round {build_dir round} {
   global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair_$round.rpt
   global_connect
   estimate_parasitics -global_routing
-  puts "after repair round $round at global route"
-  foreach {corner side} {slow max slow min fast min} {
-    puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-  }
+  report_corner_slack "after repair round $round at global route"
 }
 
 repair_round $build_dir 1
@@ -84,6 +76,6 @@ if {$stray_guides > 0} {
 check_antennas -report_file $build_dir/route_antennas.rpt
 
 # REPORT
-source flow/stage_report.tcl
+source flow/partition/stage_report.tcl
 
 write_db $build_dir/global_route.odb

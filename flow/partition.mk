@@ -56,7 +56,7 @@ endef
 PARTITION_ENV := LEVEL=partition BUILD_DIR=$(PARTITION_DIR) LIB_DIR=$(PARTITION_DIR)/lib THREADS=$(THREADS) OUTLINE="$(PARTITION_OUTLINE)"
 OPENROAD_RUN = /usr/bin/time -f '$* %e s' -o $(PARTITION_DIR)/$*.time openroad -no_init -exit -log $(PARTITION_DIR)/$*.log
 OPENROAD_VIEWS := flow/views.tcl flow/platform.tcl flow/partition/config.tcl $(KIT_LIBS)
-CORNER_VIEWS := flow/corners.tcl flow/platform.tcl flow/partition/config.tcl flow/stage_report.tcl flow/report.tcl $(KIT_LIBS) $(KIT_CORNER_LIBS)
+CORNER_VIEWS := flow/corners.tcl flow/platform.tcl flow/partition/config.tcl flow/partition/stage_report.tcl flow/report.tcl $(KIT_LIBS) $(KIT_CORNER_LIBS)
 TOOL_VERSIONS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 
 # SYNTHESIS
@@ -79,7 +79,7 @@ $(PARTITION_DIR)/pdn.stamp: $(PARTITION_DIR)/floorplan.odb FORCE
 
 # GLOBAL PLACEMENT
 $(PARTITION_DIR)/global_place.stamp: $(PARTITION_DIR)/pdn.odb FORCE
-	$(call content_stamp,$< flow/global_place.tcl flow/padding.tcl flow/partition/pins.tcl $(PARTITION_SDC) $(OPENROAD_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/global_place.tcl flow/partition/global_place.tcl flow/padding.tcl flow/partition/pins.tcl $(PARTITION_SDC) $(OPENROAD_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # PLACEMENT
 $(PARTITION_DIR)/place.stamp: $(PARTITION_DIR)/global_place.odb FORCE
@@ -87,11 +87,11 @@ $(PARTITION_DIR)/place.stamp: $(PARTITION_DIR)/global_place.odb FORCE
 
 # SCAN
 $(PARTITION_DIR)/scan.stamp: $(PARTITION_DIR)/place.odb FORCE
-	$(call content_stamp,$< flow/scan.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/scan.tcl flow/partition/scan.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # CLOCK TREE
 $(PARTITION_DIR)/cts.stamp: $(PARTITION_DIR)/scan.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/cts.tcl flow/partition/cts.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # GLOBAL ROUTE
 $(PARTITION_DIR)/global_route.stamp: $(PARTITION_DIR)/cts.odb FORCE

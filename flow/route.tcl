@@ -23,16 +23,6 @@ detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 30 -verbose
 
 # REPORT
 # Timing waits for the extracted parasitics of the finishing stage. The database is written before fill, which the finishing stage places.
-set route_violations 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set drc_file [open $build_dir/route_drc.rpt]
-  while {[gets $drc_file line] >= 0} {
-    if {[string match violation* $line]} {
-      incr route_violations
-    }
-  }
-  close $drc_file
-}
-puts "detailed route violations $route_violations"
+puts "detailed route violations [route_violations $build_dir/route_drc.rpt]"
 
 write_db $build_dir/route.odb

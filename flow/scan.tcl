@@ -5,54 +5,7 @@ read_db $build_dir/place.odb
 source $platform_dir/setRC.tcl
 read_sdc $sdc_func
 
-# SCAN FLOPS BY LOCATION
-set block [ord::get_db_block]
-set flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-puts "scan flops [llength $flops]"
-
-# CHAIN ORDER
-# Four strips of equal flop count from west to east, one chain each. A chain runs north through the west half of its strip and back south through the east half, in bands of eight rows walked alternately east and west, so both of its ends lie at the spine edge beside the scan pins.
-set chain_count 4
-set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set flops [lsort -integer -index 1 $flops]
-set flop_count [llength $flops]
-set chains {}
-for {set k 0} {$k < $chain_count} {incr k} {
-  set first [expr {$k * $flop_count / $chain_count}]
-  set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
-  set strip [lrange $flops $first $last]
-  set middle [expr {[llength $strip] / 2}]
-  set order {}
-  foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {1 -1} {
-    set keyed {}
-    foreach flop $half {
-      lassign $flop inst x y
-      set band [expr {$y / $band_height}]
-      set along [expr {$band % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $inst [expr {$direction * $band}] $along]
-    }
-    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $flop 0]
-    }
-  }
-  lappend chains $order
-}
-
 # PORT BUFFERS
-# The RTL ties every scan_out to one constant net, which keeps the tie cell's other loads.
-set buffer_master [[ord::get_db] findMaster $buffer_cell]
-set tie_net [[$block findBTerm "scan_out\[0\]"] getNet]
-if {[$tie_net getName] == "scan_out\[0\]"} {
-  $tie_net rename scan_out_tie
-}
-
 proc place_at_pin {inst bterm} {
   set core [[ord::get_db_block] getCoreArea]
   lassign [$bterm getFirstPinLocation] found x y
@@ -62,43 +15,43 @@ proc place_at_pin {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-# STITCHING
-# SDFH has only QN, so each flop inverts the chain; the shift simulation accounts for the parity, and the netlist carries no inverters.
-set chain_file [open $build_dir/scan_chains.txt w]
-for {set k 0} {$k < $chain_count} {incr k} {
-  set scan_in [$block findBTerm "scan_in\[$k\]"]
-  set scan_out [$block findBTerm "scan_out\[$k\]"]
-
-  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$k]
+proc buffer_scan_input {scan_in chain} {
+  set block [ord::get_db_block]
+  set in_net [$scan_in getNet]
+  if {$in_net == "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $in_net
+  }
+  set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] scan_in_buffer_$chain]
   place_at_pin $in_buffer $scan_in
-  [$in_buffer findITerm A] connect [$scan_in getNet]
-  set previous [odb::dbNet_create $block scan_in_buffered_$k]
-  [$in_buffer findITerm Y] connect $previous
+  [$in_buffer findITerm A] connect $in_net
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm Y] connect $buffered
+  return $buffered
+}
 
-  set order [lindex $chains $k]
-  puts $chain_file "chain $k scan_in\[$k\] scan_out\[$k\] flops [llength $order]"
-  foreach flop $order {
+# CHAIN LINKS
+# SDFH has only QN, so each flop inverts the chain; the shift simulation accounts for the parity, and the netlist
+# carries no inverters.
+proc link_scan_flops {chain_file previous flops} {
+  foreach flop $flops {
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $previous
     set qn [$flop findITerm QN]
     if {[$qn getNet] == "NULL"} {
-      $qn connect [odb::dbNet_create $block [$flop getName]_qn]
+      $qn connect [odb::dbNet_create [ord::get_db_block] [$flop getName]_qn]
     }
     set previous [$qn getNet]
     puts $chain_file [$flop getName]
   }
-
-  $scan_out disconnect
-  set out_net [odb::dbNet_create $block "scan_out\[$k\]"]
-  $scan_out connect $out_net
-  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
-  place_at_pin $out_buffer $scan_out
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm Y] connect $out_net
-  puts "chain $k: [llength $order] flops"
+  return $previous
 }
-close $chain_file
+
+# CHAINS
+# The level's chains are ordered and stitched in flow/$level/scan.tcl, which leaves the order of each in a dict.
+set block [ord::get_db_block]
+source flow/$level/scan.tcl
 
 # LEGALIZATION
 source flow/padding.tcl
@@ -109,9 +62,9 @@ estimate_parasitics -placement
 
 # REPORT
 set wire_length 0
-foreach chain $chains {
+foreach {chain order} $chains {
   set previous {}
-  foreach flop $chain {
+  foreach flop $order {
     set box [$flop getBBox]
     set point [list [$box xMin] [$box yMin]]
     if {$previous != {}} {
@@ -121,7 +74,7 @@ foreach chain $chains {
   }
 }
 puts [format "scan chain length between flops %.0f um" [ord::dbu_to_microns $wire_length]]
-source flow/stage_report.tcl
+source flow/$level/stage_report.tcl
 
 write_db $build_dir/scan.odb
 write_verilog -remove_cells [physical_only_masters] $build_dir/scan.v

@@ -6,11 +6,15 @@ source flow/platform.tcl
 source flow/$level/config.tcl
 
 # READ
-foreach liberty [concat $liberty_lvt $liberty_macros] {
+foreach liberty $synthesis_liberty {
   read_liberty -overwrite -setattr liberty_cell -lib $liberty
 }
 
-read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
+set blackbox_args {}
+foreach module $blackbox_modules {
+  lappend blackbox_args --blackboxed-module $module
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$blackbox_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
@@ -18,14 +22,19 @@ hierarchy -check -top $design
 synth -top $design -flatten -noabc
 opt_clean -purge
 
+# A hardened module is placed as a macro, so its instances carry no parameters into the netlist.
+foreach module $blackbox_modules {
+  setparam -unset CLIENTS t:$module
+}
+
 # REGISTER NAMES
 splitnets
-yosys rename -wire -suffix _reg {t:$_*DFF*}
-yosys rename -wire -suffix _reg {t:$_*DLATCH*}
+yosys rename -wire {*}$register_rename_options {t:$_*DFF*}
+yosys rename -wire {*}$register_rename_options {t:$_*DLATCH*}
 
 # FLOPS
 set liberty_args {}
-foreach liberty [concat $liberty_lvt $liberty_macros] {
+foreach liberty $mapping_liberty {
   lappend liberty_args -liberty $liberty
 }
 set dont_use_args {}

@@ -14,15 +14,15 @@ TOP_SDC := constraints/fgmx_top_func.sdc constraints/fgmx_top_shift.sdc
 TOP_ENV := LEVEL=top BUILD_DIR=$(TOP_DIR) LIB_DIR=$(PARTITION_DIR)/lib THREADS=$(THREADS)
 TOP_OPENROAD_RUN = /usr/bin/time -f '$* %e s' -o $(TOP_DIR)/$*.time openroad -no_init -exit -log $(TOP_DIR)/$*.log
 TOP_VIEWS := flow/views.tcl flow/platform.tcl flow/top/config.tcl $(ABSTRACT_VIEWS) $(KIT_LIBS)
-TOP_CORNER_VIEWS := flow/top/corners.tcl flow/platform.tcl flow/top/config.tcl flow/top/stage_report.tcl flow/report.tcl $(ABSTRACT_VIEWS) $(KIT_LIBS) $(KIT_CORNER_LIBS)
+TOP_CORNER_VIEWS := flow/corners.tcl flow/platform.tcl flow/top/config.tcl flow/top/stage_report.tcl flow/report.tcl $(ABSTRACT_VIEWS) $(KIT_LIBS) $(KIT_CORNER_LIBS)
 
 # SYNTHESIS
 $(TOP_DIR)/synth.stamp: FORCE
-	$(call content_stamp,flow/top/synth.tcl flow/platform.tcl flow/top/config.tcl $(TOP_RTL) $(KIT_LIBS) $(KIT_SCRIPTS),$(TOOL_VERSIONS))
+	$(call content_stamp,flow/synth.tcl flow/platform.tcl flow/top/config.tcl $(TOP_RTL) $(KIT_LIBS) $(KIT_SCRIPTS),$(TOOL_VERSIONS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" /usr/bin/time -f 'synth %e s' -o $(TOP_DIR)/synth.time \
-	  yosys -q -l $(TOP_DIR)/synth.log -c flow/top/synth.tcl
+	  yosys -q -l $(TOP_DIR)/synth.log -c flow/synth.tcl
 	@cat $(TOP_DIR)/synth.time
 
 # FLOORPLAN
@@ -45,12 +45,7 @@ top-sources: $(TOP_DIR)/bump_sources.txt
 
 # GLOBAL PLACEMENT
 $(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb FORCE
-	$(call content_stamp,$< flow/top/global_place.tcl flow/padding.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
-
-$(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.stamp | $(PARTITION_LIBS)
-	$(TOP_ENV) /usr/bin/time -f 'global_place %e s' -o $(TOP_DIR)/global_place.time \
-	  openroad -no_init -exit -log $(TOP_DIR)/global_place.log flow/top/global_place.tcl
-	@cat $(TOP_DIR)/global_place.time
+	$(call content_stamp,$< flow/global_place.tcl flow/top/global_place.tcl flow/padding.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # PLACEMENT
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb FORCE
@@ -58,11 +53,7 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb FORCE
 
 # SCAN
 $(TOP_DIR)/scan.stamp: $(TOP_DIR)/place.odb FORCE
-	$(call content_stamp,$< flow/top/scan.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
-
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.stamp | $(PARTITION_LIBS)
-	$(TOP_ENV) /usr/bin/time -f 'scan %e s' -o $(TOP_DIR)/scan.time openroad -no_init -exit -log $(TOP_DIR)/scan.log flow/top/scan.tcl
-	@cat $(TOP_DIR)/scan.time
+	$(call content_stamp,$< flow/scan.tcl flow/top/scan.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # SCAN SHIFT SIMULATION
 # The stitched netlist must pass, and copies with a broken top chain or crossed partition chains must fail.
@@ -78,7 +69,7 @@ $(TOP_DIR)/scan_sim/scan_shift.log: $(TOP_DIR)/scan.odb scripts/scan_shift_sim_t
 
 # CLOCK TREE
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/scan.odb FORCE
-	$(call content_stamp,$< flow/top/cts.tcl flow/top/clock_balance.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/cts.tcl flow/top/cts.tcl flow/top/clock_balance.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # GLOBAL ROUTE
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb FORCE
@@ -126,7 +117,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) /usr/bin/time -f 'finish %e s' -o $(TOP_DIR)/finish.time openroad -no_init -exit -log $(TOP_DIR)/finish.log flow/top/finish.tcl
 	@cat $(TOP_DIR)/finish.time
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/global_route.odb $(TOP_DIR)/route.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
+$(TOP_DIR)/global_route.odb $(TOP_DIR)/route.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) $(TOP_OPENROAD_RUN) flow/top/$*.tcl
 	@cat $(TOP_DIR)/$*.time
 

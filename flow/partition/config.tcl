@@ -10,6 +10,16 @@ foreach master $macro_masters {
   lappend lef_macros $platform_dir/lef/$master.lef
 }
 
+# The SRAM views are typical only and serve every corner, under the SDC's derate.
+set corner_liberty_macros [dict create SS $liberty_macros TT $liberty_macros FF $liberty_macros]
+
+# SYNTHESIS
+# The SRAMs are cells of the netlist, and register names end in _reg.
+set synthesis_liberty [concat $liberty_lvt $liberty_macros]
+set mapping_liberty $synthesis_liberty
+set blackbox_modules {}
+set register_rename_options {-suffix _reg}
+
 # CONSTRAINTS
 set sdc_func constraints/fgmx_partition_func.sdc
 set sdc_shift constraints/fgmx_partition_shift.sdc
@@ -23,3 +33,6 @@ set reserved_track_every 6
 # Signals route on M2 to M6 over M1 pins. Clock nets above the last buffer level take M5 and M6 only, which the clock tree stage applies.
 set signal_layers M2-M6
 set clock_trunk_layers M5-M6
+
+# The platform estimates clock wires at 51 ohm/um. The tree is estimated on the trunk's M5, which has 19.
+set clock_wire_layer M5

@@ -1,5 +1,6 @@
+set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-source flow/top/corners.tcl
+source flow/corners.tcl
 
 # ROUNDS
 # The first round repairs the routed database and the second the first round's, where routing and extraction of the
@@ -61,14 +62,6 @@ for {set chain 0} {$chain < 34} {incr chain} {
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_inputs
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[34]}]
 
-proc report_slack {label} {
-  puts $label
-  foreach {corner side} {slow max slow min fast min} {
-    puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-  }
-}
-
 proc report_electrical {label} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -79,9 +72,9 @@ proc report_electrical {label} {
   return $count
 }
 
-report_slack "routed, functional mode"
+report_corner_slack "routed, functional mode"
 unset_case_analysis $scan_ports
-report_slack "routed, functional and shift paths"
+report_corner_slack "routed, functional and shift paths"
 set electrical [report_electrical "routed, functional and shift paths"]
 
 # CLOCK REFERENCE
@@ -399,9 +392,9 @@ dict for {name capacitance} $sample_nets {
   }
 }
 puts "unchanged sample nets with their extracted wire capacitance: $sample_kept, with another: $sample_lost"
-report_slack "after repair, functional and shift paths, extracted parasitics on unchanged nets"
+report_corner_slack "after repair, functional and shift paths, extracted parasitics on unchanged nets"
 set_case_analysis 0 $scan_ports
-report_slack "after repair, functional mode, extracted parasitics on unchanged nets"
+report_corner_slack "after repair, functional mode, extracted parasitics on unchanged nets"
 unset_case_analysis $scan_ports
 report_electrical "after repair"
 
@@ -415,8 +408,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$eco_output.spef
 read_parasitics $build_dir/$eco_output.spef
-report_slack "after route, functional and shift paths"
+report_corner_slack "after route, functional and shift paths"
 report_electrical "after route"
 set_case_analysis 0 $scan_ports
-report_slack "after route, functional mode"
+report_corner_slack "after route, functional mode"
 source flow/top/stage_report.tcl

@@ -1,5 +1,6 @@
+set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-source flow/top/corners.tcl
+source flow/corners.tcl
 read_db $build_dir/$::env(FINAL_SOURCE).odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1

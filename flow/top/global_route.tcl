@@ -1,5 +1,6 @@
+set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-source flow/top/corners.tcl
+source flow/corners.tcl
 read_db $build_dir/cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -12,7 +13,7 @@ source flow/padding.tcl
 # ROUTING LAYERS
 # Signals route on M2 to M7 and the clock trunk on M6 and M7. The reserved M7 tracks and the partitions' open M6
 # tracks are obstructions in the database since the floorplan and power grid stages.
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.15
 
@@ -22,11 +23,7 @@ source flow/clock_trunk_rule.tcl
 # Detailed routing starts only from a global route without overflow, so the stage stops on any.
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-puts "after global route"
-foreach {corner side} {slow max slow min fast min} {
-  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
+report_corner_slack "after global route"
 
 # REPAIR AT GLOBAL ROUTE
 # Only nets that repair or legalization touched are routed again.
@@ -64,11 +61,7 @@ global_connect
 # hold buffers where the full route before them had none. A full route follows, which stops the stage on any overflow.
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
-puts "after repair at global route"
-foreach {corner side} {slow max slow min fast min} {
-  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
+report_corner_slack "after repair at global route"
 
 # CLOCK TRUNK GUIDES
 # The detailed router follows the guides, so a trunk guide off the clock layers away from the net's pins becomes a

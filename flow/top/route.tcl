@@ -1,5 +1,6 @@
+set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-source flow/top/corners.tcl
+source flow/corners.tcl
 read_db $build_dir/global_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -30,17 +31,7 @@ global_connect
 check_placement -verbose
 
 # REPORT
-set route_violations 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set drc_file [open $build_dir/route_drc.rpt]
-  while {[gets $drc_file line] >= 0} {
-    if {[string match violation* $line]} {
-      incr route_violations
-    }
-  }
-  close $drc_file
-}
-puts "detailed route violations $route_violations"
+puts "detailed route violations [route_violations $build_dir/route_drc.rpt]"
 source flow/top/stage_report.tcl
 
 write_db $build_dir/route.odb

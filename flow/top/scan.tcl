@@ -1,11 +1,4 @@
-set build_dir $::env(BUILD_DIR)
-source flow/top/corners.tcl
-read_db $build_dir/place.odb
-source $platform_dir/setRC.tcl
-read_sdc $sdc_func
-
 # SCAN FLOPS BY CLOCK
-set block [ord::get_db_block]
 set clock_nets [dict create]
 foreach clock {core_clk reg_clk} {
   dict set clock_nets [[$block findBTerm $clock] getNet] $clock
@@ -129,24 +122,6 @@ foreach chain [dict keys $chains] {
 puts "synchronizer second stages moved behind their first stages: [dict size $second_stages]"
 
 # PORT BUFFERS
-proc place_at_pin {inst bterm} {
-  set core [[ord::get_db_block] getCoreArea]
-  lassign [$bterm getFirstPinLocation] found x y
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 set buffer_master [[ord::get_db] findMaster $buffer_cell]
 
 # The top's netlist has its ports split into bits, and their names keep the escaped brackets.
@@ -193,37 +168,18 @@ for {set chain 0} {$chain < 32} {incr chain} {
 puts "partition chains wired straight to the block's scan ports: $partition_chains"
 
 # STITCHING
-# SDFH has only QN, so each flop inverts the chain, as in the partition. The RTL ties scan_out[34:32] to one constant
-# net, whose port buffers are taken over by the chains and whose tie cell goes once it drives nothing.
+# The RTL ties scan_out[34:32] to one constant net, whose port buffers are taken over by the chains and whose tie cell
+# goes once it drives nothing.
 set chain_file [open $build_dir/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
   set order [dict get $chains $chain]
   set scan_in [port_bit scan_in $chain]
   set scan_out [port_bit scan_out $chain]
 
-  set in_net [$scan_in getNet]
-  if {$in_net == "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $in_net
-  }
-  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-  place_at_pin $in_buffer $scan_in
-  [$in_buffer findITerm A] connect $in_net
-  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
-  [$in_buffer findITerm Y] connect $previous
+  set previous [buffer_scan_input $scan_in $chain]
 
   puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $order]"
-  foreach flop $order {
-    set si [$flop findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set qn [$flop findITerm QN]
-    if {[$qn getNet] == "NULL"} {
-      $qn connect [odb::dbNet_create $block [$flop getName]_qn]
-    }
-    set previous [$qn getNet]
-    puts $chain_file [$flop getName]
-  }
+  set previous [link_scan_flops $chain_file $previous $order]
 
   set out_net [$scan_out getNet]
   set out_driver [net_driver $out_net]
@@ -250,29 +206,3 @@ foreach chain [lsort -integer [dict keys $chains]] {
   puts "chain $chain: [llength $order] flops"
 }
 close $chain_file
-
-# LEGALIZATION
-source flow/padding.tcl
-global_connect
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORT
-set wire_length 0
-foreach {chain order} $chains {
-  set previous {}
-  foreach flop $order {
-    set box [$flop getBBox]
-    set point [list [$box xMin] [$box yMin]]
-    if {$previous != {}} {
-      set wire_length [expr {$wire_length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-    }
-    set previous $point
-  }
-}
-puts [format "scan chain length between flops %.0f um" [ord::dbu_to_microns $wire_length]]
-source flow/top/stage_report.tcl
-
-write_db $build_dir/scan.odb
-write_verilog -remove_cells [physical_only_masters] $build_dir/scan.v

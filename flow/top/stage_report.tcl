@@ -1,8 +1,5 @@
 # SLACK BY CORNER
-foreach {corner side} {slow max slow min fast min} {
-  puts [format "slack %s %s: worst %.1f ps, total negative %.1f ps" $corner $side \
-    [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
+report_corner_slack "stage report"
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
@@ -18,24 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         lappend pins $pin
       }
     }
-    set groups [list "$clock registers" $pins]
+    report_clock_pins "$clock registers" $pins
     if {$clock == "core_clk"} {
-      lappend groups "$clock partition pins" [get_pins u_partition_*/core_clk]
-    }
-    foreach {group group_pins} $groups {
-      set arrivals {}
-      set worst_slew 0
-      foreach pin $group_pins {
-        lappend arrivals [get_property $pin arrival_max_rise]
-        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
-      }
-      set total 0
-      foreach arrival $arrivals {
-        set total [expr {$total + $arrival}]
-      }
-      puts [format "clock %s: %d pins, insertion %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" $group \
-        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-        [expr {$total / [llength $arrivals]}] $worst_slew]
+      report_clock_pins "$clock partition pins" [get_pins u_partition_*/core_clk]
     }
   }
   foreach corner {slow typical fast} {

@@ -89,8 +89,16 @@ Open items:
   and global route then ran on that run's scan database). A second clean run of 228e6d4 started at 02:00 UTC on
   2026-12-26; from empty it takes about seven hours (partition 1.7 hours, top about four, both sign-off runs side by
   side and the project's checks after them), and it has not finished.
-- The flow's code of the two levels still repeats in synthesis, scan and the clock tree. CI took 1,155 s (19
-  minutes) from a clean clone of cc4a71d on an idle machine, and 1,530 s for a7dae14 beside other runs.
+- The two levels now share synthesis, global placement, scan, the clock tree, the corners and the report procs
+  (the flow after 228e6d4). The shared scripts gave bit-identical databases from synthesis through the partition's
+  global route and the top's clock tree at eight threads; the two levels' global and detailed route, the ECO rounds
+  and the finishing stages were compared by reading only. Release 1.0's candidate 228e6d4 runs the scripts before
+  that change. The routing stages' openings still repeat.
+- A partition run of 228e6d4 at eight threads gave a clock tree database that differs from P11's by one cell's
+  orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
+  clock tree stage on. The release run's partition is therefore not P11 and is signed off on its own.
+- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, and 1,530 s for a7dae14 beside
+  other runs.
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
   (`runs/mutants.rst`), which the draw does not count. Reading `rx_queue.sv` for the test of partition mutant 3
   showed that an error block which fills the queue, followed at once by a start block, writes a second error word,
