@@ -97,8 +97,8 @@ Open items:
 - A partition run of 228e6d4 at eight threads gave a clock tree database that differs from P11's by one cell's
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
   clock tree stage on. The release run's partition is therefore not P11 and is signed off on its own.
-- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, and 1,530 s for a7dae14 beside
-  other runs.
+- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 1,530 s for a7dae14 beside
+  other runs, and 2,175 s for 97b0d38 beside two partition builds at eight threads each.
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
   (`runs/mutants.rst`), which the draw does not count. Reading `rx_queue.sv` for the test of partition mutant 3
   showed that an error block which fills the queue, followed at once by a start block, writes a second error word,
@@ -152,7 +152,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 and GNU make. 
 | rtl/ | SystemVerilog: common wrappers, the partition and the top |
 | tb/ | the block testbench, its reference model, and simulation models of the macros and the clock gate |
 | constraints/ | SDC of each level by mode (func, shift) |
-| flow/ | Yosys and OpenROAD scripts, one a stage, and the make files |
+| flow/ | Yosys and OpenROAD scripts, one a stage, with each level's own steps and settings in flow/partition/ and flow/top/, and the make files |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | designs/ | design descriptions of both levels for sign-off |
