@@ -73,7 +73,9 @@ Open items:
   and its spine registers 8.3 ps before the partitions' registers, from which flat timing counts the port budgets.
   A delay buffer at partition 7's pin would move the block's mean arrival by about 4 ps against the other
   partitions, so it was not tried. The fix is a partition whose client inputs keep a margin for that spread, and a
-  top on it (`runs/closure.rst`, T15). T14 read -22.7 ps, T12 -54.2 ps.
+  top on it (`runs/closure.rst`, T15). A first try, P12 with the client inputs budgeted 25 ps more, took the
+  margin from the partition's own setup (+0.6 ps at its finishing stage, P11 +9.6 ps) and fell under the
+  utilization target (55.91%), so it was not adopted; no top on it finished. T14 read -22.7 ps, T12 -54.2 ps.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
   their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
