@@ -87,10 +87,12 @@ Open items:
   `make final-top` from a clean checkout builds another top and does not repeat T15. A database read again from
   DEF carries no route guides, so a further ECO round must start from the last round's own database.
 - Release 1.0 is not cut. The first `make signoff` from a clean checkout (cb98572) rebuilt P11 exactly and stopped
-  in the top's clock tree stage, which read clock arrivals before any timing update; 228e6d4 fixes that (the stage
-  and global route then ran on that run's scan database). A second clean run of 228e6d4 started at 02:00 UTC on
-  2026-12-26; from empty it takes about seven hours (partition 1.7 hours, top about four, both sign-off runs side by
-  side and the project's checks after them), and it has not finished.
+  in the top's clock tree stage, which read clock arrivals before any timing update; 228e6d4 fixes that. The second
+  clean run, of 228e6d4 with an empty build folder at eight threads, started at 02:00 UTC on 2026-12-26. Its
+  partition finished at +9.56 ps setup, +20.5 / +4.3 ps hold and 0 routing violations (42,827 cells), and its top
+  left global route at -11.5 ps setup, which its ECO rounds are to repair, and +7.0 ps hold at FF, with no clock
+  trunk guide off its layers; it was stopped in the top's detailed route. The same command in that checkout goes on from the stages whose inputs did
+  not change. From empty the run takes about seven hours.
 - The two levels now share synthesis, global placement, scan, the clock tree, the corners and the report procs
   (the flow after 228e6d4). The shared scripts gave bit-identical databases from synthesis through the partition's
   global route and the top's clock tree at eight threads; the two levels' global and detailed route, the ECO rounds
