@@ -75,7 +75,7 @@ Open items:
   partitions, so it was not tried. The fix is a partition whose client inputs keep a margin for that spread, and a
   top on it (`runs/closure.rst`, T15). A first try, P12 with the client inputs budgeted 25 ps more, took the
   margin from the partition's own setup (+0.6 ps at its finishing stage, P11 +9.6 ps) and fell under the
-  utilization target (55.91%), so it was not adopted; no top on it finished. T14 read -22.7 ps, T12 -54.2 ps.
+  utilization target (55.91%), so it was not adopted; no top was built on it. T14 read -22.7 ps, T12 -54.2 ps.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
   their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
