@@ -242,8 +242,9 @@ module fgmx_tb;
   logic [76:0] inject_word [PARTITIONS][$];        // client, control and data of words sent ahead of the sources
   bit injecting [PARTITIONS];
   int source_last [PARTITIONS];
-  int sink_mode [PARTITIONS];                      // 0 ready, 1 random, 2 held low
+  int sink_mode [PARTITIONS];                      // 0 ready, 1 random, 2 held low, 3 for sink_words words
   int sink_percent [PARTITIONS];
+  int sink_words [PARTITIONS];                     // words that mode 3 still takes before ready stays low
   bit sink_check [PARTITIONS];
   bit sink_hold [PARTITIONS];
   logic [63:0] sink_held_data [PARTITIONS];
@@ -797,6 +798,9 @@ module fgmx_tb;
       end
       if (client_rx_ready[p]) begin
         sink_hold[p] = 1'b0;
+        if (sink_words[p] > 0) begin
+          sink_words[p]--;
+        end
         c = client_rx_id[p];
         if (sink_check[p]) begin
           message = rx_board[p][c].take(client_rx_data[p], client_rx_control[p]);
@@ -817,6 +821,7 @@ module fgmx_tb;
     case (sink_mode[p])
       0: client_rx_ready[p] <= 1'b1;
       1: client_rx_ready[p] <= ($urandom % 100) < sink_percent[p];
+      3: client_rx_ready[p] <= sink_words[p] > 0;
       default: client_rx_ready[p] <= 1'b0;
     endcase
   endfunction
@@ -1415,6 +1420,7 @@ module fgmx_tb;
       expect_events[p] = '0;
       sink_mode[p] = 0;
       sink_percent[p] = 100;
+      sink_words[p] = 0;
       sink_check[p] = 1'b1;
       plan_shadow[p] = 1;
       plan_register_test[p] = 1'b0;
@@ -2992,6 +2998,86 @@ module fgmx_tb;
     end
   endtask
 
+  // START BLOCK INTO A QUEUE THAT THE ERROR BLOCK FILLED
+  // An episode as above, but at the last restart that keeps the packet the sink takes one word and stops again.
+  // That read makes room for the error block alone, which takes the free cycle ahead of the start block, so the
+  // start block finds the queue full. By the interface specification (Receive, Queue full) the start block is
+  // then dropped and counted and the dropping state stays, so the second packet is lost and, once the sink
+  // restarts, a third packet arrives whole. The client gets exactly one error word in the episode.
+  task automatic start_block_into_full_queue(input int delay);
+    int sent;
+    int errors;
+    int line_cycle;
+    int deadline;
+    logic [31:0] fill;
+    sink_mode[0] = 2;
+    wait_core(2);
+    sent = tx_board[0][2].sent_blocks;
+    errors = rx_board[0][2].error_words;
+    rx_board[0][2].skip_packets = 1;
+    inject_packet(0, 2, 13, 2 * overflow_episodes);
+    inject_packet(0, 2, 3, 2 * overflow_episodes + 1);
+    overflow_episodes++;
+    deadline = core_cycle + 4000;
+    while (tx_board[0][2].sent_blocks < sent + 14 && core_cycle < deadline) begin
+      wait_core(1);
+    end
+    if (core_cycle >= deadline) begin
+      fail("partition 0 client 2: the overflow packets did not leave on the line");
+    end
+
+    // One word against the start block's receive line cycle
+    while (!(rx_cycle == 0 && rx_base == tx_start_period[2] + skew[2] - 2)) begin
+      wait_core(1);
+    end
+    line_cycle = core_cycle + 2 * PERIOD_CYCLES + line_rx_cycle(2);
+    if (line_cycle + delay <= core_cycle) begin
+      fail($sformatf("bench: a sink word %0d cycles after the start block is already past", delay));
+    end
+    wait_core(line_cycle + delay - core_cycle);
+    sink_words[0] = 1;
+    sink_mode[0] = 3;
+    while (tx_board[0][2].expected.size() != 0) begin
+      wait_core(1);
+    end
+    wait_core((skew[2] + 2) * PERIOD_CYCLES + 40);
+
+    // Queue full again
+    read_register(partition_address(0, 16'h103 + 4 * 2), fill);
+    if (sink_words[0] != 0) begin
+      fail("bench: the sink of partition 0 did not take its single word");
+    end
+    if (fill[25:16] != 10'd4) begin
+      fail($sformatf("bench: after one word the receive queue of partition 0 client 2 holds %0d of 4 blocks",
+                     fill[25:16]));
+    end
+
+    // Sink restart and a third packet
+    sink_mode[0] = 0;
+    wait_core(60);
+    sent = tx_board[0][2].sent_blocks;
+    inject_packet(0, 2, 3, 2 * overflow_episodes);
+    overflow_episodes++;
+    deadline = core_cycle + 4000;
+    while (tx_board[0][2].sent_blocks < sent + 3 && core_cycle < deadline) begin
+      wait_core(1);
+    end
+    if (core_cycle >= deadline) begin
+      fail("partition 0 client 2: the packet after the overflow did not leave on the line");
+    end
+    wait_core((skew[2] + 2) * PERIOD_CYCLES + 40);
+
+    // Outcome
+    if (rx_board[0][2].error_words != errors + 1) begin
+      fail($sformatf("partition 0 client 2: %0d error words for a start block that met a full queue",
+                     rx_board[0][2].error_words - errors));
+    end
+    if (rx_board[0][2].resync || rx_board[0][2].expected.size() != 0) begin
+      fail("partition 0 client 2: the packet after a start block met a full queue did not arrive whole");
+    end
+    rx_board[0][2].skip_packets = 0;
+  endtask
+
   // The restart cycle at which the error block stops finding a free cycle ahead of the start block depends on
   // latencies that the specification leaves open, so it is searched for. With client 1 quiet its blocks are
   // idle, and the cycle ahead of the start block has no block. At the last restart that keeps the second
@@ -3027,6 +3113,7 @@ module fgmx_tb;
     end
     $display("partition 0 client 2: the last sink restart that keeps the packet is %0d cycles after its start block",
              early);
+    start_block_into_full_queue(early);
 
     // Client 1 sending
     source[0][1].restart();

@@ -125,6 +125,7 @@ package fgmx_scoreboard_pkg;
     int expected_period [$];   // transmit period of each expected block
     bit lossy;                 // a full queue may drop blocks
     bit strict;                // a drop gives exactly one error word, then the next packet whole
+    int skip_packets;          // whole packets that a strict run expects lost after the error word
     bit resync;                // after a drop: words are discarded up to the next start word
     int received_words;
     int lost_blocks;
@@ -135,6 +136,7 @@ package fgmx_scoreboard_pkg;
       clear();
       lossy = 0;
       strict = 0;
+      skip_packets = 0;
     endfunction
 
     function void clear();
@@ -220,6 +222,7 @@ package fgmx_scoreboard_pkg;
     function string take(input logic [63:0] data, input logic [7:0] control);
       logic [63:0] expected_data;
       logic [7:0] expected_control;
+      int starts;
       received_words++;
       if (!resync) begin
         pass_missing(data, control);
@@ -248,8 +251,12 @@ package fgmx_scoreboard_pkg;
       if (!is_start_word(data, control)) begin
         return $sformatf("word %h/%h after a drop, where a start word was expected", data, control);
       end
+      starts = 0;
       foreach (expected[i]) begin
-        if (is_start(expected[i]) && word_matches(expected[i], data, control)) begin
+        if (!is_start(expected[i])) begin
+          continue;
+        end
+        if (word_matches(expected[i], data, control) && (!strict || starts == skip_packets)) begin
           lost_blocks += i;
           for (int j = 0; j <= i; j++) begin
             pop_expected();
@@ -257,9 +264,11 @@ package fgmx_scoreboard_pkg;
           resync = 0;
           return "";
         end
-        if (is_start(expected[i]) && strict) begin
-          return $sformatf("start word %h after a drop is not the next packet's", data);
+        if (strict && starts >= skip_packets) begin
+          return $sformatf("start word %h after a drop is not that of packet %0d after the drop", data,
+                           skip_packets + 1);
         end
+        starts++;
       end
       return $sformatf("start word %h after a drop matches no expected packet", data);
     endfunction
