@@ -507,7 +507,15 @@ check has been run again, and the top's bench check was not run.
 
 While writing the test for mutant 3 we read in ``rx_queue.sv`` that an error block which fills the queue, followed
 at once by a start block, starts a new drop and writes a second error word. The specification (Receive, Queue
-full) says that the state stays and speaks of one error word. This case was not simulated and stays open.
+full) says that the state stays and speaks of one error word. ``test=long_packets`` now drives that case on
+partition 0, client 2: the sink frees exactly the room for the error block, the next packet's start block meets
+the full queue (the fill register reads 4 of 4), and a third packet follows. On the frozen RTL the partition's
+bench failed there (14 of 15, BENCH FAIL cycle 23298: a second error word after a drop; cycle 23496: 2 error
+words for a start block that met a full queue). With a deliberately wrong expectation of two error words the
+check failed on a copy of the RTL that keeps the state, so it fails both ways. The RTL change that followed is
+listed under RTL freeze in ``runs.rst``. The check sees the full queue only through the fill register; that the
+error block took the cycle just before the start block was seen with a monitor in a copy of the bench, not in
+the committed one.
 
 The mutants checks of CI ran on a clean clone of a7dae14, which holds these tests (``make ci``, empty HOME,
 1,530 s beside other runs): the partition's draw caught 30 of 30 over all modules and 20 of 20 in control logic,

@@ -478,3 +478,9 @@ RTL changes after the freeze, each with the report or test that called for it:
   count (T10: setup -14.5 ps at ``u_rx_distributor.predicted_local``, through the count's increment and wrap); the
   register port asserts that each level of the synchronized request is taken at most once (the weakness of the
   ``reset_reg`` case in ``closure.rst``).
+- The receive queue keeps a client in the dropping state when a start block meets a queue that is still full
+  after its error block was written (``test=long_packets`` of ea1533a failed on the frozen RTL: BENCH FAIL cycle
+  23298, a second error word after a drop). The interface specification (Receive, Queue full) drops and counts
+  such a block and keeps the state; the RTL went back to waiting for room and wrote a second error block. With the
+  change the partition's bench passes 15 of 15 and the top's 16 of 16 (``signoff run --only design,bench``).
+  P11, T15, S8 and S9 were built and signed off on the RTL before this change.

@@ -172,7 +172,6 @@ module rx_queue #(
       default: begin
         if (write_block && write_start && write_full) begin
           drop = 1'b1;
-          state_next = FULL_WAIT;
         end else if (write_block && write_start) begin
           store_block = 1'b1;
           state_next = NORMAL;

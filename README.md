@@ -12,8 +12,10 @@ the line bus entering at the west edge. The routed partition (run P11) is in `ru
 
 ## Status
 
-**Both levels are signed off by the machine's sign-off command on the current databases; the project's own checks
-are not all met, and release 1.0 is not cut.** The partition's whole sign-off run S8 on P11 gives `SIGNOFF PASS
+**The current RTL is not signed off.** The receive queue was changed after the last sign-off runs, since a bench
+test showed a second error word where the specification asks for one (`runs/runs.rst`, RTL freeze); both levels
+are being rebuilt from it. **On the RTL before that change both levels were signed off by the machine's sign-off
+command; the project's own checks are not all met, and release 1.0 is not cut.** The partition's whole sign-off run S8 on P11 gives `SIGNOFF PASS
 fgmx_partition` (28 checks), and the top's whole sign-off run S9 on T15, timed with P11's views, gives `SIGNOFF PASS
 fgmx_top` (29 checks, drc included); both are recorded in `runs/signoff.csv`, with records in `runs/closure.rst`.
 The top's setup margin is +0.14 ps. Two of the project's own checks fail: flat timing of the whole block, whose
@@ -104,9 +106,10 @@ Open items:
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 1,530 s for a7dae14 beside
   other runs, and 2,175 s for 97b0d38 beside two partition builds at eight threads each.
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
-  (`runs/mutants.rst`), which the draw does not count. Reading `rx_queue.sv` for the test of partition mutant 3
-  showed that an error block which fills the queue, followed at once by a start block, writes a second error word,
-  where the specification speaks of one; that case has not been simulated.
+  (`runs/mutants.rst`), which the draw does not count. The receive queue's second error word (an error block
+  that fills the queue, followed at once by a start block), found by reading `rx_queue.sv`, is now driven by
+  `test=long_packets`, which failed on the RTL of P11 and passes on the changed RTL; the mutants of the changed
+  RTL have run in CI only.
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation; the
