@@ -69,7 +69,7 @@ $(TOP_DIR)/scan_sim/scan_shift.log: $(TOP_DIR)/scan.odb scripts/scan_shift_sim_t
 
 # CLOCK TREE
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/scan.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/top/cts.tcl flow/top/clock_balance.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/cts.tcl flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/partition_clock_tree.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # GLOBAL ROUTE
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb FORCE

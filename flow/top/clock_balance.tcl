@@ -62,10 +62,10 @@ proc spine_register_arrival {} {
 
 # Every partition pin must see the same arrival, and the spine's registers that arrival plus the partition's mean
 # register latency, from which the partition's port budgets count. Delay buffers go on the earlier side: ahead
-# of each early partition pin, or at the root of the registers' tree. The tree builder's H-tree reaches the pins over
-# leaf wires of different lengths and its long-net repair buffers some branches only, so the pins arrived 65 ps apart
-# at SS after the tree in run T6. A BUFx4 adds about 31 ps; the first one ahead of a pin also takes the pin's load off
-# the leaf net, which speeds up that net's other pins, so each round measures again rather than learning the step.
+# of each early partition pin, or at the root of the registers' tree. The pins' own symmetric tree brings them within
+# a few ps of each other, so the registers' root takes nearly all of it. A BUFx4 adds about 31 ps; the first one
+# ahead of a pin also takes the pin's load off its net, which speeds up that net's other pin, so each round measures
+# again rather than learning the step.
 set delay_master BUFx4_ASAP7_75t_L
 set delay_step 31.0
 

@@ -3,16 +3,16 @@ source flow/top/clock_balance.tcl
 set partition_insertion [partition_insertion_delay]
 
 # CLOCK TREE
-# With a view that counts the tree, the tree builder gives the partition pins a tree of their own and the registers
-# another, core_clk_regs, and puts delay buffers at the registers' root for the view's insertion delay. With a view
-# that counts an ideal clock, the registers and the partition pins share one balanced tree.
+# The tree builder clocks the spine's registers only. The partition pins get a symmetric tree of their own
+# (flow/top/partition_clock_tree.tcl), and the registers' tree hangs on core_clk_regs, where the latency balance
+# puts the partition's insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set insertion_args {}
-if {$partition_insertion == 0} {
-  set insertion_args -no_insertion_delay
-}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
-  {*}$insertion_args
+source flow/top/partition_clock_tree.tcl
+set partition_tree_buffer BUFx12f_ASAP7_75t_L
+set partition_feed_step 80.0
+set partition_clock_pins [detach_partition_clock_pins]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+build_partition_clock_tree $partition_clock_pins
 global_connect
 detailed_placement
 write_db $build_dir/cts_tree.odb
