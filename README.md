@@ -12,17 +12,21 @@ the line bus entering at the west edge. The routed partition (run P11) is in `ru
 
 ## Status
 
-**The current RTL is not signed off.** The receive queue was changed after the last sign-off runs, since a bench
-test showed a second error word where the specification asks for one (`runs/runs.rst`, RTL freeze); both levels
-are being rebuilt from it. **On the RTL before that change both levels were signed off by the machine's sign-off
-command; the project's own checks are not all met, and release 1.0 is not cut.** The partition's whole sign-off run S8 on P11 gives `SIGNOFF PASS
-fgmx_partition` (28 checks), and the top's whole sign-off run S9 on T15, timed with P11's views, gives `SIGNOFF PASS
-fgmx_top` (29 checks, drc included); both are recorded in `runs/signoff.csv`, with records in `runs/closure.rst`.
-The top's setup margin is +0.14 ps. Two of the project's own checks fail: flat timing of the whole block, whose
-functional setup at SS misses by 10.4 ps on client inputs whose paths lie almost wholly inside the partitions (see
-below), and the rule audit on the clock layers at both levels. T15 was made by hand ECO rounds, so it does not
-follow from the committed flow by one command; `make signoff` from a clean checkout of 228e6d4 (release 1.0's
-candidate) was started and has not finished. Every open item stands in `signoff/pending` with its figure.
+**The current RTL is not signed off, and release 1.0 is not cut.** A bench test of 7354365's parent showed the
+receive queue writing a second error word where the interface specification asks for one, and 7354365 changed the
+queue (`runs/runs.rst`, RTL freeze). Every database below was built from the RTL before that change. Release 1.0's
+candidate is d8141c1 (the changed queue and a symmetric clock tree for the partition pins); its `make signoff` from
+a clean checkout at eight threads started at 07:03 UTC on 2026-12-26 and has not finished.
+
+On the RTL before the change both levels were signed off by the machine's sign-off command: the partition's whole
+sign-off run S8 on P11 gives `SIGNOFF PASS fgmx_partition` (28 checks), as does S10 on the partition of the clean
+run of 228e6d4 (29 checks), and the top's whole sign-off run S9 on T15, timed with P11's views, gives `SIGNOFF PASS
+fgmx_top` (29 checks, drc included); S8 and S9 are recorded in `runs/signoff.csv`, and all three in
+`runs/closure.rst`. The top's setup margin there is +0.14 ps. Two of the project's own checks fail on those
+databases: flat timing of the whole block, whose functional setup at SS misses by 10.4 ps on client inputs (the
+derate on the top's long clock tree, see below), and the rule audit on the clock layers at both levels. T15 was
+made by hand ECO rounds, so it does not follow from the committed flow by one command. Every open item stands in
+`signoff/pending` with its figure.
 
 The earlier sign-off of the top (S6 on T12) rested on views whose input checks had no derate and no input slew;
 timed with corrected views T12 reads -24.6 ps of setup, and flat timing read -54.2 ps. S6 stays recorded as run.
@@ -61,23 +65,25 @@ fourth ECO round of dda3725 on P9's views with corrected input checks (T13), a f
 DEF with P11's abstract by `flow/top/refresh_abstract.tcl`. P11's pins and routing-layer obstructions are those of
 P9 (compared by that script), so T12's wiring stays valid on P11. All rounds ran by hand at seven threads.
 
-RTL freeze: the RTL was frozen at 2ad9e45. Five changes followed, each named by a report or a failing test
+RTL freeze: the RTL was frozen at 2ad9e45. Six changes followed, each named by a report or a failing test
 (`runs/runs.rst`, RTL freeze): the partition's reset register at its pin and the arming of its checks (twice),
-the decoder's holding-entry gates, the register port's handshake reset, and the distributor's map lookup.
+the decoder's holding-entry gates, the register port's handshake reset, the distributor's map lookup, and the
+receive queue's dropping state (7354365).
 
 Open items:
 
 - Flat timing of the block (P11 and T15's final databases, `build/checks_T15`): functional setup at SS -10.4 ps
   from `client7_rx_ready` into partition 7's registers (TNS -100.5 ps), then client inputs of partitions 5, 3, 6
   and 0 at -5 to -9 ps, which the top with the views reads at +0.14 to +9 ps; hold passes (+9.8 ps SS, +5.0 ps
-  FF), and FF functional and both shift-mode runs pass. The paths lie almost wholly inside the partition, which S8
-  closes at +9.6 ps, while the top's partition pins arrive 26.6 ps apart (partition 7 17.4 ps before their mean)
-  and its spine registers 8.3 ps before the partitions' registers, from which flat timing counts the port budgets.
-  A delay buffer at partition 7's pin would move the block's mean arrival by about 4 ps against the other
-  partitions, so it was not tried. The fix is a partition whose client inputs keep a margin for that spread, and a
-  top on it (`runs/closure.rst`, T15). A first try, P12 with the client inputs budgeted 25 ps more, took the
-  margin from the partition's own setup (+0.6 ps at its finishing stage, P11 +9.6 ps) and fell under the
-  utilization target (55.91%), so it was not adopted; no top was built on it. T14 read -22.7 ps, T12 -54.2 ps.
+  FF), and FF functional and both shift-mode runs pass. The same input has +33.0 ps on the partition alone (S10's
+  parasitics). The port budgets count from a reference register's late clock arrival and the capturing register
+  takes its early one: 32.8 ps apart inside the partition, 99.7 ps apart in flat timing, where the derate acts on
+  about 660 ps of clock and partition 7's pin arrives 17.4 ps before the pins' mean. The 35 ps that the block's
+  budget leaves the top covers its port wire but not that (`runs/closure.rst`, fifth round). d8141c1 gives the
+  partition pins a symmetric tree: on 228e6d4's scan database it brought them within 0.7 ps of each other and
+  111 ps earlier, and global route read setup +13.7 ps against -11.5 ps. Flat timing has not run on it yet.
+  P12 (client inputs budgeted 25 ps more in the partition) lost the partition's own margin and utilization and was
+  not adopted. T14 read -22.7 ps, T12 -54.2 ps.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
   their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
@@ -90,11 +96,11 @@ Open items:
   DEF carries no route guides, so a further ECO round must start from the last round's own database.
 - Release 1.0 is not cut. The first `make signoff` from a clean checkout (cb98572) rebuilt P11 exactly and stopped
   in the top's clock tree stage, which read clock arrivals before any timing update; 228e6d4 fixes that. The second
-  clean run, of 228e6d4 with an empty build folder at eight threads, started at 02:00 UTC on 2026-12-26. Its
-  partition finished at +9.56 ps setup, +20.5 / +4.3 ps hold and 0 routing violations (42,827 cells), and its top
-  left global route at -11.5 ps setup, which its ECO rounds are to repair, and +7.0 ps hold at FF, with no clock
-  trunk guide off its layers; it was stopped in the top's detailed route. The same command in that checkout goes on from the stages whose inputs did
-  not change. From empty the run takes about seven hours.
+  clean run, of 228e6d4, finished its partition (S10: `SIGNOFF PASS fgmx_partition`, setup +9.56 ps, hold +4.35 ps
+  at FF, 56.06% utilization) and was stopped in the top's detailed route when the receive queue changed. A run of
+  7354365 was stopped in its partition's global route for d8141c1, whose clean run started at 07:03 UTC on
+  2026-12-26 (`/work/release4`, eight threads). From empty the run takes about seven hours; the same command in
+  that checkout goes on from the stages whose inputs did not change.
 - The two levels now share synthesis, global placement, scan, the clock tree, the corners and the report procs
   (the flow after 228e6d4). The shared scripts gave bit-identical databases from synthesis through the partition's
   global route and the top's clock tree at eight threads; the two levels' global and detailed route, the ECO rounds
@@ -103,13 +109,14 @@ Open items:
 - A partition run of 228e6d4 at eight threads gave a clock tree database that differs from P11's by one cell's
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
   clock tree stage on. The release run's partition is therefore not P11 and is signed off on its own.
-- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 1,530 s for a7dae14 beside
-  other runs, and 2,175 s for 97b0d38 beside two partition builds at eight threads each.
+- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, and 1,278 s for 7354365 at nice
+  10 beside a partition build and a top route at eight and seven threads (partition mutants 30 of 30 and 20 of 20,
+  top 29 of 30 and 20 of 20).
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
   (`runs/mutants.rst`), which the draw does not count. The receive queue's second error word (an error block
   that fills the queue, followed at once by a start block), found by reading `rx_queue.sv`, is now driven by
   `test=long_packets`, which failed on the RTL of P11 and passes on the changed RTL; the mutants of the changed
-  RTL have run in CI only.
+  RTL have run in CI only (7354365, as above).
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation; the
@@ -121,7 +128,8 @@ tree stage now balances midway arrivals); the partition's setup and port skew (g
 the top's setup on `predicted_local` (one-hot lookup select); the gate-level simulation of the top (checks armed
 after eight reset cycles); SRAM power counted once at sign-off, and the top's IR drop with the 2.0 um M8 and M9
 mesh; the top's slew on long wires (repeaters halfway to far loads in the ECO); flat timing with nets joined across
-partition pins; the partition's survivors 3 and 105 (tests in `test=long_packets`); `make handoff` from P11's and T15's final databases (`build/handoff`, every view present, the rule
+partition pins; the partition's survivors 3 and 105 (tests in `test=long_packets`); the receive queue's second error word (test in
+`test=long_packets`, RTL 7354365); `make handoff` from P11's and T15's final databases (`build/handoff`, every view present, the rule
 audit reports failing on the clock layers as above).
 
 ## Use
