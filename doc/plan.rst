@@ -266,11 +266,19 @@ Pin edges
 Clocking
 ========
 
-``core_clk`` enters at the west end of the spine. A balanced trunk on M6 and M7 runs along the spine to the eight
-partition clock pins and to the spine's register groups. Every ``core_clk`` register of the spine, the line port
-registers included, is balanced to the partition's insertion delay, which its timing view gives, so the block has
-one target latency. This keeps the line and client port registers within the port skew rule of 5% of the period
-or 30 ps.
+``core_clk`` enters at the west end of the spine. The eight partition clock pins face each other across the spine
+channel, one column above the other, and a symmetric tree of BUFx12f on M6 and M7 reaches them: repeaters at most
+80 um apart from the port to the root in the middle of the channel, one repeater on each side of the root, one
+buffer midway between each pair of columns, and one midway between each column's two pins. The tree builder clocks
+the spine's registers on a tree of its own. Every ``core_clk`` register of the spine, the line port registers
+included, is balanced to a partition pin's arrival plus the partition's insertion delay, which its timing view
+gives, so the block has one target latency. This keeps the line and client port registers within the port skew
+rule of 5% of the period or 30 ps.
+
+Flat timing pays the 5% derate on both the reference register's late arrival and the capturing register's early
+one at every port into a partition, so the top keeps its share of the latency short. With the tree builder alone
+the partition pins lay 155 ps apart and were all delayed to the latest, about 430 ps at SS; the symmetric tree
+brings them within a picosecond of each other at about 320 ps (trial on the scan database of 228e6d4).
 
 Inside a partition the trunk is on M5 and M6. The target is about 250 ps of insertion at TT (about 350 ps at SS)
 and 60 ps of clock slew at TT. SRAM clock pins are taken off the tree before clock tree synthesis and hung after it
