@@ -189,6 +189,13 @@ register latency, so the block has one target latency. The port budgets count fr
 block's registers. A chip register that talks to the block therefore gets the budget below only when its own clock
 arrives together with the block's registers, that is one insertion delay after the clock reaches the block's pin.
 
+From d8141c1 on, the partition clock pins hang on a symmetric tree of their own along the spine channel, and the
+spine registers on the tree builder's tree behind ``core_clk_regs`` (design plan, Clocking). The figures below
+are T15's, built with the tree builder alone before that change. A trial of the symmetric tree on the release run
+of 228e6d4 put the partition clock pins at 311.5 to 337.5 ps and the spine registers at 566.9 to 603.4 ps (mean
+588.1 ps) at SS after detailed route, before any ECO round, so the block's insertion delay falls by about 115 ps.
+The table keeps T15's figures until a top with the symmetric tree is finished.
+
 Insertion delays from the clock pin, in ps:
 
 .. list-table::
