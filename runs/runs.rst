@@ -417,6 +417,18 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router, drc, lvs)
      - 36,656
      - 4,657
+   * - T16
+     - trial of d8141c1's symmetric partition clock tree on the scan database of 228e6d4's release run, its
+       partition's views (RTL before 7354365), seven threads, four ECO rounds
+     - 600.858 x 288.63
+     - finishing stage; flat timing passes SS functional (+4.7) and SS shift; no sign-off run
+     - +0.02
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0 (router)
+     - 35,910
+     - 4,589
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,

@@ -81,7 +81,9 @@ Open items:
   about 660 ps of clock and partition 7's pin arrives 17.4 ps before the pins' mean. The 35 ps that the block's
   budget leaves the top covers its port wire but not that (`runs/closure.rst`, fifth round). d8141c1 gives the
   partition pins a symmetric tree: on 228e6d4's scan database it brought them within 0.7 ps of each other and
-  111 ps earlier, and global route read setup +13.7 ps against -11.5 ps. Flat timing has not run on it yet.
+  111 ps earlier, and global route read setup +13.7 ps against -11.5 ps. Taken through route, the four ECO rounds
+  and the finishing stage (T16, a trial on the RTL before 7354365, no sign-off run), it passes flat timing at SS
+  in both modes (functional setup +4.7 ps, hold +18.5 ps) and at FF (hold +0.4 ps functional, +3.8 ps shift). No release database carries the tree yet.
   P12 (client inputs budgeted 25 ps more in the partition) lost the partition's own margin and utilization and was
   not adopted. T14 read -22.7 ps, T12 -54.2 ps.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
