@@ -103,11 +103,18 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # TIMING REPAIR
 # SLVT and the HB delay cells are free as in the stages before. The margins cover the difference between these
-# estimates of the repaired nets and their extraction after routing.
-repair_timing -setup -setup_margin 3 -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 6 -setup_margin 0
-set_dont_use $hold_cells
+# estimates of the repaired nets and their extraction after routing. Hold is repaired only where an endpoint misses
+# it on the extracted parasitics: with its margin the repair would also add delay cells at passing endpoints, whose
+# new nets the incremental route must then fit among the kept wires (E4, on P15: three such cells for hold slacks of
+# +2.7 ps and up left 20 router markers after 30 passes, and 167 after the first reroute of their nets).
+if {[sta::worst_slack -corner slow -max] < 3.0} {
+  repair_timing -setup -setup_margin 3 -repair_tns 100
+}
+if {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < 0.0} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 6 -setup_margin 0
+  set_dont_use $hold_cells
+}
 report_corner_slack "after repair, extracted parasitics on unchanged nets"
 report_check_types -max_slew -max_capacitance -violators
 

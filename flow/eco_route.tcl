@@ -127,6 +127,36 @@ proc remove_unconnected_cells {block} {
   puts "cells removed with no signal pin connected: [llength $removed] [lrange $removed 0 9]"
 }
 
+# SAME FOOTPRINT
+# A cell swapped for another threshold voltage of the same function keeps its size, pins and metal; only its implant
+# layers differ. Its wires still fit, so it keeps its place and its nets keep their wires.
+proc metal_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+      lappend shapes [list obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {master_name master} {
+  set before [[ord::get_db] findMaster $master_name]
+  if {$before == "NULL"} {
+    error "master $master_name is not in the database"
+  }
+  return [expr {[metal_footprint $before] == [metal_footprint $master]}]
+}
+
 proc route_eco_changes {block build_dir places_before pins_before} {
   remove_unconnected_cells $block
 
@@ -138,7 +168,8 @@ proc route_eco_changes {block build_dir places_before pins_before} {
     if {![dict exists $places_before $name] || [$inst getPlacementStatus] != "PLACED"} {
       continue
     }
-    if {[lindex [dict get $places_before $name] 0] == [[$inst getMaster] getName]} {
+    set master_before [lindex [dict get $places_before $name] 0]
+    if {$master_before == [[$inst getMaster] getName] || [same_footprint $master_before [$inst getMaster]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -151,7 +182,8 @@ proc route_eco_changes {block build_dir places_before pins_before} {
   check_placement -verbose
 
   # CHANGED NETS
-  # A net is routed again when its pins changed or one of its cells is new, resized or moved.
+  # A net is routed again when its pins changed or one of its cells is new, resized or moved; a cell swapped in place
+  # for the same metal does not count.
   set places_after [cell_places $block]
   set pins_after [net_pins $block]
   set changed_nets [dict create]
@@ -161,8 +193,14 @@ proc route_eco_changes {block build_dir places_before pins_before} {
     }
   }
   set changed_cells 0
+  set swapped_cells 0
   dict for {name place} $places_after {
     if {[dict exists $places_before $name] && [dict get $places_before $name] == $place} {
+      continue
+    }
+    if {[dict exists $places_before $name] && [lrange [dict get $places_before $name] 1 end] == [lrange $place 1 end] &&
+        [same_footprint [lindex [dict get $places_before $name] 0] [[$block findInst $name] getMaster]]} {
+      incr swapped_cells
       continue
     }
     incr changed_cells
@@ -181,7 +219,12 @@ proc route_eco_changes {block build_dir places_before pins_before} {
       incr unrouted_wires
     }
   }
-  puts "cells new, resized or moved: $changed_cells; nets changed: [dict size $changed_nets], wires removed: $unrouted_wires"
+  puts "cells new, resized or moved: $changed_cells; swapped in place with the same metal: $swapped_cells;\
+    nets changed: [dict size $changed_nets], wires removed: $unrouted_wires"
+  if {[dict size $changed_nets] == 0} {
+    puts "detailed route not run: no net changed, the routed wires are kept"
+    return
+  }
 
   # INCREMENTAL ROUTE
   # Only the changed nets get new guides. The others keep their guides and wires, and the power grid stays as it is.

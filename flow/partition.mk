@@ -109,8 +109,9 @@ $(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/global_route.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/pin_tracks.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # ECO
-# A round of timing repair on the routed database, with extracted parasitics, for the last misses that sign-off finds. The final database comes from it with PARTITION_FINAL_SOURCE=eco.
-PARTITION_FINAL_SOURCE ?= route
+# A round of timing repair on the routed database, with extracted parasitics, for the last misses that sign-off finds.
+# The final database comes from it; PARTITION_FINAL_SOURCE=route takes the routed database instead.
+PARTITION_FINAL_SOURCE ?= eco
 $(PARTITION_DIR)/eco.stamp: $(PARTITION_DIR)/route.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl flow/eco_route.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
