@@ -127,36 +127,6 @@ proc remove_unconnected_cells {block} {
   puts "cells removed with no signal pin connected: [llength $removed] [lrange $removed 0 9]"
 }
 
-# SAME FOOTPRINT
-# A cell swapped for another threshold voltage of the same function keeps its size, pins and metal; only its implant
-# layers differ. Its wires still fit, so it keeps its place and its nets keep their wires.
-proc metal_footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
-          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
-      lappend shapes [list obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-proc same_footprint {master_name master} {
-  set before [[ord::get_db] findMaster $master_name]
-  if {$before == "NULL"} {
-    error "master $master_name is not in the database"
-  }
-  return [expr {[metal_footprint $before] == [metal_footprint $master]}]
-}
-
 proc route_eco_changes {block build_dir places_before pins_before} {
   remove_unconnected_cells $block
 
@@ -168,8 +138,7 @@ proc route_eco_changes {block build_dir places_before pins_before} {
     if {![dict exists $places_before $name] || [$inst getPlacementStatus] != "PLACED"} {
       continue
     }
-    set master_before [lindex [dict get $places_before $name] 0]
-    if {$master_before == [[$inst getMaster] getName] || [same_footprint $master_before [$inst getMaster]]} {
+    if {[lindex [dict get $places_before $name] 0] == [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -182,8 +151,7 @@ proc route_eco_changes {block build_dir places_before pins_before} {
   check_placement -verbose
 
   # CHANGED NETS
-  # A net is routed again when its pins changed or one of its cells is new, resized or moved; a cell swapped in place
-  # for the same metal does not count.
+  # A net is routed again when its pins changed, one of its cells is new, resized or moved, or it has no wires.
   set places_after [cell_places $block]
   set pins_after [net_pins $block]
   set changed_nets [dict create]
@@ -192,15 +160,20 @@ proc route_eco_changes {block build_dir places_before pins_before} {
       dict set changed_nets $name 1
     }
   }
-  set changed_cells 0
-  set swapped_cells 0
-  dict for {name place} $places_after {
-    if {[dict exists $places_before $name] && [dict get $places_before $name] == $place} {
+  # The global router's incremental mode, under which the repair runs, drops the detailed wires of every net that a
+  # repair move touches, a swap of threshold voltage in place included (three open nets at such a cell of P16 in the
+  # sign-off run S14). Every signal net with two pins or more and no wires is routed again.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] != "NULL"} {
       continue
     }
-    if {[dict exists $places_before $name] && [lrange [dict get $places_before $name] 1 end] == [lrange $place 1 end] &&
-        [same_footprint [lindex [dict get $places_before $name] 0] [[$block findInst $name] getMaster]]} {
-      incr swapped_cells
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+  set changed_cells 0
+  dict for {name place} $places_after {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] == $place} {
       continue
     }
     incr changed_cells
@@ -219,8 +192,8 @@ proc route_eco_changes {block build_dir places_before pins_before} {
       incr unrouted_wires
     }
   }
-  puts "cells new, resized or moved: $changed_cells; swapped in place with the same metal: $swapped_cells;\
-    nets changed: [dict size $changed_nets], wires removed: $unrouted_wires"
+  puts "cells new, resized or moved: $changed_cells; nets changed or without wires: [dict size $changed_nets],\
+    wires removed: $unrouted_wires"
   if {[dict size $changed_nets] == 0} {
     puts "detailed route not run: no net changed, the routed wires are kept"
     return
