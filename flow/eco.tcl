@@ -37,6 +37,86 @@ set_dont_use $dont_use_cells
 source flow/padding.tcl
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
+# THRESHOLD VOLTAGE SWAPS IN PLACE
+# An LVT cell swapped for its SLVT twin keeps its size, pins and metal, so the routed wires and their extraction
+# stand and nothing is routed again. A repair move under the router's incremental mode, below, drops the wires of
+# every net it touches (S14: three open nets at one swapped NAND2 of P16), and those must then be routed among the
+# kept wires, where the router can stop on pins it cannot reach (DRT-1231 at high_mark[135]_reg/D in E4 and P17's
+# first attempt). So the cells of the worst setup path at SS are swapped here first, one at a time, the swap that
+# gains most at that endpoint first, until setup keeps the margin or no swap gains; a swap is kept only if hold at
+# SS and FF stays at zero or above (or no worse than it was). The repair below runs only for what is left.
+set swap_margin_ps 3.0
+set swap_limit 40
+proc worst_hold_slack {} {
+  return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+}
+proc slvt_twin {lib_cell_name} {
+  if {![regsub {_ASAP7_75t_L$} $lib_cell_name {_ASAP7_75t_SL} twin]} {
+    return {}
+  }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $twin]} {
+      return {}
+    }
+  }
+  if {[get_lib_cells -quiet */$twin] == {}} {
+    return {}
+  }
+  return $twin
+}
+set register_names [dict create]
+foreach register [all_registers -edge_triggered] {
+  dict set register_names [get_full_name $register] 1
+}
+set vt_swaps {}
+while {[sta::worst_slack -corner slow -max] < $swap_margin_ps && [llength $vt_swaps] < $swap_limit} {
+  # The path's pins are read before any other query of the timer, which may free the path. They run from its
+  # endpoint back through the launching register into the clock tree, which is not swapped.
+  set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  set endpoint [$path_end pin]
+  set path_pins [[$path_end path] pins]
+  set endpoint_slack [get_property $endpoint slack_max]
+  set hold_floor [expr {min(0.0, [worst_hold_slack])}]
+  set candidates {}
+  foreach pin $path_pins {
+    if {[get_property $pin direction] != "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $register_names [get_full_name $cell]]} {
+      break
+    }
+    set lib_cell [get_name [get_lib_cells -of_objects $cell]]
+    set twin [slvt_twin $lib_cell]
+    if {$twin != {}} {
+      lappend candidates [list $cell $lib_cell $twin]
+    }
+  }
+  set best {}
+  set best_slack $endpoint_slack
+  foreach candidate $candidates {
+    lassign $candidate cell lib_cell twin
+    replace_cell $cell $twin
+    set slack [get_property $endpoint slack_max]
+    if {$slack > $best_slack && [worst_hold_slack] >= $hold_floor} {
+      set best $candidate
+      set best_slack $slack
+    }
+    replace_cell $cell $lib_cell
+  }
+  if {$best == {}} {
+    puts "threshold voltage swaps: none gains at [get_full_name $endpoint] ([format %.1f $endpoint_slack] ps)"
+    break
+  }
+  lassign $best cell lib_cell twin
+  replace_cell $cell $twin
+  lappend vt_swaps [get_full_name $cell]
+  puts [format "threshold voltage swap %s %s -> %s: %s %.1f -> %.1f ps" [get_full_name $cell] $lib_cell $twin \
+    [get_full_name $endpoint] $endpoint_slack $best_slack]
+}
+puts "threshold voltage swaps: [llength $vt_swaps]"
+report_corner_slack "after threshold voltage swaps, extracted parasitics"
+
 # CELLS AND NETS BEFORE REPAIR
 source flow/eco_route.tcl
 set places_before [cell_places $block]
@@ -103,11 +183,12 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # TIMING REPAIR
 # SLVT and the HB delay cells are free as in the stages before. The margins cover the difference between these
-# estimates of the repaired nets and their extraction after routing. Hold is repaired only where an endpoint misses
-# it on the extracted parasitics: with its margin the repair would also add delay cells at passing endpoints, whose
-# new nets the incremental route must then fit among the kept wires (E4, on P15: three such cells for hold slacks of
-# +2.7 ps and up left 20 router markers after 30 passes, and 167 after the first reroute of their nets).
-if {[sta::worst_slack -corner slow -max] < 3.0} {
+# estimates of the repaired nets and their extraction after routing. Setup and hold are repaired only where an
+# endpoint misses them on the extracted parasitics: with its margins the repair would also change cells at passing
+# endpoints, whose nets the incremental route must then fit among the kept wires (E4, on P15: three hold cells for
+# hold slacks of +2.7 ps and up left 20 router markers after 30 passes, and 167 after the first reroute of their
+# nets).
+if {[sta::worst_slack -corner slow -max] < 0.0} {
   repair_timing -setup -setup_margin 3 -repair_tns 100
 }
 if {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < 0.0} {
