@@ -81,10 +81,13 @@ set electrical [report_electrical "routed, functional and shift paths"]
 # The top counts its port budgets from the spine registers' mean arrival and flat timing from all registers', most of
 # which lie in the partitions. Until the clock tree stage balanced midway arrivals, the spine registers of T12 came
 # 29 ps before the partitions' registers at SS, and the top read the client_rx_ready paths 28 ps better than flat
-# timing. The round moves the earlier side by the clock tree stage's rule.
+# timing. The round moves the earlier side by the clock tree stage's rule, partition pins included: the pins' tree
+# leaves the clock tree stage within about 1 ps, and routing spread it to 35.3 ps on T17 and 31.9 ps on T18 (279.1
+# to 311.0 ps at SS), where the two partitions clocked earliest missed setup at client_rx_ready by 4.1 and 4.3 ps
+# after the first round's repair. An early pin gets a delay buffer ahead of it.
 source flow/top/clock_balance.tcl
 set partition_insertion [partition_insertion_delay]
-set clock_delays_needed [insert_clock_delays $partition_insertion eco_$eco_output 0 0 0]
+set clock_delays_needed [insert_clock_delays $partition_insertion eco_$eco_output 0 0 1]
 puts "clock delay buffers needed: $clock_delays_needed"
 
 # A round with nothing to repair passes its database on unchanged.
@@ -131,7 +134,7 @@ foreach net [lrange [$block getNets] 0 2000] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
-set clock_delays [insert_clock_delays $partition_insertion eco_$eco_output 0 1 0]
+set clock_delays [insert_clock_delays $partition_insertion eco_$eco_output 0 1 1]
 puts "clock delay buffers added: $clock_delays"
 
 # SLEW AND CAPACITANCE
