@@ -69,8 +69,8 @@ proc spine_register_arrival {} {
 set delay_master BUFx4_ASAP7_75t_L
 set delay_step 31.0
 
-# With pins 0 only the registers' root takes delay, toward the pins' mean arrival, and the partition pins' skew stays
-# as it is.
+# With pins 0 only the registers' root takes delay, toward the pins' mean arrival: a routed top's ECO moves the spine
+# registers to the partitions' registers and leaves the partition pins' skew as the tree stage left it.
 proc insert_clock_delays {partition_insertion stage first_index {insert 1} {pins 1}} {
   global delay_master delay_step
   set block [ord::get_db_block]
@@ -110,9 +110,6 @@ proc insert_clock_delays {partition_insertion stage first_index {insert 1} {pins
   foreach pin $partition_pins arrival $arrivals {
     set partition_name [lindex [split [get_full_name $pin] /] 0]
     set count [expr {int(round(($target - $arrival) / $delay_step))}]
-    if {$count > 0} {
-      puts [format "partition pin %s at %.1f ps, target %.1f ps: %d delay buffers" [get_full_name $pin] $arrival $target $count]
-    }
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name ${stage}_${partition_name}_clock_delay_$added \
         -net_name ${stage}_${partition_name}_clock_delay

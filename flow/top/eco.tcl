@@ -134,6 +134,9 @@ foreach net [lrange [$block getNets] 0 2000] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
+foreach pin [get_pins u_partition_*/core_clk] {
+  puts [format "partition clock pin %s at %.1f ps, midway at SS" [get_full_name $pin] [midway_arrival $pin]]
+}
 set clock_delays [insert_clock_delays $partition_insertion eco_$eco_output 0 1 1]
 puts "clock delay buffers added: $clock_delays"
 
