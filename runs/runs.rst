@@ -474,6 +474,63 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router, drc, lvs)
      - 42,720
      - 6,294
+   * - E4
+     - partition ECO stage of d04d9cb on P15's routed database
+     - 137.7 x 116.64
+     - ECO detailed route, 20 markers from its 9th to its 30th pass, 167 after the first marker pass; stopped
+     - +8.9 (before route)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 20, then 167
+     - 4 cells changed
+     - not measured
+   * - P16
+     - P15 through the ECO stage of b97fc42 (one swap to SLVT, nothing routed)
+     - 137.7 x 116.64
+     - GDS not rebuilt; sign-off run S14 by hand, SIGNOFF FAIL (three open nets at the swapped cell; lvs on P15's
+       GDS; the pending row of P15's miss)
+     - +17.3 (extracted, stage)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 3 open nets
+     - 42,720
+     - 6,294
+   * - E5
+     - partition ECO stage of 646ae88 on P15's routed database (the swap's three nets routed again)
+     - 137.7 x 116.64
+     - ECO detailed route, 23 markers from its 9th to its 30th pass, 180 after the first marker pass; stopped
+     - +8.9 (before route)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 23, then 180
+     - 1 cell changed
+     - not measured
+   * - P17
+     - P15 through the ECO stage of 7d05752 (one swap to SLVT in place, nothing routed); the partition of the
+       release run of 7d05752
+     - 137.7 x 116.64
+     - GDS; whole sign-off run S15 by hand, see ``closure.rst``, seventh round
+     - +15.0 (extracted, stage)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 (router, drc, lvs)
+     - 42,720
+     - 6,294
+   * - T18
+     - top, RTL 7354365, on P15's views (release run of caa75f9 to d04d9cb)
+     - 600.858 x 288.63
+     - first ECO round (4,239 s, 0 router violations); stopped in the second for the release run of 7d05752
+     - -4.3
+     - -8.3
+     - +5.6 at FF
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -482,7 +539,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -512,7 +569,10 @@ capacitance, by hand at seven threads, then finished and read again with P11's a
 P13 and T17 are the release run of d8141c1, ``make signoff`` from a clean clone at eight threads, run in two parts
 (``closure.rst``, sixth round); their rows give sign-off's setup at SS and hold at FF. P14 ran the clock tree and
 global route stages of 003873e by hand on P13's scan database. P15 is the partition of the release run of caa75f9,
-and S13 its sign-off run started by hand while that run went on with the top.
+and S13 its sign-off run started by hand while that run went on with the top. E4, P16, E5 and P17 ran the
+partition's ECO stage by ``make`` in a clone of its own at eight threads on P15's routed database, and S14 and S15
+are sign-off runs of P16 and P17 by hand (``make signoff-partition`` with an output folder of its own, six jobs).
+T18 is the top of the release run of caa75f9, continued at d04d9cb; its rows give the ECO stage's extracted figures.
 
 RTL freeze
 ==========

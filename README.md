@@ -15,50 +15,51 @@ west edge. The routed partition (run P11) is in `runs/partition_routed.png`.
 
 **Not signed off, and release 1.0 is not cut.** The release run of d8141c1 (`make signoff` from a clean clone at
 eight threads; partition P13, top T17, sign-off runs S11 and S12, `runs/closure.rst`, sixth round) ended with
-`SIGNOFF FAIL` at both levels:
+`SIGNOFF FAIL` at both levels: the partition on its clocks check (port skew 61.8 ps at SS against 45.45 ps, clock
+slew 69.9 ps at TT against 60 ps, on the receive decoder's holding entries), the top on power, IR and levels, which
+read a partition report that the run beside it had not yet written, and on its record (T17's cell area 2.9% under
+the figures recorded for T15).
 
-- fgmx_partition (S11, 28 checks passed): the clocks check, with a port skew of 61.8 ps at SS against 45.45 ps and
-  a clock slew of 69.9 ps at TT against 60 ps, both on the receive decoder's holding entries, whose leaf buffers the
-  tree builder left in the next macro channel, up to 35 um and two macros from their registers.
-- fgmx_top (S12, 26 checks passed): power, IR and levels stopped with an error, since they read the partition
-  run's report and S11, run beside S12, had not written it yet; and record, since T17's cell area is 2.9% under
-  the figures recorded for T15 (2% allowed).
+The fixes since (`runs/closure.rst`, sixth and seventh rounds), on the same RTL:
 
-Three commits answer them: 003873e moves such leaf buffers beside their registers, caa75f9 runs the global
-route's second repair round when setup keeps less than 10 ps (the first trial of 003873e left +4.9 ps; with the
-second round +20.5 ps), and 54c4c0d runs the partition's sign-off before the top's. The release run of caa75f9
-(`make signoff` in `/work/release5`, started at 14:42 UTC on 2026-12-26) built its partition P15, on which a
-sign-off run by hand (S13) passes the clocks check (port skew 31.8 ps, clock slew 30.6 ps at TT) and fails setup by
-0.14 ps on one endpoint of 25,454, which its global route had read at +20.5 ps; the partition's scripted ECO stage
-on the routed database is not yet part of `make signoff`. The run was in the top's detailed route when work
-stopped; the same command in that checkout goes on from the stages whose inputs did not change. The record is
+- 003873e moves leaf clock buffers beside their registers, caa75f9 runs global route's second repair round when
+  setup keeps less than 10 ps, and 54c4c0d runs the partition's sign-off before the top's. The partition of the
+  release run of caa75f9 (P15) then passed the clocks check (S13: port skew 31.8 ps, clock slew 30.6 ps at TT)
+  and missed setup by 0.14 ps on one clock gate enable.
+- 7d05752 (with b97fc42 and 646ae88) makes the partition's scripted ECO stage part of the flow: on the extracted
+  parasitics it swaps cells of the worst setup path from LVT to SLVT in place, which keeps the routed wires, and
+  repairs setup or hold only where a miss is left. On P15 it swaps one cell and routes nothing: P17, setup +15.0 ps.
+  Its sign-off run S15 (by hand) passes every check but slack, which failed only on the pending row of P15's miss;
+  be84927 removes that row.
+- 01ba40f and 9a4d3b1 balance the partition clock pins again in each top ECO round: routing spread them from 1 ps
+  to 31.9 ps on T18 (the top of the release run of caa75f9), and the two earliest partitions missed setup at
+  `client_rx_ready` by 4.3 and 4.1 ps after the first round.
+
+The release run of 7d05752 (`make signoff` in `/work/release6` at eight threads, later pulling be84927 and
+9a4d3b1 before its top's ECO stage) has P17 as its partition (the partition's stages through detailed route are
+those of the release run of caa75f9, whose inputs are the same) and was in the top's detailed route (T19) when
+work stopped; the same command in that checkout goes on from the stages whose inputs did not change. The record is
 written with `--record` on the database that release 1.0 signs off.
-
-On P13 and T17, all other checks of both sign-off runs pass, flat timing of the whole block passes both modes at
-SS and FF for the first time on a database of the committed flow (functional setup +6.9 ps at SS, see the table),
-and the project's scripts pass but for the rule audit on the clock layers (both levels), which stays open, and the
-top's scan shift simulation, whose bench did not build on the bus ports that the shared scan stage writes; f8857e8
-fixes the bench, and by hand on T17's scan netlist it passes and its two damaged copies fail.
 
 On the RTL before 7354365 both levels were signed off: S8 on P11 and S10 on the partition of 228e6d4's clean run
 give `SIGNOFF PASS fgmx_partition`, and S9 on T15, timed with P11's views, gives `SIGNOFF PASS fgmx_top`. T15 was
 made by hand ECO rounds and missed flat timing by 10.4 ps. Those runs stay in `runs/closure.rst` and
 `runs/signoff.csv`. Every open item stands in `signoff/pending` with its figure.
 
-| target (specification) | measured on the current RTL (release run of d8141c1) | before 7354365 | runs |
+| target (specification) | measured on the current RTL (release run of d8141c1; P17 where named) | before 7354365 | runs |
 |---|---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +6.8 ps (P15: **-0.14 ps**, S13); top +1.2 ps; shift mode passes at both levels | partition +9.6 ps, top +0.14 ps | S11, S12; S8, S9 |
-| hold at SS and FF, both modes | partition +24.1 ps SS, +2.8 ps FF; top +21.3 ps SS, +4.3 ps FF | partition +4.4 ps FF, top +5.6 ps FF | S11, S12; S8, S9 |
+| core_clk 1.1 GHz at SS with OCV, setup | partition +6.8 ps (P15: -0.14 ps, S13; P17: +15.0 ps, S15); top +1.2 ps (T18 after one ECO round: **-4.3 ps**); shift mode passes at both levels | partition +9.6 ps, top +0.14 ps | S11, S12, S15; S8, S9 |
+| hold at SS and FF, both modes | partition +24.1 ps SS, +2.8 ps FF (P17: +25.2, +2.7 ps); top +21.3 ps SS, +4.3 ps FF | partition +4.4 ps FF, top +5.6 ps FF | S11, S12; S8, S9 |
 | routing DRC zero, DRC and LVS | 0 router violations at both levels; drc (0 markers) and lvs pass at both | the same | S11, S12; S8, S9 |
 | partition utilization 56% (routed) | 56.03% (`scripts/utilization.tcl`), pass | 56.06% | P13; P11 |
 | outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | the same | P13, T17 |
 | channels at most 10 um | pass, no cells in them (`scripts/channels.tcl`) | pass | T17; T15 |
 | SLVT at most 25% of cells | partition 2.24%, top 0.12% | 2.65%, 0.05% | P13, T17; P11, T15 |
-| clock slew 60 ps at TT | partition **69.9 ps, fail** (P15 with 003873e: 30.6 ps, S13); top 44.3 ps | 35.7 ps, 38.5 ps | S11, S12; S8, S9 |
-| port skew at port registers, 45.45 ps | partition **61.8 ps, fail** (P15: 31.8 ps, S13); top 15.1 ps | 34.2 ps, 20.5 ps | S11, S12; S8, S9 |
+| clock slew 60 ps at TT | partition **69.9 ps, fail** (P15 with 003873e: 30.6 ps, S13; P17: 30.6 ps, S15); top 44.3 ps | 35.7 ps, 38.5 ps | S11, S12; S8, S9 |
+| port skew at port registers, 45.45 ps | partition **61.8 ps, fail** (P15: 31.8 ps, S13; P17: 31.8 ps, S15); top 15.1 ps | 34.2 ps, 20.5 ps | S11, S12; S8, S9 |
 | one target latency for every core_clk register | spine registers' mean 553.9 ps at SS; `scripts/clock_report.tcl` passes at every corner and mode on both levels | spine 704.4 ps mean, partition pins 438.5 to 466.4 ps | S12, T17; T15 |
 | yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers: partition 31 markers, 6.1 um; top 90 markers, 44.2 um (**fail**) | 43 markers, 10.1 um; 35 markers, 22.7 um | P13, T17; P11, T15 |
-| IR drop 1.0% partition, 2.0% top | partition 0.891%; top not measured (error, above) | 0.717%; 1.540% | S11; S8, S9 |
+| IR drop 1.0% partition, 2.0% top | partition 0.891% (P17: 0.880%); top not measured (error, above) | 0.717%; 1.540% | S11; S8, S9 |
 | power at the signed-off periods | partition 25.2 mW; top not measured (error, above) | 25.2 mW, 220.7 mW (plan: 235 mW) | S11; S8, S9 |
 | blocks per 1,000 cycles at least 357 | 357 at both levels | 357 | S11, S12 |
 | mutants 26 of 30 and 14 of 20 | partition 30/30 and 20/20; top 29/30 and 20/20 | the same | S11, S12 |
@@ -81,7 +82,11 @@ receive queue's dropping state (7354365).
 
 Open items:
 
-- The partition's setup: -0.14 ps on one endpoint of P15 (S13), the release run of caa75f9; clocks pass there.
+- No whole sign-off run of the current flow has judged both levels: the release run of 7d05752 had its partition
+  (P17) and was routing its top when work stopped. S15 judged P17 with the pending row of P15's miss still in
+  place, and failed only on that row.
+- The top ECO's partition pin balance (01ba40f) was run by hand on T18's first-round database (E6,
+  `runs/closure.rst`); its routed result is in that record.
 - The top's power, IR and levels checks: not run on T17 for the order of the runs, fixed in 54c4c0d and not yet
   run; T15 passed them (S9).
 - The top's record check: T17's figures differ from the recorded T15's; the release database's figures are to be
@@ -94,7 +99,11 @@ Open items:
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
   their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
 - The symmetric tree of the partition clock pins is routed by the router as it likes, which spread the pins to
-  26 ps after detailed route in the trial T16.
+  26 ps after detailed route in the trial T16, 35.3 ps on T17 and 31.9 ps on T18; the top ECO now puts delay
+  buffers ahead of the early pins (01ba40f), and the routing itself is not fixed.
+- `flow/top/clock_balance.tcl` still says that the ECO leaves the partition pins' skew as the clock tree stage left
+  it, which 01ba40f changed; the clock tree stage's stamp includes that file, so the comment is left until the
+  clock tree stage changes.
 - A partition run of 228e6d4 at eight threads gave a clock tree database that differs from P11's by one cell's
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
   clock tree stage on.
