@@ -531,6 +531,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - not measured
      - not measured
+   * - E6
+     - top ECO round of 01ba40f by hand on T18's first-round database (partition pins balanced)
+     - 600.858 x 288.63
+     - second ECO round routed and extracted (4,723 s)
+     - +20.8
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -573,6 +584,7 @@ and S13 its sign-off run started by hand while that run went on with the top. E4
 partition's ECO stage by ``make`` in a clone of its own at eight threads on P15's routed database, and S14 and S15
 are sign-off runs of P16 and P17 by hand (``make signoff-partition`` with an output folder of its own, six jobs).
 T18 is the top of the release run of caa75f9, continued at d04d9cb; its rows give the ECO stage's extracted figures.
+E6 ran the second ECO round of 01ba40f by hand at eight threads on T18's first-round database and views.
 
 RTL freeze
 ==========

@@ -85,8 +85,9 @@ Open items:
 - No whole sign-off run of the current flow has judged both levels: the release run of 7d05752 had its partition
   (P17) and was routing its top when work stopped. S15 judged P17 with the pending row of P15's miss still in
   place, and failed only on that row.
-- The top ECO's partition pin balance (01ba40f) was run by hand on T18's first-round database (E6,
-  `runs/closure.rst`); its routed result is in that record.
+- The top ECO's partition pin balance (01ba40f) was run by hand as a second round on T18's first-round database
+  (E6): routed and extracted, setup +20.8 ps at SS (from -4.3 ps), hold +5.1 ps at FF, 0 router violations; no
+  sign-off run judged it, and the release run's top takes it in its first round.
 - The top's power, IR and levels checks: not run on T17 for the order of the runs, fixed in 54c4c0d and not yet
   run; T15 passed them (S9).
 - The top's record check: T17's figures differ from the recorded T15's; the release database's figures are to be
