@@ -110,9 +110,9 @@ Open items:
   clock tree stage on.
 - The hand-off (`make handoff`) was last built from P11's and T15's final databases; the integration notes keep
   T15's clock figures.
-- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, and 1,825 s for 496f9a2 at nice
+- CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 1,825 s for 496f9a2 at nice
   10 beside the release run's ECO round at eight threads (partition mutants 30 of 30 and 20 of 20, top 29 of 30
-  and 20 of 20).
+  and 20 of 20), and 2,143 s for efec949 at nice 15 beside the release run's top route and a top ECO round.
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
   (`runs/mutants.rst`), which the draw does not count.
 
