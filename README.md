@@ -33,7 +33,8 @@ The fixes since (`runs/closure.rst`, sixth and seventh rounds), on the same RTL:
   be84927 removes that row.
 - 01ba40f and 9a4d3b1 balance the partition clock pins again in each top ECO round: routing spread them from 1 ps
   to 31.9 ps on T18 (the top of the release run of caa75f9), and the two earliest partitions missed setup at
-  `client_rx_ready` by 4.3 and 4.1 ps after the first round.
+  `client_rx_ready` by 4.3 and 4.1 ps after the first round. A second round with the change, by hand on T18 (E6),
+  routed clean with setup +20.8 ps and hold +5.1 ps at FF; no sign-off run judged it.
 
 The release run of 7d05752 (`make signoff` in `/work/release6` at eight threads, later pulling be84927 and
 9a4d3b1 before its top's ECO stage) has P17 as its partition (the partition's stages through detailed route are
