@@ -38,8 +38,8 @@ The fixes since (`runs/closure.rst`, sixth and seventh rounds), on the same RTL:
 
 The release run of 7d05752 (`make signoff` in `/work/release6` at eight threads, later pulling be84927 and
 9a4d3b1 before its top's ECO stage) has P17 as its partition (the partition's stages through detailed route are
-those of the release run of caa75f9, whose inputs are the same) and was in the top's detailed route (T19) when
-work stopped; the same command in that checkout goes on from the stages whose inputs did not change. The record is
+those of the release run of caa75f9, whose inputs are the same); its top T19 routed with 0 violations in 6,278 s,
+and the run was in the top's first ECO round when work stopped; the same command in that checkout goes on from the stages whose inputs did not change. The record is
 written with `--record` on the database that release 1.0 signs off.
 
 On the RTL before 7354365 both levels were signed off: S8 on P11 and S10 on the partition of 228e6d4's clean run
