@@ -46,20 +46,14 @@ while [ $chain -lt 32 ]; do
 done
 
 # SCAN PORTS
-# The scan stage that both levels share (97b0d38) writes the scan ports as buses; a netlist with a port a bit is
-# connected bit by bit. A netlist with neither fails the build below.
-: > "$work/scan_ports.svh"
-if grep -q "^ *input \[34:0\] scan_in;" "$netlist"; then
-  echo "    .scan_in(scan_in)," >> "$work/scan_ports.svh"
-  echo "    .scan_out(scan_out)," >> "$work/scan_ports.svh"
-else
-  chain=0
-  while [ $chain -lt 35 ]; do
-    echo "    .\\scan_in[$chain] (scan_in[$chain])," >> "$work/scan_ports.svh"
-    echo "    .\\scan_out[$chain] (scan_out[$chain])," >> "$work/scan_ports.svh"
-    chain=$((chain + 1))
-  done
+# The scan stage that both levels share (97b0d38) writes the scan ports as 35-bit buses, and the bench connects
+# them as such. A netlist that declares them otherwise stops the run here.
+if ! grep -q "^ *input \[34:0\] scan_in;" "$netlist" || ! grep -q "^ *output \[34:0\] scan_out;" "$netlist"; then
+  echo "SCAN FAIL: $netlist does not declare scan_in and scan_out as 35-bit buses" | tee "$work/scan_shift.log"
+  exit 1
 fi
+echo "    .scan_in(scan_in)," > "$work/scan_ports.svh"
+echo "    .scan_out(scan_out)," >> "$work/scan_ports.svh"
 
 # SHIFT
 verilator --binary --timing -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_top_tb -Mdir "$work/obj" -I"$work" \

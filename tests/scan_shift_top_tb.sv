@@ -7,7 +7,7 @@ module scan_shift_top_tb;
 
   // PORTS
   // The tester drives both clock ports at 100 MHz in shift mode. Functional inputs are left open. The scan ports are
-  // connected from scan_ports.svh, which the script writes as the netlist declares them, as buses or bit by bit.
+  // connected as 35-bit buses from scan_ports.svh, which the script writes once it finds them so declared.
   logic shift_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
