@@ -27,10 +27,10 @@ Outline
      - current build
    * - block
      - 600.858 x 288.63 um
-     - 600.858 x 288.63 um (T12)
+     - 600.858 x 288.63 um (T19)
    * - partition
      - 137.7 x 116.64 um
-     - 137.7 x 116.64 um (P9)
+     - 137.7 x 116.64 um (P17)
    * - plain channels between partitions
      - six of 9.996 um
      - six of 9.996 um with no cells in them (T15)
@@ -42,7 +42,7 @@ Outline
      - the same
 
 Partitions 0 to 3 form the north row in R0 and partitions 4 to 7 the south row in MX, so every partition has its
-spine edge toward the spine. In T11 the rows start 10.032 um from the west edge, the north row's lower edge is at
+spine edge toward the spine. In T19 the rows start 10.032 um from the west edge, the north row's lower edge is at
 y 166.912 um and the south row's upper edge at y 121.824 um, so the spine is 45.088 um tall. The outline and the
 partition origins are fixed at RTL freeze.
 
@@ -50,8 +50,9 @@ Pins
 ====
 
 Pins lie on the block edge, wholly inside the outline. No two signal pins of one edge are nearer than two
-routing tracks, 0.096 um on M4 and on M5, except at ``core_clk`` and ``core_rst_n``. In T11 each of these two pins
-has a ``line_rx_data`` pin one M4 track away, 0.048 um from centre to centre, above and below it.
+routing tracks, 0.096 um on M4 and on M5, except at ``core_clk`` and ``core_rst_n``. In T19 each of these two pins
+has a line data pin one M4 track away, 0.048 um from centre to centre, above and below it (``line_tx_data[127]``
+and ``line_rx_data[213]`` at ``core_clk``, ``line_rx_data[43]`` and ``line_rx_data[34]`` at ``core_rst_n``).
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +62,17 @@ has a ``line_rx_data`` pin one M4 track away, 0.048 um from centre to centre, ab
      - edge
      - layer
      - pins
-     - position (T11, pin centres from the block origin)
+     - position (T19, pin centres from the block origin)
    * - ``line_rx_*``
      - west
      - M4
      - 269
-     - within the middle 100 um of the edge, y 117.804 to 168.972 um
+     - within the middle 100 um of the edge, y 117.900 to 169.452 um
    * - ``line_tx_*``
      - west
      - M4
      - 269
-     - interleaved with ``line_rx_*``, y 117.420 to 168.876 um
+     - interleaved with ``line_rx_*``, y 117.996 to 169.356 um
    * - ``core_clk``
      - west
      - M4
@@ -87,7 +88,7 @@ has a ``line_rx_data`` pin one M4 track away, 0.048 um from centre to centre, ab
      - M5
      - 103 and 79 each
      - straight across from the pin of partition N that the net reaches. For N = 0 the transmit pins lie at x
-       31.020 to 77.292 um and the receive pins at x 124.332 to 146.700 um, and each next N is 147.696 um further
+       18.540 to 68.748 um and the receive pins at x 124.716 to 146.604 um, and each next N is 147.696 um further
        east.
    * - ``client<N>_tx_*``, ``client<N>_rx_*``, N = 4 to 7
      - south
@@ -98,7 +99,7 @@ has a ``line_rx_data`` pin one M4 track away, 0.048 um from centre to centre, ab
      - east
      - M4
      - 86
-     - beside the spine, y 139.500 to 162.444 um, with ``reg_clk`` at y 141.036 um
+     - beside the spine, y 129.036 to 147.660 um, with ``reg_clk`` at y 129.324 um
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - east
      - M4
@@ -378,18 +379,18 @@ its length is odd.
    * - 4p to 4p+3
      - ``core_clk``
      - chains 0 to 3 of partition p, p = 0 to 7, through port buffers only
-     - 2,024, 2,025, 2,024 and 2,025 (P9)
+     - 2,024, 2,025, 2,024 and 2,025 (P17)
    * - 32, 33
      - ``core_clk``
      - the spine's flops north and south of its median height
-     - 2,675 each (T11)
+     - 2,676 and 2,674 (T19)
    * - 34
      - ``reg_clk``
      - the register port
-     - 92 (T11)
+     - 92 (T19)
 
-A load of the longest chain takes 2,675 cycles, 26.75 us at 100 MHz. Chains 4p + 1, 4p + 3, 32 and 33 have an odd
-length and invert their data.
+A load of the longest chain takes 2,676 cycles, 26.76 us at 100 MHz. Chains 4p + 1 and 4p + 3 have an odd length
+and invert their data; chains 32, 33 and 34 have an even length and do not.
 
 Estimates
 =========
