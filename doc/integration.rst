@@ -7,13 +7,11 @@ with the spine logic of ``fgmx_top`` between the rows. The switch carries four s
 chip integration needs to place the block and hook it up. What is seen at the ports is specified in the
 interface specification, and the reasons for the floorplan and clocking are in the design plan.
 
-Figures below name the run that measured them: P11 for the partition and T15 for the top, both on the frozen
-outline, with some figures still from the earlier top builds T14, T12 and T11 where T15 has not been measured.
-T15 is T12 through three more ECO rounds on the same placement and wiring, and P11 has P9's pins. P11 passes the
-partition's whole sign-off run S8, and T15 passes S9 on the timing views of P11's final database, so its figures
-at the partition pins rest on those views. P11 and T15 were built on the RTL before the receive queue's change
-(7354365). The clock insertion delays and the rule audit figures come from the release run of d8141c1 (P13, T17),
-on the current RTL, which is not signed off. The sign-off state of the block is given in the README.
+Figures below name the run that measured them: P17 for the partition and T19 for the top, the two levels of the
+release run of 7d05752 on the frozen outline and the current RTL, with some figures still from earlier builds
+where P17 or T19 has not been measured. P17 passes the partition's whole sign-off run S16; T19 was judged by its
+sign-off run S18 on the timing views of P17's final database, so its figures at the partition pins rest on those
+views. The sign-off state of the block is given in the README.
 
 Outline
 =======
@@ -33,7 +31,7 @@ Outline
      - 137.7 x 116.64 um (P17)
    * - plain channels between partitions
      - six of 9.996 um
-     - six of 9.996 um with no cells in them (T15)
+     - six of 9.996 um with no cells in them (T19)
    * - routing layers
      - block M1 to M7, partition M1 to M6
      - the same
@@ -131,15 +129,15 @@ The block keeps these tracks free of its own wires, with a wire's spacing on eac
    * - M7 (vertical)
      - the block
      - every fourth track, x = 0.016 + 0.256 k um from the block origin
-     - 2,347 over the block (T11)
+     - 2,347 over the block (T19)
    * - M6 (horizontal)
      - each partition
      - every sixth track, y = 0.016 + 0.384 k um from the partition's origin in its own frame, so mirrored with
        the south row
-     - 304 a partition (P9)
+     - 304 a partition (P17)
 
 The partition abstract obstructs M1 to M5 over the whole partition and M6 everywhere but on the reserved tracks.
-The rule audit checks both rules on the routed databases of both levels. They pass in P11 and in T15's final
+The rule audit checks both rules on the routed databases of both levels. They pass in P17 and in T19's final
 database, where the audit fails on the clock layers only (below). M8 and M9 over the block carry only the block's
 power grid.
 
@@ -169,7 +167,7 @@ bumps is not in these figures.
      - measured
    * - partition
      - 1.0%
-     - VDD 0.717%, VSS 0.552% (P11's sign-off run S8, estimate)
+     - VDD 0.880%, VSS 0.679% (P17's sign-off run S16, estimate)
    * - top, bumps to the partition pins and spine cells
      - 2.0%
      - VDD 1.540%, VSS 1.524% (T15's sign-off run S9, with the partitions' power from S8)
@@ -177,8 +175,9 @@ bumps is not in these figures.
      - 3.0%
      - not measured
 
-The design plan estimates 235 mW for the block at TT, 136 mW of it in the SRAMs. In its workload at TT, P9's
-sign-off run gives 25.1 mW for one partition, 17.0 mW of it in the ten SRAMs (estimate). Sign-off counts the SRAMs
+The design plan estimates 235 mW for the block at TT, 136 mW of it in the SRAMs. In its workload at TT, P17's
+sign-off run S16 gives 25.2 mW for one partition, 17.0 mW of it in the ten SRAMs, and the record run of T19 gives
+220.6 mW for the block, 201.8 mW of it in the eight partitions at S16's figure (estimates). Sign-off counts the SRAMs
 at the specification's 1.5 mW for each 256x34 and 2.5 mW for each 256x64 only. The kit's SRAM views carry
 placeholder power of their own, so the partition's sign-off configuration reads copies of them without it.
 
@@ -192,12 +191,11 @@ register latency, so the block has one target latency. The port budgets count fr
 block's registers. A chip register that talks to the block therefore gets the budget below only when its own clock
 arrives together with the block's registers, that is one insertion delay after the clock reaches the block's pin.
 
-From d8141c1 on, the partition clock pins hang on a symmetric tree of their own along the spine channel, and the
-spine registers on the tree builder's tree behind ``core_clk_regs`` (design plan, Clocking). The figures below are
-those of the release run of d8141c1 (T17 on P13, ``runs/closure.rst``, sixth round), the first finished top with
-that tree; that run is not signed off (the partition's clocks check fails on its holding entries, whose late
-registers make P13's range below), so the figures are the best measured, not final. T15's, with the tree builder
-alone, were 704.4 ps (678.7 to 726.5) to the spine registers and 438.5 to 466.4 ps to the partition pins at SS.
+The partition clock pins hang on a symmetric tree of their own along the spine channel, and the spine registers
+on the tree builder's tree behind ``core_clk_regs`` (design plan, Clocking). The figures below are those of the
+release run of 7d05752 (T19 on P17, ``runs/closure.rst``, eighth round), from the project's clock report on the
+final databases with the parasitics of their sign-off runs (S16 for the partition; for the top, the record run of
+T19, whose extraction is the sign-off run's).
 
 Insertion delays from the clock pin, in ps:
 
@@ -209,22 +207,25 @@ Insertion delays from the clock pin, in ps:
      - SS
      - FF
    * - ``core_clk`` pin to the spine registers, mean (range)
-     - 590.4 (567.8 to 607.0) (T17)
-     - 363.3 (348.5 to 375.5) (T17)
+     - 584.3 (561.2 to 598.5) (T19)
+     - 367.5 (351.6 to 379.3) (T19)
+   * - ``core_clk`` pin to the line port registers, mean (range)
+     - 591.7 (583.6 to 597.0) (T19)
+     - 372.2 (366.2 to 376.0) (T19)
    * - ``core_clk`` pin to the partition clock pins
-     - 308.2 to 345.5 (T17)
-     - 195.1 to 223.0 (T17)
+     - 328.2 to 332.6 (T19)
+     - 204.2 to 214.1 (T19)
    * - partition clock pin to its registers, mean (range)
-     - 271.5 (236.4 to 336.1) (P13)
-     - 161.9 (140.4 to 195.5) (P13)
+     - 269.7 (240.9 to 303.5) (P17)
+     - 160.9 (142.0 to 179.8) (P17)
    * - ``reg_clk`` pin to its 92 registers
-     - 81.8 to 86.2 (T17)
-     - 47.4 to 51.7 (T17)
+     - 79.3 to 85.3 (T19)
+     - 45.9 to 51.9 (T19)
 
-All figures are late arrivals of the rising edge in functional mode from the project's clock report
-(``make signoff-scripts`` of that run), on T17's and P13's final databases with the parasitics of their sign-off
-runs S12 and S11. The symmetric tree left the partition pins 37.3 ps apart at SS after routing (0.7 ps at the clock
-tree stage of the trial T16), since the router takes its own paths along the tree's nets.
+All figures are late arrivals of the rising edge in functional mode. The symmetric tree leaves the partition pins
+within about a picosecond at the clock tree stage; routing spread them over 32 ps on T19 (279.1 to 311.0 ps
+midway at SS, in the ECO's own timing), and the top's ECO put a BUFx4 ahead of partitions 2, 3, 6 and 7, which
+left them 4.4 ps apart at SS in the report above.
 
 Port budgets
 ============
@@ -454,7 +455,7 @@ and needs the final netlist with its SPEF read before the SDC and ``clock_tree_b
 or timing view of the whole block.
 
 The rule audit fails at both levels on the clock layers. Clock nets above the last buffer level leave their two
-layers for short jogs on the layers below: 31 markers and 6.1 um of wire in P13 (43 and 10.1 um in P11, 71 and
-67.1 um in P9, before the trunk rule at global route), 90 markers and 44.2 um in T17's final database (35 and 22.7
-um in T15's, 123 and 39.0 um in T11). Padding and reserved tracks pass. The hand-off carries the reports as they stand, and its README
-repeats the verdicts.
+layers for short jogs on the layers below: 22 markers and 5.3 um of wire in P17 (31 and 6.1 um in P13, 43 and
+10.1 um in P11, 71 and 67.1 um in P9, before the trunk rule at global route), 46 markers and 30.0 um in T19's final
+database (90 and 44.2 um in T17's, 35 and 22.7 um in T15's, 123 and 39.0 um in T11). Padding and reserved tracks
+pass. The hand-off carries the reports as they stand, and its README repeats the verdicts.

@@ -352,7 +352,7 @@ Synthesis counts them first, and the first placement gives the growth from scan,
 against the planned 26,000, so we took 24, the lowest value that the requirements allow (24 to 32). Each client
 costs about 150 registers of region settings, pointers, counts and status, so 24 clients hold about 3,600 of them
 and 32 held about 4,800 (estimate from the RTL). The register map keeps 4 registers for each client, 96 in all.
-The cell and area figures below are still the planned ones, until synthesis at 24 clients is recorded.
+The cell and area figures below are the planned ones; the section As built gives what was built.
 
 Utilization is the area of all standard cells except fill and decap, taps included and padding not counted, over
 the core area less the macro area. Halos, channels and blockages stay in the denominator. The project's
@@ -570,6 +570,53 @@ Power and IR split
 * Partition, 1.0% (7 mV): a partition draws about 29 mW (41 mA) from M6 pins spread over its area, and a
   partition's own drop read about 0.2% in a recorded case, so 1.0% leaves margin for the SRAM band, where the
   current is densest.
+
+As built
+========
+
+The release run of 7d05752 built the partition P17 and the top T19 on this plan's outline (figures from their
+sign-off runs S16 and S18 and from the project's scripts on the same databases; the run record lists each run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - partition (P17)
+     - top (T19)
+   * - outline
+     - 137.7 x 116.64 um
+     - 600.858 x 288.63 um, eight partitions
+   * - synthesized cells (``CLIENTS`` = 24)
+     - 36,348
+     - 24,693
+   * - placed cells, cell area (sign-off's count)
+     - 39,926, 6,212.9 um2
+     - 29,966, 4,367.7 um2
+   * - utilization (this plan's definition)
+     - 56.02%
+     - not a target at this level
+   * - wire
+     - 278,026 um on M2 to M6
+     - 514,476 um on M2 to M7
+   * - clock tree
+     - trunk on M5 and M6, mean register arrival 248.2 ps at SS, clock slew 30.6 ps at TT, port skew 31.8 ps
+     - symmetric tree of BUFx12f to the partition pins, tree builder's tree to the spine registers; the ECO puts
+       a BUFx4 ahead of partition pins that routing left early (four on T19)
+   * - power at TT (workload)
+     - 25.2 mW, 17.0 mW of it in the SRAMs
+     - 220.6 mW for the block, 201.8 mW of it in the eight partitions
+   * - static IR drop
+     - 0.880%
+     - see the README
+   * - SLVT share
+     - 2.89%
+     - 0.10%
+
+The power grid is the one of the power plan above: M5 and M6 straps in the partition, M7 to M9 at the top with the
+2.0 um M8 and M9 mesh. The partition clock pins leave the clock tree stage within about a picosecond; after
+routing they spread over 32 ps (279.1 to 311.0 ps midway at SS on T19), and the top's ECO delays the early ones,
+which brought them to 308.8 to 313.1 ps.
 
 Risks
 =====
