@@ -9,9 +9,8 @@ interface specification, and the reasons for the floorplan and clocking are in t
 
 Figures below name the run that measured them: P17 for the partition and T19 for the top, the two levels of the
 release run of 7d05752 on the frozen outline and the current RTL, with some figures still from earlier builds
-where P17 or T19 has not been measured. P17 passes the partition's whole sign-off run S16; T19 was judged by its
-sign-off run S18 on the timing views of P17's final database, so its figures at the partition pins rest on those
-views. The sign-off state of the block is given in the README.
+where P17 or T19 has not been measured. P17 passes the partition's whole sign-off run S16, and T19 passes S18 on the
+timing views of P17's final database, so its figures at the partition pins rest on those views. The sign-off state of the block is given in the README.
 
 Outline
 =======
@@ -170,7 +169,7 @@ bumps is not in these figures.
      - VDD 0.880%, VSS 0.679% (P17's sign-off run S16, estimate)
    * - top, bumps to the partition pins and spine cells
      - 2.0%
-     - VDD 1.540%, VSS 1.524% (T15's sign-off run S9, with the partitions' power from S8)
+     - VDD 1.541%, VSS 1.525% (T19's sign-off run S18, with the partitions' power from S16)
    * - block
      - 3.0%
      - not measured
@@ -276,6 +275,11 @@ arrival at the block's registers. The minimum delay is 0 throughout.
 
 In functional mode the chip must hold ``scan_en`` and every ``scan_in`` low. The scan outputs carry no data then,
 and their 100 ps is a nominal budget, so that no output is left unconstrained.
+
+Flat timing of T19 with P17 in its eight copies reads a hold miss of 1.3 ps at FF in functional mode at four
+``line_rx_data`` inputs (bits 241, 190, 156 and 176), timed from the budget's reference register, which flat timing
+takes among the partitions' registers. The top's own timing and its sign-off run find no hold miss there. Until the
+top's hold repair covers that difference, those inputs need 1.3 ps of minimum delay beyond the budget above.
 
 Timing exceptions
 =================

@@ -575,7 +575,8 @@ As built
 ========
 
 The release run of 7d05752 built the partition P17 and the top T19 on this plan's outline (figures from their
-sign-off runs S16 and S18 and from the project's scripts on the same databases; the run record lists each run).
+sign-off runs S16 and S18, T19's record run and the project's scripts on the same databases; the run record
+lists each run).
 
 .. list-table::
    :header-rows: 1
@@ -606,9 +607,9 @@ sign-off runs S16 and S18 and from the project's scripts on the same databases; 
    * - power at TT (workload)
      - 25.2 mW, 17.0 mW of it in the SRAMs
      - 220.6 mW for the block, 201.8 mW of it in the eight partitions
-   * - static IR drop
+   * - static IR drop (VDD)
      - 0.880%
-     - see the README
+     - 1.541%, bumps to the partition pins and spine cells
    * - SLVT share
      - 2.89%
      - 0.10%
