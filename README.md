@@ -107,7 +107,7 @@ Open items:
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
   clock tree stage on.
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 2,358 s for d68edff on seven
-  cores at nice 5 beside the release run's top ECO round, and @CI2@.
+  cores at nice 5 beside the release run's top ECO round, and 1,587 s for 7977f4b with nothing else running (later commits change documents only).
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
   (`runs/mutants.rst`), which the draw does not count.
 
