@@ -77,6 +77,53 @@ unset_case_analysis $scan_ports
 report_corner_slack "routed, functional and shift paths"
 set electrical [report_electrical "routed, functional and shift paths"]
 
+# INPUT HOLD MARGIN
+# The top counts its port budgets from the register nearest the mean clock arrival of the registers it sees, all in
+# the spine, and flat timing from the register nearest the mean of all registers, most of which lie in the
+# partitions. On T19 flat timing's reference arrived 5.2 ps before the top's at FF (316.0 against 321.2 ps), and flat
+# timing read hold at -1.3 ps at u_rx_distributor.input_data[241] behind line_rx_data[241] where the top read
+# +4.0 ps. The spine registers that capture from an input port of core_clk, scan inputs included, therefore take 8 ps
+# more hold uncertainty in this session, for its repair and its reports; the partitions' inputs keep their own
+# margin (below), and sign-off's constraints are unchanged. The session's last report is also given without it.
+set input_hold_extra 8.0
+set sdc_file [open $sdc_func r]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text match sdc_hold_uncertainty]} {
+  error "input hold margin: no hold uncertainty of all clocks in $sdc_func"
+}
+unset_case_analysis $scan_ports
+set input_hold_pins {}
+set input_ports {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ni {core_clk reg_clk scan_en}} {
+    lappend input_ports $port
+  }
+}
+foreach path_end [find_timing_paths -from $input_ports -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  set endpoint [[$path_end path] pin]
+  set target_clock [$path_end target_clk]
+  if {$target_clock == "NULL" || [get_name $target_clock] != "core_clk"} {
+    continue
+  }
+  set cell [get_cells -of_objects $endpoint]
+  if {[string match u_partition_* [get_full_name $cell]]} {
+    continue
+  }
+  foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+    lappend input_hold_pins [get_full_name $clock_pin]
+  }
+}
+set input_hold_pins [get_pins [lsort -unique $input_hold_pins]]
+if {[llength $input_hold_pins] == 0} {
+  error "input hold margin: no spine register captures from an input port"
+}
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $input_hold_extra}] $input_hold_pins
+puts [format "input hold margin: %d spine registers at %.1f ps of hold uncertainty" [llength $input_hold_pins] \
+  [expr {$sdc_hold_uncertainty + $input_hold_extra}]]
+report_corner_slack "routed, functional and shift paths, with the input hold margin"
+set_case_analysis 0 $scan_ports
+
 # CLOCK REFERENCE
 # The top counts its port budgets from the spine registers' mean arrival and flat timing from all registers', most of
 # which lie in the partitions. Until the clock tree stage balanced midway arrivals, the spine registers of T12 came
@@ -418,4 +465,9 @@ report_corner_slack "after route, functional and shift paths"
 report_electrical "after route"
 set_case_analysis 0 $scan_ports
 report_corner_slack "after route, functional mode"
+unset_clock_uncertainty -hold $input_hold_pins
+report_corner_slack "after route, functional mode, without the input hold margin"
+unset_case_analysis $scan_ports
+report_corner_slack "after route, functional and shift paths, without the input hold margin"
+set_case_analysis 0 $scan_ports
 source flow/top/stage_report.tcl
