@@ -7,9 +7,11 @@ with the spine logic of ``fgmx_top`` between the rows. The switch carries four s
 chip integration needs to place the block and hook it up. What is seen at the ports is specified in the
 interface specification, and the reasons for the floorplan and clocking are in the design plan.
 
-Figures below name the run that measured them: P17 for the partition and T19 for the top, the two levels of the
-release run of 7d05752 on the frozen outline and the current RTL, with some figures still from earlier builds
-where P17 or T19 has not been measured. P17 passes the partition's whole sign-off run S16, and T19 passes S18 on the
+Figures below name the run that measured them: P17 for the partition, and T19 or T20 for the top, the levels of
+the release run of 7d05752 on the frozen outline and the current RTL, with some figures still from earlier builds
+where these have not been measured. T20 is T19's routed database through the top's ECO rounds of c684943, which
+add hold buffers behind the inputs (36,072 cells against 35,979); its outline, pins, clock tree and insertion
+delays are T19's. P17 passes the partition's whole sign-off run S16, and T20 passes S19 (T19 passed S18) on the
 timing views of P17's final database, so its figures at the partition pins rest on those views. The sign-off state of the block is given in the README.
 
 Outline
@@ -169,14 +171,14 @@ bumps is not in these figures.
      - VDD 0.880%, VSS 0.679% (P17's sign-off run S16, estimate)
    * - top, bumps to the partition pins and spine cells
      - 2.0%
-     - VDD 1.541%, VSS 1.525% (T19's sign-off run S18, with the partitions' power from S16)
+     - VDD 1.541%, VSS 1.525% (T20's sign-off run S19, with the partitions' power from S16; the same in S18 on T19)
    * - block
      - 3.0%
      - not measured
 
 The design plan estimates 235 mW for the block at TT, 136 mW of it in the SRAMs. In its workload at TT, P17's
-sign-off run S16 gives 25.2 mW for one partition, 17.0 mW of it in the ten SRAMs, and the record run of T19 gives
-220.6 mW for the block, 201.8 mW of it in the eight partitions at S16's figure (estimates). Sign-off counts the SRAMs
+sign-off run S16 gives 25.2 mW for one partition, 17.0 mW of it in the ten SRAMs, and T20's sign-off run S19
+gives 220.6 mW for the block (as the record run of T19 did), 201.8 mW of it in the eight partitions at S16's figure (estimates). Sign-off counts the SRAMs
 at the specification's 1.5 mW for each 256x34 and 2.5 mW for each 256x64 only. The kit's SRAM views carry
 placeholder power of their own, so the partition's sign-off configuration reads copies of them without it.
 
@@ -276,10 +278,12 @@ arrival at the block's registers. The minimum delay is 0 throughout.
 In functional mode the chip must hold ``scan_en`` and every ``scan_in`` low. The scan outputs carry no data then,
 and their 100 ps is a nominal budget, so that no output is left unconstrained.
 
-Flat timing of T19 with P17 in its eight copies reads a hold miss of 1.3 ps at FF in functional mode at four
-``line_rx_data`` inputs (bits 241, 190, 156 and 176), timed from the budget's reference register, which flat timing
-takes among the partitions' registers. The top's own timing and its sign-off run find no hold miss there. Until the
-top's hold repair covers that difference, those inputs need 1.3 ps of minimum delay beyond the budget above.
+Flat timing takes the budgets' reference register among all registers of the block, most of them in the
+partitions, and the top's own timing among the spine's; at FF the flat reference arrived 5.2 ps earlier on T19,
+where flat timing read a hold miss of 1.3 ps at four ``line_rx_data`` inputs. The top's ECO rounds repair hold at
+the spine registers behind the inputs with 8 ps more margin since c684943, and flat timing of T20 with P17 in its
+eight copies passes at SS and FF in both modes (worst hold +2.6 ps at FF, inside the partitions). The budgets
+above hold at T20's inputs as they stand.
 
 Timing exceptions
 =================

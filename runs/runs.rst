@@ -554,6 +554,19 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - 35,979
      - 4,543
+   * - T20
+     - top, RTL 7354365, on P17's views (release run of 7d05752 continued at c684943: the top's ECO rounds with
+       the input hold margin)
+     - 600.858 x 288.63
+     - GDS after four ECO rounds (two routed, two with nothing to repair); sign-off by hand, see ``closure.rst``,
+       ninth round
+     - +20.0 (extracted, stage)
+     - 0
+     - +4.7 at FF
+     - 0
+     - 0 (router)
+     - 36,072
+     - 4,552
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -562,7 +575,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -600,6 +613,10 @@ E6 ran the second ECO round of 01ba40f by hand at eight threads on T18's first-r
 T19 is the top of the release run of 7d05752 (``make signoff`` at eight threads, continued after the checkout
 pulled be84927 and 9a4d3b1), stopped when its top's final database and GDS were written; its row gives the
 finishing stage's extracted figures.
+T20 is the same run continued in its checkout at c684943, whose top ECO stage changed: the stamps of the
+partition, its views and the top through detailed route held, and the four ECO rounds, finishing and GDS ran at
+eight threads; it was stopped again before its sign-off steps. Its row gives the finishing stage's setup and the
+last ECO round's FF hold.
 
 RTL freeze
 ==========

@@ -7,60 +7,62 @@ each client owning sub-slots of about 10 Mb/s. It is built on ASAP7 for 1.1 GHz:
 
 <img src="runs/top_routed.png" width="640" alt="routed block: eight partition outlines in two rows, the spine's wiring between them">
 
-The routed block (run T19, the top of the release run of 7d05752, written by `flow/top/image.tcl` from its final
-database): two rows of four partitions, the bottom row mirrored, and the spine between them with the line bus
+The routed block (run T20, the top of the release run of 7d05752 continued at c684943, written by
+`flow/top/image.tcl` from its final database): two rows of four partitions, the bottom row mirrored, and the spine between them with the line bus
 entering at the west edge. The routed partition (run P17, written by `flow/image.tcl` and reduced to 64 colours
 with ImageMagick) is in `runs/partition_routed.png`.
 
 ## Status
 
-**Both levels pass sign-off on the current RTL (`SIGNOFF PASS fgmx_partition` in S16, `SIGNOFF PASS fgmx_top` in
-S18), but release 1.0 is not cut: those are hand runs on the databases of the release run, not one `make
-signoff`, and the project's scripts fail on the rule audit at both levels and on flat timing's hold at FF.**
+**Both levels pass sign-off on the current RTL (`SIGNOFF PASS fgmx_partition` in S16 on P17, `SIGNOFF PASS
+fgmx_top` in S19 on T20), and flat timing of the block now passes in both modes at SS and FF, but release 1.0 is
+not cut: the sign-off runs are hand runs on the databases of the release run, not one `make signoff`, and the
+project's rule audit fails at both levels on the clock layers (pending).**
 
-The release run of 7d05752 (`make signoff` in a clean clone at eight threads; its checkout later pulled be84927
-and 9a4d3b1, which change the pending list and the top's ECO) built the partition P17 and the top T19 through
-GDS. It was stopped before its sign-off steps, so that T19's figures could be recorded first (48ea292). The
-sign-off runs and the project's scripts then ran on the same databases, in a clean clone (`runs/closure.rst`,
-eighth round):
+The release run of 7d05752 (`make signoff` in a clean clone at eight threads) built the partition P17 and the top
+T19 through GDS. Flat timing of T19 missed hold at FF by 1.3 ps at four `line_rx_data` input registers, since
+timed flat the port budgets count from a partition register that arrives 5.2 ps before the spine register that
+the top's own timing takes. c684943 gives the spine registers that capture from an input port 8 ps more hold
+uncertainty in the top's ECO rounds. The run's checkout pulled it and went on from the top's ECO rounds (its other
+stamps held) to T20's GDS, and was stopped before its sign-off steps. The sign-off run and the project's scripts
+then ran on P17 and T20 in a clean clone of c684943 (`runs/closure.rst`, eighth and ninth rounds):
 
 - S16, `make signoff-partition` on P17 at 3229e15: `SIGNOFF PASS fgmx_partition` (29 passed; frozen, antenna,
-  rebuilt, levels and faults not applicable), 2,017 s at six jobs.
-- S18, `make signoff-top` on T19 at 48ea292, with S16 as the partition's report: `SIGNOFF PASS fgmx_top` (30
-  passed; frozen, antenna, rebuilt and faults not applicable), 4,847 s at twelve jobs.
-- The project's scripts (`make -k signoff-scripts` at d1a1677): utilization, channels, SLVT share, clock report and
-  the scan shift simulations of both levels pass, and so do three of the four flat timing runs; the rule audit
-  fails at both levels on the clock layers (pending), and flat timing fails at FF in functional mode, hold -1.3 ps
-  at four `line_rx_data` input registers (below).
-- `make handoff` from P17 and T19 at 48ea292 (556 s): every view present; its partition LEF and Liberty views are
-  byte for byte the ones the top was built and signed off with.
+  rebuilt, levels and faults not applicable), 2,017 s at six jobs. P17 and its views are unchanged since.
+- S19, `make signoff-top` on T20 at c684943, with S16 as the partition's report: `SIGNOFF PASS fgmx_top` (30
+  passed; frozen, antenna, rebuilt and faults not applicable), 6,013 s at eleven jobs, beside the scripts. Its record
+  check compared T20 with T19's record (48ea292), within 2%; T20's own record is not yet written.
+- The project's scripts (`make -k signoff-scripts` at c684943, on S16's and S19's parasitics, 5,345 s):
+  utilization, channels, SLVT share, clock report, all four flat timing runs and the scan shift simulations of
+  both levels pass (the partition's from the eighth round's run, which make did not repeat since its inputs had
+  not changed); the rule audit fails at both levels on the clock layers (pending).
 
-Release 1.0 still needs: flat timing's hold at FF, one `make signoff` of the release commit from a clean checkout
-(about nine and a half hours at eight threads on this machine: partition 2 h, top 4.7 h, sign-off runs and scripts
-2.5 h), and `make handoff` from its databases. With the rule audit's clock layers open (`signoff/pending`), the
-scripts cannot all pass, so `signoff run --release` would not be run.
+Release 1.0 still needs one `make signoff` of the release commit from a clean checkout (about nine and a half hours
+at eight threads on this machine: partition 2 h, top 4.7 h, sign-off runs and scripts 2.5 h), and `make handoff`
+from its databases. With the rule audit's clock layers open (`signoff/pending`), the scripts cannot all pass, so
+`signoff run --release` would not be run.
 
-| target (specification) | measured on P17 and T19 (release run of 7d05752) | runs |
+| target (specification) | measured on P17 and T20 (release run of 7d05752, its top continued at c684943) | runs |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +15.0 ps, top +20.5 ps; shift mode +5,532.8 and +372.6 ps | S16, S18 |
-| hold at SS and FF, both modes | partition +25.2 ps SS, +2.7 ps FF; top +19.8 ps SS, +6.0 ps FF | S16, S18 |
-| routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass at both levels | S16, S18 |
+| core_clk 1.1 GHz at SS with OCV, setup | partition +15.0 ps, top +20.5 ps; shift mode +5,532.8 and +372.6 ps | S16, S19 |
+| hold at SS and FF, both modes | partition +25.2 ps SS, +2.7 ps FF; top +19.8 ps SS, +6.0 ps FF | S16, S19 |
+| routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass at both levels | S16, S19 |
 | partition utilization 56% (routed) | 56.02% (`scripts/utilization.tcl`), pass | P17, scripts |
-| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P17, T19 |
-| channels at most 10 um | pass, no cells in them (`scripts/channels.tcl`) | T19, scripts |
-| SLVT at most 25% of cells | partition 2.89%, top 0.10% | P17, T19, scripts |
-| clock slew 60 ps at TT | partition 30.6 ps, top 45.9 ps | S16, S18 |
-| port skew at port registers, 45.45 ps | partition 31.8 ps, top 14.3 ps (SS) | S16, S18 |
-| one target latency for every core_clk register | spine registers' mean 584.3 ps at SS, partition pins 328.2 to 332.6 ps, partition registers' mean 269.7 ps after the pin; `scripts/clock_report.tcl` passes at every corner and mode on both levels | P17, T19, scripts |
-| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers: partition 22 markers, 5.3 um; top 46 markers, 30.0 um (**fail**) | P17, T19, scripts |
-| IR drop 1.0% partition, 2.0% top | partition 0.880% (VDD), top 1.541% (VDD) | S16, S18 |
-| power at the signed-off periods | partition 25.2 mW, block 220.6 mW (plan: 235 mW) | S16, S18 |
-| blocks per 1,000 cycles at least 357 | 357 at both levels | S16, S18 |
-| mutants 26 of 30 and 14 of 20 | partition 30/30 and 20/20; top 29/30 and 20/20 | S16, S18 |
-| coverage 90% of lines and branches | partition 100% / 99.45%; top 100% / 99.8% | S16, S18 |
-| gate-level simulation | 24 of 24 at both levels | S16, S18 |
-| flat timing of the block (project's check) | SS functional setup +16.3 ps, hold +19.8 ps; SS shift +372.6 / +19.8 ps; FF shift +619.1 / +2.6 ps; **FF functional +232.9 / -1.3 ps, fail** (setup / hold) | P17 and T19 with S16's and S18's SPEF, scripts |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,720 a partition routed (project's count), at CLIENTS = 24, the lowest allowed; top 35,979 | P17, T19 |
+| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P17, T20 |
+| channels at most 10 um | pass, no cells in them (`scripts/channels.tcl`) | T20, scripts |
+| SLVT at most 25% of cells | partition 2.89%, top 0.10% | P17, T20, scripts |
+| clock slew 60 ps at TT | partition 30.6 ps, top 45.9 ps | S16, S19 |
+| port skew at port registers, 45.45 ps | partition 31.8 ps, top 14.3 ps (SS) | S16, S19 |
+| one target latency for every core_clk register | spine registers' mean 584.3 ps at SS, partition pins 328.2 to 332.6 ps, partition registers' mean 269.7 ps after the pin; `scripts/clock_report.tcl` passes at every corner and mode on both levels | P17, T20, scripts |
+| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers: partition 22 markers, 5.3 um; top 46 markers, 30.0 um (**fail**) | P17, T20, scripts |
+| IR drop 1.0% partition, 2.0% top | partition 0.880% (VDD), top 1.541% (VDD) | S16, S19 |
+| power at the signed-off periods | partition 25.2 mW, block 220.6 mW (plan: 235 mW) | S16, S19 |
+| blocks per 1,000 cycles at least 357 | 357 at both levels | S16, S19 |
+| mutants 26 of 30 and 14 of 20 | partition 30/30 and 20/20; top 29/30 and 20/20 | S16, S19 |
+| coverage 90% of lines and branches | partition 100% / 99.45%; top 100% / 99.8% | S16, S19 |
+| gate-level simulation | 24 of 24 at both levels | S16, S19 |
+| flat timing of the block (project's check) | pass: SS functional setup +16.3 ps, hold +19.8 ps; SS shift +372.6 / +19.8 ps; FF functional +232.3 / +2.6 ps; FF shift +619.1 / +2.6 ps (setup / hold) | P17 and T20 with S16's and S19's SPEF, scripts |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,720 a partition routed (project's count), at CLIENTS = 24, the lowest allowed; top 36,072 | P17, T20 |
 
 "scripts" is the run of the project's scripts above. The locked `cells` figures (52,000 and 32,000) are sign-off
 ceilings at twice the requirements' estimates; the size check allows synthesized cells up to 1.5 times them, and
@@ -83,12 +85,9 @@ receive queue's dropping state (7354365).
 Open items:
 
 - Release 1.0: one `make signoff` of the release commit from a clean checkout has not been run (above).
-- Flat timing, FF functional hold: -1.3 ps (total -2.6 ps) at `u_rx_distributor.input_data` bits 241, 190, 156 and
-  176, each behind a `line_rx_data` input. Timed flat, the SDC's `at_mean_arrival` takes its reference register
-  among the partitions' registers (316.0 ps early arrival at FF), while the top's own timing can take only a spine
-  register and read +6.0 ps worst hold. The top's hold repair at its inputs needs a margin that covers the
-  difference; not yet made.
-- Rule audit, clock layers: partition 22 markers and 5.3 um (P17), top 46 markers and 30.0 um (T19). The trunk rule
+- Record: `runs/signoff.csv` holds T19's figures (48ea292); S19's record check found T20 within 2% of them (cell
+  area 4,377.0 against 4,367.7 um2). A `--record` run of T20 has not been made.
+- Rule audit, clock layers: partition 22 markers and 5.3 um (P17), top 46 markers and 30.0 um (T20, as on T19). The trunk rule
   at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
@@ -96,7 +95,7 @@ Open items:
   their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
 - The symmetric tree of the partition clock pins is routed by the router as it likes, which spread the pins over
   31.9 ps after detailed route on T19 (26 ps in the trial T16, 35.3 ps on T17); the top ECO puts delay buffers
-  ahead of the early pins (four on T19), and the routing itself is not fixed.
+  ahead of the early pins (four on T19 and on T20), and the routing itself is not fixed.
 - `flow/top/clock_balance.tcl` still says that the ECO leaves the partition pins' skew as the clock tree stage left
   it, which 01ba40f changed; the clock tree stage's stamp includes that file, so the comment is left until the
   clock tree stage changes.
@@ -107,19 +106,20 @@ Open items:
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
   clock tree stage on.
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 2,358 s for d68edff on seven
-  cores at nice 5 beside the release run's top ECO round, and 1,587 s for 7977f4b with nothing else running (later commits change documents only).
+  cores at nice 5 beside the release run's top ECO round, 1,587 s for 7977f4b with nothing else running, and 2,641 s
+  for c684943 on seven cores beside the top's first ECO round of T20 (later commits change documents only).
 - Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
   (`runs/mutants.rst`), which the draw does not count.
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
 the project's layout checks, each seen to fail on a bad input; sign-off of both levels on the current RTL (S16,
-S18); the partition's utilization (56.02% on P17); the partition's timing views with derated input checks tabled
+S19); flat timing of the block in both modes at SS and FF (T20); the partition's utilization (56.02% on P17); the partition's timing views with derated input checks tabled
 over input slew and the top's clock pin slew; the spine registers at the partitions' registers' mean arrival; the
 partition's setup, port skew and clock slew (P17); the top's setup at the partition inputs after routing (pin
 balance in the ECO); the gate-level simulation of both levels; SRAM power counted once at sign-off, and the top's
-IR drop with the 2.0 um M8 and M9 mesh (S18); the top's slew on long wires (repeaters halfway to far loads in the
-ECO); the record of both levels; `make handoff` from P17's and T19's final databases.
+IR drop with the 2.0 um M8 and M9 mesh (S19); the top's slew on long wires (repeaters halfway to far loads in the
+ECO); the record of both levels; `make handoff` from P17's and T20's final databases.
 
 ## Use
 
