@@ -36,6 +36,8 @@ then ran on P17 and T20 in a clean clone of c684943 (`runs/closure.rst`, eighth 
   utilization, channels, SLVT share, clock report, all four flat timing runs and the scan shift simulations of
   both levels pass (the partition's from the eighth round's run, which make did not repeat since its inputs had
   not changed); the rule audit fails at both levels on the clock layers (pending).
+- `make handoff` from P17 and T20 at c684943 (94 s: the partition's views were up to date): every view present;
+  its partition LEF and Liberty views are byte for byte the ones T20 was built and signed off with.
 
 Release 1.0 still needs one `make signoff` of the release commit from a clean checkout (about nine and a half hours
 at eight threads on this machine: partition 2 h, top 4.7 h, sign-off runs and scripts 2.5 h), and `make handoff`
