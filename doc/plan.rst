@@ -576,7 +576,9 @@ As built
 
 The release run of 7d05752 built the partition P17 and the top T19 on this plan's outline (figures from their
 sign-off runs S16 and S18, T19's record run and the project's scripts on the same databases; the run record
-lists each run).
+lists each run). T20, the top that now passes sign-off (S19) and flat timing, is T19 through the ECO rounds
+of c684943, which add hold buffers behind the block's inputs: 36,072 cells and 4,552.3 um2 at its finishing stage
+against T19's 35,979 and 4,543, with the same outline, pins, clock tree, IR drop and power.
 
 .. list-table::
    :header-rows: 1
