@@ -31,7 +31,8 @@ then ran on P17 and T20 in a clean clone of c684943 (`runs/closure.rst`, eighth 
   rebuilt, levels and faults not applicable), 2,017 s at six jobs. P17 and its views are unchanged since.
 - S19, `make signoff-top` on T20 at c684943, with S16 as the partition's report: `SIGNOFF PASS fgmx_top` (30
   passed; frozen, antenna, rebuilt and faults not applicable), 6,013 s at eleven jobs, beside the scripts. Its record
-  check compared T20 with T19's record (48ea292), within 2%; T20's own record is not yet written.
+  check compared T20 with T19's record (48ea292), within 2%. T20's record was written after it (`signoff run
+  --only placement,routing,power,slack,constrained,exceptions,size,bench --record`, 1,863 s: 8 passed).
 - The project's scripts (`make -k signoff-scripts` at c684943, on S16's and S19's parasitics, 5,345 s):
   utilization, channels, SLVT share, clock report, all four flat timing runs and the scan shift simulations of
   both levels pass (the partition's from the eighth round's run, which make did not repeat since its inputs had
@@ -87,8 +88,6 @@ receive queue's dropping state (7354365).
 Open items:
 
 - Release 1.0: one `make signoff` of the release commit from a clean checkout has not been run (above).
-- Record: `runs/signoff.csv` holds T19's figures (48ea292); S19's record check found T20 within 2% of them (cell
-  area 4,377.0 against 4,367.7 um2). A `--record` run of T20 has not been made.
 - Rule audit, clock layers: partition 22 markers and 5.3 um (P17), top 46 markers and 30.0 um (T20, as on T19). The trunk rule
   at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
