@@ -64,9 +64,9 @@
       "+test=map_errors +reg_clk_cycles=1",
       "+test=relock +reg_clk_cycles=1",
       "+test=backpressure +reg_clk_cycles=1",
-      "+test=multislot +reg_clk_cycles=1",
-      "+test=long_packets +reg_clk_cycles=1",
-      "+test=underrun +reg_clk_cycles=1"
+      "+test=multislot,deskew_join +reg_clk_cycles=1",
+      "+test=long_packets,deskew_half_edge +reg_clk_cycles=1",
+      "+test=underrun,region_wrap +reg_clk_cycles=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -226,6 +226,25 @@ module fgmx_tb;
   int rx_line_period [SLOTS];                      // transmit period of the slot's last block on the receive line
   int rx_cycle = PERIOD_CYCLES - 1;
   int rx_base = -100;
+  bit far_stream [SLOTS];                          // the bench makes up the slot's receive stream
+  int far_shift [SLOTS];                           // index of that stream less the receive line period
+  bit far_data [SLOTS][SUBSLOTS];                  // its sub-slots with data blocks, the others idle
+
+  // DESKEW EDGE MONITOR
+  // Slot A of a partition carries a made-up stream whose data blocks name their line cycle, and slot B joins it.
+  bit edge_check [PARTITIONS];
+  int edge_slot [PARTITIONS];                      // slot A
+  int edge_sent [PARTITIONS][$];                   // line cycles of slot A's data blocks not yet delivered
+  int edge_sent_index [PARTITIONS][$];
+  int edge_last [PARTITIONS];                      // line cycle of the last delivered block
+  int edge_hold_after [PARTITIONS];                // answer cycle of slot B's join while B takes part, else -1
+  int edge_may_from [PARTITIONS][$];               // line cycles whose blocks may be missing
+  int edge_may_to [PARTITIONS][$];
+  int edge_join_index [PARTITIONS];                // slot A's index when the join was written
+  int edge_join_cycle [PARTITIONS];
+  int edge_held_out [PARTITIONS];                  // blocks delivered while they had to wait
+  int edge_lost [PARTITIONS];
+  int edge_words [PARTITIONS];
 
   // CLIENT MODELS
   tx_scoreboard tx_board [PARTITIONS][CLIENTS];
@@ -326,8 +345,10 @@ module fgmx_tb;
   end
 
   // WATCHDOG
+  int run_start_cycle = 0;
+
   always @(posedge core_clk) begin
-    if (core_cycle > cycle_limit) begin
+    if (core_cycle - run_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: run %s passed %0d core cycles", test_name, cycle_limit));
       $display("BENCH FAIL watchdog");
       $finish;
@@ -627,6 +648,25 @@ module fgmx_tb;
   endfunction
 
   // RECEIVE LINE MODEL
+  // A data block of a made-up stream carries its slot, its index and the cycle in which it is put on the line.
+  function automatic block_t far_line_block(input int slot);
+    int position;
+    int index;
+    int subslot;
+    int p;
+    bit carries;
+    position = rx_base + far_shift[slot];
+    index = index_step(0, position);
+    subslot = subslot_of(index);
+    carries = subslot >= 0 && far_data[slot][subslot];
+    p = slot / LOCAL_SLOTS;
+    if (carries && edge_check[p] && slot == edge_slot[p]) begin
+      edge_sent[p].push_back(core_cycle);
+      edge_sent_index[p].push_back(index);
+    end
+    return far_end_block(index, carries, {8'hA5, 8'(slot), 16'(index), 32'(core_cycle)});
+  endfunction
+
   function automatic void drive_rx_line();
     logic [263:0] data;
     logic [3:0] valid;
@@ -653,6 +693,11 @@ module fgmx_tb;
         slot = line_rx_copy[position];
       end
       if (slot < 0 || rx_base < 0) begin
+        continue;
+      end
+      if (far_stream[slot]) begin
+        data[66 * l +: 66] = far_line_block(slot);
+        valid[l] = 1'b1;
         continue;
       end
       period = rx_base - skew[slot];
@@ -787,6 +832,68 @@ module fgmx_tb;
     client_tx_id[p] <= 5'(c);
   endfunction
 
+  // DESKEW EDGE CHECKS
+  // Slot A's data blocks reach the client in the order of their line cycles. One from before a join or after a
+  // leave, outside the windows that the run allows, must not be missing, and while slot B takes part with no block
+  // none that came on the line after the join's answer may arrive.
+  function automatic bit edge_required(input int p, input int line);
+    foreach (edge_may_from[p][i]) begin
+      if (line >= edge_may_from[p][i] && line <= edge_may_to[p][i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_edge_word(input int p, input int c, input logic [63:0] data, input logic [7:0] control);
+    int line;
+    int index;
+    line = int'(data[31:0]);
+    index = int'(data[47:32]);
+    if (control == 8'h00 && data[63:56] == 8'hA5 && int'(data[55:48]) == edge_slot[p] + 1) begin
+      fail($sformatf("partition %0d client %0d received slot %0d's block of index %0d, on the line in cycle %0d", p, c,
+                     edge_slot[p] + 1, index, line));
+      return;
+    end
+    if (control != 8'h00 || data[63:56] != 8'hA5 || int'(data[55:48]) != edge_slot[p]) begin
+      fail($sformatf("partition %0d client %0d received word %h/%h, which slot %0d did not carry", p, c, data,
+                     control, edge_slot[p]));
+      return;
+    end
+    edge_words[p]++;
+    if (line <= edge_last[p]) begin
+      fail($sformatf("partition %0d client %0d received slot %0d's block of index %0d again or out of order", p, c,
+                     edge_slot[p], index));
+      return;
+    end
+    if (edge_hold_after[p] >= 0 && line > edge_hold_after[p]) begin
+      if (edge_held_out[p] == 0) begin
+        fail({$sformatf("partition %0d, join after index %0d: client %0d received slot %0d's block of index %0d, ", p,
+                        edge_join_index[p], c, edge_slot[p], index),
+              $sformatf("on the line in cycle %0d, while slot %0d took part with no block since its join was answered ",
+                        line, edge_slot[p] + 1),
+              $sformatf("in cycle %0d", edge_hold_after[p])});
+      end
+      edge_held_out[p]++;
+    end
+    while (edge_sent[p].size() > 0 && edge_sent[p][0] < line) begin
+      if (edge_required(p, edge_sent[p][0])) begin
+        if (edge_lost[p] == 0) begin
+          fail($sformatf("partition %0d client %0d never received slot %0d's block of index %0d (line cycle %0d)", p,
+                         c, edge_slot[p], edge_sent_index[p][0], edge_sent[p][0]));
+        end
+        edge_lost[p]++;
+      end
+      void'(edge_sent[p].pop_front());
+      void'(edge_sent_index[p].pop_front());
+    end
+    if (edge_sent[p].size() > 0 && edge_sent[p][0] == line) begin
+      void'(edge_sent[p].pop_front());
+      void'(edge_sent_index[p].pop_front());
+    end
+    edge_last[p] = line;
+  endfunction
+
   // CLIENT SINKS
   function automatic void sink_step(input int p);
     string message;
@@ -802,7 +909,9 @@ module fgmx_tb;
           sink_words[p]--;
         end
         c = client_rx_id[p];
-        if (sink_check[p]) begin
+        if (edge_check[p]) begin
+          check_edge_word(p, c, client_rx_data[p], client_rx_control[p]);
+        end else if (sink_check[p]) begin
           message = rx_board[p][c].take(client_rx_data[p], client_rx_control[p]);
           if (message != "") begin
             fail($sformatf("partition %0d client %0d receive: %s", p, c, message));
@@ -1404,10 +1513,13 @@ module fgmx_tb;
       plan_rx_calendar[slot] = 1'b0;
       skew[slot] = 0;
       corrupt_starts[slot] = 1'b0;
+      far_stream[slot] = 1'b0;
+      far_shift[slot] = 0;
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/
         plan_tx_cal[slot][s] = -1;
         plan_rx_cal[slot][s] = -1;
+        far_data[slot][s] = 1'b0;
       end
     end
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -1424,6 +1536,17 @@ module fgmx_tb;
       sink_check[p] = 1'b1;
       plan_shadow[p] = 1;
       plan_register_test[p] = 1'b0;
+      edge_check[p] = 1'b0;
+      edge_slot[p] = -1;
+      edge_sent[p].delete();
+      edge_sent_index[p].delete();
+      edge_last[p] = -1;
+      edge_hold_after[p] = -1;
+      edge_may_from[p].delete();
+      edge_may_to[p].delete();
+      edge_held_out[p] = 0;
+      edge_lost[p] = 0;
+      edge_words[p] = 0;
       for (int c = 0; c < CLIENTS; c++) begin
         /*verilator unroll_disable*/
         plan_client[p][c] = 1'b0;
@@ -1558,7 +1681,8 @@ module fgmx_tb;
       end
       for (int k = 0; k < LOCAL_SLOTS; k++) begin
         /*verilator unroll_disable*/
-        if (plan_lock[p][k] && plan_rx_enable[p][k] && rx_cal[p][k][0] != -2) begin
+        if (plan_lock[p][k] && plan_rx_enable[p][k] && rx_cal[p][k][0] != -2
+            && !far_stream[LOCAL_SLOTS * p + k]) begin
           rx_active[LOCAL_SLOTS * p + k] = 1'b1;
         end
       end
@@ -3468,15 +3592,377 @@ module fgmx_tb;
     check_partitions();
   endtask
 
+  // REGION_WRAP
+  // Client 1's transmit region of 25 blocks from 496 runs past 512, so it wraps onto addresses 0 to 8, which no
+  // other region uses. Client 2 stores a packet of 50 words at 32 to 81 while it owns no sub-slot, and client 1
+  // then sends 36 short packets, many times its region, through every sub-slot of slot 0. Once the slot's calendar
+  // is handed to client 2, its stored blocks must leave unchanged. Client 1's blocks are not defined, so they are
+  // only counted.
+  localparam int WRAP_CLIENT = 1;
+  localparam int STORED_CLIENT = 2;
+  localparam int STORED_WORDS = 50;
+
+  task automatic run_region_wrap();
+    logic [31:0] data;
+    logic [63:0] word;
+    int deadline;
+    cycle_limit = 40_000;
+    clear_plan();
+    plan_tx_map[4] = 0;
+    plan_tx_calendar[0] = 1'b1;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_tx_cal[0][s] = WRAP_CLIENT;
+    end
+    plan_client[0][WRAP_CLIENT] = 1'b1;
+    plan_tx_base[0][WRAP_CLIENT] = 496;
+    plan_tx_size[0][WRAP_CLIENT] = 25;
+    plan_threshold[0][WRAP_CLIENT] = 1;
+    plan_high_mark[0][WRAP_CLIENT] = 64;
+    plan_client[0][STORED_CLIENT] = 1'b1;
+    plan_tx_base[0][STORED_CLIENT] = 32;
+    plan_tx_size[0][STORED_CLIENT] = 64;
+    plan_threshold[0][STORED_CLIENT] = 1;
+    plan_high_mark[0][STORED_CLIENT] = 64;
+    tx_board[0][WRAP_CLIENT].undefined = 1'b1;
+    power_up();
+    bring_up();
+
+    // Client 2's packet, stored while the slot is off
+    for (int i = 0; i < STORED_WORDS; i++) begin
+      /*verilator unroll_disable*/
+      word = {8'hC0, 8'(STORED_CLIENT), 40'h0, 8'(i)};
+      if (i == 0) begin
+        inject(0, STORED_CLIENT, {word[63:8], CHAR_START}, 8'h01);
+      end else begin
+        inject(0, STORED_CLIENT, word, 8'h00);
+      end
+    end
+    expect_tx_fill(0, STORED_CLIENT, STORED_WORDS, "after its packet");
+
+    // Client 1's packets of 2 to 13 words
+    write_slot_enable(0, 5'b00001, 5'b00000);
+    source[0][WRAP_CLIENT].restart();
+    source[0][WRAP_CLIENT].active = 1'b1;
+    deadline = core_cycle + 12000;
+    while (source[0][WRAP_CLIENT].packets_sent < 36 && core_cycle < deadline) begin
+      source[0][WRAP_CLIENT].fixed_length = 2 + (5 * source[0][WRAP_CLIENT].packets_sent) % 12;
+      wait_core(1);
+    end
+    source[0][WRAP_CLIENT].stopping = 1'b1;
+    if (source[0][WRAP_CLIENT].packets_sent < 36) begin
+      fail($sformatf("bench: client %0d sent %0d of its 36 packets", WRAP_CLIENT,
+                     source[0][WRAP_CLIENT].packets_sent));
+    end
+    wait_core(25 * PERIOD_CYCLES + 100);
+
+    // Calendar handed to client 2 while the slot is off, and its terminate word
+    write_slot_enable(0, 5'b00000, 5'b00000);
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_tx_cal[0][s] = STORED_CLIENT;
+    end
+    for (int w = 0; w < SLOT_WORDS; w++) begin
+      /*verilator unroll_disable*/
+      write_calendar_word(0, 1'b0, w, plan_word(0, 1'b0, w));
+    end
+    inject(0, STORED_CLIENT, {{7{CHAR_IDLE}}, CHAR_TERMINATE}, 8'hFF);
+    expect_tx_fill(0, STORED_CLIENT, STORED_WORDS + 1, "with its terminate block");
+    wait_core(60);
+
+    // Client 2's blocks out
+    write_slot_enable(0, 5'b00001, 5'b00000);
+    deadline = core_cycle + (STORED_WORDS + 10) * PERIOD_CYCLES + 400;
+    while (tx_board[0][STORED_CLIENT].expected.size() != 0 && core_cycle < deadline) begin
+      wait_core(PERIOD_CYCLES);
+    end
+    if (tx_board[0][STORED_CLIENT].sent_blocks != STORED_WORDS + 1) begin
+      fail($sformatf("client %0d: %0d of its %0d stored blocks left unchanged after client %0d's region wrapped",
+                     STORED_CLIENT, tx_board[0][STORED_CLIENT].sent_blocks, STORED_WORDS + 1, WRAP_CLIENT));
+    end
+    read_register(partition_address(0, 16'h008), data);
+    if (data[STORED_CLIENT]) begin
+      fail($sformatf("TX_UNDERRUN_CLIENTS %h marks client %0d", data, STORED_CLIENT));
+    end
+    read_register(partition_address(0, 16'h009), data);
+    if (data[STORED_CLIENT]) begin
+      fail($sformatf("TX_OVERFLOW_CLIENTS %h marks client %0d", data, STORED_CLIENT));
+    end
+    expect_register(partition_address(0, 16'h103 + 4 * STORED_CLIENT), 32'h0,
+                    $sformatf("FILL[%0d] after its packet left", STORED_CLIENT));
+    $display("client %0d's region runs past 512, so its blocks are not checked: %0d left in order, %0d out of order",
+             WRAP_CLIENT, tx_board[0][WRAP_CLIENT].sent_blocks, tx_board[0][WRAP_CLIENT].stray_blocks);
+  endtask
+
+  // DESKEW_HALF_EDGE
+  // Slot A (local slot 0) of every partition is enabled for receive alone and carries a stream that the bench
+  // makes up, with data for client 4 in a few sub-slots. Slot B (local slot 1) is locked and carries the same
+  // stream 1,949 indices ahead, at the receive line cycle two before A's. B joins soon after a block of A, so that
+  // B's next block is 1,950 indices after the last one released, which is not later. Every block of B is then
+  // discarded, A's blocks wait and overflow with deskew_error, and no block of either slot reaches the client until
+  // B leaves. B carries data for the client too.
+  // The first join follows A's block 109 of frame 2, where the release index and B's head are 10 frames apart, and
+  // the second follows block 194, where they are 9 frames apart. Where the write lands within its access is not
+  // specified, so each partition starts it at another cycle after A's block.
+  localparam int EDGE_CLIENT = 4;
+  localparam int EDGE_AHEAD = 1949;
+  localparam int EDGE_SPACING = 4;                  // periods between the joins of consecutive partitions
+  localparam int EDGE_FIRST_PERIOD = 380;           // receive line period of partition 0's first join
+  localparam int EDGE_FIRST_INDEX = 2 * FRAME_BLOCKS + 109;
+  localparam int EDGE_SECOND_INDEX = 2 * FRAME_BLOCKS + 194;
+  localparam int EDGE_HOLD = 8;                     // periods that B takes part at least
+
+  function automatic int edge_line_cycle(input int p);
+    return 2 + p;
+  endfunction
+
+  // Cycles from A's block on the line to the start of B's enable write
+  function automatic int edge_offset(input int p);
+    case (p)
+      0: return -1;
+      1: return 0;
+      2: return 2;
+      3: return 3;
+      4: return 4;
+      5: return 5;
+      6: return 7;
+      default: return 8;
+    endcase
+  endfunction
+
+  task automatic edge_round(input int index);
+    logic [31:0] data;
+    int period;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      period = index - far_shift[LOCAL_SLOTS * p];
+      if (rx_base > period - 1 || (rx_base == period - 1 && rx_cycle >= edge_line_cycle(p))) begin
+        fail($sformatf("bench: partition %0d's join after index %0d is late", p, index));
+        return;
+      end
+      while (!(rx_base == period - 1 && rx_cycle == edge_line_cycle(p))) begin
+        wait_core(1);
+      end
+      wait_core(PERIOD_CYCLES + edge_offset(p));
+      edge_join_index[p] = index;
+      edge_may_from[p].push_back(core_cycle - 2 * PERIOD_CYCLES);
+      edge_may_to[p].push_back(32'h7FFF_FFFF);
+      edge_held_out[p] = 0;
+      write_slot_enable(p, 5'b00000, 5'b00011);
+      edge_hold_after[p] = core_cycle;
+      edge_join_cycle[p] = core_cycle;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      if (core_cycle < edge_join_cycle[p] + EDGE_HOLD * PERIOD_CYCLES) begin
+        wait_core(edge_join_cycle[p] + EDGE_HOLD * PERIOD_CYCLES - core_cycle);
+      end
+      read_register(partition_address(p, 16'h002), data);
+      if (!data[0]) begin
+        fail($sformatf("partition %0d, join after index %0d: deskew_error not set %0d cycles after slot %0d joined",
+                       p, index, core_cycle - edge_join_cycle[p], LOCAL_SLOTS * p + 1));
+      end
+      edge_hold_after[p] = -1;
+      write_slot_enable(p, 5'b00000, 5'b00001);
+      edge_may_to[p][edge_may_to[p].size() - 1] = core_cycle + PERIOD_CYCLES;
+    end
+
+    // deskew_error cleared once every slot A releases on its own again
+    wait_core(EDGE_HOLD * PERIOD_CYCLES);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      write_register(partition_address(p, 16'h002), 32'h1);
+    end
+  endtask
+
+  // Gives data blocks to a range of groups of one frame in the slot's stream in every partition, and notes their
+  // calendar words.
+  function automatic void edge_data(input int local_slot, input int frame, input int first, input int last,
+                                    inout int words [$]);
+    for (int g = first; g <= last; g++) begin
+      /*verilator unroll_disable*/
+      words.push_back(calendar_word(local_slot, 20 * g + frame));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        /*verilator unroll_disable*/
+        far_data[LOCAL_SLOTS * p + local_slot][20 * g + frame] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic run_deskew_half_edge();
+    int slot;
+    int position;
+    int entries [ENTRIES_PER_WORD];
+    int words [$];
+    cycle_limit = 40_000;
+    clear_plan();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      slot = LOCAL_SLOTS * p;
+      position = LANES * edge_line_cycle(p) + p % LANES;
+      plan_rx_map[position] = slot;
+      line_rx_slot[position] = slot;
+      position = LANES * (edge_line_cycle(p) - 2) + p % LANES;
+      plan_rx_map[position] = slot + 1;
+      line_rx_slot[position] = slot + 1;
+      far_stream[slot] = 1'b1;
+      far_stream[slot + 1] = 1'b1;
+      far_shift[slot] = EDGE_FIRST_INDEX - EDGE_FIRST_PERIOD - EDGE_SPACING * p;
+      far_shift[slot + 1] = far_shift[slot] + EDGE_AHEAD;
+      plan_rx_enable[p] = 5'b00001;
+      plan_lock[p] = 5'b00011;
+      plan_client[p][EDGE_CLIENT] = 1'b1;
+      plan_rx_size[p][EDGE_CLIENT] = 64;
+      sink_check[p] = 1'b0;
+      edge_check[p] = 1'b1;
+      edge_slot[p] = slot;
+    end
+
+    // Data around each join. A carries it in groups 11 to 14 and 21 to 23 of frame 2 and in group 0 of frame 3,
+    // B in the groups that it sends while it takes part.
+    edge_data(0, 2, 11, 14, words);
+    edge_data(0, 2, 21, 23, words);
+    edge_data(0, 3, 0, 0, words);
+    edge_data(1, 12, 13, 17, words);
+    edge_data(1, 12, 23, 23, words);
+    edge_data(1, 13, 0, 3, words);
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      entries[j] = EDGE_CLIENT;
+    end
+    power_up();
+    bring_up();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      foreach (words[i]) begin
+        /*verilator unroll_disable*/
+        write_calendar_word(p, 1'b1, words[i], calendar_value(entries, plan_shadow[p]));
+      end
+    end
+    wait_for_lock();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      expect_register(partition_address(p, 16'h002), 32'h0, $sformatf("partition %0d EVENTS before any join", p));
+    end
+
+    edge_round(EDGE_FIRST_INDEX);
+    edge_round(EDGE_SECOND_INDEX);
+    wait_core(10 * PERIOD_CYCLES);
+
+    // Blocks from outside the joins that never arrived
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      foreach (edge_sent[p][i]) begin
+        /*verilator unroll_disable*/
+        if (edge_sent[p][i] < core_cycle - 10 * PERIOD_CYCLES && edge_required(p, edge_sent[p][i])) begin
+          fail($sformatf("partition %0d client %0d never received slot %0d's block of index %0d (line cycle %0d)", p,
+                         EDGE_CLIENT, edge_slot[p], edge_sent_index[p][i], edge_sent[p][i]));
+          break;
+        end
+      end
+      $display("partition %0d: %0d data blocks of slot %0d delivered", p, edge_words[p], edge_slot[p]);
+    end
+    check_partitions();
+  endtask
+
+  // DESKEW_JOIN
+  // Partition 0's slots 0, 1 and 2 (A, B and C) take each index 55 cycles apart from A to C, 54 from A to B and 1
+  // from B to C: A at receive line cycle 1, B at cycle 13 three blocks behind A, and C at cycle 0 four blocks
+  // behind A. Client 3 owns every sub-slot of A and C and sends packets, and B carries idle payload from a stream
+  // that the bench makes up. B's receive enable is cleared and set again 48 times, each write 84 to 97 cycles after
+  // the last, with the setting writes started in every cycle of the line period in turn. The slots stay within 4
+  // blocks, so no join may raise deskew_error or cost the client a block.
+  localparam int JOIN_CLIENT = 3;
+  localparam int JOINS = 48;
+  localparam int JOIN_GAP = 84;
+
+  task automatic wait_write_phase(input int since, input int phase);
+    if (core_cycle < since + JOIN_GAP) begin
+      wait_core(since + JOIN_GAP - core_cycle);
+    end
+    while (rx_cycle != phase) begin
+      wait_core(1);
+    end
+  endtask
+
+  task automatic run_deskew_join();
+    logic [31:0] data;
+    int last_write;
+    int phase;
+    bit error_seen;
+    cycle_limit = 40_000;
+    clear_plan();
+    plan_slot(0, 8, 4);
+    plan_slot(2, 42, 2);
+    skew[0] = 1;
+    skew[2] = 5;
+    plan_rx_map[53] = 1;
+    line_rx_slot[53] = 1;
+    far_stream[1] = 1'b1;
+    far_shift[1] = -4;
+    plan_rx_enable[0][1] = 1'b1;
+    plan_lock[0][1] = 1'b1;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_subslot(0, s, JOIN_CLIENT);
+      plan_subslot(2, s, JOIN_CLIENT);
+    end
+    plan_client[0][JOIN_CLIENT] = 1'b1;
+    plan_tx_size[0][JOIN_CLIENT] = 48;
+    plan_rx_size[0][JOIN_CLIENT] = 64;
+    shape_traffic(0, 2, 30, 2);
+    power_up();
+    bring_up();
+    wait_for_lock();
+    start_clients();
+    wait_core(300);
+
+    error_seen = 1'b0;
+    last_write = core_cycle;
+    for (int turn = 0; turn < JOINS; turn++) begin
+      /*verilator unroll_disable*/
+      wait_write_phase(last_write, (3 * turn + 9) % PERIOD_CYCLES);
+      last_write = core_cycle;
+      write_slot_enable(0, tx_enable[0], rx_enable[0] & 5'b11101);
+
+      phase = (5 * turn) % PERIOD_CYCLES;
+      wait_write_phase(last_write, phase);
+      last_write = core_cycle;
+      write_slot_enable(0, tx_enable[0], rx_enable[0] | 5'b00010);
+
+      // deskew_error after this join
+      if (!error_seen) begin
+        wait_core(last_write + 50 - core_cycle);
+        read_register(partition_address(0, 16'h002), data);
+        if (data[0]) begin
+          error_seen = 1'b1;
+          fail($sformatf("deskew_error set by join %0d of slot 1, its enable written from receive line cycle %0d",
+                         turn + 1, phase));
+        end
+      end
+    end
+    drain(10000);
+    check_partitions();
+  endtask
+
   // RUN SELECTION
-  initial begin
-    init_bench();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // +test names one test or several separated by commas. Each of them starts from its own power-up, so the
+  // bench's own state is set up afresh in a core and register reset between them.
+  function automatic void split_names(input string names, output string tests [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
     end
-    if ($value$plusargs("reg_clk_cycles=%d", fast_reg_clk_cycles)) begin
-      reg_clk_cycles = fast_reg_clk_cycles;
-    end
+  endfunction
+
+  task automatic run_test(input string name);
+    test_name = name;
+    run_start_cycle = core_cycle;
+    reg_clk_cycles = fast_reg_clk_cycles;
     $display("run %s, core_clk period %0.3f ns", test_name, core_period_ns);
     case (test_name)
       "workload": run_workload();
@@ -3491,8 +3977,31 @@ module fgmx_tb;
       "multislot": run_multislot();
       "long_packets": run_long_packets();
       "underrun": run_underrun();
+      "region_wrap": run_region_wrap();
+      "deskew_half_edge": run_deskew_half_edge();
+      "deskew_join": run_deskew_join();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+  endtask
+
+  initial begin
+    string names;
+    string tests [$];
+    init_bench();
+    if (!$value$plusargs("test=%s", names)) begin
+      names = "workload";
+    end
+    void'($value$plusargs("reg_clk_cycles=%d", fast_reg_clk_cycles));
+    split_names(names, tests);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        core_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        wait_core(2);
+        init_bench();
+      end
+      run_test(tests[i]);
+    end
     finish_run();
   end
 

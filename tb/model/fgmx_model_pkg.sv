@@ -257,6 +257,12 @@ package fgmx_model_pkg;
     return 20 * ((block - 3) / GROUP_BLOCKS) + frame_of(index);
   endfunction
 
+  // Steps from index x forward to index y on the multiframe circle. Index y is later than x when the step lies
+  // between 1 and 1,949.
+  function automatic int index_step(input int from, input int to);
+    return ((to - from) % MULTIFRAME_BLOCKS + MULTIFRAME_BLOCKS) % MULTIFRAME_BLOCKS;
+  endfunction
+
   function automatic int time_position(input int subslot);
     return 24 * (subslot % 20) + subslot / 20;
   endfunction
@@ -267,6 +273,24 @@ package fgmx_model_pkg;
 
   function automatic int calendar_field(input int subslot);
     return subslot % ENTRIES_PER_WORD;
+  endfunction
+
+  // FAR END STREAM
+  // The block of a given index in a stream that the bench makes up for a receive slot. Payload places carry a data
+  // block with the given payload, or an idle block.
+  function automatic block_t far_end_block(input int index, input bit carries_data, input logic [63:0] payload);
+    int block_number;
+    block_number = block_of(index);
+    if (block_number == 0) begin
+      return frame_start_block(frame_of(index));
+    end
+    if (block_number < 3) begin
+      return overhead_block(block_number, frame_of(index));
+    end
+    if (carries_data) begin
+      return {2'b01, payload};
+    end
+    return idle_block();
   endfunction
 
   // SLOT MAP RULES

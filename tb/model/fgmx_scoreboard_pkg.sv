@@ -9,7 +9,9 @@ package fgmx_scoreboard_pkg;
     block_t flushed [$];       // old FIFO contents that a region write may still let out
     bit line_in_packet;
     bit lossy;                 // blocks may be missing (full FIFO)
+    bit undefined;             // the client's region breaks the region rule, so its blocks are only counted
     int sent_blocks;
+    int stray_blocks;          // blocks of an undefined client out of order
     int underrun_blocks;
     int skipped_blocks;
     int idle_blocks;
@@ -17,6 +19,7 @@ package fgmx_scoreboard_pkg;
     function new();
       clear();
       lossy = 0;
+      undefined = 0;
     endfunction
 
     function void clear();
@@ -24,6 +27,7 @@ package fgmx_scoreboard_pkg;
       flushed.delete();
       line_in_packet = 0;
       sent_blocks = 0;
+      stray_blocks = 0;
       underrun_blocks = 0;
       skipped_blocks = 0;
       idle_blocks = 0;
@@ -43,6 +47,9 @@ package fgmx_scoreboard_pkg;
 
     // True when the block can be the client's next one; nothing changes.
     function bit fits(input block_t block);
+      if (undefined) begin
+        return 1;
+      end
       if (is_idle(block)) begin
         return !line_in_packet || flushed.size() > 0;
       end
@@ -65,8 +72,34 @@ package fgmx_scoreboard_pkg;
       return 0;
     endfunction
 
+    // Counts a block of an undefined client as in order or stray, and finds its place again after a stray one.
+    function void count_undefined(input block_t block);
+      if (is_idle(block)) begin
+        idle_blocks++;
+        return;
+      end
+      if (expected.size() > 0 && expected[0] == block) begin
+        void'(expected.pop_front());
+        sent_blocks++;
+        return;
+      end
+      stray_blocks++;
+      foreach (expected[i]) begin
+        if (expected[i] == block) begin
+          for (int j = 0; j <= i; j++) begin
+            void'(expected.pop_front());
+          end
+          return;
+        end
+      end
+    endfunction
+
     // Takes one line block of the client; returns an empty string or the fault.
     function string take(input block_t block);
+      if (undefined) begin
+        count_undefined(block);
+        return "";
+      end
       if (is_idle(block)) begin
         idle_blocks++;
         if (line_in_packet && flushed.size() == 0) begin
@@ -237,6 +270,18 @@ package fgmx_scoreboard_pkg;
         end
         if (expected.size() == 0) begin
           return $sformatf("word %h/%h with none expected", data, control);
+        end
+
+        // A word that matches a later block shows the blocks ahead of it lost, and the check goes on from it
+        foreach (expected[i]) begin
+          if (i > 0 && word_matches(expected[i], data, control)) begin
+            decode(expected[0], expected_data, expected_control);
+            for (int j = 0; j <= i; j++) begin
+              pop_expected();
+            end
+            return $sformatf("word %h/%h skips %0d expected blocks from %h/%h", data, control, i, expected_data,
+                             expected_control);
+          end
         end
         decode(expected[0], expected_data, expected_control);
         return $sformatf("word %h/%h where %h/%h was expected", data, control, expected_data, expected_control);
