@@ -250,7 +250,8 @@ their values while valid is high and ready is low. Data, control and id are mean
 
 On transmit, one word is taken at most in each cycle, for any client. ``client<N>_tx_ready`` is shared by the 24
 clients of the partition. It falls when the partition's write holding queue is nearly full, which happens only
-when several words meet reads on one memory bank, and it never falls because one client's FIFO is full.
+when several words meet reads on one memory bank, and it never falls because one client's FIFO is full. It is
+never low for more than 14 cycles in a row.
 
 Room bits
 ---------
@@ -395,7 +396,7 @@ The calendars are not cleared by a reset, so software writes a slot's 48 words b
 Block formats
 =============
 
-A block is 66 bits. Bits 65 and 64 are the sync header, 01 for a data block and 10 for a control block. Bits 63
+A block is 66 bits. Bits 65 and 64 are the sync header, 01 (bit 64 set) for a data block and 10 (bit 65 set) for a control block. Bits 63
 to 0 are the payload, with octet i in bits 8i+7 to 8i. Octet 0 of a control block is its type. The 7-bit codes
 of a control block are 0x00 for idle and 0x1E for error.
 
@@ -595,7 +596,8 @@ sub-slot names the client. Each client has a read-side packet state, which the c
      - the head block, which is read. A terminate or error block ends the packet.
 
 A complete packet is stored when the FIFO holds a block behind the head whose flag ends the packet, which is its
-terminate or error block. Short last packets therefore start even when the threshold is above their length. Idle
+terminate or error block. Short last packets therefore start even when the threshold is above their length. The start threshold must be
+at most the region size less 8. Idle
 blocks are inserted only between packets. An underrun counts in ``TX_UNDERRUN_COUNT`` and sets the client's bit in
 ``TX_UNDERRUN_CLIENTS``. A client that owns sub-slots in several slots has its blocks read in order of block index
 and then of slot number, because its partition's transmit positions follow rising slot number.
@@ -617,7 +619,8 @@ start block of some frame f from 0 to 19, in all 66 bits.
 * CONFIRM: a start match of the expected frame at the expected block moves to LOCKED. Any other block there
   moves to HUNT, and the search starts again with the next block.
 * LOCKED: a new frame start is expected every 195 blocks, with the frame number rising by one modulo 20. Three
-  failed expectations in a row move to HUNT, and a match clears the count of failures.
+  failed expectations in a row move to HUNT, and the search starts again with the next block. A match clears the
+  count of failures.
 
 Lock is thus gained after two good frame starts and lost after three bad ones in a row. ``RX_STATUS`` shows the
 slots in LOCKED. Frame lock runs for every slot, enabled or not. In LOCKED, each block carries the multiframe
@@ -633,11 +636,14 @@ one. It then releases, in order of slot number, the oldest block of each slot wh
 those oldest blocks. Index x is earlier than index y when (y - x) mod 3,900 lies between 1 and 1,949.
 
 * A block that would be a slot's sixth raises ``deskew_error`` and the slot's oldest block is dropped. When that
-  block is already being released, the new block and every block that the slot holds are dropped instead, and
-  the slot starts again empty.
+  block is already being released, the new block and every block that the slot holds, that block included, are
+  dropped instead, and the slot starts again empty.
 * A block whose index is not later than the last released index, as happens when a slot joins, is discarded
-  without an event.
+  without an event. While no other slot takes part, a slot that holds no block takes its next block whatever its
+  index.
 * A slot that stops taking part discards the blocks it holds.
+* A slot that starts or stops taking part within 6 cycles after the block that completes an index may or may not
+  take part in its release.
 
 Each block index therefore reaches the demultiplexer in slot order, whatever the order of the receive map.
 
@@ -866,7 +872,8 @@ their domain is in reset, so gated registers reset too.
        client ports are not affected.
    * - ports after
      - Maps are unused, slots disabled and regions empty, so no block moves and no room bit rises until
-       software configures them. ``client*_tx_ready`` rises and ``line_tx_start`` resumes.
+       software configures them. ``client*_tx_ready`` rises within 16 cycles after ``core_rst_n`` rises, and
+       ``line_tx_start`` resumes.
      - requests answered as usual
 
 Behaviour at the edges of a reset:
@@ -934,8 +941,8 @@ Requests that meet
        Later words of the client are encoded from the out-of-packet state. Other clients are not affected.
    * - ``RX_REGION[c]`` write during traffic
      - In one cycle the client's queue becomes empty at the new base and its dropping state is cleared. Blocks
-       of the client not yet in the memory are discarded. Words already read from the memory are still
-       delivered. Other clients are not affected.
+       of the client not yet in the memory are discarded. Words already read from the memory, at most 5,
+       are still delivered. Other clients are not affected.
    * - ``TX_MARKS[c]`` write during traffic
      - The new marks apply from the next decision that uses them.
    * - ``SLOT_ENABLE`` write during traffic

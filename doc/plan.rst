@@ -84,9 +84,9 @@ Receive units
 * ``rx_frame_lock`` finds the frame start blocks of each slot with lock and loss hysteresis and recovers the
   frame number. From here on a block is carried in 65 bits, a control bit and the payload. A block with a bad
   sync header becomes a control block of type 0, which decodes to every lane ``/E/`` as the original would.
-* ``rx_deskew`` aligns the five slots to one multiframe phase. It holds five blocks for each slot in registers.
-  A released entry stays occupied until the demultiplexer has read its data. Start, overhead and idle blocks
-  leave at release.
+* ``rx_deskew`` aligns the five slots to one multiframe phase. It holds five blocks for each slot in six register
+  entries. A released entry stays occupied until the demultiplexer has read its data, and the sixth entry takes
+  a slot's next block while its oldest is in the release step. Start, overhead and idle blocks leave at release.
 * ``rx_calendar`` is the receive calendar, of the same shape as the transmit one, in one ``fakeram_256x64``.
 * ``rx_demux`` looks up the owner of each payload block and writes it to that client's queue. It runs the
   dropping state of each client and writes the error block after a drop.
@@ -489,7 +489,8 @@ The deskew holds five blocks for each slot, so the slots of a partition may be 4
 * The far end's transmit positions lie anywhere in its period too, which adds up to 1 block.
 * The remaining 2 blocks (28 cycles, 25 ns) are left for differential delay between slots in the switch core.
 
-The storage is 5 slots x 5 blocks x (66 + 12 index bits) = 1,950 registers, which is why the range stays at 4.
+The storage is 5 slots x 6 entries x 67 bits (payload, control bit, idle and start flags) = 2,010 registers, and
+the sixth entry only covers the release latency, which is why the range stays at 4.
 
 Reset minimum lengths
 ---------------------

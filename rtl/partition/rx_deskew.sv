@@ -30,6 +30,10 @@ module rx_deskew (
   localparam int SLOTS = SLOTS_PER_PARTITION;
   localparam int DEPTH = 5;
 
+  // One entry beyond the five blocks a slot may hold: a slot whose oldest block is in the release step can take
+  // its next block before that one has left.
+  localparam int ENTRIES = DEPTH + 1;
+
   // A released block's data is read from its entry READ_DELAY cycles after release_valid, when the
   // demultiplexer has looked up its owner. Until then the entry stays occupied.
   localparam int READ_DELAY = 5;
@@ -38,6 +42,26 @@ module rx_deskew (
   localparam logic [4:0] LAST_FRAME = 5'(MULTIFRAME_FRAMES - 1);
   localparam logic [4:0] HALF_FRAMES = 5'(MULTIFRAME_FRAMES / 2);
 
+  // INDEX ARITHMETIC
+  // An index is {frame, block}. A head is behind the release index when it is not later than the last released
+  // index, which is the one before it: (head - index) mod 3,900 from 1,949 to 3,899. Only the frame distances
+  // around half a multiframe need the block numbers.
+
+  function automatic logic index_behind(input logic [12:0] head, input logic [12:0] index);
+    logic [5:0] difference;
+    logic [4:0] frame_distance;
+    logic [7:0] head_number;
+    logic [7:0] index_number;
+    difference = {1'b0, head[12:8]} - {1'b0, index[12:8]};
+    frame_distance = difference[5] ? difference[4:0] + 5'(MULTIFRAME_FRAMES) : difference[4:0];
+    head_number = head[7:0];
+    index_number = index[7:0];
+    index_behind = ((frame_distance == 5'd0) && (head_number < index_number))
+                || ((frame_distance == HALF_FRAMES - 5'd1) && (head_number == LAST_BLOCK) && (index_number == 8'd0))
+                || ((frame_distance == HALF_FRAMES) && ({1'b0, head_number} + 9'd1 >= {1'b0, index_number}))
+                || (frame_distance > HALF_FRAMES);
+  endfunction
+
   function automatic logic [12:0] next_index(input logic [4:0] frame, input logic [7:0] number);
     logic [4:0] frame_next;
     frame_next = (frame == LAST_FRAME) ? 5'd0 : frame + 5'd1;
@@ -45,7 +69,7 @@ module rx_deskew (
   endfunction
 
   function automatic logic [2:0] next_entry(input logic [2:0] entry);
-    next_entry = (entry == 3'(DEPTH - 1)) ? 3'd0 : entry + 3'd1;
+    next_entry = (entry == 3'(ENTRIES - 1)) ? 3'd0 : entry + 3'd1;
   endfunction
 
   // SLOT STATE
@@ -93,88 +117,58 @@ module rx_deskew (
   // leave the release pipeline.
 
   logic [SLOTS-1:0][2:0] pending;
-  logic [SLOTS-1:0]      full;
+  logic [SLOTS-1:0]      room;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      full[k] = (4'(count[k]) + 4'(pending[k])) >= 4'(DEPTH);
+      room[k] = (4'(count[k]) + 4'(pending[k])) < 4'(ENTRIES);
     end
   end
 
   // HEAD AGAINST THE RELEASE INDEX
-  // Indices are compared on the multiframe circle: a head up to half a multiframe before the release
-  // index is behind it. The comparison is registered to keep it out of the release decision, so a slot
-  // whose head or the release index changed at the last edge waits a cycle for a fresh result.
+  // The flags are registered with the head and the release index that they compare, so they hold for the
+  // state of the current cycle.
 
   logic [SLOTS-1:0] nonempty;
-  logic [SLOTS-1:0] head_equal;
-  logic [SLOTS-1:0] head_behind;
   logic [SLOTS-1:0] equal_flag;
   logic [SLOTS-1:0] behind_flag;
-  logic [SLOTS-1:0] fresh;
-  logic [SLOTS-1:0] head_change;
-  logic             index_change;
   logic [SLOTS-1:0] stale;
   logic [SLOTS-1:0] waiting;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      logic [5:0] difference;
-      logic [4:0] frame_distance;
-      difference = {1'b0, head_frame[k]} - {1'b0, index_frame};
-      frame_distance = difference[5] ? difference[4:0] + 5'(MULTIFRAME_FRAMES) : difference[4:0];
-      head_equal[k] = (head_frame[k] == index_frame) && (head_number[k] == index_number);
-      head_behind[k] = ((frame_distance == 5'd0) && (head_number[k] < index_number))
-                    || ((frame_distance == HALF_FRAMES) && (head_number[k] >= index_number))
-                    || (frame_distance > HALF_FRAMES);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    equal_flag <= head_equal;
-    behind_flag <= head_behind;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh <= '0;
-    end else begin
-      fresh <= ~head_change & {SLOTS{!index_change}};
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
       nonempty[k] = (count[k] != 3'd0);
-      stale[k] = take_part[k] && nonempty[k] && fresh[k] && behind_flag[k];
+      stale[k] = take_part[k] && nonempty[k] && behind_flag[k];
       waiting[k] = take_part[k] && !nonempty[k];
     end
   end
 
   // RELEASE STEP
-  // A step starts when every slot taking part has a fresh comparison and none is empty or behind. The
-  // start only records the slots that hold the index; they are released one a cycle from the next cycle
-  // on, which keeps the start decision out of the pop.
+  // A step starts when no slot taking part is empty or behind. The start only records the slots that hold
+  // the index; they are released one a cycle from the next cycle on, which keeps the start decision out of
+  // the pop.
 
   logic [SLOTS-1:0] active_mask;
   logic             step_active;
   logic             step_start;
   logic [SLOTS-1:0] start_mask;
-  logic [SLOTS-1:0] protect;
+  logic [SLOTS-1:0] in_step;
   logic [SLOTS-1:0] pop_release;
 
   assign active_mask = step_mask & take_part;
   assign step_active = |active_mask;
   assign pop_release = active_mask & (~active_mask + 1'b1);
-  assign step_start = !step_active && !(|waiting) && !(|stale) && ((fresh | ~take_part) == '1);
+  assign step_start = !step_active && !(|waiting) && !(|stale);
   assign start_mask = step_start ? (take_part & nonempty & equal_flag) : '0;
-  assign protect = active_mask | (take_part & nonempty & equal_flag);
+  assign in_step = active_mask | start_mask;
 
   // OVERFLOW
-  // Beyond the skew the oldest block is dropped. When entries are still waiting for their data read, the
-  // write pointer sits on them, and a slot in the release step must keep its head, so in those cases the
-  // new block is dropped instead and the slot restarts empty.
+  // A block in the release step no longer counts against the five. Beyond the skew the oldest block is
+  // dropped. A slot in the release step must keep its head, and a slot whose entries are all taken, some by
+  // blocks waiting for their data read, has nowhere to write, so in those cases the new block is dropped
+  // instead and the slot restarts empty.
 
+  logic [SLOTS-1:0] sixth;
   logic [SLOTS-1:0] drop_oldest;
   logic [SLOTS-1:0] reject;
   logic [SLOTS-1:0] write;
@@ -182,8 +176,9 @@ module rx_deskew (
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      drop_oldest[k] = arrive[k] && full[k] && (pending[k] == 3'd0) && !protect[k];
-      reject[k] = arrive[k] && full[k] && !drop_oldest[k];
+      sixth[k] = count[k] >= 3'(DEPTH) + 3'(in_step[k]);
+      drop_oldest[k] = arrive[k] && sixth[k] && !in_step[k] && room[k];
+      reject[k] = arrive[k] && !drop_oldest[k] && (sixth[k] || !room[k]);
       write[k] = arrive[k] && !reject[k];
       discard[k] = stale[k] || drop_oldest[k];
     end
@@ -195,6 +190,7 @@ module rx_deskew (
   logic             advance;
   logic [SLOTS-1:0] other_part;
   logic             anchor;
+  logic [12:0]      index_advanced;
 
   assign step_mask_next = ((active_mask & ~pop_release) | start_mask) & ~reject;
   assign advance = step_active ? (step_mask_next == '0) : (step_start && (start_mask == '0));
@@ -208,9 +204,7 @@ module rx_deskew (
     end
   end
 
-  // Freshness is cleared on every change that may happen, which is shorter to find than the change itself.
-  assign head_change = active_mask | start_mask | stale | (arrive & (~nonempty | full));
-  assign index_change = anchor || step_active || step_start;
+  assign index_advanced = next_index(index_frame, index_number);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,7 +217,7 @@ module rx_deskew (
         index_frame <= block_frame;
         index_number <= block_number;
       end else if (advance) begin
-        {index_frame, index_number} <= next_index(index_frame, index_number);
+        {index_frame, index_number} <= index_advanced;
       end
     end
   end
@@ -278,34 +272,58 @@ module rx_deskew (
 
     always_ff @(posedge clk) begin
       if (rst_n && checks_on) begin
-        assert (!(write[k] && (remaining == 3'(DEPTH)))) else $error("deskew slot overflow");
+        assert (!(write[k] && (remaining == 3'(ENTRIES)))) else $error("deskew slot overflow");
       end
     end
 
-    // Both outcomes are prepared before the pop is known, since the pop decides late in the cycle. A
-    // rejected block may load the head here, which does no harm because the slot is emptied.
+    // Both heads and both release indices are compared before the pop and the advance are known, since
+    // those decide late in the cycle. A rejected block may load the head here, which does no harm because
+    // the slot is emptied. Under an anchor every other slot is emptied, and the anchoring slot's head is
+    // the new index.
     logic [12:0] head_after_pop;
     logic [12:0] head_kept;
+    logic [12:0] head_index;
 
+    assign head_index = {head_frame[k], head_number[k]};
     assign head_after_pop = (arrive[k] && (count[k] == 3'd1)) ? {block_frame, block_number}
                                                              : next_index(head_frame[k], head_number[k]);
-    assign head_kept = (arrive[k] && (count[k] == 3'd0)) ? {block_frame, block_number}
-                                                        : {head_frame[k], head_number[k]};
+    assign head_kept = (arrive[k] && (count[k] == 3'd0)) ? {block_frame, block_number} : head_index;
+
+    logic [1:0] equal_kept;
+    logic [1:0] equal_after_pop;
+    logic [1:0] behind_kept;
+    logic [1:0] behind_after_pop;
+
+    assign equal_kept = {head_kept == index_advanced, head_kept == {index_frame, index_number}};
+    assign equal_after_pop = {head_after_pop == index_advanced, head_after_pop == {index_frame, index_number}};
+    assign behind_kept = {index_behind(head_kept, index_advanced), index_behind(head_kept, {index_frame, index_number})};
+    assign behind_after_pop = {index_behind(head_after_pop, index_advanced),
+                               index_behind(head_after_pop, {index_frame, index_number})};
 
     always_ff @(posedge clk) begin
       {head_frame[k], head_number[k]} <= pop ? head_after_pop : head_kept;
+      if (anchor) begin
+        equal_flag[k] <= 1'b1;
+        behind_flag[k] <= 1'b0;
+      end else if (pop) begin
+        equal_flag[k] <= equal_after_pop[advance];
+        behind_flag[k] <= behind_after_pop[advance];
+      end else begin
+        equal_flag[k] <= equal_kept[advance];
+        behind_flag[k] <= behind_kept[advance];
+      end
     end
   end
 
   // ENTRIES
 
-  logic [SLOTS-1:0][DEPTH-1:0]       entry_write;
-  logic [SLOTS*DEPTH-1:0][64:0]      entry_data;  // entry j of slot k at k * DEPTH + j
-  logic [SLOTS*DEPTH-1:0]            entry_idle;
-  logic [SLOTS*DEPTH-1:0]            entry_start;
+  logic [SLOTS-1:0][ENTRIES-1:0]     entry_write;
+  logic [SLOTS*ENTRIES-1:0][64:0]    entry_data;  // entry j of slot k at k * ENTRIES + j
+  logic [SLOTS*ENTRIES-1:0]          entry_idle;
+  logic [SLOTS*ENTRIES-1:0]          entry_start;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_row
-    for (genvar j = 0; j < DEPTH; j++) begin : g_entry
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
       logic        gated_clk;
       logic [64:0] data;
       logic        idle;
@@ -327,9 +345,9 @@ module rx_deskew (
         start <= block_start;
       end
 
-      assign entry_data[k*DEPTH+j] = data;
-      assign entry_idle[k*DEPTH+j] = idle;
-      assign entry_start[k*DEPTH+j] = start;
+      assign entry_data[k*ENTRIES+j] = data;
+      assign entry_idle[k*ENTRIES+j] = idle;
+      assign entry_start[k*ENTRIES+j] = start;
     end
   end
 
@@ -342,10 +360,10 @@ module rx_deskew (
     head_idle = 1'b0;
     head_start = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
         if (pop_release[k] && (read_pointer[k] == 3'(j))) begin
-          head_idle |= entry_idle[k*DEPTH+j];
-          head_start |= entry_start[k*DEPTH+j];
+          head_idle |= entry_idle[k*ENTRIES+j];
+          head_start |= entry_start[k*ENTRIES+j];
         end
       end
     end
@@ -403,9 +421,9 @@ module rx_deskew (
   always_comb begin
     read_data = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
         if ((stage_slot[READ_DELAY+1] == 3'(k)) && (stage_entry[READ_DELAY+1] == 3'(j))) begin
-          read_data |= entry_data[k*DEPTH+j];
+          read_data |= entry_data[k*ENTRIES+j];
         end
       end
     end

@@ -73,7 +73,7 @@ module tx_buffer #(
   logic [CLIENTS-1:0] accept_select;
   logic [8:0]         accept_base;
   logic [10:0]        accept_delete_space;
-  logic [9:0]         accept_limit;
+  logic [8:0]         accept_limit;
   logic [CLIENTS-1:0] lookahead_select;
   logic [8:0]         lookahead_base;
   logic [9:0]         lookahead_size;
@@ -96,7 +96,7 @@ module tx_buffer #(
     accept_select <= lookahead_select;
     accept_base <= lookahead_base;
     accept_delete_space <= {1'b0, lookahead_size} - {1'b0, lookahead_high_mark};
-    accept_limit <= {1'b0, lookahead_base} + lookahead_size;
+    accept_limit <= lookahead_base + lookahead_size[8:0];
   end
 
   // WRITE ACCEPT
@@ -111,7 +111,7 @@ module tx_buffer #(
   logic       accept_full;
   logic       accept;
   logic       accept_overflow;
-  logic [9:0] accept_pointer_plus;
+  logic [8:0] accept_pointer_plus;
   logic [8:0] accept_next_pointer;
 
   always_comb begin
@@ -138,8 +138,9 @@ module tx_buffer #(
   assign accept = accept_word && !accept_delete && !accept_full;
   assign accept_overflow = accept_word && !accept_delete && accept_full;
 
-  assign accept_pointer_plus = {1'b0, accept_pointer} + 10'd1;
-  assign accept_next_pointer = (accept_pointer_plus == accept_limit) ? accept_base : accept_pointer_plus[8:0];
+  // Pointers and region ends are taken modulo 512, so that a region running past 512 wraps and returns to its base.
+  assign accept_pointer_plus = accept_pointer + 9'd1;
+  assign accept_next_pointer = (accept_pointer_plus == accept_limit) ? accept_base : accept_pointer_plus;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,12 +295,12 @@ module tx_buffer #(
   logic [4:0]         lookup_client;
   logic [8:0]         lookup_address;
   logic [8:0]         lookup_base;
-  logic [9:0]         lookup_limit;
+  logic [8:0]         lookup_limit;
   logic [9:0]         lookup_threshold;
   logic [CLIENTS-1:0] request_select;
   logic [8:0]         request_pointer;
   logic [8:0]         request_base;
-  logic [9:0]         request_size;
+  logic [8:0]         request_size;
   logic [9:0]         request_threshold;
   logic               request_forward;
   logic               decide_pop;
@@ -314,7 +315,7 @@ module tx_buffer #(
       request_select[c] = (read_client == 5'(c));
       request_pointer |= read_pointer[c] & {9{request_select[c]}};
       request_base |= region_base[c] & {9{request_select[c]}};
-      request_size |= region_size[c] & {10{request_select[c]}};
+      request_size |= region_size[c][8:0] & {9{request_select[c]}};
       request_threshold |= start_threshold[c] & {10{request_select[c]}};
     end
   end
@@ -337,7 +338,7 @@ module tx_buffer #(
     lookup_client <= read_client;
     lookup_address <= request_forward ? decide_next_pointer : request_pointer;
     lookup_base <= request_base;
-    lookup_limit <= {1'b0, request_base} + request_size;
+    lookup_limit <= request_base + request_size;
     lookup_threshold <= request_threshold;
   end
 
@@ -354,7 +355,7 @@ module tx_buffer #(
   logic        decide_empty;
   logic        decide_start_ready;
   logic        decide_error;
-  logic [9:0]  decide_pointer_plus;
+  logic [8:0]  decide_pointer_plus;
 
   always_comb begin
     decide_stored = '0;
@@ -384,8 +385,8 @@ module tx_buffer #(
                    && (decide_in_packet_now || head_out || decide_start_ready);
   assign decide_error = lookup_valid && decide_empty && decide_in_packet_now;
 
-  assign decide_pointer_plus = {1'b0, lookup_address} + 10'd1;
-  assign decide_next_pointer = (decide_pointer_plus == lookup_limit) ? lookup_base : decide_pointer_plus[8:0];
+  assign decide_pointer_plus = lookup_address + 9'd1;
+  assign decide_next_pointer = (decide_pointer_plus == lookup_limit) ? lookup_base : decide_pointer_plus;
 
   logic issue_pop;
   logic issue_error;
