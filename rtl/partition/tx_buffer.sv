@@ -315,7 +315,7 @@ module tx_buffer #(
       request_select[c] = (read_client == 5'(c));
       request_pointer |= read_pointer[c] & {9{request_select[c]}};
       request_base |= region_base[c] & {9{request_select[c]}};
-      request_size |= region_size[c][8:0] & {9{request_select[c]}};
+      request_size |= 9'(region_size[c]) & {9{request_select[c]}};
       request_threshold |= start_threshold[c] & {10{request_select[c]}};
     end
   end
