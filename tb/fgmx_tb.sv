@@ -229,6 +229,7 @@ module fgmx_tb;
   bit far_stream [SLOTS];                          // the bench makes up the slot's receive stream
   int far_shift [SLOTS];                           // index of that stream less the receive line period
   bit far_data [SLOTS][SUBSLOTS];                  // its sub-slots with data blocks, the others idle
+  int far_idle_index [SLOTS][$];                   // indices at which it sends an idle block all the same
 
   // DESKEW EDGE MONITOR
   // Slot A of a partition carries a made-up stream whose data blocks name their line cycle, and slot B joins it.
@@ -240,6 +241,8 @@ module fgmx_tb;
   int edge_hold_after [PARTITIONS];                // answer cycle of slot B's join while B takes part, else -1
   int edge_may_from [PARTITIONS][$];               // line cycles whose blocks may be missing
   int edge_may_to [PARTITIONS][$];
+  int edge_drop_index [PARTITIONS][$];             // indices of slot A whose data block must be dropped
+  int edge_dropped [PARTITIONS];                   // of those, blocks found missing
   int edge_join_index [PARTITIONS];                // slot A's index when the join was written
   int edge_join_cycle [PARTITIONS];
   int edge_held_out [PARTITIONS];                  // blocks delivered while they had to wait
@@ -659,6 +662,11 @@ module fgmx_tb;
     index = index_step(0, position);
     subslot = subslot_of(index);
     carries = subslot >= 0 && far_data[slot][subslot];
+    foreach (far_idle_index[slot][i]) begin
+      if (far_idle_index[slot][i] == index) begin
+        carries = 1'b0;
+      end
+    end
     p = slot / LOCAL_SLOTS;
     if (carries && edge_check[p] && slot == edge_slot[p]) begin
       edge_sent[p].push_back(core_cycle);
@@ -835,7 +843,8 @@ module fgmx_tb;
   // DESKEW EDGE CHECKS
   // Slot A's data blocks reach the client in the order of their line cycles. One from before a join or after a
   // leave, outside the windows that the run allows, must not be missing, and while slot B takes part with no block
-  // none that came on the line after the join's answer may arrive.
+  // none that came on the line after the join's answer may arrive. One whose index the run names as dropped must be
+  // missing.
   function automatic bit edge_required(input int p, input int line);
     foreach (edge_may_from[p][i]) begin
       if (line >= edge_may_from[p][i] && line <= edge_may_to[p][i]) begin
@@ -843,6 +852,15 @@ module fgmx_tb;
       end
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit edge_must_drop(input int p, input int index);
+    foreach (edge_drop_index[p][i]) begin
+      if (edge_drop_index[p][i] == index) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void check_edge_word(input int p, input int c, input logic [63:0] data, input logic [7:0] control);
@@ -858,6 +876,11 @@ module fgmx_tb;
     if (control != 8'h00 || data[63:56] != 8'hA5 || int'(data[55:48]) != edge_slot[p]) begin
       fail($sformatf("partition %0d client %0d received word %h/%h, which slot %0d did not carry", p, c, data,
                      control, edge_slot[p]));
+      return;
+    end
+    if (edge_must_drop(p, index)) begin
+      fail($sformatf("partition %0d client %0d received slot %0d's block of index %0d, which had to be dropped", p, c,
+                     edge_slot[p], index));
       return;
     end
     edge_words[p]++;
@@ -877,7 +900,9 @@ module fgmx_tb;
       edge_held_out[p]++;
     end
     while (edge_sent[p].size() > 0 && edge_sent[p][0] < line) begin
-      if (edge_required(p, edge_sent[p][0])) begin
+      if (edge_must_drop(p, edge_sent_index[p][0])) begin
+        edge_dropped[p]++;
+      end else if (edge_required(p, edge_sent[p][0])) begin
         if (edge_lost[p] == 0) begin
           fail($sformatf("partition %0d client %0d never received slot %0d's block of index %0d (line cycle %0d)", p,
                          c, edge_slot[p], edge_sent_index[p][0], edge_sent[p][0]));
@@ -1515,6 +1540,7 @@ module fgmx_tb;
       corrupt_starts[slot] = 1'b0;
       far_stream[slot] = 1'b0;
       far_shift[slot] = 0;
+      far_idle_index[slot].delete();
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/
         plan_tx_cal[slot][s] = -1;
@@ -1544,6 +1570,8 @@ module fgmx_tb;
       edge_hold_after[p] = -1;
       edge_may_from[p].delete();
       edge_may_to[p].delete();
+      edge_drop_index[p].delete();
+      edge_dropped[p] = 0;
       edge_held_out[p] = 0;
       edge_lost[p] = 0;
       edge_words[p] = 0;
@@ -3945,6 +3973,156 @@ module fgmx_tb;
     check_partitions();
   endtask
 
+  // DESKEW_DROP_OLDEST
+  // Partition 0's slots 1 and 2 (A and C) take part in the deskew, and slot 0 (B) is locked but not enabled. All
+  // three carry streams that the bench makes up: A at receive line cycle 1 with data for client 6 in every payload
+  // block, C at cycle 3 four blocks behind A, and B at cycle 7 five blocks behind A with idle payload. A thus holds
+  // five blocks from its own block to C's block of the same period, which completes the earliest index.
+  // In each episode B joins after C's block of index m - 3 and before C's block m. Every block of B is behind the
+  // last released index and is discarded, so B holds back the release of each index that C completes while it takes
+  // part, and A's next block arrives as A's sixth while A's oldest is not being released. Only that oldest block may
+  // be dropped, with deskew_error. B stays past A's block m + 5, which costs A its block m, and leaves before A's
+  // block m + 8. Where each write lands within its access is not specified, so B may first hold back index m - 2 or
+  // m - 1 and may stay until A's block m + 6 or m + 7, each costing A its oldest block once more. A sends idle blocks
+  // at those four indices, so the client must miss exactly A's block m and receive every other one in order.
+  localparam int DROP_CLIENT = 6;
+  localparam int DROP_EPISODES = 6;
+  localparam int DROP_SLOT_A = 1;
+  localparam int DROP_SLOT_B = 0;
+  localparam int DROP_SLOT_C = 2;
+  localparam int DROP_CYCLE_A = 1;
+  localparam int DROP_CYCLE_B = 7;
+  localparam int DROP_CYCLE_C = 3;
+  localparam int DROP_UNSURE = 6;                  // cycles after a block in which a join or leave may count for it
+
+  task automatic run_deskew_drop_oldest();
+    logic [4:0] steady;
+    logic [4:0] joined;
+    int period;
+    int index;
+    int origin;
+    int join_start;
+    int join_answer;
+    int leave_first;
+    int leave_last;
+    int leave_start;
+    logic [31:0] data;
+    cycle_limit = 40_000;
+    clear_plan();
+    steady = 5'(1 << DROP_SLOT_A) | 5'(1 << DROP_SLOT_C);
+    joined = steady | 5'(1 << DROP_SLOT_B);
+    plan_rx_map[LANES * DROP_CYCLE_A] = DROP_SLOT_A;
+    line_rx_slot[LANES * DROP_CYCLE_A] = DROP_SLOT_A;
+    plan_rx_map[LANES * DROP_CYCLE_B] = DROP_SLOT_B;
+    line_rx_slot[LANES * DROP_CYCLE_B] = DROP_SLOT_B;
+    plan_rx_map[LANES * DROP_CYCLE_C] = DROP_SLOT_C;
+    line_rx_slot[LANES * DROP_CYCLE_C] = DROP_SLOT_C;
+    far_stream[DROP_SLOT_A] = 1'b1;
+    far_stream[DROP_SLOT_B] = 1'b1;
+    far_stream[DROP_SLOT_C] = 1'b1;
+    far_shift[DROP_SLOT_A] = 1000;
+    far_shift[DROP_SLOT_B] = far_shift[DROP_SLOT_A] - 5;
+    far_shift[DROP_SLOT_C] = far_shift[DROP_SLOT_A] - 4;
+    plan_rx_enable[0] = steady;
+    plan_lock[0] = joined;
+    plan_rx_calendar[DROP_SLOT_A] = 1'b1;
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      plan_rx_cal[DROP_SLOT_A][s] = DROP_CLIENT;
+    end
+    plan_client[0][DROP_CLIENT] = 1'b1;
+    plan_rx_size[0][DROP_CLIENT] = 64;
+    sink_check[0] = 1'b0;
+    edge_check[0] = 1'b1;
+    edge_slot[0] = DROP_SLOT_A;
+    power_up();
+    bring_up();
+    wait_for_lock();
+    wait_core(6 * PERIOD_CYCLES);
+    expect_register(partition_address(0, 16'h002), 32'h0, "partition 0 EVENTS before any join");
+    for (int s = 0; s < SUBSLOTS; s++) begin
+      /*verilator unroll_disable*/
+      far_data[DROP_SLOT_A][s] = 1'b1;
+    end
+    wait_core(4 * PERIOD_CYCLES);
+
+    for (int episode = 0; episode < DROP_EPISODES; episode++) begin
+      /*verilator unroll_disable*/
+
+      // Index m, with m - 2 to m + 5 in the payload of one frame
+      period = rx_base + 8;
+      index = index_step(0, period + far_shift[DROP_SLOT_C] + 3);
+      while (block_of(index) < 5 || block_of(index) > FRAME_BLOCKS - 6) begin
+        period++;
+        index = index_step(0, period + far_shift[DROP_SLOT_C] + 3);
+      end
+      for (int k = 1; k <= 2; k++) begin
+        /*verilator unroll_disable*/
+        far_idle_index[DROP_SLOT_A].push_back(index_step(0, index - k));
+        far_idle_index[DROP_SLOT_A].push_back(index_step(0, index + k));
+      end
+      edge_drop_index[0].push_back(index);
+
+      // Join after C's block m - 3, answered by C's block m
+      while (!(rx_base == period && rx_cycle == DROP_CYCLE_C)) begin
+        wait_core(1);
+      end
+      origin = core_cycle;
+      wait_core(DROP_UNSURE + 1 + 2 * episode);
+      join_start = core_cycle;
+      write_slot_enable(0, 5'b00000, joined);
+      join_answer = core_cycle;
+      if (join_answer > origin + 3 * PERIOD_CYCLES) begin
+        fail($sformatf("bench: episode %0d's join answered in cycle %0d, after slot %0d's block of index %0d", episode,
+                       join_answer, DROP_SLOT_C, index));
+      end
+
+      // Leave after A's block m + 5, answered 6 cycles ahead of A's block m + 8, so that the index that B held
+      // back is being released when that block arrives
+      leave_first = origin + 4 * PERIOD_CYCLES - (DROP_CYCLE_C - DROP_CYCLE_A) + DROP_UNSURE + 1;
+      leave_last = origin + 7 * PERIOD_CYCLES - (DROP_CYCLE_C - DROP_CYCLE_A) - DROP_UNSURE;
+      wait_core(leave_first + 3 * (DROP_EPISODES - 1 - episode) / 2 - core_cycle);
+      leave_start = core_cycle;
+      write_slot_enable(0, 5'b00000, steady);
+      if (core_cycle > leave_last) begin
+        fail($sformatf("bench: episode %0d's leave answered in cycle %0d, later than cycle %0d", episode, core_cycle,
+                       leave_last));
+      end
+      $display("episode %0d: slot %0d's block of index %0d in cycle %0d, slot %0d joins in cycles %0d to %0d %s",
+               episode, DROP_SLOT_C, index_step(0, index - 3), origin, DROP_SLOT_B, join_start, join_answer,
+               $sformatf("and leaves in %0d to %0d, slot %0d must drop index %0d", leave_start, core_cycle,
+                         DROP_SLOT_A, index));
+
+      // deskew_error set, then cleared for the next episode
+      wait_core(8 * PERIOD_CYCLES);
+      read_register(partition_address(0, 16'h002), data);
+      if (!data[0]) begin
+        fail($sformatf("partition 0: deskew_error not set after slot %0d's block of index %0d arrived as its sixth",
+                       DROP_SLOT_A, index_step(0, index + 5)));
+      end
+      write_register(partition_address(0, 16'h002), 32'h1);
+      expect_register(partition_address(0, 16'h002), 32'h0, "partition 0 EVENTS after its clear");
+    end
+
+    // Blocks that never arrived, and the dropped ones found missing
+    wait_core(10 * PERIOD_CYCLES);
+    foreach (edge_sent[0][i]) begin
+      /*verilator unroll_disable*/
+      if (edge_sent[0][i] < core_cycle - 10 * PERIOD_CYCLES && !edge_must_drop(0, edge_sent_index[0][i])) begin
+        fail($sformatf("partition 0 client %0d never received slot %0d's block of index %0d (line cycle %0d)",
+                       DROP_CLIENT, DROP_SLOT_A, edge_sent_index[0][i], edge_sent[0][i]));
+        break;
+      end
+    end
+    if (edge_dropped[0] != DROP_EPISODES) begin
+      fail($sformatf("partition 0: %0d of slot %0d's %0d blocks to drop found missing", edge_dropped[0], DROP_SLOT_A,
+                     DROP_EPISODES));
+    end
+    $display("partition 0: %0d data blocks of slot %0d delivered, %0d dropped as required, %0d lost", edge_words[0],
+             DROP_SLOT_A, edge_dropped[0], edge_lost[0]);
+    check_partitions();
+  endtask
+
   // RUN SELECTION
   // +test names one test or several separated by commas. Each of them starts from its own power-up, so the
   // bench's own state is set up afresh in a core and register reset between them.
@@ -3980,6 +4158,7 @@ module fgmx_tb;
       "region_wrap": run_region_wrap();
       "deskew_half_edge": run_deskew_half_edge();
       "deskew_join": run_deskew_join();
+      "deskew_drop_oldest": run_deskew_drop_oldest();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
