@@ -520,3 +520,60 @@ the committed one.
 The mutants checks of CI ran on a clean clone of a7dae14, which holds these tests (``make ci``, empty HOME,
 1,530 s beside other runs): the partition's draw caught 30 of 30 over all modules and 20 of 20 in control logic,
 so 3 and 105 are caught, and the top's 29 of 30 and 20 of 20, its survivor being 2 as before.
+
+Partition survivor 90
+=====================
+
+The partition's draw on the RTL with the deskew repairs left one survivor in control logic::
+
+    PASS  mutants      2 of 2 items passed, 804 s
+            note: survivor 90 (control): rtl/partition/rx_deskew.sv:180: 'arrive[k] && sixth[k]' stuck at 0 in
+            'arrive[k] && sixth[k] && !in_step[k]', in the logic of u_rx.u_deskew.drop_oldest
+
+In the draw's mutated design the term is forced in the copy of local slot 1 only. A block that would be slot 1's
+sixth, while its oldest block is not being released, then drops every block that the slot holds instead of the
+oldest one. No run had slot 1 overflow with data at stake. A copy of ``rx_deskew.sv`` that forces the term in
+every slot is caught by ``test=long_packets`` as well, through its slot 2, so the new run uses slot 1.
+
+The answer is ``test=deskew_drop_oldest``, written from the interface specification (Receive, Deskew), in the
+entry of ``test=map_errors`` in both designs. Slots 1 and 2 of partition 0 (A and C) take part, C four blocks
+behind A, and slot 0 (B), five blocks behind A with idle payload, joins and leaves six times. B's blocks are
+behind the last released index, so B holds back each release and A's next block arrives as a sixth while A's
+oldest is not being released. For a chosen index m, the enable writes start at six phases in windows that keep
+the join after C's block m - 3 and before C's block m, and the leave after A's block m + 5 and 6 cycles before A's block m + 8, taking
+each write to land anywhere between its request and its acknowledge. A sends idle blocks at m - 2, m - 1, m + 1
+and m + 2, whose loss depends on where the writes land. Each episode must set ``deskew_error``, and client 6 must
+miss exactly A's block m and receive every other block of A in order.
+
+We checked the run in our own Verilator build of the bench with the sign-off command's options and
+``+verilator+seed+1 +verilator+rand+reset+1``, on the RTL and on a copy of ``rx_deskew.sv`` with the term at 0
+for local slot 1. A monitor in a copy of the bench showed two to four oldest blocks of slot 1 dropped per episode
+on the RTL, and never a whole slot. The mutant fails only the new entry; the other eleven pass on both designs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - design
+     - ``test=map_errors,deskew_drop_oldest``
+   * - RTL
+     - pass: 134 data blocks of slot 1 delivered, 6 dropped as required, 0 lost
+   * - mutant 90
+     - fail: ``partition 0 client 6 never received slot 1's block of index 1395 (line cycle 24642)``, with 11
+       blocks of slot 1 lost beyond the 6 dropped
+
+Sign-off on the committed testbench, four threads on a shared machine (``--out build/bench28_p``,
+``build/bench28_t`` and ``build/mutants28_p``)::
+
+    partition: PASS  bench        15 of 15 items passed, 366 s    (the runs took 110 s in all)
+               PASS  coverage     lines 99.623 %, branches 99.18 %
+    top:       PASS  bench        16 of 16 items passed, 370 s    (the runs took 147 s in all)
+               PASS  coverage     lines 99.723 %, branches 99.601 %
+    partition: PASS  mutants      2 of 2 items passed, 602 s
+               all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+               control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Mutant 90 is caught by ``test=map_errors,deskew_drop_oldest`` with the line above. The new run takes about 2 s
+on its own. Coverage is as before the change, and the reject path of the deskew (``rx_deskew.sv:260`` to ``263``)
+is still reached by no run. The top's mutants, gatesim and the
+partition's other checks were not run.
