@@ -635,9 +635,10 @@ may be up to 4 blocks (56 cycles) apart. The deskew releases blocks when every s
 one. It then releases, in order of slot number, the oldest block of each slot whose index is the earliest among
 those oldest blocks. Index x is earlier than index y when (y - x) mod 3,900 lies between 1 and 1,949.
 
-* A block that would be a slot's sixth raises ``deskew_error`` and the slot's oldest block is dropped. When that
-  block is already being released, the new block and every block that the slot holds, that block included, are
-  dropped instead, and the slot starts again empty.
+* A block that would be a slot's sixth raises ``deskew_error`` and the slot's oldest block is dropped. A block
+  whose release has started no longer counts among the five. When the oldest block is already being released,
+  the new block and every block that the slot holds, that block included, are dropped instead, and the slot
+  starts again empty.
 * A block whose index is not later than the last released index, as happens when a slot joins, is discarded
   without an event. While no other slot takes part, a slot that holds no block takes its next block whatever its
   index.

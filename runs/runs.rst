@@ -649,3 +649,30 @@ RTL changes after the freeze, each with the report or test that called for it:
   such a block and keeps the state; the RTL went back to waiting for room and wrote a second error block. With the
   change the partition's bench passes 15 of 15 and the top's 16 of 16 (``signoff run --only design,bench``).
   P11, T15, S8 and S9 were built and signed off on the RTL before this change.
+- 065e35b: three defects, each shown by a run of the bench that failed on the RTL before it (``signoff run --only
+  bench`` of 9e01bf0 at both levels; the partition passed 12 of 15 items and the top 13 of 16, and only the new runs
+  failed).
+
+  * The transmit buffer compared a pointer plus one with base + size as a 10-bit sum, which a region that runs past
+    512 never meets, so that region's pointer ran round the whole buffer. ``test=region_wrap``: BENCH FAIL cycle
+    20912, partition 0 client 2, block 101050006ea648004 where 2c002000000000078 was expected (another client's
+    stored packet overwritten). The write and read pointers now wrap modulo 512 and return to the region's base.
+  * The deskew counted a head behind from 1,950 above the next index to release, one above the last released
+    index, so a block exactly 1,950 after the last release (and head block 194 against index block 0 at a frame
+    distance of 9) was held as later. ``test=deskew_half_edge``: BENCH FAIL cycle 30194, partition 0, client 4
+    received slot 0's block of index 501 while slot 1 took part with no block. The behind test now takes
+    (head - index) mod 3,900 from 1,949 on.
+  * A release started two cycles after its completing block and a released entry stayed taken for five more, so
+    a slot that joined and completed an index one or two cycles before an early slot's next block made that block
+    a sixth, and all six of the early slot's blocks were dropped. ``test=deskew_join``: BENCH FAIL cycle 20307,
+    deskew_error set by join 11 of slot 1 (losses at about 7 of 48 joins). The equal and behind flags are now
+    registered for the head and index of the next cycle, so a release starts one cycle after its completing block,
+    a block in the release step no longer counts against the five, and each slot has a sixth entry for the block
+    that arrives beside it. A sixth block while the oldest is not in the release step now drops the oldest, as
+    the interface specification (Deskew) states, where the RTL before dropped every block of the slot
+    (``test=deskew_drop_oldest``, written for the partition's mutant 90, ``mutants.rst``).
+
+  With the change both benches pass (partition 15 of 15 in 444 s, top 16 of 16 in 475 s, with coverage of lines
+  99.62% and 99.72%, branches 99.18% and 99.60%), and the partition's mutants pass (804 s). P17, T20, S16 and S19
+  were built and signed off on the RTL before this change. The three runs share the bench's entries with earlier
+  ones (``+test=underrun,region_wrap`` and so on), since the design check allows at most 12 entries.

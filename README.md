@@ -80,13 +80,21 @@ place on the extracted parasitics (b97fc42, 646ae88, 7d05752: setup -0.14 -> +15
 pins balanced again in each top ECO round (01ba40f, 9a4d3b1: T19's pins from 279.1 to 311.0 ps after routing to
 308.8 to 313.1 ps midway at SS).
 
-RTL freeze: the RTL was frozen at 2ad9e45. Six changes followed, each named by a report or a failing test
+RTL freeze: the RTL was frozen at 2ad9e45. Seven changes followed, each named by a report or a failing test
 (`runs/runs.rst`, RTL freeze): the partition's reset register at its pin and the arming of its checks (twice),
-the decoder's holding-entry gates, the register port's handshake reset, the distributor's map lookup, and the
-receive queue's dropping state (7354365).
+the decoder's holding-entry gates, the register port's handshake reset, the distributor's map lookup, the
+receive queue's dropping state (7354365), and the transmit region wrap at 512 with the deskew's behind test and
+release latency (065e35b, with 917c8a9 for the four-state simulation's compiler).
 
 Open items:
 
+- Deskew, found by the `deskew_half_edge` run and present before 065e35b too: once a slot that held the release
+  back leaves, the release index steps one index a cycle up to the oldest block of the slots that remain. A slot
+  that had dropped blocks while it waited can meet its next block before the index catches up, so `deskew_error`
+  rises once or twice more and its oldest held blocks are dropped. The interface specification (Deskew) releases
+  the earliest oldest block at once. The run allows one line period after the leave and does not judge it.
+- The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
+  client whose region wraps, since the specification leaves the latter undefined.
 - Release 1.0: one `make signoff` of the release commit from a clean checkout has not been run (above).
 - Rule audit, clock layers: partition 22 markers and 5.3 um (P17), top 46 markers and 30.0 um (T20, as on T19). The trunk rule
   at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
