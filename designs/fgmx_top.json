@@ -72,7 +72,7 @@
       "+test=reset_reg",
       "+test=reset_both +reg_clk_cycles=1",
       "+test=config_traffic +reg_clk_cycles=1",
-      "+test=map_errors +reg_clk_cycles=1",
+      "+test=map_errors,deskew_every_slot +reg_clk_cycles=1",
       "+test=relock +reg_clk_cycles=1",
       "+test=backpressure +reg_clk_cycles=1",
       "+test=multislot,deskew_join +reg_clk_cycles=1",

@@ -3694,6 +3694,377 @@ module fgmx_tb;
              WRAP_CLIENT, tx_board[0][WRAP_CLIENT].sent_blocks, tx_board[0][WRAP_CLIENT].stray_blocks);
   endtask
 
+  // DESKEW_EVERY_SLOT
+  // Every local slot of every partition carries a stream that the bench makes up, with data for client 7 in a few
+  // groups. The slots form a slow group and a fast group whose far ends run 4 blocks ahead, and the fast group's
+  // receive positions follow the slow group's in the period, so the two stay within 56 cycles. In frame 2 of the
+  // slow group the slow slots leave and the fast slots take part alone, and the slow slots then join while their
+  // far ends are about 4 blocks behind the last released index: their first blocks must be discarded without an
+  // event. Near the end of frame 2 the fast slots leave and join again just after their own frame boundary, while
+  // the release index is still in frame 2, so their first blocks are later than it and must be kept. A second
+  // pass after a reset swaps the groups, so each slot joins once behind and once ahead of the release index.
+  // Partitions run the same events, each 4 periods after the one before.
+  localparam int EVERY_CLIENT = 7;
+  localparam int EVERY_LEAD = 4;                   // blocks that the fast group runs ahead
+  localparam int EVERY_SPACING = 4;                // periods between the events of consecutive partitions
+  localparam int EVERY_FIRST_START [2] = '{180, 110};  // receive line period of partition 0's first slow frame start
+  localparam int EVERY_FRAME = 2;                  // slow group's frame of the events
+  localparam int EVERY_LEAVE_BLOCK = 8;
+  localparam int EVERY_BEHIND_BLOCK = 48;
+  localparam int EVERY_AHEAD_LEAVE_BLOCK = 150;
+  localparam int EVERY_MAY = PERIOD_CYCLES;        // cycles about an enable write in which a block may or may not count
+  localparam int EVERY_HELD = 6 * PERIOD_CYCLES;   // cycles before a leave whose blocks may still be held
+
+  localparam int EVERY_FORBIDDEN = 0;
+  localparam int EVERY_REQUIRED = 1;
+  localparam int EVERY_EITHER = 2;
+
+  localparam int EVERY_LEAVE = 0;
+  localparam int EVERY_JOIN_AHEAD = 1;
+  localparam int EVERY_JOIN_BEHIND = 2;
+
+  bit every_on = 1'b0;
+  logic [4:0] every_fast [PARTITIONS];
+  int every_cycle [SLOTS];                         // receive line cycle of each slot
+  bit every_initial [SLOTS];                       // the slot takes part from bring-up
+  int every_sent_slot [PARTITIONS][$];             // data blocks on the receive line
+  int every_sent_index [PARTITIONS][$];
+  int every_sent_line [PARTITIONS][$];
+  int every_got [int];                             // deliveries by slot and index
+  int every_last_key [PARTITIONS];
+  int every_words [PARTITIONS];
+  int every_events [SLOTS];                        // enable writes that changed the slot
+  int every_kind [SLOTS][4];
+  int every_start [SLOTS][4];
+  int every_answer [SLOTS][4];
+  int every_low [SLOTS][4];                        // join behind: its blocks up to here must be discarded
+  int every_high [SLOTS][4];                       // and those above here must be kept
+
+  function automatic int every_key(input int slot, input int index);
+    return 4096 * slot + index;
+  endfunction
+
+  // Receive line and client monitor
+  always @(posedge core_clk) begin
+    logic [65:0] block;
+    int p;
+    int slot;
+    int index;
+    int key;
+    if (every_on && core_live) begin
+      for (int l = 0; l < LANES; l++) begin
+        /*verilator unroll_disable*/
+        block = line_rx_data[66 * l +: 66];
+        if (line_rx_valid[l] && block[65:64] == 2'b01 && block[63:56] == 8'hA5) begin
+          slot = int'(block[55:48]);
+          p = slot / LOCAL_SLOTS;
+          every_sent_slot[p].push_back(slot);
+          every_sent_index[p].push_back(int'(block[47:32]));
+          every_sent_line[p].push_back(int'(block[31:0]));
+        end
+      end
+      for (int q = 0; q < PARTITIONS; q++) begin
+        /*verilator unroll_disable*/
+        if (client_rx_valid[q] && client_rx_ready[q]) begin
+          if (client_rx_control[q] != 8'h00 || client_rx_data[q][63:56] != 8'hA5
+              || int'(client_rx_data[q][55:48]) / LOCAL_SLOTS != q || client_rx_id[q] != 5'(EVERY_CLIENT)) begin
+            fail($sformatf("partition %0d client %0d received word %h/%h, which no slot of the partition carried", q,
+                           client_rx_id[q], client_rx_data[q], client_rx_control[q]));
+            continue;
+          end
+          slot = int'(client_rx_data[q][55:48]);
+          index = int'(client_rx_data[q][47:32]);
+          key = LOCAL_SLOTS * index + slot % LOCAL_SLOTS;
+          if (key <= every_last_key[q]) begin
+            fail({$sformatf("partition %0d received slot %0d's block of index %0d out of order, ", q, slot, index),
+                  $sformatf("after index %0d of slot %0d", every_last_key[q] / LOCAL_SLOTS,
+                            LOCAL_SLOTS * q + every_last_key[q] % LOCAL_SLOTS)});
+          end
+          every_last_key[q] = key;
+          every_words[q]++;
+          if (every_got.exists(every_key(slot, index))) begin
+            every_got[every_key(slot, index)]++;
+          end else begin
+            every_got[every_key(slot, index)] = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // Index of the slot's newest block on the receive line
+  function automatic int every_line_index(input int slot);
+    return (rx_cycle >= every_cycle[slot] ? rx_base : rx_base - 1) + far_shift[slot];
+  endfunction
+
+  // Whether a data block of a slot, on the line in a given cycle, must reach the client, must not, or either
+  function automatic int every_class(input int slot, input int line, input int index);
+    int verdict;
+    verdict = every_initial[slot] ? EVERY_REQUIRED : EVERY_FORBIDDEN;
+    for (int i = 0; i < every_events[slot]; i++) begin
+      /*verilator unroll_disable*/
+      if (every_kind[slot][i] == EVERY_LEAVE) begin
+        if (line < every_start[slot][i] - EVERY_HELD) begin
+          return verdict;
+        end
+        if (line <= every_answer[slot][i] + EVERY_MAY) begin
+          return EVERY_EITHER;
+        end
+        verdict = EVERY_FORBIDDEN;
+      end else begin
+        if (line < every_start[slot][i] - EVERY_MAY) begin
+          return verdict;
+        end
+        if (every_kind[slot][i] == EVERY_JOIN_AHEAD) begin
+          if (line <= every_answer[slot][i] + EVERY_MAY) begin
+            return EVERY_EITHER;
+          end
+          verdict = EVERY_REQUIRED;
+        end else if (index <= every_low[slot][i]) begin
+          verdict = EVERY_FORBIDDEN;
+        end else if (index <= every_high[slot][i]) begin
+          verdict = EVERY_EITHER;
+        end else begin
+          verdict = EVERY_REQUIRED;
+        end
+      end
+    end
+    return verdict;
+  endfunction
+
+  // Waits for the cycle of the receive line period in which partition p's slow group sends the given index
+  task automatic every_wait(input int p, input int index, input int cycle, input string what);
+    int period;
+    int slow;
+    slow = every_fast[p][0] ? LOCAL_SLOTS - 1 : 0;
+    period = index - far_shift[LOCAL_SLOTS * p + slow];
+    if (rx_base > period || (rx_base == period && rx_cycle > cycle)) begin
+      fail($sformatf("bench: partition %0d's %s is late", p, what));
+      return;
+    end
+    while (!(rx_base == period && rx_cycle == cycle)) begin
+      wait_core(1);
+    end
+  endtask
+
+  // One enable write for partition p, noted for each slot that it changes
+  task automatic every_enable(input int p, input logic [4:0] receive, input bit behind);
+    logic [4:0] previous;
+    int start;
+    int low;
+    int high;
+    int slot;
+    int event_number;
+    previous = rx_enable[p];
+    start = core_cycle;
+    low = 32'h7FFF_FFFF;
+    high = -1;
+    for (int k = 0; k < LOCAL_SLOTS; k++) begin
+      /*verilator unroll_disable*/
+      if (previous[k]) begin
+        low = every_line_index(LOCAL_SLOTS * p + k) < low ? every_line_index(LOCAL_SLOTS * p + k) : low;
+      end
+    end
+    write_slot_enable(p, 5'b00000, receive);
+    for (int k = 0; k < LOCAL_SLOTS; k++) begin
+      /*verilator unroll_disable*/
+      if (previous[k] && receive[k]) begin
+        high = every_line_index(LOCAL_SLOTS * p + k) > high ? every_line_index(LOCAL_SLOTS * p + k) : high;
+      end
+    end
+    for (int k = 0; k < LOCAL_SLOTS; k++) begin
+      /*verilator unroll_disable*/
+      slot = LOCAL_SLOTS * p + k;
+      event_number = every_events[slot];
+      if (previous[k] != receive[k] && event_number < 4) begin
+        every_kind[slot][event_number] = !receive[k] ? EVERY_LEAVE : behind ? EVERY_JOIN_BEHIND : EVERY_JOIN_AHEAD;
+        every_start[slot][event_number] = start;
+        every_answer[slot][event_number] = core_cycle;
+        every_low[slot][event_number] = low - 2;
+        every_high[slot][event_number] = high + 1;
+        every_events[slot] = event_number + 1;
+      end
+    end
+  endtask
+
+  // Every data block that came on the line up to the given cycle against what the client received
+  task automatic every_check_delivery(input int last_line, input int pass);
+    int slot;
+    int count;
+    int verdict;
+    int required;
+    int missing;
+    int forbidden;
+    int discarded;
+    int key;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      required = 0;
+      missing = 0;
+      forbidden = 0;
+      discarded = 0;
+      foreach (every_sent_slot[p][i]) begin
+        /*verilator unroll_disable*/
+        if (every_sent_line[p][i] > last_line) begin
+          break;
+        end
+        slot = every_sent_slot[p][i];
+        key = every_key(slot, every_sent_index[p][i]);
+        count = every_got.exists(key) ? every_got[key] : 0;
+        verdict = every_class(slot, every_sent_line[p][i], every_sent_index[p][i]);
+        required += int'(verdict == EVERY_REQUIRED);
+        discarded += int'(verdict == EVERY_FORBIDDEN);
+        if (count > 1) begin
+          fail($sformatf("pass %0d: partition %0d received slot %0d's block of index %0d %0d times", pass, p, slot,
+                         every_sent_index[p][i], count));
+        end else if (verdict == EVERY_REQUIRED && count == 0) begin
+          if (missing == 0) begin
+            fail($sformatf("pass %0d: partition %0d never received slot %0d's block of index %0d (line cycle %0d)",
+                           pass, p, slot, every_sent_index[p][i], every_sent_line[p][i]));
+          end
+          missing++;
+        end else if (verdict == EVERY_FORBIDDEN && count == 1) begin
+          if (forbidden == 0) begin
+            fail({$sformatf("pass %0d: partition %0d received slot %0d's block of index %0d ", pass, p, slot,
+                            every_sent_index[p][i]),
+                  $sformatf("(line cycle %0d), which had to be discarded", every_sent_line[p][i])});
+          end
+          forbidden++;
+        end
+      end
+      $display("pass %0d partition %0d: %0d data blocks delivered, %0d required, %0d to be discarded, %0d missing, %s",
+               pass, p, every_words[p], required, discarded, missing,
+               $sformatf("%0d delivered that had to be discarded", forbidden));
+    end
+  endtask
+
+  // Receive calendar words of the data groups, from the given group to the last, for every slot of every partition
+  task automatic every_calendar(input int words [$], input int first, input int last,
+                                input int entries [ENTRIES_PER_WORD]);
+    for (int i = first; i <= last; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PARTITIONS; p++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < LOCAL_SLOTS; k++) begin
+          /*verilator unroll_disable*/
+          write_calendar_word(p, 1'b1, words[4 * k + i], calendar_value(entries, plan_shadow[p]));
+        end
+      end
+    end
+  endtask
+
+  task automatic every_pass(input int pass, input logic [4:0] fast);
+    int slot;
+    int order;
+    int position;
+    int base;
+    int words [$];
+    int entries [ENTRIES_PER_WORD];
+    int frame_base;
+    clear_plan();
+    every_got.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_fast[p] = fast;
+      every_last_key[p] = -1;
+      every_words[p] = 0;
+      every_sent_slot[p].delete();
+      every_sent_index[p].delete();
+      every_sent_line[p].delete();
+      base = EVERY_FIRST_START[pass] + EVERY_SPACING * p;
+
+      // Slow slots first in the period, two cycles apart, partitions p and p + 4 interleaved on lane p mod 4
+      order = 0;
+      for (int group = 0; group < 2; group++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < LOCAL_SLOTS; k++) begin
+          /*verilator unroll_disable*/
+          if (fast[k] != group[0]) begin
+            continue;
+          end
+          slot = LOCAL_SLOTS * p + k;
+          every_cycle[slot] = p % LANES + p / LANES + 2 * order;
+          position = LANES * every_cycle[slot] + p % LANES;
+          plan_rx_map[position] = slot;
+          line_rx_slot[position] = slot;
+          far_stream[slot] = 1'b1;
+          far_shift[slot] = FRAME_BLOCKS - base + (fast[k] ? EVERY_LEAD : 0);
+          every_initial[slot] = !fast[k];
+          every_events[slot] = 0;
+          order++;
+        end
+      end
+      plan_rx_enable[p] = ~fast;
+      plan_lock[p] = 5'b11111;
+      plan_client[p][EVERY_CLIENT] = 1'b1;
+      plan_rx_size[p][EVERY_CLIENT] = 64;
+      sink_check[p] = 1'b0;
+    end
+
+    // Data around the joins: groups 5 and 6 of frame 2, group 23 of frame 2 and group 0 of frame 3
+    for (int k = 0; k < LOCAL_SLOTS; k++) begin
+      /*verilator unroll_disable*/
+      edge_data(k, EVERY_FRAME, 5, 6, words);
+      edge_data(k, EVERY_FRAME, GROUPS - 1, GROUPS - 1, words);
+      edge_data(k, EVERY_FRAME + 1, 0, 0, words);
+    end
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      entries[j] = EVERY_CLIENT;
+    end
+
+    power_up();
+    bring_up();
+    if (rx_base > EVERY_FIRST_START[pass] - EVERY_LEAD - 2) begin
+      fail($sformatf("bench: bring-up ended in receive period %0d, after partition 0's first frame start", rx_base));
+    end
+    every_on = 1'b1;
+    if (pass == 0) begin
+      every_calendar(words, 0, 3, entries);
+    end
+    frame_base = EVERY_FRAME * FRAME_BLOCKS;
+
+    // Slow slots leave and fast slots take part alone
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_wait(p, frame_base + EVERY_LEAVE_BLOCK, 0, "leave of the slow slots");
+      every_enable(p, fast, 1'b0);
+    end
+
+    // Slow slots join behind the last released index
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_wait(p, frame_base + EVERY_BEHIND_BLOCK, 0, "join behind");
+      every_enable(p, 5'b11111, 1'b1);
+    end
+
+    // Fast slots leave, then join ahead across their frame boundary
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_wait(p, frame_base + EVERY_AHEAD_LEAVE_BLOCK, 0, "leave of the fast slots");
+      every_enable(p, ~fast, 1'b0);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_wait(p, frame_base + FRAME_BLOCKS - EVERY_LEAD, 0, "join ahead");
+      every_enable(p, 5'b11111, 1'b0);
+    end
+
+    wait_core(40 * PERIOD_CYCLES);
+    every_check_delivery(core_cycle - 8 * PERIOD_CYCLES, pass);
+    check_partitions();
+    every_on = 1'b0;
+  endtask
+
+  task automatic run_deskew_every_slot();
+    cycle_limit = 40_000;
+    every_pass(0, 5'b11100);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_core(2);
+    every_pass(1, 5'b00011);
+  endtask
+
   // DESKEW_HALF_EDGE
   // Slot A (local slot 0) of every partition is enabled for receive alone and carries a stream that the bench
   // makes up, with data for client 4 in a few sub-slots. Slot B (local slot 1) is locked and carries the same
@@ -3977,6 +4348,7 @@ module fgmx_tb;
       "multislot": run_multislot();
       "long_packets": run_long_packets();
       "underrun": run_underrun();
+      "deskew_every_slot": run_deskew_every_slot();
       "region_wrap": run_region_wrap();
       "deskew_half_edge": run_deskew_half_edge();
       "deskew_join": run_deskew_join();
