@@ -62,7 +62,7 @@
       "+test=reset_both +reg_clk_cycles=1",
       "+test=config_traffic +reg_clk_cycles=1",
       "+test=map_errors,deskew_drop_oldest +reg_clk_cycles=1",
-      "+test=relock +reg_clk_cycles=1",
+      "+test=relock,deskew_every_slot +reg_clk_cycles=1",
       "+test=backpressure +reg_clk_cycles=1",
       "+test=multislot,deskew_join +reg_clk_cycles=1",
       "+test=long_packets,deskew_half_edge +reg_clk_cycles=1",
