@@ -14,65 +14,71 @@ with ImageMagick) is in `runs/partition_routed.png`.
 
 ## Status
 
-**Both levels pass sign-off on the current RTL (`SIGNOFF PASS fgmx_partition` in S16 on P17, `SIGNOFF PASS
-fgmx_top` in S19 on T20), and flat timing of the block now passes in both modes at SS and FF, but release 1.0 is
-not cut: the sign-off runs are hand runs on the databases of the release run, not one `make signoff`, and the
-project's rule audit fails at both levels on the clock layers (pending).**
+**The RTL changed at 065e35b (the transmit region's wrap at 512, and the deskew's behind test and release latency;
+`runs/runs.rst`, RTL freeze), so the block is not signed off on the current RTL and release 1.0 is not cut. The
+partition of the new RTL, P18, passes sign-off (`SIGNOFF PASS fgmx_partition` in S21). The top on P18's views,
+T21, was in detailed route when these figures were written, and has not been signed off. The project's rule audit
+fails on the clock layers (pending).**
 
-The release run of 7d05752 (`make signoff` in a clean clone at eight threads) built the partition P17 and the top
-T19 through GDS. Flat timing of T19 missed hold at FF by 1.3 ps at four `line_rx_data` input registers, since
-timed flat the port budgets count from a partition register that arrives 5.2 ps before the spine register that
-the top's own timing takes. c684943 gives the spine registers that capture from an input port 8 ps more hold
-uncertainty in the top's ECO rounds. The run's checkout pulled it and went on from the top's ECO rounds (its other
-stamps held) to T20's GDS, and was stopped before its sign-off steps. The sign-off run and the project's scripts
-then ran on P17 and T20 in a clean clone of c684943 (`runs/closure.rst`, eighth and ninth rounds):
+P18 and T21 are the release run of the new RTL: `make final-partition` in a clean clone of 065e35b at eight
+threads, then in the same checkout at 917c8a9 `make abstract-top` and `make final-top`, as `make signoff` runs
+them. 917c8a9 changes the text of one line of `tx_buffer.sv` for the four-state simulation's compiler; its
+synthesized partition netlist is byte for byte that of 065e35b, so the partition's later stages held. The new
+layout runs the same flow stages as P17 and T20, and no ECO script or patch of theirs fell out of use.
 
-- S16, `make signoff-partition` on P17 at 3229e15: `SIGNOFF PASS fgmx_partition` (29 passed; frozen, antenna,
-  rebuilt, levels and faults not applicable), 2,017 s at six jobs. P17 and its views are unchanged since.
-- S19, `make signoff-top` on T20 at c684943, with S16 as the partition's report: `SIGNOFF PASS fgmx_top` (30
-  passed; frozen, antenna, rebuilt and faults not applicable), 6,013 s at eleven jobs, beside the scripts. Its record
-  check compared T20 with T19's record (48ea292), within 2%. T20's record was written after it (`signoff run
-  --only placement,routing,power,slack,constrained,exceptions,size,bench --record`, 1,863 s: 8 passed).
-- The project's scripts (`make -k signoff-scripts` at c684943, on S16's and S19's parasitics, 5,345 s):
-  utilization, channels, SLVT share, clock report, all four flat timing runs and the scan shift simulations of
-  both levels pass (the partition's from the eighth round's run, which make did not repeat since its inputs had
-  not changed); the rule audit fails at both levels on the clock layers (pending).
-- `make handoff` from P17 and T20 at c684943 (94 s: the partition's views were up to date): every view present;
-  its partition LEF and Liberty views are byte for byte the ones T20 was built and signed off with.
+- P18 (`runs/runs.rst`): 8,832 s through GDS by the stages' own times (detailed route 5,350 s beside CI and bench
+  runs). The partition's ECO stage read setup +4.1 ps and hold +11.7 ps at SS and +6.3 ps at FF on the extracted
+  parasitics and swapped nothing. 45,437 cells (stage count, P17 42,720) and 6,663.8 um2 of cells; synthesis
+  gives 39,103 cells against P17's 36,373.
+- S20, `make signoff-partition` on P18 at 917c8a9 (six jobs, 2,628 s): 28 passed and the record failed, as the
+  RTL's growth moved cell area (6,582.3 against 6,217 um2), synthesized cells (39,103 against 36,373), timed
+  endpoints and wire length beyond 2% of P17's record. The record was written again from P18 (30166ed: `signoff
+  run --only placement,routing,power,slack,constrained,exceptions,size,bench --record`, 1,066 s, 8 passed).
+- S21, `make signoff-partition` on P18 at 30166ed (six jobs, 2,720 s): `SIGNOFF PASS fgmx_partition`, 29 passed
+  (frozen, antenna, rebuilt, levels and faults not applicable). Its record check compared P18 with its own
+  record, and its mutants caught 30 of 30 and 20 of 20 with `test=deskew_drop_oldest`.
+- The project's scripts on P18 (`make -k rule-audit-partition utilization-partition slvt-share-partition
+  clock-report-partition scan-sim-partition` with S20's parasitics): utilization 59.31%, SLVT 3.45%, clock report
+  at every corner and mode and the scan shift simulation pass; the rule audit fails on the clock layers with 52
+  markers and 23.8 um (pending).
+- T21: the partition's abstract from P18 (mean register latency 246.9 ps at SS, 184.2 ps at TT, 149.4 ps at
+  FF), then the top from synthesis: clock tree 349 s, global route 378 s (setup +15.2 ps), and detailed route
+  in its second pass when these figures were written.
 
-Release 1.0 still needs one `make signoff` of the release commit from a clean checkout (about nine and a half hours
-at eight threads on this machine: partition 2 h, top 4.7 h, sign-off runs and scripts 2.5 h), and `make handoff`
-from its databases. With the rule audit's clock layers open (`signoff/pending`), the scripts cannot all pass, so
-`signoff run --release` would not be run.
+Still to do for release 1.0: T21's detailed route and four ECO rounds (about 3.5 hours at eight threads for T20),
+its sign-off run after S21 (about 1.7 hours), the project's scripts on both levels (flat timing, channels and the
+top's checks), `make handoff`, and the rule audit's clock layers.
 
-| target (specification) | measured on P17 and T20 (release run of 7d05752, its top continued at c684943) | runs |
+| target (specification) | partition: P18 (RTL 065e35b), S21 | top: T20 (RTL before 065e35b, on P17), S19 |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | partition +15.0 ps, top +20.5 ps; shift mode +5,532.8 and +372.6 ps | S16, S19 |
-| hold at SS and FF, both modes | partition +25.2 ps SS, +2.7 ps FF; top +19.8 ps SS, +6.0 ps FF | S16, S19 |
-| routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass at both levels | S16, S19 |
-| partition utilization 56% (routed) | 56.02% (`scripts/utilization.tcl`), pass | P17, scripts |
-| outline fixed at RTL freeze | partition 137.7 x 116.64 um, block 600.858 x 288.63 um, six channels of 9.996 um | P17, T20 |
-| channels at most 10 um | pass, no cells in them (`scripts/channels.tcl`) | T20, scripts |
-| SLVT at most 25% of cells | partition 2.89%, top 0.10% | P17, T20, scripts |
-| clock slew 60 ps at TT | partition 30.6 ps, top 45.9 ps | S16, S19 |
-| port skew at port registers, 45.45 ps | partition 31.8 ps, top 14.3 ps (SS) | S16, S19 |
-| one target latency for every core_clk register | spine registers' mean 584.3 ps at SS, partition pins 328.2 to 332.6 ps, partition registers' mean 269.7 ps after the pin; `scripts/clock_report.tcl` passes at every corner and mode on both levels | P17, T20, scripts |
-| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers: partition 22 markers, 5.3 um; top 46 markers, 30.0 um (**fail**) | P17, T20, scripts |
-| IR drop 1.0% partition, 2.0% top | partition 0.880% (VDD), top 1.541% (VDD) | S16, S19 |
-| power at the signed-off periods | partition 25.2 mW, block 220.6 mW (plan: 235 mW) | S16, S19 |
-| blocks per 1,000 cycles at least 357 | 357 at both levels | S16, S19 |
-| mutants 26 of 30 and 14 of 20 | partition 30/30 and 20/20; top 29/30 and 20/20 | S16, S19 |
-| coverage 90% of lines and branches | partition 100% / 99.45%; top 100% / 99.8% | S16, S19 |
-| gate-level simulation | 24 of 24 at both levels | S16, S19 |
-| flat timing of the block (project's check) | pass: SS functional setup +16.3 ps, hold +19.8 ps; SS shift +372.6 / +19.8 ps; FF functional +232.3 / +2.6 ps; FF shift +619.1 / +2.6 ps (setup / hold) | P17 and T20 with S16's and S19's SPEF, scripts |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 42,720 a partition routed (project's count), at CLIENTS = 24, the lowest allowed; top 36,072 | P17, T20 |
+| core_clk 1.1 GHz at SS with OCV, setup | +4.1 ps; shift mode +5,530.9 ps | +20.5 ps; shift +372.6 ps |
+| hold at SS and FF, both modes | +11.7 ps SS, +6.3 ps FF | +19.8 ps SS, +6.0 ps FF |
+| routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass | the same |
+| partition utilization 56% (routed) | 59.31% (`scripts/utilization.tcl`), pass | no target |
+| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um |
+| channels at most 10 um | not applicable | pass, no cells in them (`scripts/channels.tcl`) |
+| SLVT at most 25% of cells | 3.45% | 0.10% |
+| clock slew 60 ps at TT | 32.4 ps | 45.9 ps |
+| port skew at port registers, 45.45 ps | 42.5 ps (SS) | 14.3 ps (SS) |
+| one target latency for every core_clk register | registers' mean 246.9 ps after the pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode | spine registers' mean 584.3 ps at SS, partition pins 328.2 to 332.6 ps; clock report passes |
+| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 52 markers, 23.8 um (**fail**) | 46 markers, 30.0 um (**fail**) |
+| IR drop 1.0% partition, 2.0% top | 0.936% (VDD) | 1.541% (VDD) |
+| power at the signed-off periods | 25.4 mW | block 220.6 mW with P17 (plan: 235 mW) |
+| blocks per 1,000 cycles at least 357 | 357 | 357 |
+| mutants 26 of 30 and 14 of 20 | 30/30 and 20/20 | 29/30 and 20/20 |
+| coverage 90% of lines and branches | 99.62% / 99.18% | 100% / 99.8% |
+| gate-level simulation | 24 of 24 | 24 of 24 |
+| flat timing of the block (project's check) | not run on P18 (needs T21) | pass on P17 and T20 (`runs/closure.rst`, ninth round) |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 45,437 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,072 |
 
-"scripts" is the run of the project's scripts above. The locked `cells` figures (52,000 and 32,000) are sign-off
-ceilings at twice the requirements' estimates; the size check allows synthesized cells up to 1.5 times them, and
-both levels pass it.
+The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
+size check allows synthesized cells up to 1.5 times them, and both levels pass it. The top column is the last
+signed-off top, on the RTL before 065e35b, and stands until T21 is signed off.
 
-Earlier sign-off: on the RTL before 7354365, S8 on P11 and S10 gave `SIGNOFF PASS fgmx_partition`, and S9 on T15
-gave `SIGNOFF PASS fgmx_top`; T15 missed flat timing by 10.4 ps. The release run of d8141c1 (P13, T17, S11, S12)
+Earlier sign-off: on the RTL before 065e35b, S16 on P17 gave `SIGNOFF PASS fgmx_partition` and S19 on T20 gave
+`SIGNOFF PASS fgmx_top`, flat timing of the block passed in both modes at SS and FF, and `make handoff` ran from
+their databases (`runs/closure.rst`, eighth and ninth rounds). On the RTL before 7354365, S8 on P11 and S10
+gave `SIGNOFF PASS fgmx_partition`, and S9 on T15 gave `SIGNOFF PASS fgmx_top`; T15 missed flat timing by 10.4 ps. The release run of d8141c1 (P13, T17, S11, S12)
 failed at both levels; the fixes since are in `runs/closure.rst`, sixth to eighth rounds: leaf clock buffers beside
 their registers (003873e), global route's second repair round under 10 ps of setup (caa75f9), the partition's
 sign-off before the top's (54c4c0d), the partition's ECO stage in `make signoff` with threshold voltage swaps in
@@ -95,9 +101,13 @@ Open items:
   the earliest oldest block at once. The run allows one line period after the leave and does not judge it.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
   client whose region wraps, since the specification leaves the latter undefined.
-- Release 1.0: one `make signoff` of the release commit from a clean checkout has not been run (above).
-- Rule audit, clock layers: partition 22 markers and 5.3 um (P17), top 46 markers and 30.0 um (T20, as on T19). The trunk rule
-  at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
+- The top of the current RTL and release 1.0: T21's detailed route and ECO rounds, its sign-off run, flat timing
+  and the top's scripts, and `make handoff` (above). One `make signoff` of the release commit from a clean
+  checkout has not been run.
+- No run reaches the deskew's rejection of a block that arrives while the slot's oldest is being released with
+  five more behind it (`rx_deskew.sv`, the reject path; the coverage figures above count it as missed).
+- Rule audit, clock layers: partition 52 markers and 23.8 um (P18; 22 and 5.3 um on P17), top 46 markers and
+  30.0 um (T20, as on T19). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
@@ -109,23 +119,27 @@ Open items:
   it, which 01ba40f changed; the clock tree stage's stamp includes that file, so the comment is left until the
   clock tree stage changes.
 - The partition's incremental detailed route stops on DRT-1231 at `high_mark[135]_reg/D` and never clears its last
-  markers (E4, E5). The ECO stage routes nothing when threshold swaps suffice, as on P17; a miss that needs a
-  repair move would meet it.
+  markers (E4, E5). The ECO stage routes nothing when threshold swaps suffice, as on P17 (P18 needed none); a
+  miss that needs a repair move would meet it.
 - A partition run of 228e6d4 at eight threads gave a clock tree database that differs from P11's by one cell's
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
   clock tree stage on.
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 2,358 s for d68edff on seven
-  cores at nice 5 beside the release run's top ECO round, 1,587 s for 7977f4b with nothing else running, and 2,641 s
-  for c684943 on seven cores beside the top's first ECO round of T20 (later commits change documents only).
-- Mutants: the top's only survivor, 2, is proved equivalent by two k-induction proofs of our own
-  (`runs/mutants.rst`), which the draw does not count.
+  cores at nice 5 beside the release run's top ECO round, 1,587 s for 7977f4b with nothing else running, 2,641 s
+  for c684943 on seven cores beside the top's first ECO round of T20, and 2,309 s for 917c8a9 at nice 5 beside
+  P18's detailed route and two bench runs.
+- Mutants: the top's survivor 2 is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`),
+  which the draw does not count. On 917c8a9 the partition's draw left 90 (the deskew's drop of the oldest block)
+  and the top's 4, 96 and 107 (the deskew's same-frame behind test in one slot of one partition each);
+  `test=deskew_drop_oldest` and `test=deskew_every_slot` were written for them (`runs/mutants.rst`).
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
-the project's layout checks, each seen to fail on a bad input; sign-off of both levels on the current RTL (S16,
-S19); flat timing of the block in both modes at SS and FF (T20); the partition's utilization (56.02% on P17); the partition's timing views with derated input checks tabled
-over input slew and the top's clock pin slew; the spine registers at the partitions' registers' mean arrival; the
-partition's setup, port skew and clock slew (P17); the top's setup at the partition inputs after routing (pin
+the project's layout checks, each seen to fail on a bad input; sign-off of the partition on the current RTL
+(S21) and of both levels on the RTL before 065e35b (S16, S19); flat timing of the block in both modes at SS and
+FF on the RTL before 065e35b (T20); the partition's utilization (59.31% on P18); the partition's timing views
+with derated input checks tabled over input slew and the top's clock pin slew; the spine registers at the
+partitions' registers' mean arrival; the partition's setup, port skew and clock slew (P18); the top's setup at the partition inputs after routing (pin
 balance in the ECO); the gate-level simulation of both levels; SRAM power counted once at sign-off, and the top's
 IR drop with the 2.0 um M8 and M9 mesh (S19); the top's slew on long wires (repeaters halfway to far loads in the
 ECO); the record of both levels; `make handoff` from P17's and T20's final databases.
