@@ -577,3 +577,27 @@ Mutant 90 is caught by ``test=map_errors,deskew_drop_oldest`` with the line abov
 on its own. Coverage is as before the change, and the reject path of the deskew (``rx_deskew.sv:260`` to ``263``)
 is still reached by no run. The top's mutants, gatesim and the
 partition's other checks were not run.
+
+Top survivors 4, 96 and 107 on 917c8a9
+======================================
+
+The top's draw in CI of 917c8a9 left three survivors in the deskew's behind test, besides 2::
+
+    survivor 4 (all): rtl/partition/rx_deskew.sv:59: 'frame_distance == 5'd0' stuck at 1, in the logic of
+        u_partition_3.u_rx.u_deskew.g_slot[4].behind_kept
+    survivor 96 (control): ... 'frame_distance == 5'd0' inverted ..., in the logic of
+        u_partition_2.u_rx.u_deskew.g_slot[2].behind_after_pop
+    survivor 107 (control): ... 'frame_distance == 5'd0' stuck at 0, in the logic of
+        u_partition_6.u_rx.u_deskew.g_slot[3].behind_after_pop
+
+``test=deskew_every_slot`` (in the entry of ``test=relock``) has every receive slot of every partition join
+behind the release index within a frame and ahead of it across a frame boundary. In CI of e11ef8c (``make ci``,
+clean clone, empty HOME, 3,207 s) the top's draw caught 4 and left 95 and 106, the same terms in
+``behind_after_pop`` renumbered (all 28 of 30 with 2 as before, control 18 of 20, both above their bars); the
+partition's draw left none.
+
+``behind_after_pop`` flags the head that follows a pop. While a slot is locked its blocks carry consecutive
+indices, and a slot that is not taking part holds nothing, so that head is the popped index plus one. The inverted
+term marks it behind only when it is block 0 of the next frame and the index has not yet advanced, which discards
+a frame's start block; start blocks never reach a client. The stuck term at 0 would need a held block behind the
+index. This is reasoning only: no test and no proof stands for 95 and 106.

@@ -582,7 +582,7 @@ standard-cell area without macros. Utilization follows the design plan's definit
    * - T21
      - top, RTL 917c8a9, on P18's views (release run of the new RTL)
      - 600.858 x 288.63
-     - @T21STAGE@
+     - detailed route, fourth pass (2,555 violations after the third); stopped with the work
      - +15.2 (global route)
      - 0
      - not measured

@@ -43,7 +43,7 @@ layout runs the same flow stages as P17 and T20, and no ECO script or patch of t
   markers and 23.8 um (pending).
 - T21: the partition's abstract from P18 (mean register latency 246.9 ps at SS, 184.2 ps at TT, 149.4 ps at
   FF), then the top from synthesis: clock tree 349 s, global route 378 s (setup +15.2 ps), and detailed route
-  in its second pass when these figures were written.
+  in its fourth pass (2,555 violations after the third) when these figures were written.
 
 Still to do for release 1.0: T21's detailed route and four ECO rounds (about 3.5 hours at eight threads for T20),
 its sign-off run after S21 (about 1.7 hours), the project's scripts on both levels (flat timing, channels and the
@@ -126,12 +126,18 @@ Open items:
   clock tree stage on.
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 2,358 s for d68edff on seven
   cores at nice 5 beside the release run's top ECO round, 1,587 s for 7977f4b with nothing else running, 2,641 s
-  for c684943 on seven cores beside the top's first ECO round of T20, and 2,309 s for 917c8a9 at nice 5 beside
-  P18's detailed route and two bench runs.
+  for c684943 on seven cores beside the top's first ECO round of T20, 2,309 s for 917c8a9 at nice 5 beside
+  P18's detailed route and two bench runs, and 3,207 s for e11ef8c at nice 5 beside T21's detailed route and a
+  mutants run (later commits change documents only).
 - Mutants: the top's survivor 2 is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`),
   which the draw does not count. On 917c8a9 the partition's draw left 90 (the deskew's drop of the oldest block)
   and the top's 4, 96 and 107 (the deskew's same-frame behind test in one slot of one partition each);
-  `test=deskew_drop_oldest` and `test=deskew_every_slot` were written for them (`runs/mutants.rst`).
+  `test=deskew_drop_oldest` and `test=deskew_every_slot` were written for them and catch 90 and 4. The top's
+  draw in CI of e11ef8c still leaves 95 and 106 (the same term in the behind test of the head after a pop, in
+  partition 2 slot 2 and partition 6 slot 3). By reasoning, not proved: while a slot is locked its blocks carry
+  consecutive indices, so the head after a pop is the released index plus one, and the inverted term can only
+  discard a frame's start block, which never reaches a client; the stuck term would need a held block behind the
+  index, which a locked slot does not hold. Neither has a test or a proof yet (`runs/mutants.rst`).
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
