@@ -600,4 +600,9 @@ partition's draw left none.
 indices, and a slot that is not taking part holds nothing, so that head is the popped index plus one. The inverted
 term marks it behind only when it is block 0 of the next frame and the index has not yet advanced, which discards
 a frame's start block; start blocks never reach a client. The stuck term at 0 would need a held block behind the
-index. This is reasoning only: no test and no proof stands for 95 and 106.
+index, which a locked slot does not hold. A joining slot's behind block is flagged on arrival and discarded in
+the next cycle, 14 cycles before its next block, so it never holds two. The only route found to such a head is a
+slot that receives blocks in two cycles in a row, after a receive map rewrite lands within a period, where the
+interface specification leaves frame lock's count open. Private builds of the bench with either mutation, in its
+instance and in every instance, pass ``test=deskew_every_slot``. This is reasoning only: no test and no proof
+stands for 95 and 106.
