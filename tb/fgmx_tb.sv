@@ -230,6 +230,7 @@ module fgmx_tb;
   int far_shift [SLOTS];                           // index of that stream less the receive line period
   bit far_data [SLOTS][SUBSLOTS];                  // its sub-slots with data blocks, the others idle
   int far_idle_index [SLOTS][$];                   // indices at which it sends an idle block all the same
+  int far_starts_from [SLOTS];                     // receive line period of its first frame start, idle before
 
   // DESKEW EDGE MONITOR
   // Slot A of a partition carries a made-up stream whose data blocks name their line cycle, and slot B joins it.
@@ -666,6 +667,9 @@ module fgmx_tb;
       if (far_idle_index[slot][i] == index) begin
         carries = 1'b0;
       end
+    end
+    if (block_of(index) == 0 && rx_base < far_starts_from[slot]) begin
+      return idle_block();
     end
     p = slot / LOCAL_SLOTS;
     if (carries && edge_check[p] && slot == edge_slot[p]) begin
@@ -1541,6 +1545,7 @@ module fgmx_tb;
       far_stream[slot] = 1'b0;
       far_shift[slot] = 0;
       far_idle_index[slot].delete();
+      far_starts_from[slot] = -1;
       for (int s = 0; s < SUBSLOTS; s++) begin
         /*verilator unroll_disable*/
         plan_tx_cal[slot][s] = -1;
@@ -4494,6 +4499,201 @@ module fgmx_tb;
     check_partitions();
   endtask
 
+  // DESKEW_LOCK_BEHIND
+  // Local slot 0 (A) of every partition takes part in the deskew with a stream that the bench makes up. Local slot 3
+  // (J) is enabled from the start, but its far end sends no frame start before frame F - 1, so J locks at a known
+  // block, its frame start of frame F, in receive line cycle 13. A runs 3 blocks ahead of J and sends in cycle 4 or
+  // 6, more than 6 cycles before J, so the last index released before J takes part is A's block 3 of frame F. J's
+  // blocks 0 to 3 of frame F are therefore not later than it and must be discarded, and A's blocks wait for J's block
+  // 4. In the next period J's receive position moves to cycle 0, where its far end sends the same stream, so J gets
+  // two blocks in consecutive cycles while it is still behind if the map write lands in either of the two periods
+  // that follow. Both slots carry data for client 7 in groups 0 and 1 of frame F. Every data block of A must arrive,
+  // J's block 3 must not, and from block 4 on every data block of J must arrive after A's block of the same index.
+  // Partitions 0 to 3 run first, and partitions 4 to 7 use the same receive positions one frame later.
+  localparam int LOCK_SLOT_A = 0;
+  localparam int LOCK_SLOT_J = 3;
+  localparam int LOCK_AHEAD = 3;                   // blocks that A runs ahead of J
+  localparam int LOCK_FIRST_PERIOD = 460;          // receive line period of partition 0's lock
+  localparam int LOCK_SPACING = 8;                 // periods between the locks of a group's partitions
+  localparam int LOCK_GROUP_GAP = 290;             // periods between the two groups
+  localparam int LOCK_FRAME = 3;                   // frame F of the first group
+
+  function automatic int lock_period(input int p);
+    return LOCK_FIRST_PERIOD + LOCK_GROUP_GAP * (p / LANES) + LOCK_SPACING * (p % LANES);
+  endfunction
+
+  function automatic int lock_first_kept(input int p);
+    return (LOCK_FRAME + p / LANES) * FRAME_BLOCKS + LOCK_AHEAD + 1;
+  endfunction
+
+  task automatic lock_wait(input int period, input int cycle, input string what);
+    if (rx_base > period || (rx_base == period && rx_cycle > cycle)) begin
+      fail($sformatf("bench: %s is late", what));
+      return;
+    end
+    while (!(rx_base == period && rx_cycle == cycle)) begin
+      wait_core(1);
+    end
+  endtask
+
+  // J's receive position, cycle 13 before the move and cycle 0 after it, on lane p mod 4
+  task automatic lock_place_j(input int p);
+    int slot;
+    slot = LOCAL_SLOTS * p + LOCK_SLOT_J;
+    line_rx_slot[LANES * (PERIOD_CYCLES - 1) + p % LANES] = slot;
+    line_rx_slot[p % LANES] = slot;
+    far_stream[slot] = 1'b1;
+    far_shift[slot] = (LOCK_FRAME + p / LANES) * FRAME_BLOCKS - lock_period(p);
+    far_starts_from[slot] = lock_period(p) - FRAME_BLOCKS;
+    for (int g = 0; g < 2; g++) begin
+      /*verilator unroll_disable*/
+      far_data[slot][20 * g + LOCK_FRAME + p / LANES] = 1'b1;
+    end
+  endtask
+
+  task automatic lock_check_delivery();
+    int slot;
+    int index;
+    int count;
+    int required;
+    int missing;
+    int forbidden;
+    bit must;
+    bit checked [int];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      required = 0;
+      missing = 0;
+      forbidden = 0;
+      foreach (every_sent_slot[p][i]) begin
+        /*verilator unroll_disable*/
+        slot = every_sent_slot[p][i];
+        index = every_sent_index[p][i];
+
+        // J's far end sends each block at both of its positions
+        if (checked.exists(every_key(slot, index))) begin
+          continue;
+        end
+        checked[every_key(slot, index)] = 1'b1;
+        count = every_got.exists(every_key(slot, index)) ? every_got[every_key(slot, index)] : 0;
+        must = slot % LOCAL_SLOTS == LOCK_SLOT_A || index >= lock_first_kept(p);
+        required += int'(must);
+        if (count > 1) begin
+          fail($sformatf("partition %0d received slot %0d's block of index %0d %0d times", p, slot, index, count));
+        end else if (must && count == 0) begin
+          if (missing == 0) begin
+            fail($sformatf("partition %0d never received slot %0d's block of index %0d (line cycle %0d)", p, slot,
+                           index, every_sent_line[p][i]));
+          end
+          missing++;
+        end else if (!must && count == 1) begin
+          if (forbidden == 0) begin
+            fail($sformatf("partition %0d received slot %0d's block of index %0d, which was behind when it arrived", p,
+                           slot, index));
+          end
+          forbidden++;
+        end
+      end
+      $display("partition %0d: %0d data blocks delivered, %0d required, %0d missing, %0d delivered that had to be %s", p,
+               every_words[p], required, missing, forbidden, "discarded");
+    end
+  endtask
+
+  task automatic run_deskew_lock_behind();
+    int slot;
+    int position;
+    int period;
+    int words [$];
+    int entries [ENTRIES_PER_WORD];
+    cycle_limit = 40_000;
+    clear_plan();
+    every_got.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_last_key[p] = -1;
+      every_words[p] = 0;
+      every_sent_slot[p].delete();
+      every_sent_index[p].delete();
+      every_sent_line[p].delete();
+      slot = LOCAL_SLOTS * p + LOCK_SLOT_A;
+      position = LANES * (4 + 2 * (p / LANES)) + p % LANES;
+      plan_rx_map[position] = slot;
+      line_rx_slot[position] = slot;
+      far_stream[slot] = 1'b1;
+      far_shift[slot] = (LOCK_FRAME + p / LANES) * FRAME_BLOCKS - lock_period(p) + LOCK_AHEAD;
+      for (int g = 0; g < 2; g++) begin
+        /*verilator unroll_disable*/
+        far_data[slot][20 * g + LOCK_FRAME + p / LANES] = 1'b1;
+        for (int k = 0; k < 2; k++) begin
+          /*verilator unroll_disable*/
+          words.push_back(CALENDAR_WORDS * p
+                          + calendar_word(k == 0 ? LOCK_SLOT_A : LOCK_SLOT_J, 20 * g + LOCK_FRAME + p / LANES));
+        end
+      end
+      if (p < LANES) begin
+        lock_place_j(p);
+        plan_rx_map[LANES * (PERIOD_CYCLES - 1) + p] = LOCAL_SLOTS * p + LOCK_SLOT_J;
+      end
+      plan_rx_enable[p] = 5'(1 << LOCK_SLOT_A) | 5'(1 << LOCK_SLOT_J);
+      plan_lock[p] = p < LANES ? 5'(1 << LOCK_SLOT_A) : 5'b00000;
+      plan_client[p][EVERY_CLIENT] = 1'b1;
+      plan_rx_size[p][EVERY_CLIENT] = 64;
+      sink_check[p] = 1'b0;
+    end
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      entries[j] = EVERY_CLIENT;
+    end
+    power_up();
+    bring_up();
+    every_on = 1'b1;
+    foreach (words[i]) begin
+      /*verilator unroll_disable*/
+      write_calendar_word(words[i] / CALENDAR_WORDS, 1'b1, words[i] % CALENDAR_WORDS,
+                          calendar_value(entries, plan_shadow[words[i] / CALENDAR_WORDS]));
+    end
+    wait_for_lock();
+
+    for (int group = 0; group < 2; group++) begin
+      /*verilator unroll_disable*/
+
+      // J locks, and its position moves to cycle 0 in the next period
+      for (int p = LANES * group; p < LANES * group + LANES; p++) begin
+        /*verilator unroll_disable*/
+        period = lock_period(p);
+        lock_wait(period + 1, 1, $sformatf("partition %0d's receive map write", p));
+        write_rx_map(p % LANES, LOCAL_SLOTS * p + LOCK_SLOT_J);
+        $display("partition %0d: slot %0d locked in receive period %0d, its map write answered in period %0d cycle %0d", p,
+                 LOCAL_SLOTS * p + LOCK_SLOT_J, period, rx_base, rx_cycle);
+        plan_lock[p] = 5'(1 << LOCK_SLOT_A) | 5'(1 << LOCK_SLOT_J);
+      end
+
+      // Cycle 13 freed once J's data has arrived
+      lock_wait(lock_period(LANES * group + LANES - 1) + 24, 0, "release of the old receive positions");
+      for (int p = LANES * group; p < LANES * group + LANES; p++) begin
+        /*verilator unroll_disable*/
+        write_rx_map(LANES * (PERIOD_CYCLES - 1) + p % LANES, -1);
+        if (group == 0) begin
+          write_slot_enable(p, 5'b00000, 5'(1 << LOCK_SLOT_A));
+          write_rx_map(p % LANES, -1);
+          lock_place_j(p + LANES);
+          write_rx_map(LANES * (PERIOD_CYCLES - 1) + p % LANES, LOCAL_SLOTS * (p + LANES) + LOCK_SLOT_J);
+        end
+      end
+      if (group == 0 && rx_base > lock_period(LANES) - FRAME_BLOCKS - 2) begin
+        fail($sformatf("bench: receive positions of the second group written in period %0d, too late", rx_base));
+      end
+    end
+
+    // Map violations while each J had two positions, cleared
+    wait_core(2 * PERIOD_CYCLES);
+    write_register(16'h0001, 32'h2);
+    wait_core(10 * PERIOD_CYCLES);
+    lock_check_delivery();
+    check_partitions();
+    every_on = 1'b0;
+  endtask
+
   // RUN SELECTION
   // +test names one test or several separated by commas. Each of them starts from its own power-up, so the
   // bench's own state is set up afresh in a core and register reset between them.
@@ -4531,6 +4731,7 @@ module fgmx_tb;
       "deskew_half_edge": run_deskew_half_edge();
       "deskew_join": run_deskew_join();
       "deskew_drop_oldest": run_deskew_drop_oldest();
+      "deskew_lock_behind": run_deskew_lock_behind();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
