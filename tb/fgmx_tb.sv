@@ -1068,6 +1068,7 @@ module fgmx_tb;
   logic [31:0] host_data = '0;
   logic [31:0] host_read_data = '0;
   bit host_error = 1'b0;
+  int host_ack_cycle = 0;
 
   initial begin : register_host
     int cycles;
@@ -1090,6 +1091,7 @@ module fgmx_tb;
         if (reg_ack) begin
           host_read_data = reg_rdata;
           host_error = reg_error;
+          host_ack_cycle = core_cycle;
           break;
         end
         if (cycles > 65) begin
@@ -4694,6 +4696,169 @@ module fgmx_tb;
     every_on = 1'b0;
   endtask
 
+  // DESKEW_LEAD_LEAVE
+  // Local slot 2 (S) of every partition takes part in the deskew with a stream that the bench makes up, with data
+  // for client 7 in groups 0 and 1 of frames 2 and 3. Local slot 0 (Y) is locked, with idle payload 10 blocks behind
+  // S and two receive line cycles before it in the period. Y joins 18 periods before S's block 8 of frame 3 and holds
+  // back every release, so S keeps its 5 newest blocks and drops its oldest at each new one. Y leaves with a write
+  // that starts a few cycles before that block is on the line and is answered no later than S's next block, which
+  // therefore is not a sixth. S then releases its oldest block, block 3 or 4 of frame 3 as the write lands before or
+  // after block 8, with every later one. Block 3 is idle, so every data block of S must arrive. Around the leave the
+  // release index moves from frame 2 into frame 3, where the blocks that S keeps already are.
+  localparam int LEAD_SLOT_S = 2;
+  localparam int LEAD_SLOT_Y = 0;
+  localparam int LEAD_BEHIND = 10;                 // blocks that Y runs behind S
+  localparam int LEAD_FRAME = 2;
+  localparam int LEAD_LAST_BLOCK = 8;              // S's block of frame 3 that arrives last while Y takes part
+  localparam int LEAD_FIRST_PERIOD = 470;          // receive line period of that block in partition 0
+  localparam int LEAD_SPACING = 20;                // periods between the partitions
+  localparam int LEAD_JOIN = 18;                   // periods from Y's join to that block
+
+  function automatic int lead_period(input int p);
+    return LEAD_FIRST_PERIOD + LEAD_SPACING * p;
+  endfunction
+
+  function automatic int lead_cycle(input int p);
+    return 3 + 5 * (p / LANES);
+  endfunction
+
+  // Cycles from S's block 8 of frame 3 on the line to the start of the leave write. The write takes longer to reach
+  // the columns further west, so those start earlier.
+  function automatic int lead_offset(input int p);
+    case (p)
+      0: return -5;
+      1: return -4;
+      2: return -3;
+      3: return -2;
+      4: return -6;
+      5: return -5;
+      6: return -2;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic lead_check_delivery();
+    int slot;
+    int index;
+    int count;
+    int missing;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      missing = 0;
+      foreach (every_sent_slot[p][i]) begin
+        /*verilator unroll_disable*/
+        slot = every_sent_slot[p][i];
+        index = every_sent_index[p][i];
+        count = every_got.exists(every_key(slot, index)) ? every_got[every_key(slot, index)] : 0;
+        if (count > 1) begin
+          fail($sformatf("partition %0d received slot %0d's block of index %0d %0d times", p, slot, index, count));
+        end else if (count == 0) begin
+          if (missing == 0) begin
+            fail($sformatf("partition %0d never received slot %0d's block of index %0d (line cycle %0d)", p, slot,
+                           index, every_sent_line[p][i]));
+          end
+          missing++;
+        end
+      end
+      $display("partition %0d: %0d data blocks of slot %0d delivered, %0d of those on the line missing", p,
+               every_words[p], LOCAL_SLOTS * p + LEAD_SLOT_S, missing);
+    end
+  endtask
+
+  task automatic run_deskew_lead_leave();
+    int slot;
+    int position;
+    int start;
+    int origin;
+    logic [31:0] data;
+    int entries [ENTRIES_PER_WORD];
+    cycle_limit = 40_000;
+    clear_plan();
+    every_got.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      every_last_key[p] = -1;
+      every_words[p] = 0;
+      every_sent_slot[p].delete();
+      every_sent_index[p].delete();
+      every_sent_line[p].delete();
+      for (int k = 0; k < 2; k++) begin
+        /*verilator unroll_disable*/
+        slot = LOCAL_SLOTS * p + (k == 0 ? LEAD_SLOT_S : LEAD_SLOT_Y);
+        position = LANES * (lead_cycle(p) - 2 * k) + p % LANES;
+        plan_rx_map[position] = slot;
+        line_rx_slot[position] = slot;
+        far_stream[slot] = 1'b1;
+        far_shift[slot] = (LEAD_FRAME + 1) * FRAME_BLOCKS + LEAD_LAST_BLOCK - lead_period(p) - k * LEAD_BEHIND;
+      end
+      far_idle_index[LOCAL_SLOTS * p + LEAD_SLOT_S].push_back((LEAD_FRAME + 1) * FRAME_BLOCKS + LEAD_LAST_BLOCK - 5);
+      for (int f = LEAD_FRAME; f <= LEAD_FRAME + 1; f++) begin
+        /*verilator unroll_disable*/
+        for (int g = 0; g < 2; g++) begin
+          /*verilator unroll_disable*/
+          far_data[LOCAL_SLOTS * p + LEAD_SLOT_S][20 * g + f] = 1'b1;
+        end
+      end
+      plan_rx_enable[p] = 5'(1 << LEAD_SLOT_S);
+      plan_lock[p] = 5'(1 << LEAD_SLOT_S) | 5'(1 << LEAD_SLOT_Y);
+      plan_client[p][EVERY_CLIENT] = 1'b1;
+      plan_rx_size[p][EVERY_CLIENT] = 64;
+      sink_check[p] = 1'b0;
+    end
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      entries[j] = EVERY_CLIENT;
+    end
+    power_up();
+    bring_up();
+    every_on = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      for (int g = 0; g < 2; g++) begin
+        /*verilator unroll_disable*/
+        write_calendar_word(p, 1'b1, calendar_word(LEAD_SLOT_S, 20 * g + LEAD_FRAME),
+                            calendar_value(entries, plan_shadow[p]));
+      end
+    end
+    wait_for_lock();
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      lock_wait(lead_period(p) - LEAD_JOIN, 0, $sformatf("partition %0d's join", p));
+      write_slot_enable(p, 5'b00000, 5'(1 << LEAD_SLOT_S) | 5'(1 << LEAD_SLOT_Y));
+
+      // Leave answered before S's next block is on the line
+      start = lead_cycle(p) + lead_offset(p);
+      lock_wait(lead_period(p) + (start < 0 ? -1 : 0), (start + PERIOD_CYCLES) % PERIOD_CYCLES,
+                $sformatf("partition %0d's leave", p));
+      origin = core_cycle - start + lead_cycle(p);
+      write_slot_enable(p, 5'b00000, 5'(1 << LEAD_SLOT_S));
+      if (host_ack_cycle > origin + PERIOD_CYCLES) begin
+        fail($sformatf("bench: partition %0d's leave answered in cycle %0d, after slot %0d's next block in cycle %0d",
+                       p, host_ack_cycle, LOCAL_SLOTS * p + LEAD_SLOT_S, origin + PERIOD_CYCLES));
+      end
+      $display("partition %0d: leave written in cycles %0d to %0d, slot %0d's block %0d of frame %0d in cycle %0d", p,
+               origin + start - lead_cycle(p), host_ack_cycle, LOCAL_SLOTS * p + LEAD_SLOT_S, LEAD_LAST_BLOCK,
+               LEAD_FRAME + 1, origin);
+    end
+
+    // deskew_error from the overflows, then cleared
+    wait_core(10 * PERIOD_CYCLES);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      /*verilator unroll_disable*/
+      read_register(partition_address(p, 16'h002), data);
+      if (!data[0]) begin
+        fail($sformatf("partition %0d: deskew_error not set after slot %0d overflowed", p,
+                       LOCAL_SLOTS * p + LEAD_SLOT_S));
+      end
+      write_register(partition_address(p, 16'h002), 32'h1);
+    end
+    wait_core(30 * PERIOD_CYCLES);
+    lead_check_delivery();
+    check_partitions();
+    every_on = 1'b0;
+  endtask
+
   // RUN SELECTION
   // +test names one test or several separated by commas. Each of them starts from its own power-up, so the
   // bench's own state is set up afresh in a core and register reset between them.
@@ -4732,6 +4897,7 @@ module fgmx_tb;
       "deskew_join": run_deskew_join();
       "deskew_drop_oldest": run_deskew_drop_oldest();
       "deskew_lock_behind": run_deskew_lock_behind();
+      "deskew_lead_leave": run_deskew_lead_leave();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
