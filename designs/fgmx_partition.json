@@ -60,10 +60,10 @@
       "+test=reset_core +reg_clk_cycles=1",
       "+test=reset_reg",
       "+test=reset_both +reg_clk_cycles=1",
-      "+test=config_traffic +reg_clk_cycles=1",
+      "+test=config_traffic,deskew_lock_behind +reg_clk_cycles=1",
       "+test=map_errors,deskew_drop_oldest +reg_clk_cycles=1",
       "+test=relock,deskew_every_slot +reg_clk_cycles=1",
-      "+test=backpressure +reg_clk_cycles=1",
+      "+test=backpressure,deskew_lead_leave +reg_clk_cycles=1",
       "+test=multislot,deskew_join +reg_clk_cycles=1",
       "+test=long_packets,deskew_half_edge +reg_clk_cycles=1",
       "+test=underrun,region_wrap +reg_clk_cycles=1"
