@@ -4665,6 +4665,10 @@ module fgmx_tb;
         period = lock_period(p);
         lock_wait(period + 1, 1, $sformatf("partition %0d's receive map write", p));
         write_rx_map(p % LANES, LOCAL_SLOTS * p + LOCK_SLOT_J);
+        if (rx_base > period + 2) begin
+          fail($sformatf("bench: partition %0d's receive map write answered in period %0d, too late for two blocks %s", p,
+                         rx_base, "behind the release index"));
+        end
         $display("partition %0d: slot %0d locked in receive period %0d, its map write answered in period %0d cycle %0d", p,
                  LOCAL_SLOTS * p + LOCK_SLOT_J, period, rx_base, rx_cycle);
         plan_lock[p] = 5'(1 << LOCK_SLOT_A) | 5'(1 << LOCK_SLOT_J);
