@@ -606,3 +606,114 @@ slot that receives blocks in two cycles in a row, after a receive map rewrite la
 interface specification leaves frame lock's count open. Private builds of the bench with either mutation, in its
 instance and in every instance, pass ``test=deskew_every_slot``. This is reasoning only: no test and no proof
 stands for 95 and 106.
+
+Top survivors 95 and 106 on e11ef8c
+===================================
+
+In the mutated design of the top's draw in CI of e11ef8c (``mutated.v``) each change sits in one of the two
+comparisons that ``behind_after_pop`` makes. Survivor 95 inverts the term in the comparison with the advanced
+index, which counts only when the release index advances in the cycle of the pop. Survivor 106 fixes the term at 0
+in the comparison with the current index, which counts when it does not.
+
+Survivor 106 leaves a head in the same frame as the index and below it unmarked. A slot holds a block behind the
+index for one cycle only, the cycle after it arrives, in which it is discarded. The head after that pop is behind
+only if the slot's next block arrives in that very cycle, so the slot must get two blocks in consecutive cycles
+while it is still behind, which the route found above gives. A move from the last cycle of the period to the first
+serves the slot exactly once in every period, whichever period the write lands in, so frame lock's count stays
+defined. For one cycle the mutant's slot then neither waits nor holds a stale block, and a release of the current
+index starts without it. Its own block of that index arrives later, behind, and is discarded.
+
+Survivor 95 marks a head as behind when it lies in a later frame with a lower block number than the advanced
+index. The reasoning above took every pop in an advance cycle to be a release. A sixth block that drops a slot's
+oldest can come in such a cycle too, and the head after that pop may already lie in the next frame while the index
+is still in the last blocks of a frame. The mutant then discards that head as well, without an event. While the
+overflow goes on the two designs agree again at the slot's next block, which drops the same block in the
+original, so the loss shows only when the overflow ends before that block.
+
+New runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - survivor
+     - test
+   * - 106
+     - ``test=deskew_lock_behind``, in the entry of ``test=config_traffic``. In every partition local slot 3 (J)
+       is enabled, but its far end sends no frame start before frame F - 1, so J locks on its frame start of frame
+       F in receive line cycle 13, while local slot 0 (A) runs 3 blocks ahead in cycle 4 or 6. J's blocks 0 to 3
+       of frame F are then not later than the last released index. In the next period J's receive position moves
+       to cycle 0, where its far end sends the same stream, so J gets blocks in cycles 13 and 0 while it is
+       still behind. The old position breaks rule 3 until it is cleared, and ``rx_map_error`` is cleared at the
+       end. Every data block of A must arrive, J's block 3 must not, and J's blocks from block 4 on must. The map
+       write must be answered by the second period after the lock, else the run fails as a bench fault.
+       Partitions 0 to 3 run first and 4 to 7 one frame later on the same positions.
+   * - 95
+     - ``test=deskew_lead_leave``, in the entry of ``test=backpressure``. In every partition local slot 2 (S)
+       carries data and local slot 0 (Y) idle payload 10 blocks behind S, two cycles before it in the period. Y
+       joins and S drops its oldest block at each new one. Y's leave starts 1 to 6 cycles before S's block 8 of
+       frame 3 is on the line, depending on the column, and must be answered no later than S's block 9 is, else
+       the run fails as a bench fault. S's oldest block at the leave and every later one must then arrive. In the
+       RTL the index moves from block 193 to block 194 of frame 2 as block 8 arrives, so the mutant also
+       discards S's block 4 of frame 3. S's block 3 is idle, since the write's landing decides whether it is
+       released or dropped.
+
+Both are written from the interface specification (Receive, Deskew and Frame lock; Line bus and line calendar,
+Slot maps; Requests that meet, map write and ``SLOT_ENABLE`` write during traffic).
+
+Kills
+-----
+
+A copy of ``rx_deskew.sv`` applies either change under a plusarg, in the drawn instance, in every partition at
+the drawn slot, or in every slot of every partition (``build/sim/fin``, the testbench of 68c7023, Verilator with
+the sign-off command's options at -O0, ``+verilator+seed+1 +verilator+rand+reset+1``). The RTL passes both runs,
+and every mutated copy fails::
+
+    106, partition 6 slot 3: partition 6 never received slot 33's block of index 784 (line cycle 11103)
+    106, every partition:    the same for all eight partitions, index 589 in partitions 0 to 3, 784 in 4 to 7
+    95,  partition 2 slot 2: partition 2 never received slot 12's block of index 589 (line cycle 7410)
+    95,  every partition:    the same for all eight partitions, index 589
+
+We also built the bench on the draw's own mutated design, ``mutated.v`` with ``rtl27.sv`` and ``nets.v`` of the
+CI run of e11ef8c, whose RTL is the same as now, with the testbench of 68c7023 (``build/cimut``). With
+``+signoff_mutant=150`` both entries pass; with the survivors::
+
+    95,  test=backpressure,deskew_lead_leave:
+         partition 2 never received slot 12's block of index 589 (line cycle 29810)
+    106, test=config_traffic,deskew_lock_behind:
+         partition 6 never received slot 33's block of index 784 (line cycle 32915)
+
+Sign-off on the committed testbench (68c7023), two threads each on a shared machine::
+
+    top:       PASS  bench        16 of 16 items passed, 322 s     (--out build/bench_t2, the runs took 159 s)
+               PASS  coverage     lines 99.723 %, branches 99.601 % (--out build/cov_t2)
+    partition: PASS  bench        15 of 15 items passed, 228 s     (--out build/bench_p2, the runs took 90 s)
+               PASS  coverage     lines 99.623 %, branches 99.18 %  (--out build/cov_p)
+
+.. list-table:: Wall time of the changed entries (RTL, -O1)
+   :header-rows: 1
+
+   * - entry
+     - top
+     - partition
+   * - ``config_traffic,deskew_lock_behind``
+     - 14.0 s
+     - 9.2 s
+   * - ``backpressure,deskew_lead_leave``
+     - 13.0 s
+     - 8.4 s
+
+Alone, on the top's bench with a coverage build beside it, ``test=deskew_lock_behind`` takes 4.0 s and
+``test=deskew_lead_leave`` 3.9 s, against 6.3 s for ``test=config_traffic`` and 7.8 s for ``test=backpressure``.
+
+Still open
+----------
+
+- Neither draw has been run again with the new runs, so the draws' own figures still show 95 and 106.
+- ``test=deskew_lead_leave`` reaches survivor 95 only while the leave write lands within a few cycles of S's block
+  8 of frame 3, which the start cycles per column were chosen for. A slower register path fails the run as a bench
+  fault; a faster one would still check the stated behaviour but could miss the mutant.
+- Both runs work local slots 3 and 2 only. The same changes in the copy of another slot, which a later draw may
+  pick, would need the runs repeated on that slot.
+- Coverage is unchanged, and the deskew's reject path (``rx_deskew.sv:260`` to ``263``) is still reached by no run.

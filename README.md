@@ -133,11 +133,10 @@ Open items:
   which the draw does not count. On 917c8a9 the partition's draw left 90 (the deskew's drop of the oldest block)
   and the top's 4, 96 and 107 (the deskew's same-frame behind test in one slot of one partition each);
   `test=deskew_drop_oldest` and `test=deskew_every_slot` were written for them and catch 90 and 4. The top's
-  draw in CI of e11ef8c still leaves 95 and 106 (the same term in the behind test of the head after a pop, in
-  partition 2 slot 2 and partition 6 slot 3). By reasoning, not proved: while a slot is locked its blocks carry
-  consecutive indices, so the head after a pop is the released index plus one, and the inverted term can only
-  discard a frame's start block, which never reaches a client; the stuck term would need a held block behind the
-  index, which a locked slot does not hold. Neither has a test or a proof yet (`runs/mutants.rst`).
+  draw in CI of e11ef8c left 95 and 106 (the same term in the behind test of the head after a pop, in
+  partition 2 slot 2 and partition 6 slot 3). `test=deskew_lead_leave` and `test=deskew_lock_behind` now catch
+  both, in copies of the RTL with either change and in that draw's own mutated design; no draw has been run with
+  them yet (`runs/mutants.rst`).
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
