@@ -4596,8 +4596,8 @@ module fgmx_tb;
           forbidden++;
         end
       end
-      $display("partition %0d: %0d data blocks delivered, %0d required, %0d missing, %0d delivered that had to be %s", p,
-               every_words[p], required, missing, forbidden, "discarded");
+      $display("partition %0d: %0d data blocks delivered, %0d required, %0d missing, %0d delivered %s", p,
+               every_words[p], required, missing, forbidden, "that had to be discarded");
     end
   endtask
 
@@ -4666,11 +4666,11 @@ module fgmx_tb;
         lock_wait(period + 1, 1, $sformatf("partition %0d's receive map write", p));
         write_rx_map(p % LANES, LOCAL_SLOTS * p + LOCK_SLOT_J);
         if (rx_base > period + 2) begin
-          fail($sformatf("bench: partition %0d's receive map write answered in period %0d, too late for two blocks %s", p,
-                         rx_base, "behind the release index"));
+          fail($sformatf("bench: partition %0d's receive map write answered in period %0d, %s", p, rx_base,
+                         "too late for two blocks behind the release index"));
         end
-        $display("partition %0d: slot %0d locked in receive period %0d, its map write answered in period %0d cycle %0d", p,
-                 LOCAL_SLOTS * p + LOCK_SLOT_J, period, rx_base, rx_cycle);
+        $display("partition %0d: slot %0d locked in receive period %0d, %s %0d cycle %0d", p,
+                 LOCAL_SLOTS * p + LOCK_SLOT_J, period, "its map write answered in period", rx_base, rx_cycle);
         plan_lock[p] = 5'(1 << LOCK_SLOT_A) | 5'(1 << LOCK_SLOT_J);
       end
 
