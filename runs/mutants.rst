@@ -684,11 +684,12 @@ CI run of e11ef8c, whose RTL is the same as now, with the testbench of 68c7023 (
     106, test=config_traffic,deskew_lock_behind:
          partition 6 never received slot 33's block of index 784 (line cycle 32915)
 
-Sign-off on the committed testbench (68c7023), two threads each on a shared machine::
+Sign-off on the committed testbench, two threads each on a shared machine. The bench ran on 006beea and coverage
+on 68c7023, which differ only in the wording of two bench messages::
 
-    top:       PASS  bench        16 of 16 items passed, 322 s     (--out build/bench_t2, the runs took 159 s)
+    top:       PASS  bench        16 of 16 items passed, 266 s     (--out build/bench_t3, the runs took 141 s)
                PASS  coverage     lines 99.723 %, branches 99.601 % (--out build/cov_t2)
-    partition: PASS  bench        15 of 15 items passed, 228 s     (--out build/bench_p2, the runs took 90 s)
+    partition: PASS  bench        15 of 15 items passed, 251 s     (--out build/bench_p3, the runs took 109 s)
                PASS  coverage     lines 99.623 %, branches 99.18 %  (--out build/cov_p)
 
 .. list-table:: Wall time of the changed entries (RTL, -O1)
@@ -698,11 +699,11 @@ Sign-off on the committed testbench (68c7023), two threads each on a shared mach
      - top
      - partition
    * - ``config_traffic,deskew_lock_behind``
-     - 14.0 s
-     - 9.2 s
+     - 10.4 s
+     - 11.9 s
    * - ``backpressure,deskew_lead_leave``
-     - 13.0 s
-     - 8.4 s
+     - 10.3 s
+     - 9.6 s
 
 Alone, on the top's bench with a coverage build beside it, ``test=deskew_lock_behind`` takes 4.0 s and
 ``test=deskew_lead_leave`` 3.9 s, against 6.3 s for ``test=config_traffic`` and 7.8 s for ``test=backpressure``.
