@@ -708,10 +708,21 @@ on 68c7023, which differ only in the wording of two bench messages::
 Alone, on the top's bench with a coverage build beside it, ``test=deskew_lock_behind`` takes 4.0 s and
 ``test=deskew_lead_leave`` 3.9 s, against 6.3 s for ``test=config_traffic`` and 7.8 s for ``test=backpressure``.
 
+The top's draw on 5f8995e, which has the same RTL (``signoff run signoff/fgmx_top.toml --only mutants -j 4 --out
+build/mutants_t``, 2,279 s), met the same two changes as 96 and 107 and caught both with the new entries::
+
+    PASS  mutants      2 of 2 items passed, 2279 s
+            all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+            control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+            note: survivor 2 (all): rtl/partition/tx_interleaver.sv:137: ... (proved equivalent above)
+    96,control,caught,"test=backpressure,deskew_lead_leave,reg_clk_cycles=1", ... g_slot[2].behind_after_pop
+    107,control,caught,"test=config_traffic,deskew_lock_behind,reg_clk_cycles=1", ... g_slot[3].behind_after_pop
+
 Still open
 ----------
 
-- Neither draw has been run again with the new runs, so the draws' own figures still show 95 and 106.
+- The partition's draw was not run again. It left no survivor before, and the new runs change only the
+  testbench.
 - ``test=deskew_lead_leave`` reaches survivor 95 only while the leave write lands within a few cycles of S's block
   8 of frame 3, which the start cycles per column were chosen for. A slower register path fails the run as a bench
   fault; a faster one would still check the stated behaviour but could miss the mutant.

@@ -135,8 +135,7 @@ Open items:
   `test=deskew_drop_oldest` and `test=deskew_every_slot` were written for them and catch 90 and 4. The top's
   draw in CI of e11ef8c left 95 and 106 (the same term in the behind test of the head after a pop, in
   partition 2 slot 2 and partition 6 slot 3). `test=deskew_lead_leave` and `test=deskew_lock_behind` now catch
-  both, in copies of the RTL with either change and in that draw's own mutated design; no draw has been run with
-  them yet (`runs/mutants.rst`).
+  both, and the top's draw on 5f8995e caught 29 of 30 and 20 of 20, its survivor being 2 (`runs/mutants.rst`).
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
