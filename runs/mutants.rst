@@ -721,8 +721,8 @@ build/mutants_t``, 2,279 s), met the same two changes as 96 and 107 and caught b
 Still open
 ----------
 
-- The partition's draw was not run again. It left no survivor before, and the new runs change only the
-  testbench.
+- Nothing for the draws. The partition's draw on 665196d (``--only mutants -j 4 --out build/mutants_p``, 684 s)
+  caught 30 of 30 over all modules (1 proved equivalent) and 20 of 20 in control logic.
 - ``test=deskew_lead_leave`` reaches survivor 95 only while the leave write lands within a few cycles of S's block
   8 of frame 3, which the start cycles per column were chosen for. A slower register path fails the run as a bench
   fault; a faster one would still check the stated behaviour but could miss the mutant.
