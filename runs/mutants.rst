@@ -675,7 +675,7 @@ and every mutated copy fails::
     95,  partition 2 slot 2: partition 2 never received slot 12's block of index 589 (line cycle 7410)
     95,  every partition:    the same for all eight partitions, index 589
 
-We also built the bench on the draw's own mutated design, ``mutated.v`` with ``rtl27.sv`` and ``nets.v`` of the
+The bench was also built on the draw's own mutated design, ``mutated.v`` with ``rtl27.sv`` and ``nets.v`` of the
 CI run of e11ef8c, whose RTL is the same as now, with the testbench of 68c7023 (``build/cimut``). With
 ``+signoff_mutant=150`` both entries pass; with the survivors::
 
