@@ -127,8 +127,9 @@ Open items:
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 2,358 s for d68edff on seven
   cores at nice 5 beside the release run's top ECO round, 1,587 s for 7977f4b with nothing else running, 2,641 s
   for c684943 on seven cores beside the top's first ECO round of T20, 2,309 s for 917c8a9 at nice 5 beside
-  P18's detailed route and two bench runs, and 3,207 s for e11ef8c at nice 5 beside T21's detailed route and a
-  mutants run (later commits change documents only).
+  P18's detailed route and two bench runs, 3,207 s for e11ef8c at nice 5 beside T21's detailed route and a
+  mutants run, and 2,288 s for 3f517b0 (the runs `deskew_lock_behind` and `deskew_lead_leave`) at nice 10 beside
+  T21's first ECO round (later commits change documents only).
 - Mutants: the top's survivor 2 is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`),
   which the draw does not count. On 917c8a9 the partition's draw left 90 (the deskew's drop of the oldest block)
   and the top's 4, 96 and 107 (the deskew's same-frame behind test in one slot of one partition each);
