@@ -582,14 +582,15 @@ standard-cell area without macros. Utilization follows the design plan's definit
    * - T21
      - top, RTL 917c8a9, on P18's views (release run of the new RTL)
      - 600.858 x 288.63
-     - detailed route, fourth pass (2,555 violations after the third); stopped with the work
-     - +15.2 (global route)
+     - GDS after four ECO rounds (one routed, three with nothing to repair); sign-off run S22, see
+       ``closure.rst``, tenth round
+     - +1.5 (extracted, stage)
      - 0
-     - not measured
+     - +6.3 at FF
      - 0
-     - not measured
-     - not measured
-     - not measured
+     - 0 (router)
+     - 36,227
+     - 4,554
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -640,6 +641,10 @@ T20 is the same run continued in its checkout at c684943, whose top ECO stage ch
 partition, its views and the top through detailed route held, and the four ECO rounds, finishing and GDS ran at
 eight threads; it was stopped again before its sign-off steps. Its row gives the finishing stage's setup and the
 last ECO round's FF hold.
+T21 is the top of the release run of the new RTL (``make abstract-top`` and ``make final-top`` at eight threads
+in the checkout of P18, at 917c8a9 and from 55cdc13 on, whose later commits change tests and documents only).
+Its detailed route was stopped once in its fourth pass and ran again from the global route database; its row
+gives the finishing stage's extracted figures.
 
 RTL freeze
 ==========

@@ -7,8 +7,8 @@ each client owning sub-slots of about 10 Mb/s. It is built on ASAP7 for 1.1 GHz:
 
 <img src="runs/top_routed.png" width="640" alt="routed block: eight partition outlines in two rows, the spine's wiring between them">
 
-The routed block (run T20, the top of the release run of 7d05752 continued at c684943, written by
-`flow/top/image.tcl` from its final database): two rows of four partitions, the bottom row mirrored, and the spine between them with the line bus
+The routed block (run T21, the top of the release run of the RTL of 065e35b, written by `flow/top/image.tcl`
+from its final database): two rows of four partitions, the bottom row mirrored, and the spine between them with the line bus
 entering at the west edge. The routed partition (run P17, written by `flow/image.tcl` and reduced to 64 colours
 with ImageMagick) is in `runs/partition_routed.png`.
 
@@ -42,8 +42,11 @@ layout runs the same flow stages as P17 and T20, and no ECO script or patch of t
   at every corner and mode and the scan shift simulation pass; the rule audit fails on the clock layers with 52
   markers and 23.8 um (pending).
 - T21: the partition's abstract from P18 (mean register latency 246.9 ps at SS, 184.2 ps at TT, 149.4 ps at
-  FF), then the top from synthesis: clock tree 349 s, global route 378 s (setup +15.2 ps), and detailed route
-  in its fourth pass (2,555 violations after the third) when these figures were written.
+  FF), then the top from synthesis: clock tree 349 s, global route 378 s (setup +15.2 ps), detailed route
+  7,504 s (0 violations), four ECO rounds 6,878, 244, 258 and 245 s (297 hold buffers and four clock delay
+  buffers in the first, nothing to repair after it), finishing 218 s. The finishing stage reads setup +1.5 ps at
+  SS (inside the spine's receive distributor), hold +23.4 ps at SS and +6.3 ps at FF, 36,227 cells and
+  4,553.6 um2 of cells, and partition clock pins at 341.3 to 350.0 ps at SS.
 
 Still to do for release 1.0: T21's detailed route and four ECO rounds (about 3.5 hours at eight threads for T20),
 its sign-off run after S21 (about 1.7 hours), the project's scripts on both levels (flat timing, channels and the
