@@ -15,16 +15,16 @@ fgmx_partition,timed_endpoints,44542
 fgmx_partition,wire_length_um,288644
 fgmx_top,bench_blocks_per_kcycle,357
 fgmx_top,bench_cycles,113138
-fgmx_top,cell_area_um2,4376.99
+fgmx_top,cell_area_um2,4378.29
 fgmx_top,core_area_um2,171509
 fgmx_top,die_area_um2,173426
 fgmx_top,excepted_endpoints,520
 fgmx_top,exceptions,15
-fgmx_top,hold_slack_ns,0.006
+fgmx_top,hold_slack_ns,0.006294
 fgmx_top,max_delays_ns,0.909
 fgmx_top,period_ns,0.909
-fgmx_top,power_mw,220.605
-fgmx_top,setup_slack_ns,0.0205
+fgmx_top,power_mw,222.429
+fgmx_top,setup_slack_ns,0.001533
 fgmx_top,synth_cells,24693
 fgmx_top,timed_endpoints,27529
-fgmx_top,wire_length_um,514477
+fgmx_top,wire_length_um,513526

@@ -15,10 +15,11 @@ with ImageMagick) is in `runs/partition_routed.png`.
 ## Status
 
 **The RTL changed at 065e35b (the transmit region's wrap at 512, and the deskew's behind test and release latency;
-`runs/runs.rst`, RTL freeze), so the block is not signed off on the current RTL and release 1.0 is not cut. The
-partition of the new RTL, P18, passes sign-off (`SIGNOFF PASS fgmx_partition` in S21). The top on P18's views,
-T21, was in detailed route when these figures were written, and has not been signed off. The project's rule audit
-fails on the clock layers (pending).**
+`runs/runs.rst`, RTL freeze). Both levels of the new RTL pass sign-off: the partition P18 (`SIGNOFF PASS
+fgmx_partition` in S21) and the top T21 on P18's views (`SIGNOFF PASS fgmx_top` in S22, which wrote the top's
+record rather than comparing it). Flat timing of the block passes in both modes at SS and FF. The project's rule
+audit fails on the clock layers (pending), the top's other scripts and `make handoff` have not run on T21, and
+release 1.0 is not cut.**
 
 P18 and T21 are the release run of the new RTL: `make final-partition` in a clean clone of 065e35b at eight
 threads, then in the same checkout at 917c8a9 `make abstract-top` and `make final-top`, as `make signoff` runs
@@ -47,36 +48,46 @@ layout runs the same flow stages as P17 and T20, and no ECO script or patch of t
   buffers in the first, nothing to repair after it), finishing 218 s. The finishing stage reads setup +1.5 ps at
   SS (inside the spine's receive distributor), hold +23.4 ps at SS and +6.3 ps at FF, 36,227 cells and
   4,553.6 um2 of cells, and partition clock pins at 341.3 to 350.0 ps at SS.
+- S22, `signoff run signoff/fgmx_top.toml -j 15 --record` on T21 at ba459c1 with S21 as the partition's report
+  (4,615 s): `SIGNOFF PASS fgmx_top`, 29 passed (frozen, antenna, rebuilt, faults not applicable; record not
+  applicable, since the run wrote its 15 figures to `runs/signoff.csv`, committed here, instead of comparing).
+  Setup +1.5 / +154.7 / +227.0 ps at SS / TT / FF, shift +421.4 ps, hold +23.4 / +12.7 / +6.3 ps, port skew
+  17.8 ps, clock slew 36.4 ps, IR drop 1.554% (10.9 mV), power 222.4 mW, 30,214 placed cells, 4,378.3 um2,
+  513,526 um of wire, drc 0 markers judged on 354 windows, lvs 7 of 7, bench 16 of 16, gatesim 24 of 24,
+  coverage 99.72% / 99.60%, mutants 29 of 30 (survivor 2, proved equivalent) and 20 of 20.
+- Flat timing of T21 with P18 (`make flat-timing` on S22's and S21's parasitics, 3,100 s beside S22): pass in
+  both modes, worst setup +1.5 ps at SS (functional) and worst hold +6.1 ps at FF; across the partition
+  boundaries the worst hold is +7.8 ps at FF (`u_partition_2/line_tx_data[12]_reg` to the transmit scheduler).
 
-Still to do for release 1.0: T21's detailed route and four ECO rounds (about 3.5 hours at eight threads for T20),
-its sign-off run after S21 (about 1.7 hours), the project's scripts on both levels (flat timing, channels and the
-top's checks), `make handoff`, and the rule audit's clock layers.
+Still to do for release 1.0: the top's project scripts on T21 (utilization, channels, SLVT share, clock report,
+scan shift simulation, rule audit), `make handoff` from P18 and T21, a sign-off run that compares the top's new
+record, one `make signoff` of the release commit from a clean checkout, and the rule audit's clock layers. The
+setup margin of T21 is thin (+1.5 ps, inside the spine's receive distributor).
 
-| target (specification) | partition: P18 (RTL 065e35b), S21 | top: T20 (RTL before 065e35b, on P17), S19 |
+| target (specification) | partition: P18 (RTL 065e35b), S21 | top: T21 (RTL 065e35b, on P18), S22 |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | +4.1 ps; shift mode +5,530.9 ps | +20.5 ps; shift +372.6 ps |
-| hold at SS and FF, both modes | +11.7 ps SS, +6.3 ps FF | +19.8 ps SS, +6.0 ps FF |
+| core_clk 1.1 GHz at SS with OCV, setup | +4.1 ps; shift mode +5,530.9 ps | +1.5 ps; shift +421.4 ps |
+| hold at SS and FF, both modes | +11.7 ps SS, +6.3 ps FF | +23.4 ps SS, +6.3 ps FF |
 | routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass | the same |
 | partition utilization 56% (routed) | 59.31% (`scripts/utilization.tcl`), pass | no target |
-| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um |
-| channels at most 10 um | not applicable | pass, no cells in them (`scripts/channels.tcl`) |
-| SLVT at most 25% of cells | 3.45% | 0.10% |
-| clock slew 60 ps at TT | 32.4 ps | 45.9 ps |
-| port skew at port registers, 45.45 ps | 42.5 ps (SS) | 14.3 ps (SS) |
-| one target latency for every core_clk register | registers' mean 246.9 ps after the pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode | spine registers' mean 584.3 ps at SS, partition pins 328.2 to 332.6 ps; clock report passes |
-| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 52 markers, 23.8 um (**fail**) | 46 markers, 30.0 um (**fail**) |
-| IR drop 1.0% partition, 2.0% top | 0.936% (VDD) | 1.541% (VDD) |
-| power at the signed-off periods | 25.4 mW | block 220.6 mW with P17 (plan: 235 mW) |
+| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um (channels script not run on T21) |
+| channels at most 10 um | not applicable | pass on T20 (`scripts/channels.tcl`); not run on T21 |
+| SLVT at most 25% of cells | 3.45% | 0.1% (finishing stage of T21; script not run on T21) |
+| clock slew 60 ps at TT | 32.4 ps | 36.4 ps |
+| port skew at port registers, 45.45 ps | 42.5 ps (SS) | 17.8 ps (SS) |
+| one target latency for every core_clk register | registers' mean 246.9 ps after the pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
+| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 52 markers, 23.8 um (**fail**) | 46 markers, 30.0 um on T20 (**fail**); not run on T21 |
+| IR drop 1.0% partition, 2.0% top | 0.936% (VDD) | 1.554% (VDD) |
+| power at the signed-off periods | 25.4 mW | block 222.4 mW with P18 (plan: 235 mW) |
 | blocks per 1,000 cycles at least 357 | 357 | 357 |
 | mutants 26 of 30 and 14 of 20 | 30/30 and 20/20 | 29/30 and 20/20 |
-| coverage 90% of lines and branches | 99.62% / 99.18% | 100% / 99.8% |
+| coverage 90% of lines and branches | 99.62% / 99.18% | 99.72% / 99.60% |
 | gate-level simulation | 24 of 24 | 24 of 24 |
-| flat timing of the block (project's check) | not run on P18 (needs T21) | pass on P17 and T20 (`runs/closure.rst`, ninth round) |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 45,437 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,072 |
+| flat timing of the block (project's check) | pass on P18 with T21 | pass, both modes at SS and FF (setup +1.5 ps, hold +6.1 ps) |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 45,437 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,227 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
-size check allows synthesized cells up to 1.5 times them, and both levels pass it. The top column is the last
-signed-off top, on the RTL before 065e35b, and stands until T21 is signed off.
+size check allows synthesized cells up to 1.5 times them, and both levels pass it.
 
 Earlier sign-off: on the RTL before 065e35b, S16 on P17 gave `SIGNOFF PASS fgmx_partition` and S19 on T20 gave
 `SIGNOFF PASS fgmx_top`, flat timing of the block passed in both modes at SS and FF, and `make handoff` ran from
@@ -104,8 +115,7 @@ Open items:
   the earliest oldest block at once. The run allows one line period after the leave and does not judge it.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
   client whose region wraps, since the specification leaves the latter undefined.
-- The top of the current RTL and release 1.0: T21's detailed route and ECO rounds, its sign-off run, flat timing
-  and the top's scripts, and `make handoff` (above). One `make signoff` of the release commit from a clean
+- Release 1.0: the top's scripts on T21 and `make handoff` (above). One `make signoff` of the release commit from a clean
   checkout has not been run.
 - No run reaches the deskew's rejection of a block that arrives while the slot's oldest is being released with
   five more behind it (`rx_deskew.sv`, the reject path; the coverage figures above count it as missed).
@@ -144,8 +154,8 @@ Open items:
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
 the project's layout checks, each seen to fail on a bad input; sign-off of the partition on the current RTL
-(S21) and of both levels on the RTL before 065e35b (S16, S19); flat timing of the block in both modes at SS and
-FF on the RTL before 065e35b (T20); the partition's utilization (59.31% on P18); the partition's timing views
+(S21) and of the top on it (S22 on T21), and of both levels on the RTL before 065e35b (S16, S19); flat timing of
+the block in both modes at SS and FF on the current RTL (T21 with P18) and before it (T20); the partition's utilization (59.31% on P18); the partition's timing views
 with derated input checks tabled over input slew and the top's clock pin slew; the spine registers at the
 partitions' registers' mean arrival; the partition's setup, port skew and clock slew (P18); the top's setup at the partition inputs after routing (pin
 balance in the ECO); the gate-level simulation of both levels; SRAM power counted once at sign-off, and the top's
