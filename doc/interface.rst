@@ -596,9 +596,9 @@ sub-slot names the client. Each client has a read-side packet state, which the c
      - the head block, which is read. A terminate or error block ends the packet.
 
 A complete packet is stored when the FIFO holds a block behind the head whose flag ends the packet, which is its
-terminate or error block. Short last packets therefore start even when the threshold is above their length. The start threshold must be
-at most the region size less 8. Idle
-blocks are inserted only between packets. An underrun counts in ``TX_UNDERRUN_COUNT`` and sets the client's bit in
+terminate or error block. Short last packets therefore start even when the threshold is above their length. For a
+region of 8 blocks or more, the start threshold must be at most the region size less 8. Idle blocks are inserted only
+between packets. An underrun counts in ``TX_UNDERRUN_COUNT`` and sets the client's bit in
 ``TX_UNDERRUN_CLIENTS``. A client that owns sub-slots in several slots has its blocks read in order of block index
 and then of slot number, because its partition's transmit positions follow rising slot number.
 
