@@ -143,6 +143,38 @@ module rx_deskew (
     end
   end
 
+  // EARLIEST HEAD
+  // Heads of the slots taking part lie less than half a multiframe after the release index, so their order is
+  // that of the frame distance from the index and then of the block number.
+
+  logic [SLOTS-1:0]      holding;
+  logic [SLOTS-1:0][4:0] head_distance;
+  logic [SLOTS-1:0]      earliest;
+  logic [12:0]           earliest_index;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [5:0] difference;
+      holding[k] = take_part[k] && nonempty[k];
+      difference = {1'b0, head_frame[k]} - {1'b0, index_frame};
+      head_distance[k] = difference[5] ? difference[4:0] + 5'(MULTIFRAME_FRAMES) : difference[4:0];
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      earliest[k] = holding[k];
+      for (int j = 0; j < SLOTS; j++) begin
+        if ((j != k) && holding[j] && ({head_distance[j], head_number[j]} < {head_distance[k], head_number[k]})) begin
+          earliest[k] = 1'b0;
+        end
+      end
+    end
+    earliest_index = '0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (earliest[k]) begin
+        earliest_index = {head_frame[k], head_number[k]};
+      end
+    end
+  end
+
   // RELEASE STEP
   // A step starts when no slot taking part is empty or behind. The start only records the slots that hold
   // the index; they are released one a cycle from the next cycle on, which keeps the start decision out of
@@ -154,13 +186,19 @@ module rx_deskew (
   logic [SLOTS-1:0] start_mask;
   logic [SLOTS-1:0] in_step;
   logic [SLOTS-1:0] pop_release;
+  logic             jump;
 
   assign active_mask = step_mask & take_part;
   assign step_active = |active_mask;
   assign pop_release = active_mask & (~active_mask + 1'b1);
   assign step_start = !step_active && !(|waiting) && !(|stale);
-  assign start_mask = step_start ? (take_part & nonempty & equal_flag) : '0;
+  assign start_mask = step_start ? (holding & equal_flag) : '0;
   assign in_step = active_mask | start_mask;
+
+  // When no slot taking part holds the index, as after the slot that held the releases back has left, the index
+  // jumps to the earliest head at once and the step starts in the next cycle, so that no block waits for the
+  // index to catch up while later ones count against the five.
+  assign jump = step_start && (start_mask == '0) && (holding != '0);
 
   // OVERFLOW
   // A block in the release step no longer counts against the five. Beyond the skew the oldest block is
@@ -193,7 +231,7 @@ module rx_deskew (
   logic [12:0]      index_advanced;
 
   assign step_mask_next = ((active_mask & ~pop_release) | start_mask) & ~reject;
-  assign advance = step_active ? (step_mask_next == '0) : (step_start && (start_mask == '0));
+  assign advance = step_active ? (step_mask_next == '0) : (step_start && (holding == '0));
 
   // A slot that takes part alone sets the release index from its own blocks.
   always_comb begin
@@ -216,6 +254,8 @@ module rx_deskew (
       if (anchor) begin
         index_frame <= block_frame;
         index_number <= block_number;
+      end else if (jump) begin
+        {index_frame, index_number} <= earliest_index;
       end else if (advance) begin
         {index_frame, index_number} <= index_advanced;
       end
@@ -289,6 +329,12 @@ module rx_deskew (
                                                              : next_index(head_frame[k], head_number[k]);
     assign head_kept = (arrive[k] && (count[k] == 3'd0)) ? {block_frame, block_number} : head_index;
 
+    // In a jump no slot is in the step, so a block that arrives at a full slot drops the head or empties the
+    // slot, and its flag is cleared without waiting for the pop.
+    logic full_arrive;
+
+    assign full_arrive = arrive[k] && (count[k] >= 3'(DEPTH));
+
     logic [1:0] equal_kept;
     logic [1:0] equal_after_pop;
     logic [1:0] behind_kept;
@@ -304,6 +350,9 @@ module rx_deskew (
       {head_frame[k], head_number[k]} <= pop ? head_after_pop : head_kept;
       if (anchor) begin
         equal_flag[k] <= 1'b1;
+        behind_flag[k] <= 1'b0;
+      end else if (jump) begin
+        equal_flag[k] <= earliest[k] && !full_arrive;
         behind_flag[k] <= 1'b0;
       end else if (pop) begin
         equal_flag[k] <= equal_after_pop[advance];
