@@ -61,7 +61,7 @@
       "+test=reset_reg",
       "+test=reset_both +reg_clk_cycles=1",
       "+test=config_traffic,deskew_lock_behind +reg_clk_cycles=1",
-      "+test=map_errors,deskew_drop_oldest +reg_clk_cycles=1",
+      "+test=map_errors,deskew_drop_oldest,deskew_long_hold +reg_clk_cycles=1",
       "+test=relock,deskew_every_slot +reg_clk_cycles=1",
       "+test=backpressure,deskew_lead_leave +reg_clk_cycles=1",
       "+test=multislot,deskew_join +reg_clk_cycles=1",

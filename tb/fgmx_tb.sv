@@ -248,6 +248,8 @@ module fgmx_tb;
   int edge_join_cycle [PARTITIONS];
   int edge_held_out [PARTITIONS];                  // blocks delivered while they had to wait
   int edge_lost [PARTITIONS];
+  int edge_lost_first [PARTITIONS];                // line cycles of the first and last of those
+  int edge_lost_last [PARTITIONS];
   int edge_words [PARTITIONS];
 
   // CLIENT MODELS
@@ -910,8 +912,10 @@ module fgmx_tb;
         if (edge_lost[p] == 0) begin
           fail($sformatf("partition %0d client %0d never received slot %0d's block of index %0d (line cycle %0d)", p,
                          c, edge_slot[p], edge_sent_index[p][0], edge_sent[p][0]));
+          edge_lost_first[p] = edge_sent[p][0];
         end
         edge_lost[p]++;
+        edge_lost_last[p] = edge_sent[p][0];
       end
       void'(edge_sent[p].pop_front());
       void'(edge_sent_index[p].pop_front());
@@ -1581,6 +1585,8 @@ module fgmx_tb;
       edge_dropped[p] = 0;
       edge_held_out[p] = 0;
       edge_lost[p] = 0;
+      edge_lost_first[p] = -1;
+      edge_lost_last[p] = -1;
       edge_words[p] = 0;
       for (int c = 0; c < CLIENTS; c++) begin
         /*verilator unroll_disable*/
@@ -4863,6 +4869,213 @@ module fgmx_tb;
     every_on = 1'b0;
   endtask
 
+  // DESKEW_LONG_HOLD
+  // Local slot 0 (A) of partitions 7 and 0 takes part in the deskew alone, with a stream that the bench makes up and
+  // data for client 5 in every payload block. Local slot 3 (B) is locked, with idle payload 556 blocks behind A, two
+  // receive line cycles before it in the period. B joins after A's block j and takes part for 320 periods. Every
+  // block of B is behind the last released index and is discarded, so A holds its five newest blocks and drops its
+  // oldest at each new one. B leaves after A's block k, and A, now alone, must release the five blocks that it
+  // holds. None of A's later blocks is a sixth, so every data block of A from k - 3 on must arrive, and deskew_error
+  // must stay clear once EVENTS is cleared 100 cycles after the leave. Where each write lands within its access is
+  // not specified, so A's blocks j + 1, j + 2, k - 5 and k - 4 may arrive or not, and those in between must not.
+  // Partition 0 runs the same events a period or two after partition 7.
+  localparam int HOLD_CLIENT = 5;
+  localparam int HOLD_SLOT_A = 0;
+  localparam int HOLD_SLOT_B = 3;
+  localparam int HOLD_CYCLE_A = 9;
+  localparam int HOLD_CYCLE_B = 7;
+  localparam int HOLD_BEHIND = 556;                // blocks that B runs behind A
+  localparam int HOLD_PERIODS = 320;               // periods that B takes part
+  localparam int HOLD_ALONE = 20;                  // periods in which A sends data alone before the join
+  localparam int HOLD_CLEAR = 100;                 // cycles from the leave's answer to the EVENTS clear
+  localparam int HOLD_UNSURE = 6;                  // cycles after a block in which a join or leave may count for it
+  localparam int HOLD_PARTITION [2] = '{7, 0};
+
+  task automatic run_deskew_long_hold();
+    int p;
+    int slot_a;
+    int slot_b;
+    int origin;
+    int distance;
+    int index;
+    int join_period [2];
+    int join_index [2];
+    int leave_period;
+    int leave_index [2];
+    int leave_answer [2];
+    int drops [2];
+    logic [31:0] data;
+    cycle_limit = 40_000;
+    clear_plan();
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      slot_a = LOCAL_SLOTS * p + HOLD_SLOT_A;
+      slot_b = LOCAL_SLOTS * p + HOLD_SLOT_B;
+      plan_rx_map[LANES * HOLD_CYCLE_A + 1 - i] = slot_a;
+      line_rx_slot[LANES * HOLD_CYCLE_A + 1 - i] = slot_a;
+      plan_rx_map[LANES * HOLD_CYCLE_B + i] = slot_b;
+      line_rx_slot[LANES * HOLD_CYCLE_B + i] = slot_b;
+      far_stream[slot_a] = 1'b1;
+      far_stream[slot_b] = 1'b1;
+      far_shift[slot_a] = 1000;
+      far_shift[slot_b] = far_shift[slot_a] - HOLD_BEHIND;
+      plan_rx_enable[p] = 5'(1 << HOLD_SLOT_A);
+      plan_lock[p] = 5'(1 << HOLD_SLOT_A) | 5'(1 << HOLD_SLOT_B);
+      plan_rx_calendar[slot_a] = 1'b1;
+      for (int s = 0; s < SUBSLOTS; s++) begin
+        /*verilator unroll_disable*/
+        plan_rx_cal[slot_a][s] = HOLD_CLIENT;
+      end
+      plan_client[p][HOLD_CLIENT] = 1'b1;
+      plan_rx_size[p][HOLD_CLIENT] = 64;
+      sink_check[p] = 1'b0;
+      edge_check[p] = 1'b1;
+      edge_slot[p] = slot_a;
+    end
+    power_up();
+    bring_up();
+    wait_for_lock();
+    wait_core(6 * PERIOD_CYCLES);
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      expect_register(partition_address(p, 16'h002), 32'h0, $sformatf("partition %0d EVENTS before the join", p));
+      for (int s = 0; s < SUBSLOTS; s++) begin
+        /*verilator unroll_disable*/
+        far_data[LOCAL_SLOTS * p + HOLD_SLOT_A][s] = 1'b1;
+      end
+    end
+    wait_core(HOLD_ALONE * PERIOD_CYCLES);
+
+    // Join after A's block j
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      slot_a = LOCAL_SLOTS * p + HOLD_SLOT_A;
+      while (rx_cycle != HOLD_CYCLE_A) begin
+        wait_core(1);
+      end
+      origin = core_cycle;
+      join_period[i] = rx_base;
+      join_index[i] = index_step(0, rx_base + far_shift[slot_a]);
+      wait_core(HOLD_UNSURE + 2);
+      edge_may_from[p].push_back(origin + 1);
+      edge_may_to[p].push_back(origin + 2 * PERIOD_CYCLES);
+      write_slot_enable(p, 5'b00000, 5'(1 << HOLD_SLOT_A) | 5'(1 << HOLD_SLOT_B));
+      edge_hold_after[p] = host_ack_cycle;
+      if (host_ack_cycle >= origin + 2 * PERIOD_CYCLES) begin
+        fail($sformatf("bench: partition %0d's join answered in cycle %0d, too late after index %0d", p,
+                       host_ack_cycle, join_index[i]));
+      end
+      $display("partition %0d: slot %0d joins after slot %0d's block of index %0d in cycle %0d, answered in cycle %0d",
+               p, LOCAL_SLOTS * p + HOLD_SLOT_B, slot_a, join_index[i], origin, host_ack_cycle);
+    end
+
+    // deskew_error from A's overflows
+    wait_core(20 * PERIOD_CYCLES);
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      read_register(partition_address(p, 16'h002), data);
+      if (!data[0]) begin
+        fail($sformatf("partition %0d: deskew_error not set while slot %0d held the release back", p,
+                       LOCAL_SLOTS * p + HOLD_SLOT_B));
+      end
+    end
+
+    // Leave after A's block k, with k - 5 to k in the payload of one frame
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      slot_a = LOCAL_SLOTS * p + HOLD_SLOT_A;
+      leave_period = join_period[i] + HOLD_PERIODS;
+      while (block_of(index_step(0, leave_period + far_shift[slot_a])) < 8) begin
+        leave_period++;
+      end
+      lock_wait(leave_period, HOLD_CYCLE_A, $sformatf("partition %0d's leave", p));
+      origin = core_cycle;
+      leave_index[i] = index_step(0, rx_base + far_shift[slot_a]);
+      wait_core(HOLD_UNSURE + 2);
+      edge_hold_after[p] = -1;
+      edge_may_from[p].push_back(origin - 5 * PERIOD_CYCLES);
+      edge_may_to[p].push_back(origin - 4 * PERIOD_CYCLES);
+      drops[i] = 0;
+      distance = index_step(join_index[i], leave_index[i]);
+      for (int step = 3; step <= distance - 6; step++) begin
+        /*verilator unroll_disable*/
+        index = index_step(0, join_index[i] + step);
+        edge_drop_index[p].push_back(index);
+        drops[i] += int'(block_of(index) >= 3);
+      end
+      write_slot_enable(p, 5'b00000, 5'(1 << HOLD_SLOT_A));
+      leave_answer[i] = host_ack_cycle;
+      if (host_ack_cycle >= origin + 2 * PERIOD_CYCLES) begin
+        fail($sformatf("bench: partition %0d's leave answered in cycle %0d, too late after index %0d", p,
+                       host_ack_cycle, leave_index[i]));
+      end
+      $display("partition %0d: slot %0d leaves after slot %0d's block of index %0d in cycle %0d, answered in cycle %0d",
+               p, LOCAL_SLOTS * p + HOLD_SLOT_B, slot_a, leave_index[i], origin, host_ack_cycle);
+    end
+
+    // EVENTS cleared, then no more overflow
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      if (core_cycle > leave_answer[i] + HOLD_CLEAR) begin
+        fail($sformatf("bench: partition %0d's EVENTS clear is late", p));
+      end else begin
+        wait_core(leave_answer[i] + HOLD_CLEAR - core_cycle);
+      end
+      write_register(partition_address(p, 16'h002), 32'h1);
+    end
+    wait_core(40 * PERIOD_CYCLES);
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      read_register(partition_address(p, 16'h002), data);
+      if (data[0]) begin
+        fail($sformatf("partition %0d: deskew_error set again after its clear %0d cycles after slot %0d's leave %s",
+                       p, HOLD_CLEAR, LOCAL_SLOTS * p + HOLD_SLOT_B,
+                       $sformatf("was answered, so slot %0d still took blocks as sixths", LOCAL_SLOTS * p + HOLD_SLOT_A)));
+        write_register(partition_address(p, 16'h002), 32'h1);
+      end
+    end
+
+    // Blocks that never arrived, against those that had to be dropped
+    wait_core(10 * PERIOD_CYCLES);
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = HOLD_PARTITION[i];
+      slot_a = LOCAL_SLOTS * p + HOLD_SLOT_A;
+      foreach (edge_sent[p][j]) begin
+        /*verilator unroll_disable*/
+        if (edge_sent[p][j] < core_cycle - 10 * PERIOD_CYCLES && !edge_must_drop(p, edge_sent_index[p][j])
+            && edge_required(p, edge_sent[p][j])) begin
+          if (edge_lost[p] == 0) begin
+            edge_lost_first[p] = edge_sent[p][j];
+          end
+          edge_lost[p]++;
+          edge_lost_last[p] = edge_sent[p][j];
+        end
+      end
+      if (edge_lost[p] > 0) begin
+        fail($sformatf("partition %0d: client %0d lost %0d data blocks of slot %0d, on the line %0d to %0d %s", p,
+                       HOLD_CLIENT, edge_lost[p], slot_a, edge_lost_first[p] - leave_answer[i],
+                       edge_lost_last[p] - leave_answer[i],
+                       $sformatf("cycles after the answer of slot %0d's leave, which followed index %0d",
+                                 LOCAL_SLOTS * p + HOLD_SLOT_B, leave_index[i])));
+      end
+      if (edge_dropped[p] != drops[i]) begin
+        fail($sformatf("partition %0d: %0d of slot %0d's %0d data blocks that had to be dropped were found missing",
+                       p, edge_dropped[p], slot_a, drops[i]));
+      end
+      $display("partition %0d: %0d data blocks of slot %0d delivered, %0d dropped as required, %0d lost", p,
+               edge_words[p], slot_a, edge_dropped[p], edge_lost[p]);
+    end
+    check_partitions();
+  endtask
+
   // RUN SELECTION
   // +test names one test or several separated by commas. Each of them starts from its own power-up, so the
   // bench's own state is set up afresh in a core and register reset between them.
@@ -4902,6 +5115,7 @@ module fgmx_tb;
       "deskew_drop_oldest": run_deskew_drop_oldest();
       "deskew_lock_behind": run_deskew_lock_behind();
       "deskew_lead_leave": run_deskew_lead_leave();
+      "deskew_long_hold": run_deskew_long_hold();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
