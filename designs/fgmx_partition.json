@@ -66,7 +66,7 @@
       "+test=backpressure,deskew_lead_leave +reg_clk_cycles=1",
       "+test=multislot,deskew_join +reg_clk_cycles=1",
       "+test=long_packets,deskew_half_edge +reg_clk_cycles=1",
-      "+test=underrun,region_wrap +reg_clk_cycles=1"
+      "+test=underrun,region_wrap,deskew_leave_order +reg_clk_cycles=1"
     ]
   },
   "spec": "doc/interface.rst",

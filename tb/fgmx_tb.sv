@@ -5076,6 +5076,255 @@ module fgmx_tb;
     check_partitions();
   endtask
 
+  // DESKEW_LEAVE_ORDER
+  // Partitions 0 and 6 carry made-up streams with data for client 7 in two groups of frame 2 for each of three
+  // rounds. In each round the slots that remain in the deskew hold blocks a fixed number apart, and the earliest of
+  // them, E, is numbered above a slot that leads it. In partition 0 local slot 3 is E and local slot 1 leads by 3. In
+  // partition 6 local slot 4 is E and local slots 2 and 0 lead by 1 and 3. Partition 0 then replaces slot 3 by local
+  // slot 0, and local slot 1 is E with slot 0 3 blocks ahead. A late slot, locked with idle payload 300 blocks behind,
+  // joins 20 periods before E's block 7 of the first group and holds back every release, so the others keep their
+  // five newest blocks. It leaves right after that block. No slot then holds the release index, and E holds the
+  // earliest oldest block, so E's blocks are released first, and each later index in slot order. Where the leave
+  // lands within its access is not specified. A data block that came on the line 7 periods or more before the write
+  // must have been dropped. One that came less than 5 periods, plus the 6 cycle allowance, before the answer must
+  // arrive, or less than 4 periods for a slot that leads E, whose oldest block becomes a sixth when its next block
+  // comes before E's earlier ones are released.
+  localparam int ORDER_FRAME = 2;
+  localparam int ORDER_PERIOD = 500;               // receive line period of partition 0's first leave
+  localparam int ORDER_SPACING = 6;                // periods from there to partition 6's leave
+  localparam int ORDER_JOIN = 20;                  // periods from a join of the late slot to its leave
+  localparam int ORDER_BEHIND = 300;               // blocks that the late slot runs behind the stream of lead 0
+  localparam int ORDER_UNSURE = 6;                 // cycles after the leave in which it may still count
+  localparam int ORDER_PARTITION [2] = '{0, 6};
+  localparam int ORDER_LATE [2] = '{4, 1};
+  localparam int ORDER_LEAD [2][LOCAL_SLOTS] = '{'{6, 3, -1, 0, -1}, '{3, -1, 1, -1, 0}};  // -1 for no stream
+
+  // Rounds in the order of their leaves, the first two from bring-up in partitions 0 and 6
+  localparam int ORDER_ROUNDS = 3;
+  localparam int ORDER_OF [ORDER_ROUNDS] = '{0, 1, 0};               // entry of ORDER_PARTITION
+  localparam logic [4:0] ORDER_REMAIN [ORDER_ROUNDS] = '{5'b01010, 5'b10101, 5'b00011};
+  localparam int ORDER_EARLIEST [ORDER_ROUNDS] = '{3, 4, 1};
+  localparam int ORDER_BLOCK [ORDER_ROUNDS] = '{10, 10, 50};         // E's block of the frame before the leave
+
+  int order_start [ORDER_ROUNDS];
+  int order_answer [ORDER_ROUNDS];
+
+  function automatic int order_slot(input int r, input int local_slot);
+    return LOCAL_SLOTS * ORDER_PARTITION[ORDER_OF[r]] + local_slot;
+  endfunction
+
+  function automatic int order_leave_period(input int r);
+    return ORDER_FRAME * FRAME_BLOCKS + ORDER_BLOCK[r] - far_shift[order_slot(r, ORDER_EARLIEST[r])];
+  endfunction
+
+  function automatic int order_first_group(input int r);
+    return (ORDER_BLOCK[r] - 3) / GROUP_BLOCKS;
+  endfunction
+
+  // Round whose data groups hold a block of partition p, or -1
+  function automatic int order_round(input int p, input int index);
+    int group;
+    group = (block_of(index) - 3) / GROUP_BLOCKS;
+    for (int r = 0; r < ORDER_ROUNDS; r++) begin
+      if (ORDER_PARTITION[ORDER_OF[r]] == p && frame_of(index) == ORDER_FRAME && block_of(index) >= 3
+          && (group == order_first_group(r) || group == order_first_group(r) + 1)) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int order_class(input int r, input int local_slot, input int line);
+    int lead;
+    int boundary;
+    if (line <= order_start[r] - 7 * PERIOD_CYCLES) begin
+      return EVERY_FORBIDDEN;
+    end
+    lead = ORDER_LEAD[ORDER_OF[r]][local_slot] - ORDER_LEAD[ORDER_OF[r]][ORDER_EARLIEST[r]];
+    boundary = order_answer[r] + ORDER_UNSURE - (lead > 0 ? 4 : 5) * PERIOD_CYCLES;
+    return line > boundary ? EVERY_REQUIRED : EVERY_EITHER;
+  endfunction
+
+  task automatic order_join(input int r);
+    int p;
+    p = ORDER_PARTITION[ORDER_OF[r]];
+    lock_wait(order_leave_period(r) - ORDER_JOIN, 0, $sformatf("partition %0d's join", p));
+    write_slot_enable(p, 5'b00000, ORDER_REMAIN[r] | 5'(1 << ORDER_LATE[ORDER_OF[r]]));
+  endtask
+
+  task automatic order_leave(input int r);
+    int p;
+    p = ORDER_PARTITION[ORDER_OF[r]];
+    lock_wait(order_leave_period(r), 1 + 2 * ORDER_EARLIEST[r], $sformatf("partition %0d's leave", p));
+    order_start[r] = core_cycle;
+    write_slot_enable(p, 5'b00000, ORDER_REMAIN[r]);
+    order_answer[r] = host_ack_cycle;
+
+    // E's block two before its newest must be held wherever the write lands
+    if (order_start[r] - 2 * PERIOD_CYCLES <= order_answer[r] + ORDER_UNSURE - 5 * PERIOD_CYCLES) begin
+      fail($sformatf("bench: partition %0d's leave answered in cycle %0d, too late after slot %0d's block in %s", p,
+                     order_answer[r], order_slot(r, ORDER_EARLIEST[r]), $sformatf("cycle %0d", order_start[r])));
+    end
+    $display("round %0d: slot %0d leaves after slot %0d's block %0d of frame %0d in cycle %0d, answered in %s", r,
+             order_slot(r, ORDER_LATE[ORDER_OF[r]]), order_slot(r, ORDER_EARLIEST[r]), ORDER_BLOCK[r], ORDER_FRAME,
+             order_start[r], $sformatf("cycle %0d", order_answer[r]));
+  endtask
+
+  task automatic order_check_delivery();
+    int p;
+    int r;
+    int slot;
+    int index;
+    int count;
+    int verdict;
+    int delivered [ORDER_ROUNDS];
+    int required [ORDER_ROUNDS];
+    int missing [ORDER_ROUNDS];
+    int forbidden [ORDER_ROUNDS];
+    for (int i = 0; i < ORDER_ROUNDS; i++) begin
+      delivered[i] = 0;
+      required[i] = 0;
+      missing[i] = 0;
+      forbidden[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = ORDER_PARTITION[i];
+      foreach (every_sent_slot[p][j]) begin
+        /*verilator unroll_disable*/
+        slot = every_sent_slot[p][j];
+        index = every_sent_index[p][j];
+        r = order_round(p, index);
+        if (r < 0) begin
+          fail($sformatf("bench: partition %0d sent slot %0d's data block of index %0d in no round", p, slot, index));
+          continue;
+        end
+        count = every_got.exists(every_key(slot, index)) ? every_got[every_key(slot, index)] : 0;
+        verdict = order_class(r, slot % LOCAL_SLOTS, every_sent_line[p][j]);
+        delivered[r] += count;
+        required[r] += int'(verdict == EVERY_REQUIRED);
+        if (count > 1) begin
+          fail($sformatf("partition %0d received slot %0d's block of index %0d %0d times", p, slot, index, count));
+        end else if (verdict == EVERY_REQUIRED && count == 0) begin
+          if (missing[r] == 0) begin
+            fail({$sformatf("partition %0d never received slot %0d's block of index %0d (line cycle %0d), ", p, slot,
+                            index, every_sent_line[p][j]),
+                  $sformatf("held or taken after slot %0d's leave, written in cycles %0d to %0d",
+                            order_slot(r, ORDER_LATE[ORDER_OF[r]]), order_start[r], order_answer[r])});
+          end
+          missing[r]++;
+        end else if (verdict == EVERY_FORBIDDEN && count == 1) begin
+          if (forbidden[r] == 0) begin
+            fail($sformatf("partition %0d received slot %0d's block of index %0d (line cycle %0d), which was a sixth",
+                           p, slot, index, every_sent_line[p][j]));
+          end
+          forbidden[r]++;
+        end
+      end
+    end
+    for (int i = 0; i < ORDER_ROUNDS; i++) begin
+      $display("round %0d: %0d data blocks delivered, %0d required, %0d missing, %0d delivered that were dropped", i,
+               delivered[i], required[i], missing[i], forbidden[i]);
+    end
+  endtask
+
+  task automatic run_deskew_leave_order();
+    int p;
+    int slot;
+    int base;
+    logic [31:0] data;
+    int entries [ENTRIES_PER_WORD];
+    cycle_limit = 40_000;
+    clear_plan();
+    every_got.delete();
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = ORDER_PARTITION[i];
+      every_last_key[p] = -1;
+      every_words[p] = 0;
+      every_sent_slot[p].delete();
+      every_sent_index[p].delete();
+      every_sent_line[p].delete();
+
+      // Lead 0 sends block ORDER_BLOCK[i] of the frame in period ORDER_PERIOD + ORDER_SPACING * i
+      base = ORDER_FRAME * FRAME_BLOCKS + ORDER_BLOCK[i] - ORDER_PERIOD - ORDER_SPACING * i;
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        /*verilator unroll_disable*/
+        if (ORDER_LEAD[i][k] < 0 && k != ORDER_LATE[i]) begin
+          continue;
+        end
+        slot = LOCAL_SLOTS * p + k;
+        plan_rx_map[LANES * (1 + 2 * k) + p % LANES] = slot;
+        line_rx_slot[LANES * (1 + 2 * k) + p % LANES] = slot;
+        far_stream[slot] = 1'b1;
+        far_shift[slot] = k == ORDER_LATE[i] ? base - ORDER_BEHIND : base + ORDER_LEAD[i][k];
+        plan_lock[p][k] = 1'b1;
+      end
+      plan_rx_enable[p] = ORDER_REMAIN[i];
+      plan_client[p][EVERY_CLIENT] = 1'b1;
+      plan_rx_size[p][EVERY_CLIENT] = 64;
+      sink_check[p] = 1'b0;
+    end
+    for (int r = 0; r < ORDER_ROUNDS; r++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        /*verilator unroll_disable*/
+        for (int g = order_first_group(r); g <= order_first_group(r) + 1 && ORDER_REMAIN[r][k]; g++) begin
+          /*verilator unroll_disable*/
+          far_data[order_slot(r, k)][20 * g + ORDER_FRAME] = 1'b1;
+        end
+      end
+    end
+    for (int j = 0; j < ENTRIES_PER_WORD; j++) begin
+      /*verilator unroll_disable*/
+      entries[j] = EVERY_CLIENT;
+    end
+    power_up();
+    bring_up();
+    every_on = 1'b1;
+    for (int r = 0; r < ORDER_ROUNDS; r++) begin
+      /*verilator unroll_disable*/
+      p = ORDER_PARTITION[ORDER_OF[r]];
+      for (int k = 0; k < LOCAL_SLOTS; k++) begin
+        /*verilator unroll_disable*/
+        for (int g = order_first_group(r); g <= order_first_group(r) + 1 && ORDER_REMAIN[r][k]; g++) begin
+          /*verilator unroll_disable*/
+          write_calendar_word(p, 1'b1, calendar_word(k, 20 * g + ORDER_FRAME), calendar_value(entries, plan_shadow[p]));
+        end
+      end
+    end
+    wait_for_lock();
+
+    // Late slots join, then leave after E's block
+    order_join(0);
+    order_join(1);
+    order_leave(0);
+    order_leave(1);
+
+    // Partition 0 again, with slot 0 in place of slot 3
+    lock_wait(order_leave_period(2) - ORDER_JOIN - 2, 0, "partition 0's change of slots");
+    write_slot_enable(ORDER_PARTITION[ORDER_OF[2]], 5'b00000, ORDER_REMAIN[2]);
+    order_join(2);
+    order_leave(2);
+
+    // deskew_error from the overflows, then cleared
+    wait_core(10 * PERIOD_CYCLES);
+    for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
+      p = ORDER_PARTITION[i];
+      read_register(partition_address(p, 16'h002), data);
+      if (!data[0]) begin
+        fail($sformatf("partition %0d: deskew_error not set after slot %0d held the release back", p,
+                       LOCAL_SLOTS * p + ORDER_LATE[i]));
+      end
+      write_register(partition_address(p, 16'h002), 32'h1);
+    end
+    wait_core(20 * PERIOD_CYCLES);
+    order_check_delivery();
+    check_partitions();
+    every_on = 1'b0;
+  endtask
+
   // RUN SELECTION
   // +test names one test or several separated by commas. Each of them starts from its own power-up, so the
   // bench's own state is set up afresh in a core and register reset between them.
@@ -5116,6 +5365,7 @@ module fgmx_tb;
       "deskew_lock_behind": run_deskew_lock_behind();
       "deskew_lead_leave": run_deskew_lead_leave();
       "deskew_long_hold": run_deskew_long_hold();
+      "deskew_leave_order": run_deskew_leave_order();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
