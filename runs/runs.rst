@@ -591,6 +591,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - 36,227
      - 4,554
+   * - P19
+     - partition, RTL e077932, release run of the deskew's index jump
+     - 137.7 x 116.64
+     - GDS after one ECO repair (a slew buffer, routed again); sign-off run S23, see ``closure.rst``, eleventh round
+     - +9.8 (extracted, stage)
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 (router)
+     - 46,377
+     - 6,731
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -599,7 +610,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19 and S23 in its eleventh).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -645,6 +656,9 @@ T21 is the top of the release run of the new RTL (``make abstract-top`` and ``ma
 in the checkout of P18, at 917c8a9 and from 55cdc13 on, whose later commits change tests and documents only).
 Its detailed route was stopped once in its fourth pass and ran again from the global route database; its row
 gives the finishing stage's extracted figures.
+P19 is the partition of the release run of e077932 (``make final-partition`` at eight threads in a clean clone
+of e077932, which later pulled 4eb3e5a, tests only). Its row gives the ECO stage's extracted setup and hold, and
+the finishing stage's cells and area.
 
 RTL freeze
 ==========
@@ -704,3 +718,13 @@ RTL changes after the freeze, each with the report or test that called for it:
   99.62% and 99.72%, branches 99.18% and 99.60%), and the partition's mutants pass (804 s). P17, T20, S16 and S19
   were built and signed off on the RTL before this change. The three runs share the bench's entries with earlier
   ones (``+test=underrun,region_wrap`` and so on), since the design check allows at most 12 entries.
+- e077932: the deskew jumps its release index to the earliest oldest block of the slots that take part when none of
+  them holds the index. It used to step one index a cycle, so after a slot that had held every release back left,
+  the remaining slots met the index only after as many cycles as the held indices (up to 1,949), and each block
+  that arrived meanwhile counted against the five. ``test=deskew_long_hold`` (slot 3 of partitions 7 and 0, 556
+  blocks behind slot 0, takes part for 320 periods and leaves): BENCH FAIL cycle 10782 on the RTL before, partition 7
+  client 5 never received slot 35's block of index 1717, 23 data blocks lost up to 245 cycles after the leave was
+  answered, and ``deskew_error`` set again after its clear. In the jump the equal flags are set for the earliest
+  heads, so the release step starts in the next cycle, one cycle after the start that a completing block gives.
+  With the change both benches pass (partition 15 of 15, top 16 of 16). Partition synthesis gives 40,161 cells
+  (39,113 before). P18, T21, S21 and S22 were built and signed off on the RTL before this change.

@@ -14,77 +14,72 @@ with ImageMagick) is in `runs/partition_routed.png`.
 
 ## Status
 
-**The RTL changed at 065e35b (the transmit region's wrap at 512, and the deskew's behind test and release latency;
-`runs/runs.rst`, RTL freeze). Both levels of the new RTL pass sign-off: the partition P18 (`SIGNOFF PASS
-fgmx_partition` in S21) and the top T21 on P18's views (`SIGNOFF PASS fgmx_top` in S22, which wrote the top's
-record rather than comparing it). Flat timing of the block passes in both modes at SS and FF. The project's rule
-audit fails on the clock layers (pending), the top's other scripts and `make handoff` have not run on T21, and
-release 1.0 is not cut.**
+**The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
+part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL is laid out (P19) and misses sign-off on
+one figure: port skew at SS is 48.7 ps against the limit of 45.45 ps (S23, `SIGNOFF FAIL fgmx_partition`, 27
+passed, failed clocks). The top of the new RTL is not laid out: its global route stage stops on six clock trunk
+guides off the clock layers. Sign-off of the top (S22 on T21) and flat timing are of the RTL before e077932.
+Release 1.0 is not cut.**
 
-P18 and T21 are the release run of the new RTL: `make final-partition` in a clean clone of 065e35b at eight
-threads, then in the same checkout at 917c8a9 `make abstract-top` and `make final-top`, as `make signoff` runs
-them. 917c8a9 changes the text of one line of `tx_buffer.sv` for the four-state simulation's compiler; its
-synthesized partition netlist is byte for byte that of 065e35b, so the partition's later stages held. The new
-layout runs the same flow stages as P17 and T20, and no ECO script or patch of theirs fell out of use.
+P19 is the release run of e077932: `make final-partition` in a clean clone of e077932 at eight threads (the
+clone later pulled 4eb3e5a, tests only), with the same flow as P18.
 
-- P18 (`runs/runs.rst`): 8,832 s through GDS by the stages' own times (detailed route 5,350 s beside CI and bench
-  runs). The partition's ECO stage read setup +4.1 ps and hold +11.7 ps at SS and +6.3 ps at FF on the extracted
-  parasitics and swapped nothing. 45,437 cells (stage count, P17 42,720) and 6,663.8 um2 of cells; synthesis
-  gives 39,103 cells against P17's 36,373.
-- S20, `make signoff-partition` on P18 at 917c8a9 (six jobs, 2,628 s): 28 passed and the record failed, as the
-  RTL's growth moved cell area (6,582.3 against 6,217 um2), synthesized cells (39,103 against 36,373), timed
-  endpoints and wire length beyond 2% of P17's record. The record was written again from P18 (30166ed: `signoff
-  run --only placement,routing,power,slack,constrained,exceptions,size,bench --record`, 1,066 s, 8 passed).
-- S21, `make signoff-partition` on P18 at 30166ed (six jobs, 2,720 s): `SIGNOFF PASS fgmx_partition`, 29 passed
-  (frozen, antenna, rebuilt, levels and faults not applicable). Its record check compared P18 with its own
-  record, and its mutants caught 30 of 30 and 20 of 20 with `test=deskew_drop_oldest`.
-- The project's scripts on P18 (`make -k rule-audit-partition utilization-partition slvt-share-partition
-  clock-report-partition scan-sim-partition` with S20's parasitics): utilization 59.31%, SLVT 3.45%, clock report
-  at every corner and mode and the scan shift simulation pass; the rule audit fails on the clock layers with 52
-  markers and 23.8 um (pending).
-- T21: the partition's abstract from P18 (mean register latency 246.9 ps at SS, 184.2 ps at TT, 149.4 ps at
-  FF), then the top from synthesis: clock tree 349 s, global route 378 s (setup +15.2 ps), detailed route
-  7,504 s (0 violations), four ECO rounds 6,878, 244, 258 and 245 s (297 hold buffers and four clock delay
-  buffers in the first, nothing to repair after it), finishing 218 s. The finishing stage reads setup +1.5 ps at
-  SS (inside the spine's receive distributor), hold +23.4 ps at SS and +6.3 ps at FF, 36,227 cells and
-  4,553.6 um2 of cells, and partition clock pins at 341.3 to 350.0 ps at SS.
-- S22, `signoff run signoff/fgmx_top.toml -j 15 --record` on T21 at ba459c1 with S21 as the partition's report
-  (4,615 s): `SIGNOFF PASS fgmx_top`, 29 passed (frozen, antenna, rebuilt, faults not applicable; record not
-  applicable, since the run wrote its 15 figures to `runs/signoff.csv`, committed here, instead of comparing).
-  Setup +1.5 / +154.7 / +227.0 ps at SS / TT / FF, shift +421.4 ps, hold +23.4 / +12.7 / +6.3 ps, port skew
-  17.8 ps, clock slew 36.4 ps, IR drop 1.554% (10.9 mV), power 222.4 mW, 30,214 placed cells, 4,378.3 um2,
-  513,526 um of wire, drc 0 markers judged on 354 windows, lvs 7 of 7, bench 16 of 16, gatesim 24 of 24,
-  coverage 99.72% / 99.60%, mutants 29 of 30 (survivor 2, proved equivalent) and 20 of 20.
-- Flat timing of T21 with P18 (`make flat-timing` on S22's and S21's parasitics, 3,100 s beside S22): pass in
-  both modes, worst setup +1.5 ps at SS (functional) and worst hold +6.1 ps at FF; across the partition
-  boundaries the worst hold is +7.8 ps at FF (`u_partition_2/line_tx_data[12]_reg` to the transmit scheduler).
+- P19 (`runs/runs.rst`): synthesis 40,161 cells (P18 39,113), clock tree 936 s, global route 779 s (setup
+  +10.8 ps, hold +5.0 ps at FF, no stray trunk guide), detailed route 5,287 s with 0 violations. The ECO stage
+  (2,324 s) read setup -1.5 ps at SS on the extracted parasitics, swapped one inverter to SLVT (+9.8 ps), buffered
+  one slew violation and routed again after one DRT-1231 retry (0 violations). Finishing stage: 46,377 cells,
+  6,731.1 um2 of cells, utilization 59.9%.
+- S23, `signoff run signoff/fgmx_partition.toml -j 6 --record` on P19 at 4eb3e5a (about 2,650 s): `SIGNOFF FAIL
+  fgmx_partition`, 27 passed, failed clocks; frozen, antenna, rebuilt, levels, faults and record not applicable
+  (the run wrote the record). Port skew at SS in functional mode is 48.7 ps over the limit of 45.45 ps: 10 of 8,426
+  port registers lie more than the limit before the mean arrival of 248.5 ps, the earliest `rx_fill[239]_reg` at
+  199.8 ps (P18: 42.5 ps), on a leaf behind client 23's receive-queue fill gate. TT and FF pass (36.0 ps,
+  29.4 ps). Setup +9.8 / +125.4 / +170.6 ps at SS / TT / FF,
+  hold +19.9 / +11.5 / +3.8 ps, clock slew 35.1 ps at TT, IR drop 0.849% (VDD) and 0.906% (VSS), power 25.41 mW,
+  cell area 6,649.7 um2, wire 301,410 um, drc and lvs pass, bench 15 of 15, gatesim 24 of 24, coverage 99.63% of
+  lines and 99.20% of branches, mutants 30 of 30 and 18 of 20 (the two survivors, 100 and 107, are caught by
+  `test=deskew_leave_order` of 320a943, whose draw gives 30 of 30 and 20 of 20).
+- The project's scripts on P19 (S23's parasitics): utilization 59.91%, SLVT 2.62%, the clock report at every
+  corner and mode and the scan shift simulation pass, each with its damaged copy failing; the rule audit fails on the clock layers
+  with 64 markers and 9.7 um of trunk wire off M5 and M6, above P17's 22 markers and 5.3 um (all M4 jogs and
+  landings with their vias on seven clock tree nets; padding and reserved tracks pass).
+- The abstract of P19 gives a mean register latency of 232.1 ps at SS, 174.0 ps at TT and 141.8 ps at FF.
+- The top on P19's views ran to its global route stage, which stopped: repair at global route put a buffer
+  (`wire10791`, BUFx24) on the clock net from the `core_clk` port to the tree's root buffer, and the global router
+  gave the new net six guides on M4 and M5 away from its pins. The first global route had no stray guide. Applying
+  the trunk rule again after repair, or holding the port net or every trunk driver with `set_dont_touch` during
+  repair, left the same six guides in scratch runs, so the cause lies in the stage's last full global route and
+  is not yet found.
 
-Still to do for release 1.0: the top's project scripts on T21 (utilization, channels, SLVT share, clock report,
-scan shift simulation, rule audit), `make handoff` from P18 and T21, a sign-off run that compares the top's new
-record, one `make signoff` of the release commit from a clean checkout, and the rule audit's clock layers. The
-setup margin of T21 is thin (+1.5 ps, inside the spine's receive distributor).
+Still to do for release 1.0: the port skew of the partition, the top's global route and its layout and sign-off on
+the new RTL, the top's project scripts, flat timing and `make handoff` on the new layouts, a sign-off run that
+compares the records, one `make signoff` of the release commit from a clean checkout, and the rule audit's clock
+layers.
 
-| target (specification) | partition: P18 (RTL 065e35b), S21 | top: T21 (RTL 065e35b, on P18), S22 |
+The table gives the partition's figures from P19 and S23, and the top's from T21 and S22, which were built on the
+RTL before e077932 and P18's views.
+
+| target (specification) | partition: P19 (RTL e077932), S23 | top: T21 (RTL 065e35b, on P18), S22 |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | +4.1 ps; shift mode +5,530.9 ps | +1.5 ps; shift +421.4 ps |
-| hold at SS and FF, both modes | +11.7 ps SS, +6.3 ps FF | +23.4 ps SS, +6.3 ps FF |
+| core_clk 1.1 GHz at SS with OCV, setup | +9.8 ps; shift mode +5,550.6 ps | +1.5 ps; shift +421.4 ps |
+| hold at SS and FF, both modes | +19.9 ps SS, +3.8 ps FF | +23.4 ps SS, +6.3 ps FF |
 | routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass | the same |
-| partition utilization 56% (routed) | 59.31% (`scripts/utilization.tcl`), pass | no target |
+| partition utilization 56% (routed) | 59.91% (`scripts/utilization.tcl`), pass | no target |
 | outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um (channels script not run on T21) |
 | channels at most 10 um | not applicable | pass on T20 (`scripts/channels.tcl`); not run on T21 |
-| SLVT at most 25% of cells | 3.45% | 0.1% (finishing stage of T21; script not run on T21) |
-| clock slew 60 ps at TT | 32.4 ps | 36.4 ps |
-| port skew at port registers, 45.45 ps | 42.5 ps (SS) | 17.8 ps (SS) |
-| one target latency for every core_clk register | registers' mean 246.9 ps after the pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
-| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 52 markers, 23.8 um (**fail**) | 46 markers, 30.0 um on T20 (**fail**); not run on T21 |
-| IR drop 1.0% partition, 2.0% top | 0.936% (VDD) | 1.554% (VDD) |
-| power at the signed-off periods | 25.4 mW | block 222.4 mW with P18 (plan: 235 mW) |
+| SLVT at most 25% of cells | 2.62% | 0.1% (finishing stage of T21; script not run on T21) |
+| clock slew 60 ps at TT | 35.1 ps | 36.4 ps |
+| port skew at port registers, 45.45 ps | 48.7 ps at SS (**fail**), 36.0 ps TT, 29.4 ps FF | 17.8 ps (SS) |
+| one target latency for every core_clk register | registers' mean 232.1 ps after the pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
+| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | 46 markers, 30.0 um on T20 (**fail**); not run on T21 |
+| IR drop 1.0% partition, 2.0% top | 0.849% (VDD), 0.906% (VSS) | 1.554% (VDD) |
+| power at the signed-off periods | 25.41 mW | block 222.4 mW with P18 (plan: 235 mW) |
 | blocks per 1,000 cycles at least 357 | 357 | 357 |
-| mutants 26 of 30 and 14 of 20 | 30/30 and 20/20 | 29/30 and 20/20 |
-| coverage 90% of lines and branches | 99.62% / 99.18% | 99.72% / 99.60% |
+| mutants 26 of 30 and 14 of 20 | 30/30 and 18/20 in S23; 30/30 and 20/20 with `test=deskew_leave_order` | 29/30 and 20/20 |
+| coverage 90% of lines and branches | 99.63% / 99.20% | 99.72% / 99.60% |
 | gate-level simulation | 24 of 24 | 24 of 24 |
-| flat timing of the block (project's check) | pass on P18 with T21 | pass, both modes at SS and FF (setup +1.5 ps, hold +6.1 ps) |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 45,437 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,227 |
+| flat timing of the block (project's check) | not run on P19 (passed on P18 with T21) | pass, both modes at SS and FF (setup +1.5 ps, hold +6.1 ps) |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 46,377 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,227 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
 size check allows synthesized cells up to 1.5 times them, and both levels pass it.
@@ -100,27 +95,32 @@ place on the extracted parasitics (b97fc42, 646ae88, 7d05752: setup -0.14 -> +15
 pins balanced again in each top ECO round (01ba40f, 9a4d3b1: T19's pins from 279.1 to 311.0 ps after routing to
 308.8 to 313.1 ps midway at SS).
 
-RTL freeze: the RTL was frozen at 2ad9e45. Seven changes followed, each named by a report or a failing test
+RTL freeze: the RTL was frozen at 2ad9e45. Eight changes followed, each named by a report or a failing test
 (`runs/runs.rst`, RTL freeze): the partition's reset register at its pin and the arming of its checks (twice),
 the decoder's holding-entry gates, the register port's handshake reset, the distributor's map lookup, the
 receive queue's dropping state (7354365), and the transmit region wrap at 512 with the deskew's behind test and
-release latency (065e35b, with 917c8a9 for the four-state simulation's compiler).
+release latency (065e35b, with 917c8a9 for the four-state simulation's compiler), and the deskew's index jump
+after a leave (e077932).
 
 Open items:
 
-- Deskew, found by the `deskew_half_edge` run and present before 065e35b too: once a slot that held the release
-  back leaves, the release index steps one index a cycle up to the oldest block of the slots that remain. A slot
-  that had dropped blocks while it waited can meet its next block before the index catches up, so `deskew_error`
-  rises once or twice more and its oldest held blocks are dropped. The interface specification (Deskew) releases
-  the earliest oldest block at once. The run allows one line period after the leave and does not judge it.
+- Port skew of P19 at SS, 48.7 ps against 45.45 ps: ten port registers, `rx_fill[239]_reg` the earliest at 199.8 ps
+  against the mean of 248.5 ps. P18 had 42.5 ps with the same clock tree flow, so the margin was already thin. The
+  early registers sit on the leaves of client 23's receive-queue fill gate (`u_rx.u_queue.g_client[23].u_fill_gate`),
+  whose branch the tree builder balanced coarsely against the free ones. Nothing in the flow holds port registers
+  to the mean; a delay on that gate's early leaves after the tree is the repair to try.
+- The top's global route stage on P19's views stops on six clock trunk guides off M6 and M7, on the net that repair
+  at global route added between the `core_clk` port and the root buffer (above).
+- `test=deskew_half_edge` accepts any loss for one line period after its leave, which is wider than the 6 cycles
+  that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
   client whose region wraps, since the specification leaves the latter undefined.
-- Release 1.0: the top's scripts on T21 and `make handoff` (above). One `make signoff` of the release commit from a clean
-  checkout has not been run.
+- Release 1.0: the top of the new RTL, its scripts and `make handoff` (above). One `make signoff` of the release
+  commit from a clean checkout has not been run.
 - No run reaches the deskew's rejection of a block that arrives while the slot's oldest is being released with
   five more behind it (`rx_deskew.sv`, the reject path; the coverage figures above count it as missed).
-- Rule audit, clock layers: partition 52 markers and 23.8 um (P18; 22 and 5.3 um on P17), top 46 markers and
-  30.0 um (T20, as on T19). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
+- Rule audit, clock layers: partition 64 markers and 9.7 um (P19; 52 and 23.8 um on P18, 22 and 5.3 um on P17),
+  top 46 markers and 30.0 um (T20, as on T19; not run on T21). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
@@ -150,14 +150,17 @@ Open items:
   draw in CI of e11ef8c left 95 and 106 (the same term in the behind test of the head after a pop, in
   partition 2 slot 2 and partition 6 slot 3). `test=deskew_lead_leave` and `test=deskew_lock_behind` now catch
   both, and the top's draw on 5f8995e caught 29 of 30 and 20 of 20, its survivor being 2 (`runs/mutants.rst`).
+  On e077932 the partition's draw left 100 and 107 in the earliest-head selection; `test=deskew_leave_order`
+  catches both (30 of 30 and 20 of 20 on 320a943, 889 s at three jobs). The top's draw on e077932 caught 29 of 30
+  and 20 of 20 (3,022 s), its survivor being 2.
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
-the project's layout checks, each seen to fail on a bad input; sign-off of the partition on the current RTL
-(S21) and of the top on it (S22 on T21), and of both levels on the RTL before 065e35b (S16, S19); flat timing of
-the block in both modes at SS and FF on the current RTL (T21 with P18) and before it (T20); the partition's utilization (59.31% on P18); the partition's timing views
+the project's layout checks, each seen to fail on a bad input; sign-off of both levels on the RTL of 065e35b
+(S21, S22 on T21) and before it (S16, S19); flat timing of the block in both modes at SS and FF on the RTL of
+065e35b (T21 with P18) and before it (T20); the partition's utilization (59.91% on P19); the partition's timing views
 with derated input checks tabled over input slew and the top's clock pin slew; the spine registers at the
-partitions' registers' mean arrival; the partition's setup, port skew and clock slew (P18); the top's setup at the partition inputs after routing (pin
+partitions' registers' mean arrival; the partition's setup and clock slew (P19); the top's setup at the partition inputs after routing (pin
 balance in the ECO); the gate-level simulation of both levels; SRAM power counted once at sign-off, and the top's
 IR drop with the 2.0 um M8 and M9 mesh (S19); the top's slew on long wires (repeaters halfway to far loads in the
 ECO); the record of both levels; `make handoff` from P17's and T20's final databases.
