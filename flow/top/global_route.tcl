@@ -25,6 +25,21 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_
 estimate_parasitics -global_routing
 report_corner_slack "after global route"
 
+# CLOCK TRUNK HELD
+# The trunk's buffers stay where the clock tree stage put them while repair legalizes its cells. Left free on the
+# views of the RTL of e077932, the stage's last route gave the net from the port's wire buffer to the root buffer
+# six guides on M4 and M5 away from its pins; held, it gave none.
+set held_trunk_cells {}
+foreach net [clock_trunk_nets $block] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] == "PLACED"} {
+      lappend held_trunk_cells [$iterm getInst]
+      [$iterm getInst] setPlacementStatus LOCKED
+    }
+  }
+}
+puts "clock trunk cells held: [llength $held_trunk_cells]"
+
 # REPAIR AT GLOBAL ROUTE
 # Only nets that repair or legalization touched are routed again.
 global_route -start_incremental
@@ -70,6 +85,10 @@ set stray_guides [clock_trunk_stray_guides $block]
 puts "clock trunk guides off the clock layers away from their pins: $stray_guides"
 if {$stray_guides > 0} {
   error "$stray_guides guides of clock trunk nets lie off the clock layers away from their pins"
+}
+
+foreach inst $held_trunk_cells {
+  $inst setPlacementStatus PLACED
 }
 
 write_db $build_dir/global_route.odb
