@@ -17,8 +17,8 @@ with ImageMagick) is in `runs/partition_routed.png`.
 **The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
 part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL is laid out (P19) and misses sign-off on
 one figure: port skew at SS is 48.7 ps against the limit of 45.45 ps (S23, `SIGNOFF FAIL fgmx_partition`, 27
-passed, failed clocks). The top of the new RTL is not laid out: its global route stage stops on six clock trunk
-guides off the clock layers. Sign-off of the top (S22 on T21) and flat timing are of the RTL before e077932.
+passed, failed clocks). The top of the new RTL has reached detailed route only. Sign-off of the top (S22 on T21)
+and flat timing are of the RTL before e077932.
 Release 1.0 is not cut.**
 
 P19 is the release run of e077932: `make final-partition` in a clean clone of e077932 at eight threads (the
@@ -29,7 +29,7 @@ clone later pulled 4eb3e5a, tests only), with the same flow as P18.
   (2,324 s) read setup -1.5 ps at SS on the extracted parasitics, swapped one inverter to SLVT (+9.8 ps), buffered
   one slew violation and routed again after one DRT-1231 retry (0 violations). Finishing stage: 46,377 cells,
   6,731.1 um2 of cells, utilization 59.9%.
-- S23, `signoff run signoff/fgmx_partition.toml -j 6 --record` on P19 at 4eb3e5a (about 2,650 s): `SIGNOFF FAIL
+- S23, `signoff run signoff/fgmx_partition.toml -j 6 --record` on P19 at 4eb3e5a (2,619 s): `SIGNOFF FAIL
   fgmx_partition`, 27 passed, failed clocks; frozen, antenna, rebuilt, levels, faults and record not applicable
   (the run wrote the record). Port skew at SS in functional mode is 48.7 ps over the limit of 45.45 ps: 10 of 8,426
   port registers lie more than the limit before the mean arrival of 248.5 ps, the earliest `rx_fill[239]_reg` at
@@ -40,21 +40,18 @@ clone later pulled 4eb3e5a, tests only), with the same flow as P18.
   lines and 99.20% of branches, mutants 30 of 30 and 18 of 20 (the two survivors, 100 and 107, are caught by
   `test=deskew_leave_order` of 320a943, whose draw gives 30 of 30 and 20 of 20).
 - The project's scripts on P19 (S23's parasitics): utilization 59.91%, SLVT 2.62%, the clock report at every
-  corner and mode and the scan shift simulation pass, each with its damaged copy failing; the rule audit fails on the clock layers
-  with 64 markers and 9.7 um of trunk wire off M5 and M6, above P17's 22 markers and 5.3 um (all M4 jogs and
+  corner and mode and the scan shift simulation pass, each with its damaged copy failing; the rule audit fails on
+  the clock layers with 64 markers and 9.7 um of trunk wire off M5 and M6, above P17's 22 markers and 5.3 um (all M4 jogs and
   landings with their vias on seven clock tree nets; padding and reserved tracks pass).
 - The abstract of P19 gives a mean register latency of 232.1 ps at SS, 174.0 ps at TT and 141.8 ps at FF.
-- The top on P19's views ran to its global route stage, which stopped: repair at global route put a buffer
-  (`wire10791`, BUFx24) on the clock net from the `core_clk` port to the tree's root buffer, and the global router
-  gave the new net six guides on M4 and M5 away from its pins. The first global route had no stray guide. Applying
-  the trunk rule again after repair, or holding the port net or every trunk driver with `set_dont_touch` during
-  repair, left the same six guides in scratch runs, so the cause lies in the stage's last full global route and
-  is not yet found.
+- The top on P19's views (T22) first stopped in its global route stage on six guides off M6 and M7 of the clock
+  net between the port's wire buffer and the root buffer. With the trunk's buffers held in place during repair
+  (53b1e1b) the stage passed: no stray guide, setup +22.9 ps at SS and hold +6.6 ps at FF. Its detailed route had
+  not finished when this status was written.
 
-Still to do for release 1.0: the port skew of the partition, the top's global route and its layout and sign-off on
-the new RTL, the top's project scripts, flat timing and `make handoff` on the new layouts, a sign-off run that
-compares the records, one `make signoff` of the release commit from a clean checkout, and the rule audit's clock
-layers.
+Still to do for release 1.0: the port skew of the partition, the top's layout and sign-off on the new RTL, the
+top's project scripts, flat timing and `make handoff` on the new layouts, a sign-off run that compares the records,
+one `make signoff` of the release commit from a clean checkout, and the rule audit's clock layers.
 
 The table gives the partition's figures from P19 and S23, and the top's from T21 and S22, which were built on the
 RTL before e077932 and P18's views.
@@ -109,8 +106,6 @@ Open items:
   early registers sit on the leaves of client 23's receive-queue fill gate (`u_rx.u_queue.g_client[23].u_fill_gate`),
   whose branch the tree builder balanced coarsely against the free ones. Nothing in the flow holds port registers
   to the mean; a delay on that gate's early leaves after the tree is the repair to try.
-- The top's global route stage on P19's views stops on six clock trunk guides off M6 and M7, on the net that repair
-  at global route added between the `core_clk` port and the root buffer (above).
 - `test=deskew_half_edge` accepts any loss for one line period after its leave, which is wider than the 6 cycles
   that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
