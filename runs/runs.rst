@@ -602,6 +602,17 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - 46,377
      - 6,731
+   * - T22
+     - top, RTL e077932, on P19's views
+     - 600.858 x 288.63
+     - global route, repaired (stopped once on stray trunk guides, passed with 53b1e1b); detailed route not finished
+     - +22.9
+     - 0
+     - +6.6 at FF
+     - 0
+     - not run
+     - not counted
+     - not counted
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -610,7 +621,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19 and S23 in its eleventh).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19, S23 and T22 in its eleventh).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
