@@ -178,6 +178,107 @@ dict for {net_name pins} $slow_leaf_nets {
 }
 puts "clock leaf buffers added: $leaf_index"
 
+# PORT REGISTER CLOCK ARRIVAL
+# The specification holds registers on port paths within 5% of the period (45.45 ps) of the mean clock arrival at
+# every corner, since the port budgets count from that mean. The tree builder balances each gated branch only
+# coarsely, and on P19 the registers behind three register rows' region gates and client 23's receive-queue fill
+# gate arrived 43 to 49 ps before the mean at SS (S23: 48.7 ps), with no register later than 23.4 ps after it. Nearly
+# every register here is on a port path (S23 counts 8,770 port registers and clock gates against 8,426 register
+# clock pins), so every register more than 30 ps before the mean at SS is taken: on each leaf net, those registers
+# get a buffer of their own at their centre, whose cell is chosen from the candidates below as the one that brings
+# the group's farthest register nearest the mean. The arrivals are the sign-off helper's register latencies (midway
+# between early and late) on the extracted parasitics, with the new nets estimated.
+set early_limit_ps 30.0
+set skew_candidates {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set skew_slew_limit_ps 45.0
+proc clock_deviations {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict size $means]} {
+    error "core_clk has no propagated register latency"
+  }
+  set deviations [dict create]
+  dict for {pin corners} $pins {
+    set values {}
+    foreach corner {slow typical fast} {
+      lappend values [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+    }
+    dict set deviations [get_full_name $pin] $values
+  }
+  return $deviations
+}
+proc report_clock_deviations {label deviations} {
+  set corner_index 0
+  foreach corner {slow typical fast} {
+    set values [lmap {pin values} $deviations {lindex $values $corner_index}]
+    puts [format "register clock arrival against the mean, %s, %s: %.1f to %.1f ps" $label $corner \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    incr corner_index
+  }
+}
+set deviations [clock_deviations]
+report_clock_deviations "before" $deviations
+set early_groups [dict create]
+dict for {pin values} $deviations {
+  if {[lindex $values 0] < -$early_limit_ps} {
+    dict lappend early_groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+}
+set skew_buffers {}
+set skew_index 0
+dict for {net_name pin_names} $early_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin_name $pin_names {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pin_names]
+  set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  insert_buffer -buffer_cell [lindex $skew_candidates 0] -load_pins [get_pins $pin_names] -location $location \
+    -buffer_name eco_clock_skew_$skew_index -net_name eco_clock_skew_net_$skew_index
+  # The tool may append a number to the names given, so the buffer is found as the registers' new driver.
+  set new_net [get_nets -of_objects [get_pins [lindex $pin_names 0]]]
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]]
+  lappend skew_buffers $buffer $pin_names
+  puts "early registers on $net_name: $count moved behind $buffer at $location"
+  incr skew_index
+}
+if {$skew_buffers != {}} {
+  # Each candidate is tried on every new buffer at once, since a buffer moves the mean by a fraction of a ps only.
+  set best [dict create]
+  foreach candidate $skew_candidates {
+    foreach {buffer pin_names} $skew_buffers {
+      replace_cell [get_cells $buffer] $candidate
+    }
+    set trial [clock_deviations]
+    foreach {buffer pin_names} $skew_buffers {
+      set farthest 0.0
+      set slew 0.0
+      foreach pin_name $pin_names {
+        set value [lindex [dict get $trial $pin_name] 0]
+        set farthest [expr {abs($value) > abs($farthest) ? $value : $farthest}]
+        set slew [expr {max($slew, [get_property [get_pins $pin_name] slew_max])}]
+      }
+      puts [format "%s as %s: farthest register %.1f ps from the mean at SS, clock slew %.1f ps" $buffer $candidate \
+        $farthest $slew]
+      if {$slew <= $skew_slew_limit_ps && (![dict exists $best $buffer] || abs($farthest) < abs([lindex [dict get $best $buffer] 1]))} {
+        dict set best $buffer [list $candidate $farthest]
+      }
+    }
+  }
+  foreach {buffer pin_names} $skew_buffers {
+    if {![dict exists $best $buffer]} {
+      error "no candidate for $buffer keeps the clock slew at its registers within $skew_slew_limit_ps ps"
+    }
+    lassign [dict get $best $buffer] candidate farthest
+    replace_cell [get_cells $buffer] $candidate
+    puts [format "%s: %s, farthest register %.1f ps from the mean at SS" $buffer $candidate $farthest]
+  }
+  report_clock_deviations "after the skew buffers" [clock_deviations]
+}
+puts "clock skew buffers added: $skew_index"
+
 # SLEW AND CAPACITANCE
 repair_design -slew_margin 10 -cap_margin 10
 
