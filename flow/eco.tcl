@@ -1,7 +1,11 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/corners.tcl
-read_db $build_dir/route.odb
+# ROUNDS
+# The first round reads the routed database and the second the first round's, as the make rules name them.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $build_dir/$eco_input.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
@@ -16,7 +20,7 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) == "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_route.spef
+  write_spef $build_dir/${eco_output}_input.spef
   exit
 }
 proc read_parasitics {file} {
@@ -24,10 +28,10 @@ proc read_parasitics {file} {
     read_spef -corner $corner $file
   }
 }
-read_parasitics $build_dir/eco_route.spef
+read_parasitics $build_dir/${eco_output}_input.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
-read_parasitics $build_dir/eco_route.spef
+read_parasitics $build_dir/${eco_output}_input.spef
 
 report_corner_slack "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators
@@ -186,8 +190,9 @@ puts "clock leaf buffers added: $leaf_index"
 # every register here is on a port path (S23 counts 8,770 port registers and clock gates against 8,426 register
 # clock pins), so every register more than 30 ps before the mean at SS is taken: on each leaf net, those registers
 # get a buffer of their own at their centre, whose cell is chosen from the candidates below as the one that brings
-# the group's farthest register nearest the mean. The arrivals are the sign-off helper's register latencies (midway
-# between early and late) on the extracted parasitics, with the new nets estimated.
+# the group's farthest register nearest the mean. A register that an earlier round put behind such a buffer keeps
+# it and gets no second one. The arrivals are the sign-off helper's register latencies (midway between early and
+# late) on the extracted parasitics, with the new nets estimated.
 set early_limit_ps 30.0
 set skew_candidates {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set skew_slew_limit_ps 45.0
@@ -219,9 +224,16 @@ set deviations [clock_deviations]
 report_clock_deviations "before" $deviations
 set early_groups [dict create]
 dict for {pin values} $deviations {
-  if {[lindex $values 0] < -$early_limit_ps} {
-    dict lappend early_groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  if {[lindex $values 0] >= -$early_limit_ps} {
+    continue
   }
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]]
+  if {[string match eco_clock_skew_* $driver]} {
+    puts [format "early register %s stays behind %s (%.1f ps at SS)" $pin $driver [lindex $values 0]]
+    continue
+  }
+  dict lappend early_groups [get_full_name $net] $pin
 }
 set skew_buffers {}
 set skew_index 0
@@ -304,12 +316,12 @@ report_check_types -max_slew -max_capacitance -violators
 route_eco_changes $block $build_dir $places_before $pins_before
 
 # The database is written before extraction, which rewrites the wires.
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_output.odb
 
 # REPORT
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_parasitics $build_dir/eco.spef
+write_spef $build_dir/$eco_output.spef
+read_parasitics $build_dir/$eco_output.spef
 report_corner_slack "after route, extracted"
 report_check_types -max_slew -max_capacitance -violators

@@ -109,17 +109,26 @@ $(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/global_route.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/pin_tracks.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
 # ECO
-# A round of timing repair on the routed database, with extracted parasitics, for the last misses that sign-off finds.
-# The final database comes from it; PARTITION_FINAL_SOURCE=route takes the routed database instead.
-PARTITION_FINAL_SOURCE ?= eco
+# Two rounds of timing repair on the routed database, with extracted parasitics, for the last misses that sign-off
+# finds. The second round repairs what routing and extraction of the first round's changes left (P20: setup -1.1 ps
+# at SS from a register that the first round delayed to bring it nearer the mean clock arrival), and passes the
+# database on unchanged when nothing fails. The final database comes from the second; PARTITION_FINAL_SOURCE names
+# another stage (route or eco) instead.
+PARTITION_FINAL_SOURCE ?= eco2
+PARTITION_ECO_INPUT_eco := route
+PARTITION_ECO_INPUT_eco2 := eco
+PARTITION_ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS)
 $(PARTITION_DIR)/eco.stamp: $(PARTITION_DIR)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_route.tcl flow/padding.tcl $(PARTITION_SDC) $(CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< $(PARTITION_ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
 
-# Extraction rewrites the wires it reads, so the routed database is extracted in a session of its own first.
-$(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/%.odb: $(PARTITION_DIR)/%.stamp | $(PARTITION_LIBS)
-	$(PARTITION_ENV) ECO_STEP=extract openroad -no_init -exit -log $(PARTITION_DIR)/eco_extract.log flow/eco.tcl
-	$(PARTITION_ENV) $(OPENROAD_RUN) flow/eco.tcl
-	@cat $(PARTITION_DIR)/eco.time
+$(PARTITION_DIR)/eco2.stamp: $(PARTITION_DIR)/eco.odb FORCE
+	$(call content_stamp,$< $(PARTITION_ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+
+# Extraction rewrites the wires it reads, so the input database is extracted in a session of its own first.
+$(PARTITION_DIR)/eco.odb $(PARTITION_DIR)/eco2.odb: $(PARTITION_DIR)/%.odb: $(PARTITION_DIR)/%.stamp | $(PARTITION_LIBS)
+	$(PARTITION_ENV) ECO_INPUT=$(PARTITION_ECO_INPUT_$*) ECO_OUTPUT=$* ECO_STEP=extract openroad -no_init -exit -log $(PARTITION_DIR)/$*_extract.log flow/eco.tcl
+	$(PARTITION_ENV) ECO_INPUT=$(PARTITION_ECO_INPUT_$*) ECO_OUTPUT=$* $(OPENROAD_RUN) flow/eco.tcl
+	@cat $(PARTITION_DIR)/$*.time
 
 # FINAL DATABASE
 $(PARTITION_DIR)/final.stamp: $(PARTITION_DIR)/$(PARTITION_FINAL_SOURCE).odb FORCE
