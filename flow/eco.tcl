@@ -235,6 +235,42 @@ dict for {pin values} $deviations {
   }
   dict lappend early_groups [get_full_name $net] $pin
 }
+# The rule audit holds clock nets above the last buffer level to the clock layers: a net of the tree that is not
+# behind a clock gate, and whose loads are all buffers or inverters. A group that would leave its net with only such
+# loads would make a routed leaf net a trunk net (P21: one register taken off clknet_3_6_0_core_clk_regs, 37 more
+# audit markers and 72 um more of trunk wire off M5 and M6), so such a group keeps its place.
+proc tree_repeater {cell} {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  return [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
+}
+proc ungated_tree_net {net} {
+  while {1} {
+    if {[get_ports -quiet -of_objects $net] != {}} {
+      return 1
+    }
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![tree_repeater $cell]} {
+      return 0
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+}
+dict for {net_name pin_names} $early_groups {
+  set other_sinks 0
+  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    if {[lsearch -exact $pin_names [get_full_name $load]] < 0 && ![tree_repeater [get_cells -of_objects $load]]} {
+      incr other_sinks
+    }
+  }
+  if {$other_sinks == 0 && [ungated_tree_net [get_nets $net_name]]} {
+    puts "early registers on $net_name keep their place: the net would be left above the last buffer level"
+    dict unset early_groups $net_name
+  }
+}
 set skew_buffers {}
 set skew_index 0
 dict for {net_name pin_names} $early_groups {
