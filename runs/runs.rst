@@ -605,7 +605,8 @@ standard-cell area without macros. Utilization follows the design plan's definit
    * - T22
      - top, RTL e077932, on P19's views
      - 600.858 x 288.63
-     - global route, repaired (stopped once on stray trunk guides, passed with 53b1e1b); detailed route not finished
+     - global route, repaired (stopped once on stray trunk guides, passed with 53b1e1b); its detailed route was
+       stopped unfinished, since the partition's port skew repair changes its views
      - +22.9
      - 0
      - +6.6 at FF
@@ -613,6 +614,41 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - not run
      - not counted
      - not counted
+   * - P20
+     - partition, RTL e077932, P19's routed database through the ECO stage of 121cb00
+     - 137.7 x 116.64
+     - GDS after one ECO round (nine clock skew buffers, routed again after one DRT-1231 retry); not signed off
+     - -1.1 (extracted, stage)
+     - -1.1
+     - +3.7 at FF
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - P21
+     - partition, RTL e077932, P19's routed database through the two ECO rounds of 7869bf0
+     - 137.7 x 116.64
+     - GDS (second round: one SLVT swap in place); rule audit failed (101 clock-layer markers, 82.0 um), not
+       signed off
+     - +7.8 (extracted, stage)
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0 (router)
+     - 46,386
+     - 6,732
+   * - P22
+     - partition, RTL e077932, P19's routed database through the two ECO rounds of 9ba4526
+     - 137.7 x 116.64
+     - GDS after one ECO round (eight clock skew buffers, routed again after one DRT-1231 retry; the second round
+       changed nothing); sign-off run S24, see ``closure.rst``, twelfth round
+     - +9.9 (extracted, stage)
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0 (router)
+     - 46,385
+     - 6,732
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -621,7 +657,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19, S23 and T22 in its eleventh).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19, S23 and T22 in its eleventh; P20, P21, P22 and S24 in its twelfth).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -670,6 +706,10 @@ gives the finishing stage's extracted figures.
 P19 is the partition of the release run of e077932 (``make final-partition`` at eight threads in a clean clone
 of e077932, which later pulled 4eb3e5a, tests only). Its row gives the ECO stage's extracted setup and hold, and
 the finishing stage's cells and area.
+P20, P21 and P22 continue that checkout from P19's routed database, whose stamps held: ``make final-partition`` at
+eight threads after it pulled 121cb00 (P20, one ECO round with the clock skew buffers), 7869bf0 (P21, a second
+round) and 9ba4526 (P22, no buffer that turns a leaf net into a trunk net). P21's first round gave a database equal
+byte for byte to P20's. Their rows give the last ECO round's extracted setup and hold.
 
 RTL freeze
 ==========

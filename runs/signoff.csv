@@ -1,18 +1,18 @@
 name,figure,value
 fgmx_partition,bench_blocks_per_kcycle,357
 fgmx_partition,bench_cycles,20405
-fgmx_partition,cell_area_um2,6582.29
+fgmx_partition,cell_area_um2,6650.32
 fgmx_partition,core_area_um2,15640.3
 fgmx_partition,die_area_um2,16061.3
 fgmx_partition,excepted_endpoints,0
 fgmx_partition,exceptions,1
-fgmx_partition,hold_slack_ns,0.006322
+fgmx_partition,hold_slack_ns,0.003683
 fgmx_partition,period_ns,0.909
-fgmx_partition,power_mw,25.4371
-fgmx_partition,setup_slack_ns,0.004068
-fgmx_partition,synth_cells,39103
+fgmx_partition,power_mw,25.4147
+fgmx_partition,setup_slack_ns,0.009886
+fgmx_partition,synth_cells,40151
 fgmx_partition,timed_endpoints,44542
-fgmx_partition,wire_length_um,288644
+fgmx_partition,wire_length_um,301433
 fgmx_top,bench_blocks_per_kcycle,357
 fgmx_top,bench_cycles,113138
 fgmx_top,cell_area_um2,4378.29

@@ -15,68 +15,68 @@ with ImageMagick) is in `runs/partition_routed.png`.
 ## Status
 
 **The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
-part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL is laid out (P19) and misses sign-off on
-one figure: port skew at SS is 48.7 ps against the limit of 45.45 ps (S23, `SIGNOFF FAIL fgmx_partition`, 27
-passed, failed clocks). The top of the new RTL has reached detailed route only. Sign-off of the top (S22 on T21)
-and flat timing are of the RTL before e077932.
-Release 1.0 is not cut.**
+part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL is laid out (P22); its sign-off run S24 passed every check but one
+item of clocks, the pending row of the port skew that P22 repaired (port skew 43.7 ps against 45.45 ps), and the
+row is now removed. A sign-off run of P22 without that row has not completed.
+The top of the new RTL has not been laid out to the end: its last run (T22, on P19's views) reached global route,
+and the partition's views have changed since. Sign-off of the top (S22 on T21) and flat timing are of the RTL
+before e077932. Release 1.0 is not cut.**
 
 P19 is the release run of e077932: `make final-partition` in a clean clone of e077932 at eight threads (the
-clone later pulled 4eb3e5a, tests only), with the same flow as P18.
+clone later pulled 4eb3e5a, tests only). P20 to P22 continue that checkout from P19's routed database, whose
+stamps held, through the ECO stages of 121cb00, 7869bf0 and 9ba4526 (`runs/closure.rst`, twelfth round).
 
-- P19 (`runs/runs.rst`): synthesis 40,161 cells (P18 39,113), clock tree 936 s, global route 779 s (setup
-  +10.8 ps, hold +5.0 ps at FF, no stray trunk guide), detailed route 5,287 s with 0 violations. The ECO stage
-  (2,324 s) read setup -1.5 ps at SS on the extracted parasitics, swapped one inverter to SLVT (+9.8 ps), buffered
-  one slew violation and routed again after one DRT-1231 retry (0 violations). Finishing stage: 46,377 cells,
-  6,731.1 um2 of cells, utilization 59.9%.
-- S23, `signoff run signoff/fgmx_partition.toml -j 6 --record` on P19 at 4eb3e5a (2,619 s): `SIGNOFF FAIL
-  fgmx_partition`, 27 passed, failed clocks; frozen, antenna, rebuilt, levels, faults and record not applicable
-  (the run wrote the record). Port skew at SS in functional mode is 48.7 ps over the limit of 45.45 ps: 10 of 8,426
-  port registers lie more than the limit before the mean arrival of 248.5 ps, the earliest `rx_fill[239]_reg` at
-  199.8 ps (P18: 42.5 ps), on a leaf behind client 23's receive-queue fill gate. TT and FF pass (36.0 ps,
-  29.4 ps). Setup +9.8 / +125.4 / +170.6 ps at SS / TT / FF,
-  hold +19.9 / +11.5 / +3.8 ps, clock slew 35.1 ps at TT, IR drop 0.849% (VDD) and 0.906% (VSS), power 25.41 mW,
-  cell area 6,649.7 um2, wire 301,410 um, drc and lvs pass, bench 15 of 15, gatesim 24 of 24, coverage 99.63% of
-  lines and 99.20% of branches, mutants 30 of 30 and 18 of 20 (the two survivors, 100 and 107, are caught by
-  `test=deskew_leave_order` of 320a943, whose draw gives 30 of 30 and 20 of 20).
-- The project's scripts on P19 (S23's parasitics): utilization 59.91%, SLVT 2.62%, the clock report at every
-  corner and mode and the scan shift simulation pass, each with its damaged copy failing; the rule audit fails on
-  the clock layers with 64 markers and 9.7 um of trunk wire off M5 and M6, above P17's 22 markers and 5.3 um (all M4 jogs and
-  landings with their vias on seven clock tree nets; padding and reserved tracks pass).
-- The abstract of P19 gives a mean register latency of 232.1 ps at SS, 174.0 ps at TT and 141.8 ps at FF.
-- The top on P19's views (T22) first stopped in its global route stage on six guides off M6 and M7 of the clock
-  net between the port's wire buffer and the root buffer. With the trunk's buffers held in place during repair
-  (53b1e1b) the stage passed: no stray guide, setup +22.9 ps at SS and hold +6.6 ps at FF. Its detailed route had
-  not finished when this status was written.
+- P19: synthesis 40,161 cells (P18 39,113), clock tree 936 s, global route 779 s (setup +10.8 ps, hold +5.0 ps at
+  FF, no stray trunk guide), detailed route 5,287 s with 0 violations. S23 on P19 (`signoff run
+  signoff/fgmx_partition.toml -j 6 --record`, 2,619 s) failed on port skew alone: 48.7 ps at SS against 45.45 ps,
+  ten registers behind client 23's receive-queue fill gate more than the limit before the mean arrival of 248.5 ps.
+- The partition's ECO stage now puts a buffer on each leaf net ahead of its registers that the tree clocks more
+  than 30 ps before the mean at SS, and a second ECO round swaps threshold voltage in place where the first
+  round's routing leaves setup short. A register whose move would leave a routed leaf net with leaf buffers only
+  (a trunk net for the rule audit) keeps its place; on P21 one such move gave 101 clock-layer markers and 82.0 um.
+- P22 (`runs/runs.rst`): eight skew buffers behind the region gates of register rows 20 to 22 and client 23's
+  receive-queue fill gate, routed again with 0 violations; setup +9.9 ps at SS, hold +19.8 ps at SS and +3.7 ps at
+  FF on the extracted parasitics; register arrivals -43.7 to +23.2 ps of the mean at SS (the early end is
+  `lookup_select[3]_reg`, kept in place); 46,385 cells, 6,731.8 um2, utilization 59.9%.
+- S24, `signoff run signoff/fgmx_partition.toml -j 12 --record` on P22 at 9ba4526 (1,568 s): `SIGNOFF FAIL
+  fgmx_partition`, 27 passed, failed clocks, on one item: nothing failed under the pending port skew row any more,
+  which the tool requires to be removed. Port skew 43.7 ps at SS (limit 45.45 ps), setup +9.9 / +126.0 / +170.5 ps
+  at SS / TT / FF, hold +19.8 / +11.5 / +3.7 ps, shift setup +5,548.4 ps, clock slew 35.1 ps at TT, IR drop 0.906%,
+  power 25.41 mW, cell area 6,650.3 um2, wire 301,433 um, drc and lvs pass, bench 15 of 15, gatesim 24 of 24,
+  coverage 99.63% of lines and 99.47% of branches, mutants 30 of 30 and 20 of 20. The run wrote the record (`runs/signoff.csv`).
+- The project's scripts on P22: utilization 59.92% and SLVT 2.62% pass; the rule audit fails on the clock layers
+  with 64 markers and 9.7 um of trunk wire off M5 and M6, as on P19, above P17's 22 markers and 5.3 um (M4 jogs and
+  landings with their vias on six clock tree nets; padding and reserved tracks pass). The clock report and the
+  scan shift simulation have not run on P22 (they passed on P19).
 
-Still to do for release 1.0: the port skew of the partition, the top's layout and sign-off on the new RTL, the
-top's project scripts, flat timing and `make handoff` on the new layouts, a sign-off run that compares the records,
-one `make signoff` of the release commit from a clean checkout, and the rule audit's clock layers.
+Still to do for release 1.0: the top's layout and sign-off on P22's views, the top's project scripts, flat timing
+and `make handoff` on the new layouts, a sign-off run that compares the records, one `make signoff` of the release
+commit from a clean checkout, and the rule audit's clock layers.
 
-The table gives the partition's figures from P19 and S23, and the top's from T21 and S22, which were built on the
+The table gives the partition's figures from P22 and S24, and the top's from T21 and S22, which were built on the
 RTL before e077932 and P18's views.
 
-| target (specification) | partition: P19 (RTL e077932), S23 | top: T21 (RTL 065e35b, on P18), S22 |
+| target (specification) | partition: P22 (RTL e077932), S24 | top: T21 (RTL 065e35b, on P18), S22 |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | +9.8 ps; shift mode +5,550.6 ps | +1.5 ps; shift +421.4 ps |
-| hold at SS and FF, both modes | +19.9 ps SS, +3.8 ps FF | +23.4 ps SS, +6.3 ps FF |
+| core_clk 1.1 GHz at SS with OCV, setup | +9.9 ps; shift mode +5,548.4 ps | +1.5 ps; shift +421.4 ps |
+| hold at SS and FF, both modes | +19.8 ps SS, +3.7 ps FF | +23.4 ps SS, +6.3 ps FF |
 | routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass | the same |
-| partition utilization 56% (routed) | 59.91% (`scripts/utilization.tcl`), pass | no target |
+| partition utilization 56% (routed) | 59.92% (`scripts/utilization.tcl`), pass | no target |
 | outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um (channels script not run on T21) |
 | channels at most 10 um | not applicable | pass on T20 (`scripts/channels.tcl`); not run on T21 |
 | SLVT at most 25% of cells | 2.62% | 0.1% (finishing stage of T21; script not run on T21) |
 | clock slew 60 ps at TT | 35.1 ps | 36.4 ps |
-| port skew at port registers, 45.45 ps | 48.7 ps at SS (**fail**), 36.0 ps TT, 29.4 ps FF | 17.8 ps (SS) |
-| one target latency for every core_clk register | registers' mean 232.1 ps after the pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
+| port skew at port registers, 45.45 ps | 43.7 ps at SS (S23 on P19: 48.7 ps, fail) | 17.8 ps (SS) |
+| one target latency for every core_clk register | registers' mean 232.1 ps after the pin at SS (abstract of P19); `scripts/clock_report.tcl` passed on P19, not run on P22 | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
 | yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | 46 markers, 30.0 um on T20 (**fail**); not run on T21 |
-| IR drop 1.0% partition, 2.0% top | 0.849% (VDD), 0.906% (VSS) | 1.554% (VDD) |
+| IR drop 1.0% partition, 2.0% top | 0.906% | 1.554% (VDD) |
 | power at the signed-off periods | 25.41 mW | block 222.4 mW with P18 (plan: 235 mW) |
 | blocks per 1,000 cycles at least 357 | 357 | 357 |
-| mutants 26 of 30 and 14 of 20 | 30/30 and 18/20 in S23; 30/30 and 20/20 with `test=deskew_leave_order` | 29/30 and 20/20 |
-| coverage 90% of lines and branches | 99.63% / 99.20% | 99.72% / 99.60% |
+| mutants 26 of 30 and 14 of 20 | 30/30 and 20/20 | 29/30 and 20/20 |
+| coverage 90% of lines and branches | 99.63% / 99.47% | 99.72% / 99.60% |
 | gate-level simulation | 24 of 24 | 24 of 24 |
-| flat timing of the block (project's check) | not run on P19 (passed on P18 with T21) | pass, both modes at SS and FF (setup +1.5 ps, hold +6.1 ps) |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 46,377 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,227 |
+| flat timing of the block (project's check) | not run on P22 (passed on P18 with T21) | pass, both modes at SS and FF (setup +1.5 ps, hold +6.1 ps) |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 46,385 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,227 |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
 size check allows synthesized cells up to 1.5 times them, and both levels pass it.
@@ -101,11 +101,10 @@ after a leave (e077932).
 
 Open items:
 
-- Port skew of P19 at SS, 48.7 ps against 45.45 ps: ten port registers, `rx_fill[239]_reg` the earliest at 199.8 ps
-  against the mean of 248.5 ps. P18 had 42.5 ps with the same clock tree flow, so the margin was already thin. The
-  early registers sit on the leaves of client 23's receive-queue fill gate (`u_rx.u_queue.g_client[23].u_fill_gate`),
-  whose branch the tree builder balanced coarsely against the free ones. Nothing in the flow holds port registers
-  to the mean; a delay on that gate's early leaves after the tree is the repair to try.
+- Port skew of P22 at SS is 43.7 ps against 45.45 ps (S24): the early end is `lookup_select[3]_reg` on a mid-level
+  net of the ungated tree, which the ECO leaves in place because moving it would make that routed leaf net a
+  trunk net for the rule audit. The margin is thin.
+- A sign-off run of P22 after the port skew row's removal has not completed, so the partition is not signed off.
 - `test=deskew_half_edge` accepts any loss for one line period after its leave, which is wider than the 6 cycles
   that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
@@ -155,9 +154,9 @@ Closed here: full-size RTL of both levels; the testbench's runs pass on both lev
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
 the project's layout checks, each seen to fail on a bad input; sign-off of both levels on the RTL of 065e35b
 (S21, S22 on T21) and before it (S16, S19); flat timing of the block in both modes at SS and FF on the RTL of
-065e35b (T21 with P18) and before it (T20); the partition's utilization (59.91% on P19); the partition's timing views
+065e35b (T21 with P18) and before it (T20); the partition's utilization (59.92% on P22); the partition's timing views
 with derated input checks tabled over input slew and the top's clock pin slew; the spine registers at the
-partitions' registers' mean arrival; the partition's setup and clock slew (P19); the top's setup at the partition inputs after routing (pin
+partitions' registers' mean arrival; the partition's setup, clock slew and port skew (P22, S24); the top's setup at the partition inputs after routing (pin
 balance in the ECO); the gate-level simulation of both levels; SRAM power counted once at sign-off, and the top's
 IR drop with the 2.0 um M8 and M9 mesh (S19); the top's slew on long wires (repeaters halfway to far loads in the
 ECO); the record of both levels; `make handoff` from P17's and T20's final databases.
@@ -165,7 +164,7 @@ ECO); the record of both levels; `make handoff` from P17's and T20's final datab
 ## Use
 
     make ci                          # the test command: what .ci/run runs
-    make final-partition THREADS=8   # partition to build/partition/final.gds
+    make final-partition THREADS=8   # partition to build/partition/final.gds, through its two ECO rounds
     make abstract-top THREADS=8      # the partition's LEF and one Liberty view a corner, from its final database
     make final-top THREADS=8         # top to build/top/final.gds, through its four ECO rounds
     make handoff                     # hand-off views of both final databases into build/handoff
@@ -203,3 +202,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 and GNU make. 
 | designs/ | design descriptions of both levels for sign-off |
 | doc/ | specification (interface.rst), design plan (plan.rst), review table, integration notes |
 | runs/ | run table and records |
+
+One script stays in the tree outside the build and CI: `flow/top/refresh_abstract.tcl`, which reads a finished top
+again from its DEF with a new partition abstract once both abstracts agree on every pin and routing obstruction.
+It ran at 175e634 for T14 (`runs/closure.rst`, third round); the current flow lays the top out again on a new
+partition instead.
