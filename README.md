@@ -17,7 +17,9 @@ with ImageMagick) is in `runs/partition_routed.png`.
 **The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
 part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL is laid out (P22); its sign-off run S24 passed every check but one
 item of clocks, the pending row of the port skew that P22 repaired (port skew 43.7 ps against 45.45 ps), and the
-row is now removed. A sign-off run of P22 without that row has not completed.
+row is now removed. S25, `signoff run signoff/fgmx_partition.toml --only clocks -j 12` on P22 without the row,
+passes clocks (10 of 10, 617 s); a whole sign-off run of P22 without the row has not been run, so the partition is
+not signed off yet.
 The top of the new RTL has not been laid out to the end: its last run (T22, on P19's views) reached global route,
 and the partition's views have changed since. Sign-off of the top (S22 on T21) and flat timing are of the RTL
 before e077932. Release 1.0 is not cut.**
@@ -104,7 +106,8 @@ Open items:
 - Port skew of P22 at SS is 43.7 ps against 45.45 ps (S24): the early end is `lookup_select[3]_reg` on a mid-level
   net of the ungated tree, which the ECO leaves in place because moving it would make that routed leaf net a
   trunk net for the rule audit. The margin is thin.
-- A sign-off run of P22 after the port skew row's removal has not completed, so the partition is not signed off.
+- A whole sign-off run of P22 after the port skew row's removal has not been run (S25 ran clocks alone and passed),
+  so the partition is not signed off.
 - `test=deskew_half_edge` accepts any loss for one line period after its leave, which is wider than the 6 cycles
   that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
