@@ -116,7 +116,7 @@ Open items:
   commit from a clean checkout has not been run.
 - No run reaches the deskew's rejection of a block that arrives while the slot's oldest is being released with
   five more behind it (`rx_deskew.sv`, the reject path; the coverage figures above count it as missed).
-- Rule audit, clock layers: partition 64 markers and 9.7 um (P19; 52 and 23.8 um on P18, 22 and 5.3 um on P17),
+- Rule audit, clock layers: partition 64 markers and 9.7 um (P22 as on P19; 101 and 82.0 um on P21, 52 and 23.8 um on P18, 22 and 5.3 um on P17),
   top 46 markers and 30.0 um (T20, as on T19; not run on T21). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
