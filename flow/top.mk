@@ -1,4 +1,8 @@
 THREADS ?= 8
+# The top's stages run at a thread count of their own, pinned like the partition's: its detailed route and first ECO
+# round take most of its time (T21: 7,504 s and 6,878 s at eight threads), and the router's result repeats exactly
+# only at one thread count.
+TOP_THREADS ?= 12
 TOP_DIR := build/top
 
 # SOURCES
@@ -11,7 +15,7 @@ endif
 TOP_SDC := constraints/fgmx_top_func.sdc constraints/fgmx_top_shift.sdc
 
 # TOP STAGES
-TOP_ENV := LEVEL=top BUILD_DIR=$(TOP_DIR) LIB_DIR=$(PARTITION_DIR)/lib THREADS=$(THREADS)
+TOP_ENV := LEVEL=top BUILD_DIR=$(TOP_DIR) LIB_DIR=$(PARTITION_DIR)/lib THREADS=$(TOP_THREADS)
 TOP_OPENROAD_RUN = /usr/bin/time -f '$* %e s' -o $(TOP_DIR)/$*.time openroad -no_init -exit -log $(TOP_DIR)/$*.log
 TOP_VIEWS := flow/views.tcl flow/platform.tcl flow/top/config.tcl $(ABSTRACT_VIEWS) $(KIT_LIBS)
 TOP_CORNER_VIEWS := flow/corners.tcl flow/platform.tcl flow/top/config.tcl flow/top/stage_report.tcl flow/report.tcl $(ABSTRACT_VIEWS) $(KIT_LIBS) $(KIT_CORNER_LIBS)
@@ -27,11 +31,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(PARTITION_LIBS)
 
 # FLOORPLAN
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(ABSTRACT_VIEWS) FORCE
-	$(call content_stamp,$< flow/floorplan.tcl flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_LEFS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/floorplan.tcl flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_LEFS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # POWER GRID AND BUMP SOURCES
 $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	$(call content_stamp,$< flow/pdn.tcl flow/top/pdn.tcl $(TOP_VIEWS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/pdn.tcl flow/top/pdn.tcl $(TOP_VIEWS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 $(TOP_DIR)/bump_sources.txt: $(TOP_DIR)/pdn.odb flow/top/bump_sources.tcl
 	$(TOP_ENV) openroad -no_init -exit -log $(TOP_DIR)/bump_sources.log flow/top/bump_sources.tcl
@@ -45,15 +49,15 @@ top-sources: $(TOP_DIR)/bump_sources.txt
 
 # GLOBAL PLACEMENT
 $(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb FORCE
-	$(call content_stamp,$< flow/global_place.tcl flow/top/global_place.tcl flow/padding.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/global_place.tcl flow/top/global_place.tcl flow/padding.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # PLACEMENT
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb FORCE
-	$(call content_stamp,$< flow/place.tcl flow/padding.tcl flow/report.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/place.tcl flow/padding.tcl flow/report.tcl $(TOP_SDC) $(TOP_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # SCAN
 $(TOP_DIR)/scan.stamp: $(TOP_DIR)/place.odb FORCE
-	$(call content_stamp,$< flow/scan.tcl flow/top/scan.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/scan.tcl flow/top/scan.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # SCAN SHIFT SIMULATION
 # The stitched netlist must pass, and copies with a broken top chain or crossed partition chains must fail.
@@ -69,15 +73,15 @@ $(TOP_DIR)/scan_sim/scan_shift.log: $(TOP_DIR)/scan.odb scripts/scan_shift_sim_t
 
 # CLOCK TREE
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/scan.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/partition_clock_tree.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/cts.tcl flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/partition_clock_tree.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # GLOBAL ROUTE
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call content_stamp,$< flow/top/global_route.tcl flow/clock_trunk_rule.tcl flow/top/partition_input_hold.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/top/global_route.tcl flow/clock_trunk_rule.tcl flow/top/partition_input_hold.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # DETAILED ROUTE
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb FORCE
-	$(call content_stamp,$< flow/top/route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< flow/top/route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # ECO
 # Up to four rounds of repair on the routed top with extracted parasitics, functional and shift hold included, each
@@ -92,16 +96,16 @@ ECO_INPUT_eco3 := eco2
 ECO_INPUT_eco4 := eco3
 ECO_SCRIPTS := flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/partition_input_hold.tcl flow/eco_route.tcl flow/padding.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(KIT_SCRIPTS)
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 $(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
-	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 $(TOP_DIR)/eco3.stamp: $(TOP_DIR)/eco2.odb FORCE
-	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 $(TOP_DIR)/eco4.stamp: $(TOP_DIR)/eco3.odb FORCE
-	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(THREADS))
+	$(call content_stamp,$< $(ECO_SCRIPTS),$(TOOL_VERSIONS) threads $(TOP_THREADS))
 
 # Extraction rewrites the wires it reads, so the input database is extracted in a session of its own first.
 $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco4.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.stamp | $(PARTITION_LIBS)
@@ -111,7 +115,7 @@ $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco4.odb: 
 
 # FINAL DATABASE
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
-	$(call content_stamp,$< flow/top/finish.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOOL_VERSIONS) threads $(THREADS) from $(TOP_FINAL_SOURCE))
+	$(call content_stamp,$< flow/top/finish.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOOL_VERSIONS) threads $(TOP_THREADS) from $(TOP_FINAL_SOURCE))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | $(PARTITION_LIBS)
 	$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) /usr/bin/time -f 'finish %e s' -o $(TOP_DIR)/finish.time openroad -no_init -exit -log $(TOP_DIR)/finish.log flow/top/finish.tcl
