@@ -15,14 +15,10 @@ with ImageMagick) is in `runs/partition_routed.png`.
 ## Status
 
 **The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
-part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL is laid out (P22); its sign-off run S24 passed every check but one
-item of clocks, the pending row of the port skew that P22 repaired (port skew 43.7 ps against 45.45 ps), and the
-row is now removed. S25, `signoff run signoff/fgmx_partition.toml --only clocks -j 12` on P22 without the row,
-passes clocks (10 of 10, 617 s); a whole sign-off run of P22 without the row has not been run, so the partition is
-not signed off yet.
-The top of the new RTL has not been laid out to the end: its last run (T22, on P19's views) reached global route,
-and the partition's views have changed since. Sign-off of the top (S22 on T21) and flat timing are of the RTL
-before e077932. Release 1.0 is not cut.**
+part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL (P22) is signed off: S26, `signoff run
+signoff/fgmx_partition.toml -j 4` on P22 at f352a53, gave `SIGNOFF PASS fgmx_partition` (29 passed, the record
+compared). The top on P22's views (T23) is being laid out; until it is signed off, sign-off of the top (S22 on T21)
+and flat timing are of the RTL before e077932 and P18's views. Release 1.0 is not cut.**
 
 P19 is the release run of e077932: `make final-partition` in a clean clone of e077932 at eight threads (the
 clone later pulled 4eb3e5a, tests only). P20 to P22 continue that checkout from P19's routed database, whose
@@ -48,14 +44,18 @@ stamps held, through the ECO stages of 121cb00, 7869bf0 and 9ba4526 (`runs/closu
   coverage 99.63% of lines and 99.47% of branches, mutants 30 of 30 and 20 of 20. The run wrote the record (`runs/signoff.csv`).
 - The project's scripts on P22: utilization 59.92% and SLVT 2.62% pass; the rule audit fails on the clock layers
   with 64 markers and 9.7 um of trunk wire off M5 and M6, as on P19, above P17's 22 markers and 5.3 um (M4 jogs and
-  landings with their vias on six clock tree nets; padding and reserved tracks pass). The clock report and the
-  scan shift simulation have not run on P22 (they passed on P19).
+  landings with their vias on six clock tree nets; padding and reserved tracks pass). With S26's parasitics the
+  clock report passes at every corner and mode (registers 220.9 to 294.8 ps of insertion at SS, mean 270.6 ps), and
+  the scan shift simulation passes on its four chains; the damaged copy of each fails.
+- S26, `signoff run signoff/fgmx_partition.toml -j 4` on P22 at f352a53 (4,277 s): `SIGNOFF PASS fgmx_partition:
+  29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the same figures as S24 and the record
+  compared (16 of 16).
 
 Still to do for release 1.0: the top's layout and sign-off on P22's views, the top's project scripts, flat timing
 and `make handoff` on the new layouts, a sign-off run that compares the records, one `make signoff` of the release
 commit from a clean checkout, and the rule audit's clock layers.
 
-The table gives the partition's figures from P22 and S24, and the top's from T21 and S22, which were built on the
+The table gives the partition's figures from P22 and S24 (S26 repeats them and passes), and the top's from T21 and S22, which were built on the
 RTL before e077932 and P18's views.
 
 | target (specification) | partition: P22 (RTL e077932), S24 | top: T21 (RTL 065e35b, on P18), S22 |
@@ -69,7 +69,7 @@ RTL before e077932 and P18's views.
 | SLVT at most 25% of cells | 2.62% | 0.1% (finishing stage of T21; script not run on T21) |
 | clock slew 60 ps at TT | 35.1 ps | 36.4 ps |
 | port skew at port registers, 45.45 ps | 43.7 ps at SS (S23 on P19: 48.7 ps, fail) | 17.8 ps (SS) |
-| one target latency for every core_clk register | registers' mean 232.1 ps after the pin at SS (abstract of P19); `scripts/clock_report.tcl` passed on P19, not run on P22 | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
+| one target latency for every core_clk register | registers' mean 232.4 ps after the pin at SS (abstract of P22); `scripts/clock_report.tcl` passes on P22 with S26's parasitics | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
 | yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | 46 markers, 30.0 um on T20 (**fail**); not run on T21 |
 | IR drop 1.0% partition, 2.0% top | 0.906% | 1.554% (VDD) |
 | power at the signed-off periods | 25.41 mW | block 222.4 mW with P18 (plan: 235 mW) |
@@ -106,8 +106,6 @@ Open items:
 - Port skew of P22 at SS is 43.7 ps against 45.45 ps (S24): the early end is `lookup_select[3]_reg` on a mid-level
   net of the ungated tree, which the ECO leaves in place because moving it would make that routed leaf net a
   trunk net for the rule audit. The margin is thin.
-- A whole sign-off run of P22 after the port skew row's removal has not been run (S25 ran clocks alone and passed),
-  so the partition is not signed off.
 - `test=deskew_half_edge` accepts any loss for one line period after its leave, which is wider than the 6 cycles
   that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
@@ -169,7 +167,7 @@ ECO); the record of both levels; `make handoff` from P17's and T20's final datab
     make ci                          # the test command: what .ci/run runs
     make final-partition THREADS=8   # partition to build/partition/final.gds, through its two ECO rounds
     make abstract-top THREADS=8      # the partition's LEF and one Liberty view a corner, from its final database
-    make final-top THREADS=8         # top to build/top/final.gds, through its four ECO rounds
+    make final-top                   # top to build/top/final.gds at TOP_THREADS (12), through its four ECO rounds
     make handoff                     # hand-off views of both final databases into build/handoff
     make signoff                     # everything from a clean checkout, both sign-off runs and the project's checks
     make checks                      # rule audit, utilization, channels, SLVT share, clock report, flat timing
@@ -180,10 +178,10 @@ the mutant checks of both levels, the partition's flow through placement and the
 four-state reset simulation (`make reset-xcheck`, which must fail on a copy without one reset). From a clean clone of cc4a71d with an empty HOME it passed in 1,155 s (19 minutes) with nothing else running,
 and from one of dd8be32 in 1,495 s beside a partition build at eight threads and a three-thread timing run.
 Each flow stage saves a database under `build/` and reruns only when the content of its inputs, its tool
-versions or its thread count change. Both levels are meant to run at one thread count (eight): the top's GDS takes
-the partition's GDS as a prerequisite, so a top target at another count rebuilds the partition from its floorplan.
-T12 to T15 ran at seven, beside other work, and their GDS was streamed by the rule's command by hand for that
-reason.
+versions or its thread count change. The partition and its abstract run at THREADS (eight), the top's stages at
+TOP_THREADS (twelve, from f352a53 on; T21 and earlier tops ran at eight): the top's GDS takes the partition's GDS as
+a prerequisite, so a top target with another THREADS rebuilds the partition from its floorplan. T12 to T15 ran at
+seven, beside other work, and their GDS was streamed by the rule's command by hand for that reason.
 
 ## Tools
 
