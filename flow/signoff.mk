@@ -7,10 +7,10 @@ SIGNOFF_PARTITION_JOBS ?= 12
 SIGNOFF_TOP_JOBS ?= 12
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
-# The partition is built to GDS first, its abstract from the routed database, then the top on that abstract, all at
-# the pinned thread count (THREADS, 8 unless given). The partition's sign-off run comes next and the top's after it:
-# the top's power, IR and levels checks read the partition run's report, which that run removes when it starts and
-# writes when it ends. Side by side, the release run of d8141c1 found no report there, and those three checks of
+# The partition is built to GDS first, its abstract from the routed database, then the top on that abstract, each at
+# its pinned thread count (THREADS, 8, and the top's TOP_THREADS, 12, unless given). The partition's sign-off run
+# comes next and the top's after it: the top's power, IR and levels checks read the partition run's report, which
+# that run removes when it starts and writes when it ends. Side by side, the release run of d8141c1 found no report there, and those three checks of
 # the top stopped with an error. The project's scripts follow, since they read the parasitics that the runs
 # extract. Each step goes on past a failure, so that one pass lists every miss, and the target still fails if any
 # of them did.
