@@ -649,6 +649,18 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - 46,385
      - 6,732
+   * - T23
+     - top, RTL e077932, on P22's views, top stages at twelve threads
+     - 600.858 x 288.63
+     - first ECO round routed (0 violations); stopped in the second round's incremental detailed route, no GDS, not
+       signed off; see ``closure.rst``, thirteenth round
+     - -4.9 (extracted, first round)
+     - -10.4
+     - +2.0 at FF
+     - 0
+     - 0 (router)
+     - 29,914 (SLVT script, first round)
+     - not counted
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -710,6 +722,9 @@ P20, P21 and P22 continue that checkout from P19's routed database, whose stamps
 eight threads after it pulled 121cb00 (P20, one ECO round with the clock skew buffers), 7869bf0 (P21, a second
 round) and 9ba4526 (P22, no buffer that turns a leaf net into a trunk net). P21's first round gave a database equal
 byte for byte to P20's. Their rows give the last ECO round's extracted setup and hold.
+T23 is the top on P22's views (``make abstract-top`` at eight threads and ``make final-top`` at TOP_THREADS = 12,
+at f352a53, in P22's build folder), stopped in its second ECO round; its row gives the first round's extracted
+figures as the second round read them.
 
 RTL freeze
 ==========

@@ -17,8 +17,9 @@ with ImageMagick) is in `runs/partition_routed.png`.
 **The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
 part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL (P22) is signed off: S26, `signoff run
 signoff/fgmx_partition.toml -j 4` on P22 at f352a53, gave `SIGNOFF PASS fgmx_partition` (29 passed, the record
-compared). The top on P22's views (T23) is being laid out; until it is signed off, sign-off of the top (S22 on T21)
-and flat timing are of the RTL before e077932 and P18's views. Release 1.0 is not cut.**
+compared). The top on P22's views (T23) is routed through its first ECO round and was stopped in its second; it has
+no final database, GDS or sign-off run, so sign-off of the top (S22 on T21) and flat timing are still of the RTL
+before e077932 and P18's views. Release 1.0 is not cut.**
 
 P19 is the release run of e077932: `make final-partition` in a clean clone of e077932 at eight threads (the
 clone later pulled 4eb3e5a, tests only). P20 to P22 continue that checkout from P19's routed database, whose
@@ -51,26 +52,35 @@ stamps held, through the ECO stages of 121cb00, 7869bf0 and 9ba4526 (`runs/closu
   29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the same figures as S24 and the record
   compared (16 of 16).
 
-Still to do for release 1.0: the top's layout and sign-off on P22's views, the top's project scripts, flat timing
-and `make handoff` on the new layouts, a sign-off run that compares the records, one `make signoff` of the release
-commit from a clean checkout, and the rule audit's clock layers.
+- T23, the top on P22's views (`make final-top` at TOP_THREADS = 12, f352a53): global route setup +17.1 ps,
+  detailed route 6,136 s with 0 violations; the first ECO round (4,724 s) added four clock delay buffers at the
+  early partition pins, 75 repeaters and 33 hold buffers and routed 724 nets again (0 violations); its extraction
+  reads -4.9 ps of setup at SS (receive distributor, `predicted_local[11]`) and +2.0 ps of hold at FF, which the
+  second round repaired in its estimate (+3.0 ps, four cells resized) and was routing when the run was stopped.
+  On the first round's database: rule audit 56 clock-layer markers and 35.3 um (**fail**; padding and reserved
+  tracks pass), channels pass, SLVT 0.13%, utilization 10.55%, clock report pass (partition pins 336.2 to
+  344.2 ps at SS); the top's scan shift simulation passes on T23's scan database.
+
+Still to do for release 1.0: the top's remaining ECO rounds, finishing and sign-off on P22's views, the top's project
+scripts on its final database, flat timing and `make handoff` on the new layouts, a top sign-off run that compares
+the records, one `make signoff` of the release commit from a clean checkout, and the rule audit's clock layers.
 
 The table gives the partition's figures from P22 and S24 (S26 repeats them and passes), and the top's from T21 and S22, which were built on the
 RTL before e077932 and P18's views.
 
-| target (specification) | partition: P22 (RTL e077932), S24 | top: T21 (RTL 065e35b, on P18), S22 |
+| target (specification) | partition: P22 (RTL e077932), S24 | top: T21 (RTL 065e35b, on P18), S22; scripts on T23's first ECO round where named |
 |---|---|---|
 | core_clk 1.1 GHz at SS with OCV, setup | +9.9 ps; shift mode +5,548.4 ps | +1.5 ps; shift +421.4 ps |
 | hold at SS and FF, both modes | +19.8 ps SS, +3.7 ps FF | +23.4 ps SS, +6.3 ps FF |
 | routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass | the same |
 | partition utilization 56% (routed) | 59.92% (`scripts/utilization.tcl`), pass | no target |
-| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um (channels script not run on T21) |
-| channels at most 10 um | not applicable | pass on T20 (`scripts/channels.tcl`); not run on T21 |
-| SLVT at most 25% of cells | 2.62% | 0.1% (finishing stage of T21; script not run on T21) |
+| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um (`scripts/channels.tcl` on T23) |
+| channels at most 10 um | not applicable | pass on T23 (first ECO round) and T20; not run on T21 |
+| SLVT at most 25% of cells | 2.62% | 0.1% (finishing stage of T21); 0.13% on T23 (`scripts/slvt_share.tcl`, first ECO round) |
 | clock slew 60 ps at TT | 35.1 ps | 36.4 ps |
 | port skew at port registers, 45.45 ps | 43.7 ps at SS (S23 on P19: 48.7 ps, fail) | 17.8 ps (SS) |
-| one target latency for every core_clk register | registers' mean 232.4 ps after the pin at SS (abstract of P22); `scripts/clock_report.tcl` passes on P22 with S26's parasitics | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage); clock report not run on T21 |
-| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | 46 markers, 30.0 um on T20 (**fail**); not run on T21 |
+| one target latency for every core_clk register | registers' mean 232.4 ps after the pin at SS (abstract of P22); `scripts/clock_report.tcl` passes on P22 with S26's parasitics | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage of T21); clock report passes on T23's first ECO round (spine mean 582.7 ps, pins 336.2 to 344.2 ps) |
+| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | 56 markers, 35.3 um on T23's first ECO round (**fail**; T20: 46, 30.0 um); padding and reserved tracks pass |
 | IR drop 1.0% partition, 2.0% top | 0.906% | 1.554% (VDD) |
 | power at the signed-off periods | 25.41 mW | block 222.4 mW with P18 (plan: 235 mW) |
 | blocks per 1,000 cycles at least 357 | 357 | 357 |
@@ -110,12 +120,13 @@ Open items:
   that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
   client whose region wraps, since the specification leaves the latter undefined.
-- Release 1.0: the top of the new RTL, its scripts and `make handoff` (above). One `make signoff` of the release
+- Release 1.0: the top of the new RTL through its last ECO rounds, finishing, GDS and sign-off, flat timing and
+  `make handoff` (above); T23 was stopped in its second ECO round. One `make signoff` of the release
   commit from a clean checkout has not been run.
 - No run reaches the deskew's rejection of a block that arrives while the slot's oldest is being released with
   five more behind it (`rx_deskew.sv`, the reject path; the coverage figures above count it as missed).
 - Rule audit, clock layers: partition 64 markers and 9.7 um (P22 as on P19; 101 and 82.0 um on P21, 52 and 23.8 um on P18, 22 and 5.3 um on P17),
-  top 46 markers and 30.0 um (T20, as on T19; not run on T21). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
+  top 56 markers and 35.3 um (T23's first ECO round; 46 and 30.0 um on T20 and T19; not run on T21). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
@@ -153,7 +164,8 @@ Open items:
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
-the project's layout checks, each seen to fail on a bad input; sign-off of both levels on the RTL of 065e35b
+the project's layout checks, each seen to fail on a bad input; sign-off of the partition of the RTL of e077932 (S26
+on P22); sign-off of both levels on the RTL of 065e35b
 (S21, S22 on T21) and before it (S16, S19); flat timing of the block in both modes at SS and FF on the RTL of
 065e35b (T21 with P18) and before it (T20); the partition's utilization (59.92% on P22); the partition's timing views
 with derated input checks tabled over input slew and the top's clock pin slew; the spine registers at the
