@@ -661,6 +661,18 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - 29,914 (SLVT script, first round)
      - not counted
+   * - P23
+     - partition, RTL e077932, P22's flow from a clean build folder
+     - 137.7 x 116.64
+     - GDS after one ECO round (eight clock skew buffers, as P22; the second round changed nothing); sign-off run
+       S27, see ``closure.rst``, fourteenth round
+     - +9.9 (extracted, stage)
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0 (router)
+     - 46,385
+     - 6,732
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -669,7 +681,7 @@ clock tree and routing), ``partition_signoff.rst`` (S1, the first whole sign-off
 SLVT share and clock report), S2 (the recorded whole sign-off run of P7), E1 and E2 in ``partition_signoff.rst``, T6 to T8 and S3 in
 ``top_backend.rst``, ``bench_speed.rst`` (testbench runtime),
 ``mutants.rst`` (every mutant draw), ``coverage.rst``, and ``closure.rst`` (P8, E3, T10 and S4 at the frozen
-outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19, S23 and T22 in its eleventh; P20, P21, P22, S24 and S25 in its twelfth; S26 and T23 in its thirteenth).
+outline; P9, S5, T11, T12 and S6 in its second round; P10, T13, P11, S8, T14 and S7 in its third; T15, S9 and the release runs in its fourth; S10, P12 and T16 in its fifth; P13, T17, S11, S12, P14, P15 and S13 in its sixth; E4, P16, S14, E5, P17, S15, T18 and E6 in its seventh; S16, T19 and S18 in its eighth; T20 and S19 in its ninth; P18, S20, S21, T21 and S22 in its tenth; P19, S23 and T22 in its eleventh; P20, P21, P22, S24 and S25 in its twelfth; S26 and T23 in its thirteenth; P23, S27, T24 and S28 in its fourteenth).
 
 P7 ran the flow committed as 0633ebf, at eight threads. T2 to T5 ran the flow committed as cfc7f42, at four
 threads, except that the top clock tree's balance loop took a first step of 16 ps, since made 32 ps and not run. P7's last three rows are from
@@ -725,6 +737,9 @@ byte for byte to P20's. Their rows give the last ECO round's extracted setup and
 T23 is the top on P22's views (``make abstract-top`` at eight threads and ``make final-top`` at TOP_THREADS = 12,
 at f352a53, in P22's build folder), stopped in its second ECO round; its row gives the first round's extracted
 figures as the second round read them.
+P23 and T24 are the release run of 0d07276 from an empty build folder (``make final-partition`` and ``make
+abstract-top`` at eight threads, ``make final-top`` at TOP_THREADS = 12), after P22's and T23's folder was gone.
+P23's stage figures equal P19's up to detailed route and P22's after it.
 
 RTL freeze
 ==========
