@@ -673,6 +673,18 @@ standard-cell area without macros. Utilization follows the design plan's definit
      - 0 (router)
      - 46,385
      - 6,732
+   * - T24
+     - top, RTL e077932, on P23's views, top stages at twelve threads
+     - 600.858 x 288.63
+     - GDS after four ECO rounds (two routed, two with nothing to repair); sign-off run S28, flat timing and
+       hand-off, see ``closure.rst``, fourteenth round
+     - +1.3 (S28)
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0 (router)
+     - 35,971
+     - 4,545
 
 Records: ``partition_size.rst`` (P1 to P4), ``partition_route.rst`` (P5, P6), ``partition_close.rst`` (P7: scan
 in leaf order, the SRAM clock branch, routing, GDS and the abstract), ``top_backend.rst`` (T2 to T5: top scan,
@@ -739,7 +751,9 @@ at f352a53, in P22's build folder), stopped in its second ECO round; its row giv
 figures as the second round read them.
 P23 and T24 are the release run of 0d07276 from an empty build folder (``make final-partition`` and ``make
 abstract-top`` at eight threads, ``make final-top`` at TOP_THREADS = 12), after P22's and T23's folder was gone.
-P23's stage figures equal P19's up to detailed route and P22's after it.
+P23's stage figures equal P19's up to detailed route and P22's after it. T24's equal T23's through its first ECO round and the
+second round's repair. T24's row gives sign-off's setup at SS and hold at FF, and the finishing stage's cells and
+area.
 
 RTL freeze
 ==========

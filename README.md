@@ -7,102 +7,70 @@ each client owning sub-slots of about 10 Mb/s. It is built on ASAP7 for 1.1 GHz:
 
 <img src="runs/top_routed.png" width="640" alt="routed block: eight partition outlines in two rows, the spine's wiring between them">
 
-The routed block (run T21, the top of the release run of the RTL of 065e35b, written by `flow/top/image.tcl`
-from its final database): two rows of four partitions, the bottom row mirrored, and the spine between them with the line bus
-entering at the west edge. The routed partition (run P17, written by `flow/image.tcl` and reduced to 64 colours
-with ImageMagick) is in `runs/partition_routed.png`.
+The routed block (run T24, the top of the release run of 0d07276 on the views of the partition P23, written by
+`flow/top/image.tcl` from its final database): two rows of four partitions, the bottom row mirrored, and the spine
+between them with the line bus entering at the west edge. The routed partition (run P17, written by `flow/image.tcl`
+and reduced to 64 colours with ImageMagick) is in `runs/partition_routed.png`.
 
 ## Status
 
-**The RTL changed at e077932 (the deskew's release index jumps to the earliest held block when no slot that takes
-part holds it; `runs/runs.rst`, RTL freeze). The partition of the new RTL (P22) is signed off: S26, `signoff run
-signoff/fgmx_partition.toml -j 4` on P22 at f352a53, gave `SIGNOFF PASS fgmx_partition` (29 passed, the record
-compared). The top on P22's views (T23) is routed through its first ECO round and was stopped in its second; it has
-no final database, GDS or sign-off run, so sign-off of the top (S22 on T21) and flat timing are still of the RTL
-before e077932 and P18's views. Release 1.0 is not cut.**
+**The block of the RTL of e077932 (the deskew's index jump after a leave) is signed off at both levels, on the
+layouts of the release run of 0d07276, which built both levels from an empty build folder: S27 gave `SIGNOFF PASS
+fgmx_partition` on P23 and S28 gave `SIGNOFF PASS fgmx_top` on T24, each with the record compared. Flat timing of
+the block with P23 passes in both modes at SS and FF, and `make handoff` ran from the final databases of P23 and
+T24. The rule audit fails on the clock layers at both levels, where the specification asks for zero, so release 1.0
+is not cut.**
 
-P19 is the release run of e077932: `make final-partition` in a clean clone of e077932 at eight threads (the
-clone later pulled 4eb3e5a, tests only). P20 to P22 continue that checkout from P19's routed database, whose
-stamps held, through the ECO stages of 121cb00, 7869bf0 and 9ba4526 (`runs/closure.rst`, twelfth round).
+The figures below come from the flow of 0d07276 (the partition's flow and RTL as at 9ba4526, the top's as at
+f352a53) and from these runs:
 
-- P19: synthesis 40,161 cells (P18 39,113), clock tree 936 s, global route 779 s (setup +10.8 ps, hold +5.0 ps at
-  FF, no stray trunk guide), detailed route 5,287 s with 0 violations. S23 on P19 (`signoff run
-  signoff/fgmx_partition.toml -j 6 --record`, 2,619 s) failed on port skew alone: 48.7 ps at SS against 45.45 ps,
-  ten registers behind client 23's receive-queue fill gate more than the limit before the mean arrival of 248.5 ps.
-- The partition's ECO stage now puts a buffer on each leaf net ahead of its registers that the tree clocks more
-  than 30 ps before the mean at SS, and a second ECO round swaps threshold voltage in place where the first
-  round's routing leaves setup short. A register whose move would leave a routed leaf net with leaf buffers only
-  (a trunk net for the rule audit) keeps its place; on P21 one such move gave 101 clock-layer markers and 82.0 um.
-- P22 (`runs/runs.rst`): eight skew buffers behind the region gates of register rows 20 to 22 and client 23's
-  receive-queue fill gate, routed again with 0 violations; setup +9.9 ps at SS, hold +19.8 ps at SS and +3.7 ps at
-  FF on the extracted parasitics; register arrivals -43.7 to +23.2 ps of the mean at SS (the early end is
-  `lookup_select[3]_reg`, kept in place); 46,385 cells, 6,731.8 um2, utilization 59.9%.
-- S24, `signoff run signoff/fgmx_partition.toml -j 12 --record` on P22 at 9ba4526 (1,568 s): `SIGNOFF FAIL
-  fgmx_partition`, 27 passed, failed clocks, on one item: nothing failed under the pending port skew row any more,
-  which the tool requires to be removed. Port skew 43.7 ps at SS (limit 45.45 ps), setup +9.9 / +126.0 / +170.5 ps
-  at SS / TT / FF, hold +19.8 / +11.5 / +3.7 ps, shift setup +5,548.4 ps, clock slew 35.1 ps at TT, IR drop 0.906%,
-  power 25.41 mW, cell area 6,650.3 um2, wire 301,433 um, drc and lvs pass, bench 15 of 15, gatesim 24 of 24,
-  coverage 99.63% of lines and 99.47% of branches, mutants 30 of 30 and 20 of 20. The run wrote the record (`runs/signoff.csv`).
-- The project's scripts on P22: utilization 59.92% and SLVT 2.62% pass; the rule audit fails on the clock layers
-  with 64 markers and 9.7 um of trunk wire off M5 and M6, as on P19, above P17's 22 markers and 5.3 um (M4 jogs and
-  landings with their vias on six clock tree nets; padding and reserved tracks pass). With S26's parasitics the
-  clock report passes at every corner and mode (registers 220.9 to 294.8 ps of insertion at SS, mean 270.6 ps), and
-  the scan shift simulation passes on its four chains; the damaged copy of each fails.
-- S26, `signoff run signoff/fgmx_partition.toml -j 4` on P22 at f352a53 (4,277 s): `SIGNOFF PASS fgmx_partition:
-  29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the same figures as S24 and the record
-  compared (16 of 16).
+- P23, `make final-partition` at eight threads: synthesis 40,161 cells, detailed route 2,417 s with 0 violations,
+  a first ECO round with eight clock skew buffers routed again (0 violations) and a second round with nothing to
+  repair; setup +9.9 ps at SS, hold +19.8 ps at SS and +3.7 ps at FF on the extracted parasitics; register clock
+  arrivals -43.7 to +23.2 ps of the mean at SS; 46,385 cells, 6,731.8 um2, utilization 59.9%. Every stage figure
+  equals that of the earlier run of the same flow (P19 through detailed route, P22 after it).
+- S27, `signoff run signoff/fgmx_partition.toml -j 3` on P23 (3,013 s): `SIGNOFF PASS fgmx_partition: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults`, the record compared (16 of 16).
+- T24, `make abstract-top` at eight threads and `make final-top` at TOP_THREADS = 12 on P23's views: abstract mean
+  register latency 232.4 ps at SS; detailed route 2,402 s with 0 violations; four ECO rounds, the first two routed
+  again with 0 violations (four clock delay buffers, 77 repeaters, 45 hold buffers and 15 cells resized for setup in all) and
+  the last two with nothing to repair; at the finishing stage setup +1.3 ps at SS, hold +22.3 ps at SS and +5.6
+  ps at FF, 35,971 cells, 4,545.0 um2.
+- S28, `signoff run signoff/fgmx_top.toml -j 12` on T24 (2,602 s, with S27's report): `SIGNOFF PASS fgmx_top: 30
+  passed; not applicable: frozen, antenna, rebuilt, faults`, the record compared (17 of 17).
+- The project's scripts on both final databases, the clock report and flat timing with S27's and S28's parasitics,
+  the scan shift simulations on the scan databases: in the table below.
 
-- T23, the top on P22's views (`make final-top` at TOP_THREADS = 12, f352a53): global route setup +17.1 ps,
-  detailed route 6,136 s with 0 violations; the first ECO round (4,724 s) added four clock delay buffers at the
-  early partition pins, 75 repeaters and 33 hold buffers and routed 724 nets again (0 violations); its extraction
-  reads -4.9 ps of setup at SS (receive distributor, `predicted_local[11]`) and +2.0 ps of hold at FF, which the
-  second round repaired in its estimate (+3.0 ps, four cells resized) and was routing when the run was stopped.
-  On the first round's database: rule audit 56 clock-layer markers and 35.3 um (**fail**; padding and reserved
-  tracks pass), channels pass, SLVT 0.13%, utilization 10.55%, clock report pass (partition pins 336.2 to
-  344.2 ps at SS); the top's scan shift simulation passes on T23's scan database.
+Still to do for release 1.0: the rule audit's clock layers at both levels, and one `make signoff` of the release
+commit from a clean checkout (the release run above made the same steps one by one).
 
-Still to do for release 1.0: the top's remaining ECO rounds, finishing and sign-off on P22's views, the top's project
-scripts on its final database, flat timing and `make handoff` on the new layouts, a top sign-off run that compares
-the records, one `make signoff` of the release commit from a clean checkout, and the rule audit's clock layers.
+The table gives the figures of S27 on P23 and S28 on T24 unless a project script is named.
 
-The table gives the partition's figures from P22 and S24 (S26 repeats them and passes), and the top's from T21 and S22, which were built on the
-RTL before e077932 and P18's views.
-
-| target (specification) | partition: P22 (RTL e077932), S24 | top: T21 (RTL 065e35b, on P18), S22; scripts on T23's first ECO round where named |
+| target (specification) | partition: P23, S27 | top: T24, S28 |
 |---|---|---|
-| core_clk 1.1 GHz at SS with OCV, setup | +9.9 ps; shift mode +5,548.4 ps | +1.5 ps; shift +421.4 ps |
-| hold at SS and FF, both modes | +19.8 ps SS, +3.7 ps FF | +23.4 ps SS, +6.3 ps FF |
+| core_clk 1.1 GHz at SS with OCV, setup | +9.9 ps; shift mode +5,548.4 ps | +1.3 ps; shift mode +378.4 ps |
+| hold at SS and FF, both modes | +19.8 ps SS, +3.7 ps FF | +22.3 ps SS, +5.6 ps FF |
 | routing DRC zero, DRC and LVS | 0 router violations, drc (0 markers judged) and lvs pass | the same |
-| partition utilization 56% (routed) | 59.92% (`scripts/utilization.tcl`), pass | no target |
-| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um, six channels of 9.996 um (`scripts/channels.tcl` on T23) |
-| channels at most 10 um | not applicable | pass on T23 (first ECO round) and T20; not run on T21 |
-| SLVT at most 25% of cells | 2.62% | 0.1% (finishing stage of T21); 0.13% on T23 (`scripts/slvt_share.tcl`, first ECO round) |
-| clock slew 60 ps at TT | 35.1 ps | 36.4 ps |
-| port skew at port registers, 45.45 ps | 43.7 ps at SS (S23 on P19: 48.7 ps, fail) | 17.8 ps (SS) |
-| one target latency for every core_clk register | registers' mean 232.4 ps after the pin at SS (abstract of P22); `scripts/clock_report.tcl` passes on P22 with S26's parasitics | spine registers' mean 602.7 ps at SS, partition pins 341.3 to 350.0 ps (finishing stage of T21); clock report passes on T23's first ECO round (spine mean 582.7 ps, pins 336.2 to 344.2 ps) |
-| yield rules (rule audit) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | 56 markers, 35.3 um on T23's first ECO round (**fail**; T20: 46, 30.0 um); padding and reserved tracks pass |
-| IR drop 1.0% partition, 2.0% top | 0.906% | 1.554% (VDD) |
-| power at the signed-off periods | 25.41 mW | block 222.4 mW with P18 (plan: 235 mW) |
+| partition utilization 56% (routed) | 59.92% (`scripts/utilization.tcl`), pass | 10.57%, no target |
+| outline fixed at RTL freeze | 137.7 x 116.64 um | 600.858 x 288.63 um |
+| channels at most 10 um | not applicable | six channels of 9.996 um with no cell in them (`scripts/channels.tcl`), pass |
+| SLVT at most 25% of cells | 2.62% (`scripts/slvt_share.tcl`), pass | 0.14%, pass |
+| clock slew 60 ps at TT | 35.1 ps | 48.6 ps |
+| port skew at port registers, 45.45 ps | 43.7 ps at SS | 15.7 ps at SS |
+| one target latency for every core_clk register | registers' mean 232.4 ps after the clock pin at SS (abstract); `scripts/clock_report.tcl` passes at every corner and mode (SS: 220.9 to 294.8 ps, mean 270.6 ps) | spine registers 558.4 to 607.8 ps at SS (mean 582.6 ps), partition pins 336.2 to 344.2 ps; `scripts/clock_report.tcl` passes at every corner and mode |
+| yield rules (`scripts/rule_audit.tcl`) | padding and reserved tracks pass; clock trunk off its layers 64 markers, 9.7 um (**fail**) | padding and reserved tracks pass; 56 markers, 35.3 um (**fail**) |
+| IR drop 1.0% partition, 2.0% top | 0.906% | 1.553% (VDD) |
+| power at the signed-off periods | 25.41 mW | block 222.2 mW (plan: 235 mW) |
 | blocks per 1,000 cycles at least 357 | 357 | 357 |
 | mutants 26 of 30 and 14 of 20 | 30/30 and 20/20 | 29/30 and 20/20 |
-| coverage 90% of lines and branches | 99.63% / 99.47% | 99.72% / 99.60% |
+| coverage 90% of lines and branches | 99.63% / 99.47% | 99.73% / 99.61% |
 | gate-level simulation | 24 of 24 | 24 of 24 |
-| flat timing of the block (project's check) | not run on P22 (passed on P18 with T21) | pass, both modes at SS and FF (setup +1.5 ps, hold +6.1 ps) |
-| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 46,385 routed (stage count), at CLIENTS = 24, the lowest allowed | 36,227 |
+| scan shift simulation (project's check) | 4 chains pass, the damaged copy fails | 35 chains pass, both damaged copies fail |
+| flat timing of the block (`scripts/flat_timing.tcl`) | in the top's column | pass, both modes at SS and FF (setup +1.3 ps, hold +3.7 ps) |
+| cells: 26,000 a partition, 16,000 at the top (requirements' estimates) | 46,385 routed (stage count), at CLIENTS = 24, the lowest allowed | 35,971 routed (stage count) |
 
 The locked `cells` figures (52,000 and 32,000) are sign-off ceilings at twice the requirements' estimates; the
 size check allows synthesized cells up to 1.5 times them, and both levels pass it.
-
-Earlier sign-off: on the RTL before 065e35b, S16 on P17 gave `SIGNOFF PASS fgmx_partition` and S19 on T20 gave
-`SIGNOFF PASS fgmx_top`, flat timing of the block passed in both modes at SS and FF, and `make handoff` ran from
-their databases (`runs/closure.rst`, eighth and ninth rounds). On the RTL before 7354365, S8 on P11 and S10
-gave `SIGNOFF PASS fgmx_partition`, and S9 on T15 gave `SIGNOFF PASS fgmx_top`; T15 missed flat timing by 10.4 ps. The release run of d8141c1 (P13, T17, S11, S12)
-failed at both levels; the fixes since are in `runs/closure.rst`, sixth to eighth rounds: leaf clock buffers beside
-their registers (003873e), global route's second repair round under 10 ps of setup (caa75f9), the partition's
-sign-off before the top's (54c4c0d), the partition's ECO stage in `make signoff` with threshold voltage swaps in
-place on the extracted parasitics (b97fc42, 646ae88, 7d05752: setup -0.14 -> +15.0 ps), and the partition clock
-pins balanced again in each top ECO round (01ba40f, 9a4d3b1: T19's pins from 279.1 to 311.0 ps after routing to
-308.8 to 313.1 ps midway at SS).
 
 RTL freeze: the RTL was frozen at 2ad9e45. Eight changes followed, each named by a report or a failing test
 (`runs/runs.rst`, RTL freeze): the partition's reset register at its pin and the arming of its checks (twice),
@@ -113,36 +81,37 @@ after a leave (e077932).
 
 Open items:
 
-- Port skew of P22 at SS is 43.7 ps against 45.45 ps (S24): the early end is `lookup_select[3]_reg` on a mid-level
+- Port skew of P23 at SS is 43.7 ps against 45.45 ps (S27): the early end is `lookup_select[3]_reg` on a mid-level
   net of the ungated tree, which the ECO leaves in place because moving it would make that routed leaf net a
   trunk net for the rule audit. The margin is thin.
 - `test=deskew_half_edge` accepts any loss for one line period after its leave, which is wider than the 6 cycles
   that the interface specification (Deskew) allows.
 - The `region_wrap` run asserts the blocks of the client whose region is intact and only counts those of the
   client whose region wraps, since the specification leaves the latter undefined.
-- Release 1.0: the top of the new RTL through its last ECO rounds, finishing, GDS and sign-off, flat timing and
-  `make handoff` (above); T23 was stopped in its second ECO round. One `make signoff` of the release
-  commit from a clean checkout has not been run.
+- Release 1.0: the rule audit's clock layers at both levels (next item). The release run of 0d07276 made the steps
+  of `make signoff` one by one from an empty build folder; the one target has not been run from a clean checkout.
 - No run reaches the deskew's rejection of a block that arrives while the slot's oldest is being released with
   five more behind it (`rx_deskew.sv`, the reject path; the coverage figures above count it as missed).
-- Rule audit, clock layers: partition 64 markers and 9.7 um (P22 as on P19; 101 and 82.0 um on P21, 52 and 23.8 um on P18, 22 and 5.3 um on P17),
-  top 56 markers and 35.3 um (T23's first ECO round; 46 and 30.0 um on T20 and T19; not run on T21). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
+- Rule audit, clock layers, where the specification asks for zero: partition 64 markers and 9.7 um (P23, as on P22
+  and P19; 101 and 82.0 um on P21, 52 and 23.8 um on P18, 22 and 5.3 um on P17), top 56 markers and 35.3 um (T24,
+  as on T23's first ECO round; 46 and 30.0 um on T20 and T19). The trunk rule at global route leaves no stray trunk guide; what remains are the detailed router's landings beyond the audit's
   1 um pin reach and its jogs between tracks. Three attempts are recorded in `runs/closure.rst`.
 - Timing views: each output has one clock-to-output arc from the partition's late arrivals, so the top reads hold
   from partition outputs about 30 ps better at SS than flat timing does; the ECO rounds time those arcs at 0.86 for
   their own hold repair, and flat timing is the check. `signoff` times the top with the views and does not see it.
 - The symmetric tree of the partition clock pins is routed by the router as it likes, which spread the pins over
   31.9 ps after detailed route on T19 (26 ps in the trial T16, 35.3 ps on T17); the top ECO puts delay buffers
-  ahead of the early pins (four on T19 and on T20), and the routing itself is not fixed.
+  ahead of the early pins (four on T19, T20 and T24), and the routing itself is not fixed.
 - `flow/top/clock_balance.tcl` still says that the ECO leaves the partition pins' skew as the clock tree stage left
   it, which 01ba40f changed; the clock tree stage's stamp includes that file, so the comment is left until the
   clock tree stage changes.
-- The partition's incremental detailed route stops on DRT-1231 at `high_mark[135]_reg/D` and never clears its last
-  markers (E4, E5). The ECO stage routes nothing when threshold swaps suffice, as on P17 (P18 needed none); a
-  miss that needs a repair move would meet it.
+- The partition's incremental detailed route stops on DRT-1231 on a pin without access point of a net that the ECO
+  did not change (`u_rx.u_frame_lock.in_data[27]_reg/SE` on P23). The ECO stage then removes that net's wires too
+  and routes again, which ended with 0 violations on P20, P22 and P23; the router's cause is not known.
 - A partition run of 228e6d4 at eight threads gave a clock tree database that differs from P11's by one cell's
   orientation (identical netlist), on a loaded machine, so the flow does not always repeat bit for bit from the
-  clock tree stage on.
+  clock tree stage on. P23 and T24, from an empty build folder, gave every recorded stage figure of P19, P22 and
+  T23 again.
 - CI took 1,155 s (19 minutes) from a clean clone of cc4a71d on an idle machine, 2,358 s for d68edff on seven
   cores at nice 5 beside the release run's top ECO round, 1,587 s for 7977f4b with nothing else running, 2,641 s
   for c684943 on seven cores beside the top's first ECO round of T20, 2,309 s for 917c8a9 at nice 5 beside
@@ -164,15 +133,14 @@ Open items:
 
 Closed here: full-size RTL of both levels; the testbench's runs pass on both levels; mutants and coverage pass at
 both levels and run in CI; scan at both levels with the shift simulations; the four-state reset simulation (in CI);
-the project's layout checks, each seen to fail on a bad input; sign-off of the partition of the RTL of e077932 (S26
-on P22); sign-off of both levels on the RTL of 065e35b
-(S21, S22 on T21) and before it (S16, S19); flat timing of the block in both modes at SS and FF on the RTL of
-065e35b (T21 with P18) and before it (T20); the partition's utilization (59.92% on P22); the partition's timing views
-with derated input checks tabled over input slew and the top's clock pin slew; the spine registers at the
-partitions' registers' mean arrival; the partition's setup, clock slew and port skew (P22, S24); the top's setup at the partition inputs after routing (pin
-balance in the ECO); the gate-level simulation of both levels; SRAM power counted once at sign-off, and the top's
-IR drop with the 2.0 um M8 and M9 mesh (S19); the top's slew on long wires (repeaters halfway to far loads in the
-ECO); the record of both levels; `make handoff` from P17's and T20's final databases.
+the project's layout checks, each seen to fail on a bad input; sign-off of both levels of the RTL of e077932 (S27 on
+P23, S28 on T24, each with the record compared); flat timing of the block in both modes at SS and FF (T24 with P23);
+`make handoff` from the final databases of P23 and T24; the partition's utilization (59.92%); the partition's
+timing views, each corner written in a session of its own, with derated input checks tabled over input slew and the
+top's clock pin slew; the spine registers at the partitions' registers' mean arrival; the partition's setup, clock
+slew and port skew; the top's setup at the partition inputs after routing (pin balance in the ECO); the gate-level
+simulation of both levels; SRAM power counted once at sign-off, and the top's IR drop with the 2.0 um M8 and M9
+mesh; the top's slew on long wires (repeaters halfway to far loads in the ECO); the record of both levels.
 
 ## Use
 
