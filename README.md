@@ -118,8 +118,8 @@ Open items:
   P18's detailed route and two bench runs, 3,207 s for e11ef8c at nice 5 beside T21's detailed route and a
   mutants run, and 2,288 s for 3f517b0 (the runs `deskew_lock_behind` and `deskew_lead_leave`) at nice 10 beside
   T21's first ECO round, and 1,492 s for 320a943 (the deskew's index jump and the runs `deskew_long_hold` and
-  `deskew_leave_order`) at nice 10 beside the partition's scripts and scratch runs of the top's global route
-  (later commits change documents only).
+  `deskew_leave_order`) at nice 10 beside the partition's scripts and scratch runs of the top's global route,
+  and 1,185 s for 2ed832e with an empty HOME and nothing else running (later commits change documents only).
 - Mutants: the top's survivor 2 is proved equivalent by two k-induction proofs of our own (`runs/mutants.rst`),
   which the draw does not count. On 917c8a9 the partition's draw left 90 (the deskew's drop of the oldest block)
   and the top's 4, 96 and 107 (the deskew's same-frame behind test in one slot of one partition each);
